@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was read against the requirements alone, in three passes: normal
+operation, limits with errors and mode changes, and budgets. Each finding below
+was shown with a worked case, and the plan was fixed as the table says. A second
+reading of the plan later raised the cases in the second table. The last column
+names the testbench run, assertion or script that covers each finding. Runs are
+named as in the verification plan (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Beam power overflows 32 bits. I = Q = 16,384 on all 12 subcarriers sums
+       to 6.44e9, which wraps to 2.15e9 and ranks below a weaker beam at
+       I = Q = 10,000 (2.40e9), so the strongest beam is lost.
+     - serious
+     - Power is summed in 35 bits and bits 34 to 3 are kept with rounding. The
+       average is 32 bits.
+     - ``full_scale``: beams near full scale on every subcarrier, lists checked
+       against the model
+   * - 2
+     - Sections with close timestamps. If all 24 sections of a symbol carry one
+       timestamp T, the 24th leaves at T + 693 against the five-cycle limit,
+       and a section kept by back-pressure is still sent stale.
+     - serious
+     - The queue drops as late a section below the last queued timestamp plus
+       32 cycles, and the egress drops a head section that can no longer be
+       offered in time. An offered section is always sent whole.
+     - ``release``: timestamps at, below and above the 32-cycle spacing,
+       ``tx_tready`` held low, release window and late counts checked
+   * - 3
+     - Grid write bandwidth. A packet of 56 beats needs 96 writes on one write
+       port, and 38 words had nowhere to go while ``rx_tready`` stayed high.
+     - serious
+     - Word a x 6 + k / 2 is written in arrival order, and ``rx_tready`` is low
+       while the staging is full.
+     - ``workload``: back-to-back packets with ``tvalid`` always high, every
+       sample checked through the sections
+   * - 4
+     - One codebook image for four antenna groups gives partition N a factor
+       (-1)^(bN), so a plane wave on beam 1 sums to zero.
+     - serious
+     - Each partition has its own codebook image and write enable, and the
+       codebook window has a partition field.
+     - ``plane_wave``: a plane wave on each beam over 64 antennas must give that
+       beam as the strongest
+   * - 5
+     - The aligner loses an RB. Port 3 drops RB 5 as malformed and holds RB 6,
+       so the three RB 5 banks were dropped as older and no section left.
+     - serious
+     - When banks disagree the oldest tag starts at once with the partitions
+       that hold it. The others keep their newer banks and count as missing.
+     - ``malformed``: one malformed packet on one port, RB 5 flagged with that
+       partition missing and RB 6 whole
+   * - 6
+     - A port reset alone freed a bank that the MAC array was still reading, so
+       a mixed section left without a flag.
+     - serious
+     - The side that was not reset keeps its state and bank. The reset side
+       waits for the other's busy levels to fall and loads its toggles.
+     - ``reset_port``: port reset in the middle of an RB, the running RB's
+       section checked against the model
+   * - 7
+     - Beats accepted in reset. ``rx_tready`` passed two registers, so beats
+       entered after a port reset and after a core reset.
+     - serious
+     - ``rx_tready`` comes from one partition register, cleared asynchronously
+       by the port reset and synchronously through a synchronizer by the core
+       reset, which reaches the core logic 16 cycles later.
+     - Testbench assertion, active in every run, that no beat is accepted while
+       a reset is low, with an access in the first cycle after each reset
+   * - 8
+     - Partition size. 6,400 um2 at 54% was sized on the netlist without scan.
+       Scan, taps, the tree, repair and hold fixing bring it to 61 to 71% and
+       widen the gap above the 84 um SRAMs to 21 um.
+     - serious
+     - The core is sized from the scan-inserted netlist plus measured growth,
+       and every channel is held to 12 um.
+     - Own layout check script on the placed layout, in CI
+   * - 9
+     - Hold-fix area at the top. 615 SRAM inputs need 50 ps of hold plus 10 ps
+       uncertainty against 35 to 43 ps from a scan flop at FF, about two
+       buffers a pin, over the limit.
+     - serious
+     - SRAM clock pins are about 40 ps ahead of their input registers, the
+       boundary registers hang on the trunk beside each partition, hold buffers
+       are allowed, and hold-fix area is reported by level, mode and corner.
+     - Own hold-fix area report from the first clock tree on (not yet run)
+   * - 10
+     - The throughput figure counted aligner starts, so a run that dropped 14 of
+       48 sections still printed 1,536.
+     - minor
+     - The workload fails unless every RB started leaves as a section with no
+       drop.
+     - ``workload`` itself
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A packet that arrives after its RB was started by the time-out carries a
+       tag equal to the last RB started. It was not older, so it started again
+       alone, updated the beam averages a second time from 16 antennas and cost
+       1,536 cycles.
+     - serious
+     - Every bank whose tag is equal to or older than the last RB started is
+       dropped and counted.
+     - ``late_packet``: late packet after a time-out start, ``STALE_DROPPED``
+       and averages checked
+   * - 2
+     - After a port reset alone the port side loaded the core's toggle and
+       refilled the bank that the core was still reading.
+     - serious
+     - The core drives a busy level for each bank it holds. After a port reset
+       the port side stays idle until both levels are low, then loads the
+       toggles.
+     - ``reset_port``
+   * - 3
+     - Dropping a back-pressured head section after ``tx_tvalid`` has risen
+       breaks the AXI4-Stream rule that an offered beat is held until accepted.
+     - serious
+     - Only head sections not yet offered are dropped. An offered section is
+       sent whole.
+     - ``release``: stream rule assertion and back-pressure on an offered
+       section
+   * - 4
+     - A core reset cleared ``rx_tready`` asynchronously while the port was
+       sampling it, so the port and the ingress could see different handshakes.
+     - serious
+     - The core reset lowers ``rx_tready`` synchronously through a port-clock
+       synchronizer, and the core logic is cleared 16 core cycles later.
+     - ``reset_core`` with the no-beat-in-reset assertion
+   * - 5
+     - A packet with a timestamp far in the future became the last RB started
+       after the time-out, and every later bank was dropped as older.
+     - serious
+     - A bank whose timestamp is more than ``HORIZON`` ahead of the air time is
+       dropped and counted before it is compared.
+     - ``late_packet``: a timestamp 2^50 ahead, ``AHEAD_DROPPED`` and later
+       traffic checked

@@ -1,0 +1,221 @@
+hesdin-bsr plan
+===============
+
+hesdin-bsr is one slice of an uplink beamspace section reducer. It takes
+block-floating-point samples of 64 antennas on four fronthaul ports, forms 32 DFT
+beams for each of 24 resource blocks (RBs) of a symbol, keeps the eight strongest
+beams of each RB, recompresses them and releases them as sections on one egress
+stream at air time. It is built in ASAP7 for a core clock of 1.125 GHz
+(888.9 ps). The ports, formats and registers are specified in the interface page;
+this page describes how the block works, how it is clocked and reset, and how it
+is laid out.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - partition
+     - ``bsr_partition``
+     - ``u_part0`` to ``u_part3``, identical
+     - 23,000
+     - 2 x ``fakeregfile_128x64``, 1 x ``fakeram7_128x64``
+   * - top
+     - ``bsr_top``
+     -
+     - 16,000 of its own
+     - 2 x ``fakeram_256x64``, 3 x ``fakeram_256x128``, 1 x ``fakeram_32x46``
+
+The partition is hardened once and placed four times. It takes no parameter from
+the top. Its number of MAC columns is fixed in the shared package.
+
+Data flow
+---------
+
+One RB is 12 subcarriers. A partition holds 16 antennas, so an RB is 192 complex
+samples a partition. A MAC column forms one beam a cycle, and the four columns
+take 192 x 8 = 1,536 cycles an RB. A symbol of 35.7 us holds 40,179 core cycles,
+and its 24 RBs need 36,864, which leaves 8% free.
+
+Partition
+~~~~~~~~~
+
+``ingress`` (port clock)
+   Takes one packet an RB, checks its form, decompresses the samples and writes
+   them into the free grid bank in arrival order. Word a x 6 + k / 2 of a bank
+   holds subcarriers k and k + 1 of antenna a, with I(k) in bits 15:0, Q(k) in
+   31:16, I(k + 1) in 47:32 and Q(k + 1) in 63:48. A packet's 56 payload beats
+   give 96 words, so the ingress stages beats and lowers ``rx_tready`` while the
+   staging is full. It takes about 100 port cycles (256 ns) an RB, against
+   1,365 ns in the core. The header is kept with the bank as its tag.
+
+``decompress`` (port clock)
+   Shifts each 9-bit mantissa left by its antenna's exponent into 16 bits, and
+   saturates when the exponent is above 7.
+
+Grid banks
+   Two ``fakeregfile_128x64``, written in the port clock and read in the core
+   clock, used in turn. A bank passes from the port side to the core side and
+   back by the handshake described below.
+
+Codebook
+   One ``fakeram7_128x64`` in the core clock, written by the top between RBs.
+
+``mac_array`` (core clock)
+   Reads one grid word and one codebook word a cycle, in the order beam group,
+   subcarrier, antenna. Each of the four columns multiplies the sample by the
+   conjugate weight, rounds the product to 20 bits and adds 16 antennas in a
+   24-bit accumulator. The accumulate loop (the 24-bit add and its clear mux)
+   takes one cycle. The multipliers are pipelined.
+
+``psum_out`` (core clock)
+   Serializes the four column results of one subcarrier onto the partial-sum
+   port, one beam a cycle.
+
+Top
+~~~
+
+``reg_port`` (register clock to core clock)
+   Registers each request and passes it into the core clock by a
+   request/acknowledge handshake with held data. The registers and counters live
+   in the core clock.
+
+``aligner``
+   Starts an RB when every partition taking part offers a bank, drops banks that
+   are stale or too far ahead, and starts without the slow partitions after the
+   time-out (interface page, resource-block alignment).
+
+``beam_sum``
+   Adds the four partial sums, scales them to 16 bits and writes the two
+   ``fakeram_256x64`` beam banks, one an RB in turn, at word beam x 6 +
+   subcarrier / 2. The partials of all four partitions pass the same number of
+   register stages.
+
+``power_avg``
+   On SRS occasions, sums each beam's power over the RB and updates its running
+   average in ``fakeram_256x128``, word RB x 8 + beam / 4, beam b mod 4 in bits
+   32(b mod 4) + 31 : 32(b mod 4).
+
+``beam_select``
+   Keeps the eight strongest averaged beams of an RB in ``fakeram_32x46``, word
+   RB: entry j in bits 5j + 4 : 5j, valid in bit 40.
+
+``recompress``
+   During the next RB, reads the eight listed beams from the beam bank, finds an
+   exponent for each and packs the section.
+
+``section_queue``
+   A circular buffer of 512 words of 128 bits in two ``fakeram_256x128``, 15
+   words a section: word 0 holds beats 1 and 0 (beat 0 in bits 63:0), word i
+   holds beats 2i + 1 and 2i. It holds 34 sections.
+
+``egress``
+   Holds the head section's first words in registers, compares the registered
+   air time with its timestamp and sends it at air time.
+
+Bank handshake
+--------------
+
+Each bank b has a toggle on each side. The port side flips ``port_toggle[b]``
+when it passes a full bank to the core, and the core side flips
+``core_toggle[b]`` when it returns the bank, after its last read or a drop. The
+bank is free for the port side while the two agree and belongs to the core side
+while they differ. Each side sees the other's toggles through two-flop
+synchronizers. The bank's tag is held in port-domain registers that change only
+while the bank is free, so the core side reads it as held data.
+
+The core side also drives a level ``core_busy[b]`` that is high from the cycle it
+takes bank b until one cycle after it flips ``core_toggle[b]``. It passes to the
+port side through a synchronizer.
+
+A reset of one side alone leaves the other side's state and banks alone:
+
+* After a port reset, the port side waits until both ``core_busy`` levels have
+  been low for four port cycles, then loads its toggles from the synchronized
+  core toggles and, two cycles later, raises ``port_up``. The core side takes no
+  new bank while the synchronized ``port_up`` is low, and finishes and returns
+  the bank it holds.
+* After a core reset, the core side loads its toggles from the synchronized port
+  toggles, which returns every bank that the port had passed to it, and then
+  raises ``core_up``. The port side starts no new bank and keeps ``rx_tready``
+  low while the synchronized ``core_up`` is low.
+
+A bank that the port was filling when the core was reset is filled and passed on
+normally once ``core_up`` is high again.
+
+Resets
+------
+
+Each domain has its own reset pin. Each level synchronizes the release of the
+resets it uses with two asynchronously cleared flops, which ``test_mode``
+bypasses. Functional registers use the synchronized reset synchronously, or have
+no reset, so that each can become a scan flop. The core reset of each level is
+delayed by 16 cycles after its synchronizer, so that the port sides see the core
+reset through their own synchronizers and lower ``rx_tready`` first.
+
+``rx_tready`` is the only functional register with an asynchronous clear, by the
+raw port reset. It also falls synchronously while the synchronized core reset is
+active, while no bank is free and while the staging is full.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func period
+     - shift, capture
+   * - ``core_clk``
+     - ``core_clk``, southwest corner
+     - 888.9 ps
+     - 10 ns
+   * - ``port_clk0`` to ``port_clk3``
+     - north edge above partition N
+     - 2,560 ps
+     - ``core_clk`` through the test mux
+   * - ``cfg_clk``
+     - west edge
+     - 5,000 ps
+     - ``core_clk`` through the test mux
+
+Every crossing uses a two-flop synchronizer for a level, a toggle synchronizer
+for a pulse or a bank handshake, or a request/acknowledge handshake with held
+data.
+
+``core_clk`` reaches every core register of both levels 595 ps after the corner
+pin, with 100 ps of skew over the hierarchy and 80 ps inside a partition. The
+top's trunk runs from the southwest corner along the channel south of the
+partitions and reaches the four partition pins with equal latency, about 230 ps.
+Each partition's own tree takes the remaining 365 ps. The top's registers at
+each partition boundary hang on the trunk beside that partition's pin.
+
+Each port clock reaches its registers 350 ps after its north-edge pin, with
+80 ps of skew. The test mux sits at the root of the port tree inside the
+partition, and its test input is a branch from the partition's ``core_clk`` pin
+balanced to the partition's core registers.
+
+SRAM clock pins are taken off the tree before clock tree synthesis and joined to
+the register tree of their domain afterwards, about 40 ps ahead of their input
+registers, which meets the 50 ps input hold of every macro pin.
+
+Clock gates (``ICGx1``, test enable from ``scan_en``) sit behind a wrapper and
+gate the MAC array, the ingress datapath and the top's datapath stages while
+they are idle.
+
+Scan
+----
+
+Scan flops (``SDFH``) replace the plain flops after the floorplan, and the chains
+are stitched by location after the first global placement. Each partition has
+four chains, one for its port domain and three for its core domain, and the top
+has four, one of them for the register clock domain. No chain ends on the first
+stage of a synchronizer. In ``shift`` and ``capture``, ``test_mode`` is 1, every
+clock is ``core_clk`` at 10 ns and the reset synchronizers are bypassed.
