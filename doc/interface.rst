@@ -262,7 +262,9 @@ aligner works every cycle in this order:
    bank without an RB start, the oldest tag offered starts with the partitions
    that hold it, and the others taking part count in ``MISSING``.
 
-An RB starts at most once every 1,536 cycles. A missing partition's partial sums
+A bank offered by a partition that is not taking part is returned unprocessed
+and counted nowhere, so that a port reset never waits on it. An RB starts at
+most once every 1,536 cycles. A missing partition's partial sums
 count as zero, and its bit is set in the section header, as is the bit of every
 partition not taking part.
 
@@ -272,8 +274,9 @@ Register port
 A master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and
 holds all four until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack`` is high. The master then lowers ``reg_req``, and ``reg_ack`` falls
-one to four cycles later. The next request may start once ``reg_ack`` is low.
-An access takes about 20 ``cfg_clk`` cycles.
+one cycle later. The next request may start once ``reg_ack`` is low. An access
+takes about four ``cfg_clk`` cycles from ``reg_req`` to ``reg_ack``, and longer while
+a codebook write waits for the end of an RB.
 
 ``reg_ack`` stays low while the register port or the core logic is in reset. A
 request that is waiting when the core logic is reset completes after the core
@@ -359,7 +362,8 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - ``LAST_START``
      - RO
      - 0
-     - Registered air time at the last RB start, low and high word
+     - Registered air time at the last RB start, low and high word. Both
+       ``FIRST_START`` and ``LAST_START`` are cleared with the counters.
    * - 0x020 + N
      - ``MALFORMED`` N
      - RO

@@ -1,0 +1,292 @@
+// Egress at air time
+module egress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [63:0]  air_time,
+
+  // section queue
+  input  logic         section_committed,
+  output logic         section_release,
+  output logic         read_request,
+  output logic [8:0]   read_address,
+  output logic [1:0]   read_tag,
+  input  logic         read_valid,
+  input  logic [1:0]   read_valid_tag,
+  input  logic [127:0] read_data,
+
+  // stream out
+  output logic [63:0]  tx_tdata,
+  output logic         tx_tvalid,
+  output logic         tx_tlast,
+  input  logic         tx_tready,
+
+  // counter events
+  output logic         egress_late,
+  output logic         section_sent
+);
+
+  localparam logic [8:0] SECTION_SIZE = 9'(bsr_pkg::SECTION_WORDS);
+  localparam logic [3:0] LAST_WORD = 4'(bsr_pkg::SECTION_WORDS - 1);
+  localparam logic [4:0] LAST_BEAT = 5'(bsr_pkg::SECTION_BEATS - 1);
+  localparam logic [1:0] TAG_STREAM = 2'd0;
+  localparam logic [1:0] TAG_HEAD_0 = 2'd1;
+  localparam logic [1:0] TAG_HEAD_1 = 2'd2;
+  localparam int FIFO_DEPTH = 4;
+
+  logic [5:0]   available;
+  logic [8:0]   head_base;
+  logic [1:0]   head_requested;
+  logic [1:0]   head_loaded;
+  logic [127:0] head_word [2];
+  logic [63:0]  head_time_plus_3;
+  logic         flags_valid;
+  logic         due;
+  logic         late;
+
+  logic         sending;
+  logic [8:0]   send_base;
+  logic [3:0]   stream_index;
+  logic [2:0]   in_flight;
+  logic [4:0]   next_beat;
+  logic [63:0]  high_half;
+
+  logic [127:0] fifo [FIFO_DEPTH];
+  logic [1:0]   fifo_write;
+  logic [1:0]   fifo_read;
+  logic [2:0]   fifo_count;
+
+  logic [5:0]   finished_front;
+  logic [5:0]   finished_back;
+
+  logic         accepted;
+  logic         done;
+  logic         launch;
+  logic         drop;
+  logic         take;
+  logic         stream_return;
+  logic         word_ready;
+  logic [127:0] word_out;
+  logic         load_odd;
+  logic         load_even;
+  logic         pop;
+  logic         push;
+  logic         issue_stream;
+  logic         issue_head;
+  logic         release_now;
+
+  // ---------------------------------------------------------------------
+  // Head section
+
+  assign accepted = tx_tvalid && tx_tready;
+  assign done = accepted && tx_tlast;
+  assign drop = flags_valid && late;
+  assign launch = flags_valid && due && !late && (!sending || done);
+  assign take = launch || drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available <= '0;
+    end else begin
+      available <= available + 6'(section_committed) - 6'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_base <= '0;
+      head_requested <= '0;
+      head_loaded <= '0;
+      flags_valid <= 1'b0;
+    end else if (take) begin
+      head_base <= (head_base + SECTION_SIZE);
+      head_requested <= '0;
+      head_loaded <= '0;
+      flags_valid <= 1'b0;
+    end else begin
+      if (issue_head) begin
+        head_requested <= head_requested | (head_requested[0] ? 2'b10 : 2'b01);
+      end
+      if (read_valid && read_valid_tag == TAG_HEAD_0) begin
+        head_loaded[0] <= 1'b1;
+      end
+      if (read_valid && read_valid_tag == TAG_HEAD_1) begin
+        head_loaded[1] <= 1'b1;
+      end
+      flags_valid <= (head_loaded == 2'b11);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_valid_tag == TAG_HEAD_0) begin
+      head_word[0] <= read_data;
+    end
+    if (read_valid && read_valid_tag == TAG_HEAD_1) begin
+      head_word[1] <= read_data;
+    end
+  end
+
+  // Compare the air time with T and T + 3 in the cycle before the launch,
+  // so that an idle egress offers at T + 3 and never after T + 5.
+  always_ff @(posedge clk) begin
+    head_time_plus_3 <= head_word[0][63:0] + 64'd3;
+    due <= (air_time >= head_word[0][63:0]);
+    late <= (air_time >= head_time_plus_3);
+  end
+
+  // ---------------------------------------------------------------------
+  // Read requests
+
+  assign issue_stream = sending && (stream_index <= LAST_WORD) && ((3'(fifo_count) + in_flight) < 3'(FIFO_DEPTH)) && !launch;
+  assign issue_head = !issue_stream && !take && (available != 6'd0) && (head_requested != 2'b11);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_request <= 1'b0;
+    end else begin
+      read_request <= issue_stream || issue_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_stream) begin
+      read_address <= send_base + 9'(stream_index);
+      read_tag <= TAG_STREAM;
+    end else begin
+      read_address <= head_base + 9'(head_requested[0]);
+      read_tag <= head_requested[0] ? TAG_HEAD_1 : TAG_HEAD_0;
+    end
+  end
+
+  assign stream_return = read_valid && read_valid_tag == TAG_STREAM;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 3'(issue_stream) - 3'(stream_return);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Word buffer
+
+  assign word_ready = (fifo_count != 3'd0) || stream_return;
+  assign word_out = (fifo_count != 3'd0) ? fifo[fifo_read] : read_data;
+  assign push = launch || (stream_return && !(pop && fifo_count == 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[fifo_write] <= launch ? head_word[1] : read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (push) begin
+        fifo_write <= fifo_write + 1'b1;
+      end
+      if (pop && fifo_count != 3'd0) begin
+        fifo_read <= fifo_read + 1'b1;
+      end
+      fifo_count <= fifo_count + 3'(push) - 3'(pop && fifo_count != 3'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Output beats
+
+  assign load_odd = sending && !launch && next_beat[0] && (next_beat <= LAST_BEAT) && (!tx_tvalid || tx_tready);
+  assign load_even = sending && !launch && !next_beat[0] && (next_beat <= LAST_BEAT) && word_ready && (!tx_tvalid || tx_tready);
+  assign pop = load_even;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_tvalid <= 1'b0;
+      tx_tlast <= 1'b0;
+      sending <= 1'b0;
+      next_beat <= '0;
+    end else if (launch) begin
+      tx_tvalid <= 1'b1;
+      tx_tlast <= 1'b0;
+      sending <= 1'b1;
+      next_beat <= 5'd1;
+    end else if (load_odd || load_even) begin
+      tx_tvalid <= 1'b1;
+      tx_tlast <= (next_beat == LAST_BEAT);
+      next_beat <= next_beat + 1'b1;
+    end else if (accepted) begin
+      tx_tvalid <= 1'b0;
+      tx_tlast <= 1'b0;
+      if (done) begin
+        sending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      tx_tdata <= head_word[0][63:0];
+      high_half <= head_word[0][127:64];
+    end else if (load_odd) begin
+      tx_tdata <= high_half;
+    end else if (load_even) begin
+      tx_tdata <= word_out[63:0];
+      high_half <= word_out[127:64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_index <= '0;
+    end else if (launch) begin
+      stream_index <= 4'd2;
+    end else if (issue_stream) begin
+      stream_index <= stream_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      send_base <= head_base;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Release in queue order
+
+  // A head dropped behind the section being sent is released only after
+  // that section, because the queue frees words from its oldest end.
+  assign release_now = (finished_front != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished_front <= '0;
+      finished_back <= '0;
+      section_release <= 1'b0;
+    end else begin
+      section_release <= release_now;
+      if (done) begin
+        finished_front <= finished_front + 6'd1 + finished_back + 6'(drop) - 6'(release_now);
+        finished_back <= '0;
+      end else begin
+        finished_front <= finished_front + 6'(drop && !sending) - 6'(release_now);
+        finished_back <= finished_back + 6'(drop && sending);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_late <= 1'b0;
+      section_sent <= 1'b0;
+    end else begin
+      egress_late <= drop;
+      section_sent <= done;
+    end
+  end
+
+endmodule
