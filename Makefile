@@ -1,0 +1,109 @@
+# hesdin-bsr build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME ?= /opt/orfs/flow
+LEVEL ?= bsr_partition
+BUILD ?= build
+LEVELS := bsr_partition bsr_top
+STAGES := floorplan pdn scan place_global stitch place_detail
+
+include $(sort $(wildcard tools/*.mk))
+
+# Pictures come from the open tool, which reads the DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+.PHONY: all $(STAGES) report picture abstract check ci-flow clean-layout \
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,synth $(STAGES) report picture abstract check))
+
+all: $(addsuffix -report,$(LEVELS)) $(addsuffix -picture,$(LEVELS))
+
+# Stages of LEVEL; synth itself comes from the synthesis rules
+$(STAGES) report picture abstract check: %: $(LEVEL)-%
+
+# Run one stage of a level and keep its log
+# $(1): level, $(2): script
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "== $(1): $(2)"
+	@start=$$SECONDS; \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) $(or $(3),flow/$(2).tcl) > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
+	status=$$?; \
+	grep -E '^(FLOW|CHECK|\[ERROR|Error)' $(BUILD)/$(1)/logs/$(2).log; \
+	echo "== $(1): $(2) ended with $$status after $$((SECONDS - start)) s"; \
+	exit $$status
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/%.cfg.tcl
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v constraints/%_func.sdc $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/place_macros.tcl flow/place_pins.tcl
+	$(call run_stage,$*,floorplan)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb flow/pdn.tcl
+	$(call run_stage,$*,pdn)
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/pdn.odb flow/scan_swap.tcl scripts/check_scan_twins.py
+	python3 scripts/check_scan_twins.py
+	$(call run_stage,$*,scan_swap)
+
+$(BUILD)/%/place_global.odb: $(BUILD)/%/scan.odb flow/place_global.tcl flow/load.tcl
+	$(call run_stage,$*,place_global)
+
+$(BUILD)/%/stitch.odb: $(BUILD)/%/place_global.odb flow/scan_stitch.tcl
+	$(call run_stage,$*,scan_stitch)
+
+$(BUILD)/%/place_detail.odb: $(BUILD)/%/stitch.odb flow/place_detail.tcl flow/load.tcl
+	$(call run_stage,$*,place_detail)
+
+$(BUILD)/%/place_detail.def: $(BUILD)/%/place_detail.odb ;
+
+$(BUILD)/%/reports/place_detail.metrics: $(BUILD)/%/place_detail.odb flow/report_placed.tcl
+	$(call run_stage,$*,report_placed)
+
+$(BUILD)/%/place_detail.png: $(BUILD)/%/place_detail.def flow/picture.tcl
+	@echo "== $*: picture"
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PICTURE) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@grep -E '^FLOW' $(BUILD)/$*/logs/picture.log
+
+# The top places the partition as a block from its abstract and timing view
+$(BUILD)/bsr_partition/views/bsr_partition.lef: $(BUILD)/bsr_partition/place_detail.odb flow/abstract.tcl
+	$(call run_stage,bsr_partition,abstract)
+
+$(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/views/bsr_partition.lef
+
+# Check a stage against the floorplan and scan targets
+$(BUILD)/%/reports/check_place_detail.txt: export STAGE = place_detail
+$(BUILD)/%/reports/check_place_detail.txt: $(BUILD)/%/place_detail.odb scripts/check_layout.tcl
+	$(call run_stage,$*,check_place_detail,scripts/check_layout.tcl)
+	@mkdir -p $(@D) && grep -E '^CHECK' $(BUILD)/$*/logs/check_place_detail.log > $@
+
+$(BUILD)/%/reports/check_place_global.txt: export STAGE = place_global
+$(BUILD)/%/reports/check_place_global.txt: $(BUILD)/%/place_global.odb scripts/check_layout.tcl
+	$(call run_stage,$*,check_place_global,scripts/check_layout.tcl)
+	@mkdir -p $(@D) && grep -E '^CHECK' $(BUILD)/$*/logs/check_place_global.log > $@
+
+# Targets by level and stage
+define level_targets
+$(1)-synth: $(BUILD)/$(1)/synth/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-scan: $(BUILD)/$(1)/scan.odb
+$(1)-place_global: $(BUILD)/$(1)/place_global.odb
+$(1)-stitch: $(BUILD)/$(1)/stitch.odb
+$(1)-place_detail: $(BUILD)/$(1)/place_detail.odb
+$(1)-report: $(BUILD)/$(1)/reports/place_detail.metrics
+$(1)-picture: $(BUILD)/$(1)/place_detail.png
+$(1)-check: $(BUILD)/$(1)/reports/check_place_detail.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+bsr_partition-abstract: $(BUILD)/bsr_partition/views/bsr_partition.lef
+
+# Partition through global placement, with its checks
+ci-flow: $(BUILD)/bsr_partition/reports/check_place_global.txt
+
+clean-layout:
+	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch,$(BUILD)/$(level)/$(stage).odb))

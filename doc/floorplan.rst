@@ -1,0 +1,278 @@
+Floorplan
+=========
+
+The partition and the top are laid out by one set of stage scripts in
+``flow/``, driven by make. Each level has its own settings file
+(``flow/bsr_partition.cfg.tcl`` and ``flow/bsr_top.cfg.tcl``) that holds the
+outline rule, the macro plan, the pin plan, the grid and the scan chains. The
+scripts find macros and ports by query and compute their places from the
+outline, so the plan follows the netlist as the RTL changes.
+
+Running the flow
+----------------
+
+You run a stage of a level as ``make LEVEL-STAGE``, for example
+``make bsr_partition-place_global``. Every stage reads the database of the one
+before it and writes its own under ``build/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan.odb``: outline, rows, tracks, macros, pins, taps
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``: rails, straps and supply pins
+   * - ``scan``
+     - ``flow/scan_swap.tcl``
+     - ``scan.odb`` and ``scan.v``: scan flops in place of plain flops
+   * - ``place_global``
+     - ``flow/place_global.tcl``
+     - ``place_global.odb``, ``.def`` and ``.v``
+   * - ``stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``stitch.odb`` and ``scan_chains.txt``
+   * - ``place_detail``
+     - ``flow/place_detail.tcl``
+     - ``place_detail.odb``, ``.def`` and ``.v``
+   * - ``report``
+     - ``flow/report_placed.tcl``
+     - ``reports/place_detail.rpt`` and ``reports/place_detail.metrics``
+   * - ``picture``
+     - ``flow/picture.tcl``
+     - ``place_detail.png``
+   * - ``abstract``
+     - ``flow/abstract.tcl``
+     - ``views/bsr_partition.lef`` and ``views/bsr_partition_slow.lib``
+   * - ``check``
+     - ``scripts/check_layout.tcl``
+     - ``reports/check_place_detail.txt``
+
+``make ci-flow`` takes the partition through global placement and runs the
+layout check on it. The top needs the partition's abstract and timing view,
+so ``make bsr_top-floorplan`` builds the partition first. The place and route
+tool is named in ``tools/pnr.mk``, and the pictures come from OpenROAD, which
+reads the DEF.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the standard cells, taps and macros over the core, and the
+routed partition must come to 54%. The core is sized from the netlist with
+every plain flop counted at the area of its scan twin, plus 12% for the
+taps, the clock tree, repair and hold fixing:
+
+   core area = (scan cell area x 1.12 + macro area) / 0.54
+
+The core is square, rounded up to whole sites and rows, with 1.08 um between
+core and die on every side. ``core_size`` in the settings freezes the outline
+once the RTL is frozen.
+
+.. list-table:: Outline of the current netlist (run place-partition-1)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan cell area
+     - 1,732.4 um2 (2,060 flops)
+   * - Macro area
+     - 922.9 um2
+   * - Core needed
+     - 5,302 um2
+   * - Core
+     - 72.846 x 72.900 um (5,310 um2)
+   * - Die
+     - 75.006 x 75.060 um
+
+This is below the first estimate of about 8,000 um2, because the netlist is
+smaller than the 23,000 cells planned. The outline is recomputed on every
+synthesis until it is frozen.
+
+Macros
+~~~~~~
+
+The two grid regfiles stand in a column against the west core edge, centred
+on the core's height, mirrored (``MY``) so that their pins face east towards
+the MAC array. The codebook stands against the east core edge, centred on the
+core's height, unmirrored so that its pins face west. The fakeram pins are all
+on one edge in M4, and the rows in front of them stay open for the hold
+buffers of each input. Every macro has a 2 um halo in which no row is left,
+and the macros stand flush with the core edge, so no row beside them is short
+enough to lose its taps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``port_clk``, ``rst_port_n``, ``rx_*``
+     - north
+     - M5
+   * - every other signal port
+     - south
+     - M5
+   * - ``VDD``, ``VSS``
+     - M6 straps
+     - M6
+
+The pins are first spread along their edge and placed again after a first
+global placement, where the logic wants them.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow the rows at a pitch of 0.54 um. M5 straps (0.12 um at
+5.4 um) and M6 straps (0.288 um at 5.4 um) cross the core, and the M6 straps
+are the partition's supply pins. The macros' M4 supply pins join the M5
+straps through their own macro grid. The grid stays at or below M6, the
+partition's top routing layer. Its static drop has not yet been analysed
+against the 1% share of the partition.
+
+Scan
+~~~~
+
+After the floorplan, every plain flop is replaced by its scan twin under the
+same name (``DFFHQNx1`` by ``SDFHx1`` and so on). ``SDFH`` with SE low stores
+``!D`` and gives it on QN, as ``DFFHQN`` does, so the function is unchanged.
+``scripts/check_scan_twins.py`` checks this for every pair from the Liberty
+functions before the swap runs. The asynchronously cleared flops (the reset
+synchronizers and ``rx_tready``) keep their cells. Until stitching, SI and SE
+are tied low.
+
+After the first global placement the flops are stitched by location. Each
+flop's domain is found by tracing its clock pin back through clock gates,
+muxes and buffers to a clock port. Chain 0 takes the ``port_clk`` domain and
+chains 1 to 3 split the ``core_clk`` domain into three stripes of equal
+count. Each stripe runs north on its west half and back south on its east
+half, so both ends lie near the south-edge scan pins. A chain never ends on a
+synchronizer's first stage. Every chain inverts at each flop, because
+``SDFHx1`` has only QN.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The die is a 2:1 rectangle. The four partitions hang in a row 5 um below the
+north die edge with 8 um channels between them, and the 84 um queue RAMs stand
+on the south core edge. The die height is therefore
+
+   height = 5 + partition height + 7 + 84 + 2.16
+
+rounded up to a row, where 7 um is the channel above the queue RAMs and
+2.16 um the gap between core and die. The width is twice the height, and the
+gap at each end of the partition row follows from it. The floorplan stops if
+that gap falls outside 0 to 12 um, which means the partition's aspect has to
+change.
+
+.. list-table:: Outline from the current partition
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition
+     - 75.006 x 75.060 um
+   * - Die
+     - 346.680 x 173.340 um
+   * - Gap at the ends of the row
+     - 11.33 um
+   * - Gap above the queue RAMs
+     - 7.12 um
+
+Macros
+~~~~~~
+
+Every SRAM stands on the south core edge and is only mirrored, never turned.
+The two beam banks stand 30 um apart under the middle of the partition row,
+facing ``beam_sum`` between them. The power RAM and the list RAM stand east of
+them and face west towards ``power_avg`` and ``beam_select``. The two queue
+RAMs stand against the east core edge, 26 um apart, facing the section queue
+and egress logic between them.
+
+A gap between two partitions or macros, or between one of them and the die
+edge, counts as a channel when it is narrower than 24 um, and every channel
+must be at most 12 um wide. Wider gaps hold logic.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``port_clkN``, ``rst_portN_n``, ``rxN_*``
+     - north, over partition N
+     - M5
+   * - ``cfg_clk``, ``rst_cfg_n``, ``reg_*``
+     - west
+     - M4
+   * - ``tx_*``, ``air_time*``
+     - east
+     - M4
+   * - ``core_clk``
+     - south, within 10 um of the southwest corner
+     - M5
+   * - every other signal port
+     - south
+     - M5
+
+Power grid
+~~~~~~~~~~
+
+The top has the partition's rails and M5 and M6 straps in its own area, and
+M7 straps (0.544 um at 10.8 um) over the whole die. The M7 straps join the
+partitions' M6 supply pins through a macro grid with a cut pitch of 0.078 um,
+which keeps the V6 cuts apart.
+
+Placement
+---------
+
+Global placement runs twice: once with the pins free, then, after the pins
+are placed again, driven by timing and routability at a target density of
+0.6. After stitching, detailed placement buffers the scan enable, repairs
+slew, load and setup, legalizes and mirrors cells for wire length.
+
+Placed timing is reported at the slow corner with the committed SDC, which
+carries the 5% OCV, the 10% derate on the typical-only macro views and the
+setup uncertainty of 3% of the period. Clocks are ideal until the clock tree
+is built. The target is a worst ``core_clk`` setup slack no worse than -44 ps
+on each level. The report also routes the placed design globally, without
+keeping the routes, to give an overflow figure.
+
+Layout check
+------------
+
+``scripts/check_layout.tcl`` holds a placed level to this page and to the
+limits. It fails on any of the following:
+
+* a constraint that matches nothing, or an unconstrained endpoint
+* a top routing layer or supply pin layer other than the limits', or a grid
+  shape above the top routing layer
+* a partition utilization outside 48.2% to 51.9% once placed, which leaves
+  4% to 12% of growth to the routed 54%
+* a macro outside the core, off the manufacturing grid, not fixed, overlapping
+  another, with a row or cell in its halo, off its planned edge, or with its
+  pins facing another side than planned
+* a pin off its planned edge or layer
+* a supply pin without a net, or a grid net with unconnected shapes
+* a top channel wider than 12 um
+* a plain flop left without scan, a chain other than planned, a chain that
+  mixes clock domains or ends on a synchronizer's first stage, a scan flop in
+  no chain, or an SE pin not driven from ``scan_en``
+
+Before stitching, the check instead requires every SI and SE pin to be tied
+low.

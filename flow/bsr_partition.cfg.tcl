@@ -1,0 +1,74 @@
+# Partition layout settings
+
+# Outline
+# The core is sized so that the routed partition comes to the utilization
+# target after the growth that taps, the clock tree, repair and hold fixing add.
+set utilization_target 0.54
+set utilization_growth 0.12
+set core_aspect 1.0
+set core_margin 1.08
+set core_size {}
+
+# The placed layout already holds the taps and the placement buffers, so
+# only the clock tree, repair and hold fixing are still to come.
+set placed_growth_min 0.04
+set placed_growth_max 0.12
+
+# Views
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeram7_128x64.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib $platform_dir/lib/NLDM/fakeram7_128x64.lib]
+
+# Macro plan
+# Each group is the instances of one master, sorted by name, placed against a
+# core edge and centred at a share of that edge's length. Pins face the given side.
+set macro_groups {
+  {master fakeregfile_128x64 edge west along 0.50 pins {east east}}
+  {master fakeram7_128x64    edge east along 0.50 pins {west}}
+}
+set macro_halo 2.0
+
+# Pin plan
+# The first pattern that matches a port gives its edge. North and south pins
+# use the vertical pin layer, east and west pins the horizontal one.
+set pin_plan {
+  {ports {port_clk rst_port_n rx_*} edge north}
+  {ports {*}                        edge south}
+}
+set pin_spacing_tracks 2
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set supply_pin_layer M6
+set grid_straps {
+  {layer M5 width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
+  {layer M6 width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set macro_grids {
+  {cells {fakeregfile_128x64 fakeram7_128x64} connect {M4 M5}}
+}
+
+# Routing
+set max_routing_layer M6
+
+# Scan
+# Chain i runs from scan_in[i] to scan_out[i]. Each domain is named by the
+# clock port that its registers trace back to, past clock gates and muxes.
+set scan_chains {
+  {chain 0 domain port_clk}
+  {chain 1 domain core_clk}
+  {chain 2 domain core_clk}
+  {chain 3 domain core_clk}
+}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stage {*.stage1*}
+set test_clock core_clk
+set scan_band 5.0
+set clock_keep_cells {*u_icg* *clock_mux*}
+
+# Placement
+set place_density 0.60

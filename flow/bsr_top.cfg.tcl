@@ -1,0 +1,88 @@
+# Top layout settings
+
+# Outline
+# The die is a 2:1 rectangle around a row of four partitions along the north
+# edge. The gap at the row's ends follows from the partition size, the gap
+# above the tall queue RAMs and the 2:1 aspect.
+set block_master bsr_partition
+set block_count 4
+set block_channel 8.0
+set block_north_gap 5.0
+set south_channel 7.0
+set south_macro_height 84.0
+set die_aspect 0.5
+set core_margin 2.16
+set channel_max 12.0
+
+# Views
+set partition_views $flow_build/../bsr_partition/views
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_32x46.lef $partition_views/bsr_partition.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_32x46.lib $partition_views/bsr_partition_slow.lib]
+
+# Macro plan
+# The partitions hang 5 um below the die's north edge with 8 um channels. The
+# SRAMs stand on the south core edge with their pins towards their logic: the
+# beam banks face beam_sum between them, the power and list RAMs face
+# power_avg and beam_select to their west, and the queue RAMs face the
+# section_queue and egress logic between them at the east edge.
+set macro_groups [list \
+  [list master bsr_partition edge north along 0.50 gap $block_channel \
+     inset [expr {$block_north_gap - $core_margin}] pins {south south south south}] \
+  {master fakeram_256x64 edge south along 0.50 gap 30.0 pins {east west}} \
+  {master fakeram_256x128 match *power_avg* edge south along 0.64 pins {west}} \
+  {master fakeram_32x46 edge south along 0.70 pins {west}} \
+  {master fakeram_256x128 match *section_queue* edge south along 1.00 gap 26.0 pins {east west}}]
+set macro_halo 2.0
+
+# Pin plan
+set pin_plan {
+  {ports {port_clk0 rst_port0_n rx0_*} edge north over u_part0}
+  {ports {port_clk1 rst_port1_n rx1_*} edge north over u_part1}
+  {ports {port_clk2 rst_port2_n rx2_*} edge north over u_part2}
+  {ports {port_clk3 rst_port3_n rx3_*} edge north over u_part3}
+  {ports {cfg_clk rst_cfg_n reg_*}     edge west}
+  {ports {tx_* air_time*}              edge east}
+  {ports {core_clk}                    edge south span {0 10}}
+  {ports {*}                           edge south}
+}
+set pin_spacing_tracks 2
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# The top's M7 straps cross the partitions and join their M6 supply pins.
+set supply_pin_layer M7
+set grid_straps {
+  {layer M5 width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
+  {layer M6 width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
+  {layer M7 width 0.544 spacing 0.096 pitch 10.80 offset 1.000}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
+set macro_grids {
+  {cells {fakeram_256x64 fakeram_256x128 fakeram_32x46} connect {M4 M5}}
+  {cells {bsr_partition} connect {M6 M7} cut_pitch {0.078 0.078}}
+}
+
+# Routing
+set max_routing_layer M7
+
+# Scan
+set scan_chains {
+  {chain 16 domain cfg_clk}
+  {chain 17 domain core_clk}
+  {chain 18 domain core_clk}
+  {chain 19 domain core_clk}
+}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stage {*.stage1*}
+set test_clock core_clk
+set scan_band 5.0
+set clock_keep_cells {*u_icg* *clock_mux*}
+
+# Placement
+set place_density 0.60
