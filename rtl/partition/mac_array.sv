@@ -37,14 +37,22 @@ module mac_array
   localparam int SUM_WIDTH = 2 * ACCUMULATOR_WIDTH;
   localparam int WEIGHT_PAIR = 2 * WEIGHT_WIDTH;
 
-  // Stop other column counts at elaboration. Codebook word g x 16 + a holds
-  // exactly beams 4g to 4g + 3, so each column reads its own weight from it.
-  if (MAC_COLUMNS * WEIGHT_PAIR != 64) begin : g_column_check
-    $error("mac_array: the codebook layout needs 4 columns");
+  // Stop other column counts at elaboration. Four columns read one codebook
+  // word a cycle, and five take their weights from the weight buffer.
+  if (MAC_COLUMNS != 4 && MAC_COLUMNS != 5) begin : g_column_check
+    $error("mac_array: 4 or 5 columns only");
   end
 
+  // Each column count leaves the controls of the other unread
+  /* verilator lint_off UNUSEDSIGNAL */
   logic       weight_read;
   logic [6:0] weight_address;
+  logic       group_start;
+  logic       group_final;
+  logic       sample_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       codebook_read;
+  logic [6:0] codebook_read_address;
   logic       sample_odd;
   logic       accumulate_clear;
   logic       datapath_enable;
@@ -64,7 +72,7 @@ module mac_array
 
   logic                         datapath_clk;
   logic [2*SAMPLE_WIDTH-1:0]    sample;
-  logic [63:0]                  weight_word;
+  logic [MAC_COLUMNS*WEIGHT_PAIR-1:0] weight_word;
   logic [MAC_COLUMNS-1:0][SUM_WIDTH-1:0] column_sum;
 
   mac_sequencer u_sequencer (
@@ -79,6 +87,9 @@ module mac_array
     .release_bank      (release_bank),
     .weight_read       (weight_read),
     .weight_address    (weight_address),
+    .group_start       (group_start),
+    .group_final       (group_final),
+    .sample_valid      (sample_valid),
     .sample_odd        (sample_odd),
     .accumulate_clear  (accumulate_clear),
     .datapath_enable   (datapath_enable),
@@ -95,13 +106,13 @@ module mac_array
       codebook_enable <= 1'b0;
       codebook_write <= 1'b0;
     end else begin
-      codebook_enable <= cb_we | weight_read;
+      codebook_enable <= cb_we | codebook_read;
       codebook_write <= cb_we;
     end
   end
 
   always_ff @(posedge clk) begin
-    codebook_address <= cb_we ? cb_addr : weight_address;
+    codebook_address <= cb_we ? cb_addr : codebook_read_address;
     codebook_write_data <= cb_wdata;
   end
 
@@ -122,10 +133,44 @@ module mac_array
     .gated_clk   (datapath_clk)
   );
 
-  // Capture the weights and this subcarrier's sample
+  // Capture this subcarrier's sample
   always_ff @(posedge datapath_clk) begin
-    weight_word <= codebook_read_data;
     sample <= sample_odd ? grid_read_data[63:32] : grid_read_data[31:0];
+  end
+
+  if (MAC_COLUMNS == 4) begin : g_direct
+
+    // Read the group's word for each antenna beside the grid
+    assign codebook_read = weight_read;
+    assign codebook_read_address = weight_address;
+
+    always_ff @(posedge datapath_clk) begin
+      weight_word <= codebook_read_data;
+    end
+
+  end else begin : g_buffered
+
+    logic [MAC_COLUMNS*WEIGHT_PAIR-1:0] buffer_weights;
+
+    // Load each group's weights one group ahead
+    weight_buffer u_weight_buffer (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .load_first   (start),
+      .load_next    (group_start & ~group_final),
+      .read         (codebook_read),
+      .read_address (codebook_read_address),
+      .read_data    (codebook_read_data),
+      .swap         (group_start),
+      .advance      (sample_valid),
+      .weights      (buffer_weights)
+    );
+
+    always_ff @(posedge datapath_clk) begin
+      weight_word <= buffer_weights;
+    end
+
   end
 
   // Form one beam in each column

@@ -16,11 +16,16 @@ module mac_sequencer
   output logic                           bank_release,
   output logic                           release_bank,
 
-  // codebook read
+  // codebook read, with four columns
   output logic                           weight_read,
   output logic [6:0]                     weight_address,
 
+  // weight buffer, with five columns
+  output logic                           group_start,
+  output logic                           group_final,
+
   // datapath control
+  output logic                           sample_valid,
   output logic                           sample_odd,
   output logic                           accumulate_clear,
   output logic                           datapath_enable,
@@ -32,7 +37,7 @@ module mac_sequencer
 );
 
   // Pipeline stages, counted from the counters (stage 0). The grid word and
-  // the codebook word both land in array registers at the end of SELECT_STAGE,
+  // the weights both land in array registers at the end of SELECT_STAGE,
   // and the column pipeline adds a product, a rounding and an accumulate stage.
   localparam int SELECT_STAGE = 3;
   localparam int CLEAR_STAGE = SELECT_STAGE + 3;
@@ -59,6 +64,10 @@ module mac_sequencer
   logic last_subcarrier;
   logic last_group;
 
+  logic launch;
+  logic launch_bank;
+  logic launch_pending;
+
   tag_t tag [1:READY_STAGE];
 
   assign last_antenna = antenna == 4'(ANTENNAS - 1);
@@ -73,12 +82,12 @@ module mac_sequencer
       subcarrier <= '0;
       antenna <= '0;
       bank <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       running <= 1'b1;
       beam_group <= '0;
       subcarrier <= '0;
       antenna <= '0;
-      bank <= start_bank;
+      bank <= launch_bank;
     end else if (running) begin
       antenna <= last_antenna ? '0 : antenna + 4'd1;
       if (last_antenna) begin
@@ -93,22 +102,94 @@ module mac_sequencer
     end
   end
 
-  // Issue the grid and codebook addresses
+  // Issue the grid address
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grid_read <= 1'b0;
       grid_read_bank <= 1'b0;
       grid_read_address <= '0;
-      weight_address <= '0;
     end else begin
       grid_read <= running;
       grid_read_bank <= bank;
       grid_read_address <= 7'(antenna * (SUBCARRIERS / 2)) + 7'(subcarrier[3:1]);
-      weight_address <= 7'(beam_group * ANTENNAS + antenna);
     end
   end
 
-  assign weight_read = tag[1].valid;
+  if (MAC_COLUMNS == 4) begin : g_direct
+
+    // Start the loop at once and read the codebook beside the grid
+    assign launch = start;
+    assign launch_bank = start_bank;
+    assign launch_pending = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        weight_address <= '0;
+      end else begin
+        weight_address <= 7'(beam_group * ANTENNAS + antenna);
+      end
+    end
+
+    assign weight_read = tag[1].valid;
+    assign group_start = 1'b0;
+    assign group_final = 1'b0;
+
+  end else begin : g_buffered
+
+    // Hold the loop back after every start while the first group's weights
+    // load. Their last antenna enters the buffer in the cycle before the first
+    // word reaches SELECT_STAGE. Waiting only after an idle period would give a
+    // partition that missed the previous RB, or had its codebook rewritten, a
+    // different latency from the other partitions.
+    localparam int LOAD_CYCLES = 2 * ANTENNAS;
+    localparam int WAIT_BITS = $clog2(LOAD_CYCLES);
+
+    logic                 waiting;
+    logic [WAIT_BITS-1:0] wait_count;
+    logic                 held_bank;
+    logic [2:1]           start_mark;
+    logic [2:1]           final_mark;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= 1'b0;
+        wait_count <= '0;
+        held_bank <= 1'b0;
+      end else if (start) begin
+        waiting <= 1'b1;
+        wait_count <= WAIT_BITS'(LOAD_CYCLES - 1);
+        held_bank <= start_bank;
+      end else if (waiting) begin
+        wait_count <= wait_count - WAIT_BITS'(1);
+        if (wait_count == '0) begin
+          waiting <= 1'b0;
+        end
+      end
+    end
+
+    assign launch = waiting && wait_count == '0;
+    assign launch_bank = held_bank;
+    assign launch_pending = waiting;
+
+    // Mark the first word of each beam group for the buffer swap
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_mark <= '0;
+        final_mark <= '0;
+      end else begin
+        start_mark[1] <= running && antenna == '0 && subcarrier == '0;
+        final_mark[1] <= last_group;
+        start_mark[2] <= start_mark[1];
+        final_mark[2] <= final_mark[1];
+      end
+    end
+
+    assign weight_read = 1'b0;
+    assign weight_address = '0;
+    assign group_start = start_mark[2];
+    assign group_final = final_mark[2];
+
+  end
 
   // Carry the word's role down the pipeline
   always_ff @(posedge clk) begin
@@ -157,6 +238,7 @@ module mac_sequencer
   end
 
   // Decode datapath controls
+  assign sample_valid = tag[SELECT_STAGE].valid;
   assign sample_odd = tag[SELECT_STAGE].odd;
   assign accumulate_clear = tag[CLEAR_STAGE].first;
   assign result_ready = tag[READY_STAGE].valid & tag[READY_STAGE].last;
@@ -169,7 +251,7 @@ module mac_sequencer
   end
 
   always_comb begin
-    active = running;
+    active = running | launch_pending;
     for (int stage = 1; stage <= READY_STAGE; stage++) begin
       active |= tag[stage].valid;
     end

@@ -22,39 +22,44 @@ module psum_out
   output logic                                     sending
 );
 
-  localparam int COLUMN_BITS = MAC_COLUMNS > 1 ? $clog2(MAC_COLUMNS) : 1;
+  localparam int COLUMN_BITS = $clog2(MAC_COLUMNS);
   localparam int SUM_WIDTH = 2 * ACCUMULATOR_WIDTH;
+  localparam int LAST_GROUP_BEAMS = BEAMS - MAC_COLUMNS * (BEAM_GROUPS - 1);
 
-  logic [COLUMN_BITS-1:0] column;
-  logic                   last_group;
+  logic [COLUMN_BITS-1:0] remaining;
+  logic                   final_held;
+  logic                   short_group;
   logic                   data_clk;
 
   logic [SUM_WIDTH-1:0] held [MAC_COLUMNS-1];
 
-  // Step through the columns
+  // Send fewer beams from a short last group. Its idle columns are never sent.
+  assign short_group = group == $bits(group)'(BEAM_GROUPS - 1);
+
+  // Step through the group's beams
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       psum_valid <= 1'b0;
       psum_beam <= '0;
       psum_sc <= '0;
       psum_last <= 1'b0;
-      column <= '0;
+      remaining <= '0;
       sending <= 1'b0;
-      last_group <= 1'b0;
+      final_held <= 1'b0;
     end else if (load) begin
       psum_valid <= 1'b1;
       psum_beam <= 5'(group * MAC_COLUMNS);
       psum_sc <= subcarrier;
-      psum_last <= final_group && MAC_COLUMNS == 1;
-      column <= '0;
-      sending <= MAC_COLUMNS > 1;
-      last_group <= final_group;
+      psum_last <= 1'b0;
+      remaining <= short_group ? COLUMN_BITS'(LAST_GROUP_BEAMS - 1) : COLUMN_BITS'(MAC_COLUMNS - 1);
+      sending <= 1'b1;
+      final_held <= final_group;
     end else if (sending) begin
       psum_valid <= 1'b1;
       psum_beam <= psum_beam + 5'd1;
-      psum_last <= last_group && column == COLUMN_BITS'(MAC_COLUMNS - 2);
-      column <= column + COLUMN_BITS'(1);
-      sending <= column != COLUMN_BITS'(MAC_COLUMNS - 2);
+      psum_last <= final_held && remaining == COLUMN_BITS'(1);
+      remaining <= remaining - COLUMN_BITS'(1);
+      sending <= remaining != COLUMN_BITS'(1);
     end else begin
       psum_valid <= 1'b0;
       psum_last <= 1'b0;

@@ -4,15 +4,23 @@ module mac_array_tb;
   import bsr_pkg::*;
 
   localparam int GRID_WORDS = ANTENNAS * SUBCARRIERS / 2;
-  localparam int GROUP_PSUMS = MAC_COLUMNS;
   localparam int RB_PSUMS = BEAMS * SUBCARRIERS;
-  localparam int START_LIMIT = 8;
+  localparam int WORD_BEAMS = 4;
+  localparam int WORD_GROUPS = BEAMS / WORD_BEAMS;
+  localparam int CODEBOOK_WORDS = WORD_GROUPS * ANTENNAS;
+  localparam int MAX_RBS = 16;
+
+  // Five columns wait for the first group's weights, two words an antenna
+  localparam int LOAD_WAIT = MAC_COLUMNS == WORD_BEAMS ? 0 : 2 * ANTENNAS;
+  localparam int FIRST_READ = 2 + LOAD_WAIT;
+  localparam int PIPELINE_CYCLES = 22;
 
   typedef struct {
     int          rb;
     logic [4:0]  beam;
     logic [3:0]  subcarrier;
     logic        last;
+    int          offset;
     logic [47:0] data;
   } psum_t;
 
@@ -64,7 +72,7 @@ module mac_array_tb;
 
   // Grid banks and the codebook image
   logic [63:0] grid [2][GRID_WORDS];
-  logic [63:0] codebook [128];
+  logic [63:0] codebook [CODEBOOK_WORDS];
   logic [63:0] grid_macro_out;
 
   // Model the grid block: macro read, then one output register
@@ -88,15 +96,19 @@ module mac_array_tb;
   int     start_banks [$];
   longint first_read_cycle = -1;
   longint first_weight_cycle = -1;
+  longint first_release_cycle = -1;
+  int     read_rb = -1;
+  int     reads_in_rb = 0;
   longint last_psum_cycle = -1;
   int     psum_latency = -1;
-  int     rb_psums [8] = '{default: 0};
+  int     rb_psums [MAX_RBS] = '{default: 0};
   logic   busy_before = 1'b0;
   bit     released [2] = '{1'b1, 1'b1};
   longint last_read [2] = '{-1, -1};
   bit     refill_on_release [2] = '{1'b0, 1'b0};
   bit     out_of_reset = 1'b0;
   psum_t  expected [$];
+  int     back_to_back [$] = '{1, 2, 7};
 
   function automatic void report_error(string message);
     errors++;
@@ -149,11 +161,16 @@ module mac_array_tb;
     end
   endfunction
 
+  // Loop bounds of the model. They are variables so that the simulator keeps
+  // the loops rolled, which saves minutes of compilation.
+  int model_antennas = ANTENNAS;
+  int model_groups = BEAM_GROUPS;
+
   // Compute one partial sum from the arithmetic definition
-  function automatic logic [47:0] reference_sum(int bank, int group, int subcarrier, int column);
+  function automatic logic [47:0] reference_sum(int bank, int beam, int subcarrier);
     int sum_real = 0;
     int sum_imag = 0;
-    for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+    for (int antenna = 0; antenna < model_antennas; antenna++) begin
       logic [63:0] word;
       logic [31:0] half;
       logic [15:0] weight;
@@ -165,7 +182,7 @@ module mac_array_tb;
       int pq;
       word = grid[bank][antenna * 6 + subcarrier / 2];
       half = subcarrier % 2 == 1 ? word[63:32] : word[31:0];
-      weight = codebook[group * 16 + antenna][16 * column +: 16];
+      weight = codebook[(beam / WORD_BEAMS) * ANTENNAS + antenna][16 * (beam % WORD_BEAMS) +: 16];
       xi = int'($signed(half[15:0]));
       xq = int'($signed(half[31:16]));
       wi = int'($signed(weight[7:0]));
@@ -178,16 +195,21 @@ module mac_array_tb;
     return {sum_imag[23:0], sum_real[23:0]};
   endfunction
 
+  // Expect one subcarrier of a group every ANTENNAS cycles, beam by beam,
+  // with only the real beams of a short last group
   function automatic void expect_rb(int rb, int bank);
-    for (int group = 0; group < BEAM_GROUPS; group++) begin
+    for (int group = 0; group < model_groups; group++) begin
       for (int subcarrier = 0; subcarrier < SUBCARRIERS; subcarrier++) begin
-        for (int column = 0; column < MAC_COLUMNS; column++) begin
+        for (int column = 0; column < MAC_COLUMNS && group * MAC_COLUMNS + column < BEAMS; column++) begin
           psum_t entry;
+          int beam;
+          beam = group * MAC_COLUMNS + column;
           entry.rb = rb;
-          entry.beam = 5'(group * MAC_COLUMNS + column);
+          entry.beam = 5'(beam);
           entry.subcarrier = 4'(subcarrier);
-          entry.last = group == BEAM_GROUPS - 1 && subcarrier == SUBCARRIERS - 1 && column == MAC_COLUMNS - 1;
-          entry.data = reference_sum(bank, group, subcarrier, column);
+          entry.last = beam == BEAMS - 1 && subcarrier == SUBCARRIERS - 1;
+          entry.offset = (group * SUBCARRIERS + subcarrier) * ANTENNAS + column;
+          entry.data = reference_sum(bank, beam, subcarrier);
           expected.push_back(entry);
         end
       end
@@ -212,6 +234,8 @@ module mac_array_tb;
       start_cycle.push_back(cycle);
       start_banks.push_back(int'(start_bank));
       released[start_bank] = 1'b0;
+      expect_rb(rb_count, int'(start_bank));
+      rb_count++;
     end
 
     if (grid_read) begin
@@ -219,6 +243,21 @@ module mac_array_tb;
       if (first_read_cycle < 0) begin
         first_read_cycle = cycle;
       end
+
+      // Hold every RB to one grid read a cycle from a fixed point after start
+      if (reads_in_rb == 0 || reads_in_rb == RB_CYCLES) begin
+        read_rb++;
+        reads_in_rb = 0;
+        if (read_rb >= start_cycle.size()) begin
+          report_error("grid read without a start");
+        end else if (cycle != start_cycle[read_rb] + longint'(FIRST_READ)) begin
+          report_error($sformatf("RB %0d first grid read %0d cycles after start, due %0d", read_rb,
+                                 cycle - start_cycle[read_rb], FIRST_READ));
+        end
+      end else if (cycle != last_read[grid_read_bank] + 1) begin
+        report_error($sformatf("RB %0d grid read %0d not in the cycle after the previous one", read_rb, reads_in_rb));
+      end
+      reads_in_rb++;
       if (grid_read_address >= 7'(GRID_WORDS)) begin
         report_error($sformatf("grid address %0d out of range", grid_read_address));
       end
@@ -235,6 +274,9 @@ module mac_array_tb;
     // Expect the release in the cycle after the bank's last word reaches the array
     if (bank_release) begin
       releases_seen++;
+      if (first_release_cycle < 0) begin
+        first_release_cycle = cycle;
+      end
       if (cycle != last_read[release_bank] + 3) begin
         report_error($sformatf("bank %0d released %0d cycles after its last read", release_bank,
                                cycle - last_read[release_bank]));
@@ -278,9 +320,12 @@ module mac_array_tb;
     if (psum_latency < 0) begin
       psum_latency = int'(cycle - rb_start);
       $display("mac_array_tb: start to first partial sum %0d cycles", psum_latency);
+      if (psum_latency != FIRST_READ + PIPELINE_CYCLES) begin
+        report_error($sformatf("first partial sum %0d cycles after start, due %0d", psum_latency,
+                               FIRST_READ + PIPELINE_CYCLES));
+      end
     end
-    due = rb_start + longint'(psum_latency) + (index / longint'(GROUP_PSUMS)) * longint'(ANTENNAS)
-          + index % longint'(GROUP_PSUMS);
+    due = rb_start + longint'(psum_latency) + longint'(entry.offset);
     if (cycle != due) begin
       report_error($sformatf("RB %0d partial sum %0d at cycle %0d, due %0d", entry.rb, index, cycle, due));
     end
@@ -305,49 +350,51 @@ module mac_array_tb;
     end
   endtask
 
-  task automatic write_codebook(bit extremes_only);
-    for (int address = 0; address < 128; address++) begin
-      logic [63:0] word;
-      for (int beam = 0; beam < 8; beam++) begin
-        word[8 * beam +: 8] = extremes_only ? extreme_weight() : random_weight();
-      end
-      codebook[address] = word;
-      cb_we <= 1'b1;
-      cb_addr <= 7'(address);
-      cb_wdata <= word;
-      @(posedge clk);
-    end
+  task automatic write_word(int address, logic [63:0] word);
+    codebook[address] = word;
+    cb_we <= 1'b1;
+    cb_addr <= 7'(address);
+    cb_wdata <= word;
+    @(posedge clk);
     cb_we <= 1'b0;
-    repeat (40) @(posedge clk);
+  endtask
+
+  // Write the whole codebook, then wait settle cycles
+  task automatic write_codebook(bit extremes_only, int settle);
+    for (int address = 0; address < CODEBOOK_WORDS; address++) begin
+      logic [63:0] word;
+      for (int part = 0; part < 8; part++) begin
+        word[8 * part +: 8] = extremes_only ? extreme_weight() : random_weight();
+      end
+      write_word(address, word);
+    end
+    repeat (settle) @(posedge clk);
   endtask
 
   // Give every antenna of a beam the same extreme weight
   task automatic write_codebook_coherent();
-    logic [63:0] group_word [BEAM_GROUPS];
-    for (int group = 0; group < BEAM_GROUPS; group++) begin
-      for (int beam = 0; beam < 8; beam++) begin
-        group_word[group][8 * beam +: 8] = extreme_weight();
+    logic [63:0] group_word [WORD_GROUPS];
+    for (int group = 0; group < WORD_GROUPS; group++) begin
+      for (int part = 0; part < 8; part++) begin
+        group_word[group][8 * part +: 8] = extreme_weight();
       end
     end
-    for (int address = 0; address < 128; address++) begin
-      codebook[address] = group_word[address / 16];
-      cb_we <= 1'b1;
-      cb_addr <= 7'(address);
-      cb_wdata <= group_word[address / 16];
-      @(posedge clk);
+    for (int address = 0; address < CODEBOOK_WORDS; address++) begin
+      write_word(address, group_word[address / ANTENNAS]);
     end
-    cb_we <= 1'b0;
     repeat (40) @(posedge clk);
   endtask
 
+  // Pulse start and wait for the checker to take the RB in
   task automatic start_rb(int bank);
-    expect_rb(rb_count, bank);
-    rb_count++;
+    int rb;
+    rb = rb_count;
     start <= 1'b1;
     start_bank <= bank[0];
     @(posedge clk);
     start <= 1'b0;
     start_bank <= 1'b0;
+    wait (rb_count > rb);
   endtask
 
   task automatic wait_idle();
@@ -374,7 +421,7 @@ module mac_array_tb;
     out_of_reset = 1'b1;
     repeat (10) @(posedge clk);
 
-    write_codebook(1'b0);
+    write_codebook(1'b0, 40);
     $display("mac_array_tb: codebook written");
 
     // Run three RBs back to back, refilling bank 0 once it is released
@@ -401,10 +448,37 @@ module mac_array_tb;
     wait_idle();
 
     // Run one RB of extremes alone
-    write_codebook(1'b1);
+    write_codebook(1'b1, 40);
     for (int word = 0; word < GRID_WORDS; word++) begin
       grid[0][word] = {extreme_sample(), extreme_sample(), extreme_sample(), extreme_sample()};
     end
+    start_rb(0);
+    wait_idle();
+
+    // Start again after an idle gap of random length
+    fill_bank_random(1);
+    repeat ($urandom_range(1, 300)) @(posedge clk);
+    $display("mac_array_tb: start after an idle gap");
+    start_rb(1);
+
+    // Rewrite the codebook while the last group still runs, 28 cycles after
+    // the RB's read time, and start in the cycle after the last write
+    repeat (RB_CYCLES + 27) @(posedge clk);
+    $display("mac_array_tb: codebook rewrite up to the next start");
+    write_codebook(1'b0, 0);
+    fill_bank_random(0);
+    start_rb(0);
+
+    // Follow with a back-to-back RB on the new codebook
+    repeat (RB_CYCLES - 1) @(posedge clk);
+    fill_bank_random(1);
+    start_rb(1);
+    wait_idle();
+
+    // Rewrite one word and start in the next cycle
+    fill_bank_random(0);
+    write_word($urandom_range(0, CODEBOOK_WORDS - 1), {random_weight(), random_weight(), random_weight(), random_weight(),
+                                                       random_weight(), random_weight(), random_weight(), random_weight()});
     start_rb(0);
     wait_idle();
 
@@ -412,16 +486,19 @@ module mac_array_tb;
   end
 
   task automatic finish_test();
-    for (int rb = 1; rb < start_cycle.size(); rb++) begin
-      if (rb < 3 && start_cycle[rb] - start_cycle[rb - 1] != longint'(RB_CYCLES)) begin
+    foreach (back_to_back[position]) begin
+      int rb;
+      rb = back_to_back[position];
+      if (start_cycle[rb] - start_cycle[rb - 1] != longint'(RB_CYCLES)) begin
         report_error($sformatf("RB %0d started %0d cycles after RB %0d", rb, start_cycle[rb] - start_cycle[rb - 1], rb - 1));
       end
     end
-    if (first_read_cycle - start_cycle[0] > longint'(START_LIMIT) || first_weight_cycle - start_cycle[0] > longint'(START_LIMIT)) begin
-      report_error("first read too late");
+    if (first_weight_cycle - start_cycle[0] > longint'(FIRST_READ + 1)) begin
+      report_error("first codebook read too late");
     end
     $display("mac_array_tb: start to first grid read %0d cycles, to first codebook read %0d cycles",
              first_read_cycle - start_cycle[0], first_weight_cycle - start_cycle[0]);
+    $display("mac_array_tb: start to first bank release %0d cycles", first_release_cycle - start_cycle[0]);
     if (expected.size() != 0) begin
       report_error($sformatf("%0d partial sums never came", expected.size()));
     end
@@ -445,7 +522,7 @@ module mac_array_tb;
 
   // Stop a hung run
   initial begin
-    #(2 * 10 * RB_CYCLES * 2);
+    #(2 * 16 * RB_CYCLES * 2);
     $display("mac_array_tb: FAIL, time-out");
     $fatal(1, "mac_array_tb timed out");
   end
