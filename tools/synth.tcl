@@ -78,6 +78,15 @@ if {$level eq "bsr_partition"} {
 # Constrain with the functional mode
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
+# Tighten core_clk setup during synthesis only, so that placement, the scan
+# flops and the clock tree find slack to spend
+set margin 120
+if {[info exists ::env(SYNTH_MARGIN_PS)]} {
+  set margin $::env(SYNTH_MARGIN_PS)
+}
+set_clock_uncertainty -setup [expr {26.7 + $margin}] [get_clocks core_clk]
+puts "synth: core_clk setup margin $margin ps"
+
 # Keep the clock gates and test clock muxes as instantiated
 set clock_cells [concat [get_cells -hierarchical *u_icg] [get_cells -hierarchical *clock_mux*]]
 puts "synth: [llength $clock_cells] clock gate and clock mux cells kept"
