@@ -264,7 +264,7 @@ aligner works every cycle in this order:
 
 A bank offered by a partition that is not taking part is returned unprocessed
 and counted nowhere, so that a port reset never waits on it. An RB starts at
-most once every 1,536 cycles. A missing partition's partial sums
+most once an RB time (1,344 cycles with five MAC columns). A missing partition's partial sums
 count as zero, and its bit is set in the section header, as is the bit of every
 partition not taking part.
 
@@ -533,8 +533,10 @@ Every core-domain port is registered inside the partition and at the top.
 
 ``rb_start`` and ``bank_drop`` come only while ``bank_ready`` is high, never
 together, and not within 8 cycles of the previous one of either. ``rb_start``
-comes at most once every 1,536 cycles. The partition then gives the partial sums
-of one subcarrier and one beam group in four consecutive cycles, beam 4g to
-4g + 3, in the order beam group, subcarrier, at one subcarrier every 16 cycles.
+comes at most once an RB time. With C MAC columns (five) the 32 beams form
+ceil(32 / C) beam groups, and group g holds beams Cg to Cg + C - 1 (the last
+group only beams 30 and 31). The partition gives the partial sums of one
+subcarrier of one beam group in consecutive cycles, lowest beam first, in the
+order beam group, subcarrier, at one subcarrier every 16 cycles.
 The first comes a fixed number of cycles after ``rb_start``, equal in every
 partition. A codebook write comes only when no RB has run for 32 cycles.

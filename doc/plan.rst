@@ -39,9 +39,13 @@ Data flow
 ---------
 
 One RB is 12 subcarriers. A partition holds 16 antennas, so an RB is 192 complex
-samples a partition. A MAC column forms one beam a cycle, and the four columns
-take 192 x 8 = 1,536 cycles an RB. A symbol of 35.7 us holds 40,179 core cycles,
-and its 24 RBs need 36,864, which leaves 8% free.
+samples a partition. A MAC column forms one beam a cycle, so C columns take
+192 x ceil(32 / C) cycles an RB. The array has five columns, which take 1,344
+cycles an RB. A symbol of 35.7 us holds 40,179 core cycles, and its 24 RBs need
+32,256, which leaves 20% free. Four columns (1,536 cycles, 8% free) would also
+meet the symbol, and three (2,112 cycles) would not. Five columns were chosen
+because they bring the partition nearest its planned 23,000 cells (run record
+mac-columns).
 
 Partition
 ~~~~~~~~~
@@ -68,15 +72,20 @@ Codebook
    One ``fakeram7_128x64`` in the core clock, written by the top between RBs.
 
 ``mac_array`` (core clock)
-   Reads one grid word and one codebook word a cycle, in the order beam group,
-   subcarrier, antenna. Each of the four columns multiplies the sample by the
-   conjugate weight, rounds the product to 20 bits and adds 16 antennas in a
-   24-bit accumulator. The accumulate loop (the 24-bit add and its clear mux)
-   takes one cycle. The multipliers are pipelined.
+   Reads one grid word a cycle, in the order beam group, subcarrier, antenna.
+   Each column multiplies the sample by the conjugate weight, rounds the
+   product to 20 bits and adds 16 antennas in a 24-bit accumulator. The
+   accumulate loop (the 24-bit add and its clear mux) takes one cycle. The
+   16 x 8 products are split into byte products over two pipeline stages.
+   Five weights do not fit one 64-bit codebook word, so the weights of a beam
+   group (5 beams for 16 antennas) are loaded one group ahead into a
+   double-buffered weight store, 32 codebook reads a group. The first grid read
+   comes 34 cycles after the start and the first partial sum 56 cycles after
+   it, in every partition alike.
 
 ``psum_out`` (core clock)
-   Serializes the four column results of one subcarrier onto the partial-sum
-   port, one beam a cycle.
+   Serializes the column results of one subcarrier onto the partial-sum port,
+   one beam a cycle.
 
 Top
 ~~~

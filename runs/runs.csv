@@ -2,3 +2,5 @@ run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,no
 place-partition-1,2026-12-20,bsr_partition,place_detail,64f47ac,32.6,0.0,-8.7,0,,11024,1788.7,"placed with ideal clocks; estimate on typical-only SRAM views; utilization 51.1%"
 synth-partition-1,2026-12-20,bsr_partition,synth,ccb8f24-dirty,-63.1,-2558.2,,,,10677,1580.7,"standard cells without SRAMs; ideal clocks and wires by fan-out; estimate on typical-only SRAM views; equivalent to RTL"
 synth-top-1,2026-12-20,bsr_top,synth,ccb8f24-dirty,-220.5,-48953.1,,,,28518,4337.1,"own standard cells without SRAMs and partitions; ideal clocks and wires by fan-out; every miss starts at tx_tready; plan 16000 cells; equivalent to RTL"
+mac-columns-4,2026-12-20,bsr_partition,synth,5ecf5f6,-56.6,,,,,11347,2540.9,"MAC_COLUMNS = 4 for the choice of columns; area with macros"
+mac-columns-5,2026-12-20,bsr_partition,synth,5ecf5f6,-48.8,,,,,18381,3736.2,"MAC_COLUMNS = 5, chosen; area with macros"
