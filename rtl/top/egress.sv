@@ -40,6 +40,10 @@ module egress (
   logic [127:0] head_word [2];
   logic [63:0]  head_time_plus_3;
   logic         flags_valid;
+  logic [3:0]   due_above;
+  logic [3:0]   due_equal;
+  logic [3:0]   late_above;
+  logic [3:0]   late_equal;
   logic         due;
   logic         late;
 
@@ -58,8 +62,16 @@ module egress (
   logic [5:0]   finished_front;
   logic [5:0]   finished_back;
 
-  logic         accepted;
   logic         done;
+  logic         out_free;
+  logic [3:0]   valid_copy;
+  logic [3:0]   load_part;
+  logic         beat_valid;
+  logic [63:0]  beat_data;
+  logic         beat_last;
+  logic         skid_valid;
+  logic [63:0]  skid_data;
+  logic         skid_last;
   logic         launch;
   logic         drop;
   logic         take;
@@ -77,10 +89,11 @@ module egress (
   // ---------------------------------------------------------------------
   // Head section
 
-  assign accepted = tx_tvalid && tx_tready;
-  assign done = accepted && tx_tlast;
+  // Launch only into an empty output stage. Waiting for the last beat's
+  // acceptance to be registered keeps tx_tready off the launch logic, at the
+  // cost of one idle cycle between sections.
   assign drop = flags_valid && late;
-  assign launch = flags_valid && due && !late && (!sending || done);
+  assign launch = flags_valid && due && !late && !sending;
   assign take = launch || drop;
 
   always_ff @(posedge clk) begin
@@ -126,17 +139,35 @@ module egress (
   end
 
   // Compare the air time with T and T + 3 in the cycle before the launch,
-  // so that an idle egress offers at T + 3 and never after T + 5.
+  // so that an idle egress offers at T + 3 and never after T + 5. Each
+  // compare is registered in 16-bit parts and joined after the registers,
+  // which shortens the path without adding a cycle.
   always_ff @(posedge clk) begin
     head_time_plus_3 <= head_word[0][63:0] + 64'd3;
-    due <= (air_time >= head_word[0][63:0]);
-    late <= (air_time >= head_time_plus_3);
+    for (int k = 0; k < 4; k++) begin
+      due_above[k] <= (air_time[16*k +: 16] > head_word[0][16*k +: 16]);
+      due_equal[k] <= (air_time[16*k +: 16] == head_word[0][16*k +: 16]);
+      late_above[k] <= (air_time[16*k +: 16] > head_time_plus_3[16*k +: 16]);
+      late_equal[k] <= (air_time[16*k +: 16] == head_time_plus_3[16*k +: 16]);
+    end
+  end
+
+  // Join the parts, least significant first
+  always_comb begin
+    due = 1'b1;
+    late = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      due = due_above[k] || (due_equal[k] && due);
+      late = late_above[k] || (late_equal[k] && late);
+    end
   end
 
   // ---------------------------------------------------------------------
   // Read requests
 
-  assign issue_stream = sending && (stream_index <= LAST_WORD) && ((3'(fifo_count) + in_flight) < 3'(FIFO_DEPTH)) && !launch;
+  // Request the third word in the launch cycle itself, or beat 4 would wait
+  // a cycle for it. The word buffer is empty at every launch.
+  assign issue_stream = launch || (sending && (stream_index <= LAST_WORD) && ((3'(fifo_count) + in_flight) < 3'(FIFO_DEPTH)));
   assign issue_head = !issue_stream && !take && (available != 6'd0) && (head_requested != 2'b11);
 
   always_ff @(posedge clk) begin
@@ -148,7 +179,10 @@ module egress (
   end
 
   always_ff @(posedge clk) begin
-    if (issue_stream) begin
+    if (launch) begin
+      read_address <= head_base + 9'd2;
+      read_tag <= TAG_STREAM;
+    end else if (issue_stream) begin
       read_address <= send_base + 9'(stream_index);
       read_tag <= TAG_STREAM;
     end else begin
@@ -197,45 +231,100 @@ module egress (
   end
 
   // ---------------------------------------------------------------------
-  // Output beats
+  // Next beat
 
-  assign load_odd = sending && !launch && next_beat[0] && (next_beat <= LAST_BEAT) && (!tx_tvalid || tx_tready);
-  assign load_even = sending && !launch && !next_beat[0] && (next_beat <= LAST_BEAT) && word_ready && (!tx_tvalid || tx_tready);
+  // The skid register stands for tx_tready here
+  assign load_odd = sending && next_beat[0] && (next_beat <= LAST_BEAT) && !skid_valid;
+  assign load_even = sending && !next_beat[0] && (next_beat <= LAST_BEAT) && word_ready && !skid_valid;
   assign pop = load_even;
+
+  assign beat_valid = launch || load_odd || load_even;
+  assign beat_last = !launch && (next_beat == LAST_BEAT);
+
+  always_comb begin
+    if (launch) begin
+      beat_data = head_word[0][63:0];
+    end else if (load_odd) begin
+      beat_data = high_half;
+    end else begin
+      beat_data = word_out[63:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_tvalid <= 1'b0;
-      tx_tlast <= 1'b0;
       sending <= 1'b0;
       next_beat <= '0;
-    end else if (launch) begin
-      tx_tvalid <= 1'b1;
-      tx_tlast <= 1'b0;
-      sending <= 1'b1;
-      next_beat <= 5'd1;
-    end else if (load_odd || load_even) begin
-      tx_tvalid <= 1'b1;
-      tx_tlast <= (next_beat == LAST_BEAT);
-      next_beat <= next_beat + 1'b1;
-    end else if (accepted) begin
-      tx_tvalid <= 1'b0;
-      tx_tlast <= 1'b0;
-      if (done) begin
+    end else begin
+      if (launch) begin
+        sending <= 1'b1;
+      end else if (done) begin
         sending <= 1'b0;
+      end
+      if (launch) begin
+        next_beat <= 5'd1;
+      end else if (load_odd || load_even) begin
+        next_beat <= next_beat + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      tx_tdata <= head_word[0][63:0];
       high_half <= head_word[0][127:64];
-    end else if (load_odd) begin
-      tx_tdata <= high_half;
     end else if (load_even) begin
-      tx_tdata <= word_out[63:0];
       high_half <= word_out[127:64];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Output and skid registers
+
+  // Drive the stream from registers and hold a second beat in the skid
+  // register, so that tx_tready reaches only the output enables, the valid
+  // flags and the section flags.
+  assign out_free = !tx_tvalid || tx_tready;
+  assign done = tx_tvalid && tx_tready && tx_tlast;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_tvalid <= 1'b0;
+      tx_tlast <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      tx_tvalid <= skid_valid || beat_valid;
+      tx_tlast <= skid_valid ? skid_last : beat_last;
+      skid_valid <= 1'b0;
+    end else if (beat_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // Split the tx_tdata enables over four copies of tx_tvalid, so that each
+  // net from tx_tready drives 16 bits. The copies always equal tx_tvalid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_copy <= '0;
+    end else if (out_free) begin
+      valid_copy <= {4{skid_valid || beat_valid}};
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_output
+    assign load_part[part] = (!valid_copy[part] || tx_tready) && (skid_valid || beat_valid);
+
+    always_ff @(posedge clk) begin
+      if (load_part[part]) begin
+        tx_tdata[16*part +: 16] <= skid_valid ? skid_data[16*part +: 16] : beat_data[16*part +: 16];
+      end
+    end
+  end
+
+  // Catch each new beat while the skid register is empty
+  always_ff @(posedge clk) begin
+    if (!skid_valid && beat_valid) begin
+      skid_data <= beat_data;
+      skid_last <= beat_last;
     end
   end
 
@@ -243,7 +332,7 @@ module egress (
     if (!rst_n) begin
       stream_index <= '0;
     end else if (launch) begin
-      stream_index <= 4'd2;
+      stream_index <= 4'd3;
     end else if (issue_stream) begin
       stream_index <= stream_index + 1'b1;
     end
@@ -259,7 +348,9 @@ module egress (
   // Release in queue order
 
   // A head dropped behind the section being sent is released only after
-  // that section, because the queue frees words from its oldest end.
+  // that section, because the queue frees words from its oldest end. The
+  // section counts as finished a cycle after its last beat is taken, on
+  // section_sent, so that tx_tready stays off these counters.
   assign release_now = (finished_front != 6'd0);
 
   always_ff @(posedge clk) begin
@@ -269,7 +360,7 @@ module egress (
       section_release <= 1'b0;
     end else begin
       section_release <= release_now;
-      if (done) begin
+      if (section_sent) begin
         finished_front <= finished_front + 6'd1 + finished_back + 6'(drop) - 6'(release_now);
         finished_back <= '0;
       end else begin

@@ -10,16 +10,19 @@ module event_counter #(
   output logic [WIDTH-1:0] count
 );
 
+  localparam logic [WIDTH-1:0] LAST_STEP = {{(WIDTH - 1){1'b1}}, 1'b0};
+
   logic at_limit;
 
-  assign at_limit = !WRAP && (&count);
-
-  // Clear wins over a same-cycle increment
+  // Clear wins over a same-cycle increment. The limit flag is set with the
+  // step that reaches it, to keep its compare beside the adder, not in front.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       count <= '0;
+      at_limit <= 1'b0;
     end else if (increment && !at_limit) begin
       count <= count + 1'b1;
+      at_limit <= !WRAP && (count == LAST_STEP);
     end
   end
 

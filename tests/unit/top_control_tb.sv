@@ -449,12 +449,33 @@ module top_control_tb;
   int          overflow_count = 0;
   logic [63:0] offer_time [$];
   logic [63:0] offer_air [$];
+  logic        in_section = 1'b0;
+  int          section_cycles = 0;
+  int          gap_count = 0;
+  int          stall_count = 0;
+  int          section_length [$];
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       beat_index = 0;
       held_valid <= 1'b0;
+      in_section = 1'b0;
     end else begin
+      // Count the cycles of each section and any cycle inside it without a beat
+      if (tx_tvalid === 1'b1 && !in_section) begin
+        in_section = 1'b1;
+        section_cycles = 0;
+      end
+      if (in_section) begin
+        section_cycles++;
+        if (tx_tvalid !== 1'b1) gap_count++;
+        if (tx_tvalid === 1'b1 && !tx_tready) stall_count++;
+        if (tx_tvalid === 1'b1 && tx_tready && tx_tlast === 1'b1) begin
+          section_length.push_back(section_cycles);
+          in_section = 1'b0;
+        end
+      end
+
       if (held_valid) begin
         check(tx_tvalid === 1'b1, "tx_tvalid fell before its beat was accepted");
         check(tx_tdata === held_data && tx_tlast === held_last, "tx_tdata changed before its beat was accepted");
@@ -494,6 +515,9 @@ module top_control_tb;
     overflow_count = 0;
     offer_time.delete();
     offer_air.delete();
+    gap_count = 0;
+    stall_count = 0;
+    section_length.delete();
   endtask
 
   // ---------------------------------------------------------------------
@@ -722,6 +746,8 @@ module top_control_tb;
     wait_core(300);
     check(offered_count == 1 && sent_count == 1, "section sent");
     check(offer_air.size() == 1 && offer_air[0] == base + 3, "offered at T + 3");
+    check(section_length.size() == 1 && section_length[0] == bsr_pkg::SECTION_BEATS,
+          $sformatf("section took %0d cycles with tx_tready high", section_length.size() ? section_length[0] : 0));
 
     $display("queue and egress: queued at T - 8");
     clear_queue_counts();
@@ -746,6 +772,8 @@ module top_control_tb;
     check(queue_late_count == 1, $sformatf("QUEUE_LATE events %0d, expected 1", queue_late_count));
     check(sent_count == 2 && late_count == 0, "both queued sections sent");
     check(offer_air.size() == 2 && offer_air[0] == base + 3, "first at T + 3");
+    check(offer_air.size() == 2 && offer_air[1] == base + 32 + 3, "second, 32 counts later, at T + 3");
+    check(gap_count == 0, $sformatf("%0d cycles without a beat inside a section", gap_count));
 
     $display("queue and egress: back-pressure drops the next head");
     clear_queue_counts();
@@ -760,6 +788,7 @@ module top_control_tb;
     tx_tready <= 1'b1;
     wait_core(3000);
     check(sent_count == 2 && late_count == 1, $sformatf("sent %0d, late %0d", sent_count, late_count));
+    check(gap_count == 0, $sformatf("%0d cycles without a beat inside a section", gap_count));
 
     $display("queue and egress: next head at the edge of its window");
     begin
@@ -795,6 +824,28 @@ module top_control_tb;
     tx_tready <= 1'b1;
     wait_core(200);
     check(sent_count + late_count == 6, "every section sent or dropped as late");
+    check(gap_count == 0, $sformatf("%0d cycles without a beat inside a section", gap_count));
+    begin
+      int total = 0;
+      foreach (section_length[k]) total += section_length[k];
+      check(total == section_length.size() * bsr_pkg::SECTION_BEATS + stall_count,
+            $sformatf("%0d section cycles for %0d sections and %0d stalls", total, section_length.size(), stall_count));
+    end
+
+    $display("queue and egress: tx_tready toggling every cycle");
+    clear_queue_counts();
+    base = air_time_pin + 64'd200;
+    send_section(base);
+    send_section(base + 64'd100);
+    wait_until_air(base);
+    repeat (300) begin
+      @(posedge core_clk);
+      tx_tready <= !tx_tready;
+    end
+    tx_tready <= 1'b1;
+    wait_core(100);
+    check(sent_count == 2 && late_count == 0, $sformatf("sent %0d, late %0d", sent_count, late_count));
+    check(gap_count == 0, $sformatf("%0d cycles without a beat inside a section", gap_count));
 
     $display("queue and egress: core reset while sending");
     clear_queue_counts();
