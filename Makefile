@@ -70,8 +70,17 @@ $(BUILD)/%/place_detail.png: $(BUILD)/%/place_detail.def flow/picture.tcl
 	@grep -E '^FLOW' $(BUILD)/$*/logs/picture.log
 
 # The top places the partition as a block from its abstract and timing view
+# Each corner's view is written in a session of its own
 $(BUILD)/bsr_partition/views/bsr_partition.lef: $(BUILD)/bsr_partition/place_detail.odb flow/abstract.tcl
 	$(call run_stage,bsr_partition,abstract)
+
+$(BUILD)/bsr_partition/views/bsr_partition_typical.lib: export CORNER = typical
+$(BUILD)/bsr_partition/views/bsr_partition_typical.lib: $(BUILD)/bsr_partition/views/bsr_partition.lef
+	$(call run_stage,bsr_partition,abstract_typical,flow/abstract.tcl)
+
+$(BUILD)/bsr_partition/views/bsr_partition_fast.lib: export CORNER = fast
+$(BUILD)/bsr_partition/views/bsr_partition_fast.lib: $(BUILD)/bsr_partition/views/bsr_partition.lef
+	$(call run_stage,bsr_partition,abstract_fast,flow/abstract.tcl)
 
 $(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/views/bsr_partition.lef
 
@@ -100,10 +109,36 @@ $(1)-picture: $(BUILD)/$(1)/place_detail.png
 $(1)-check: $(BUILD)/$(1)/reports/check_place_detail.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
-bsr_partition-abstract: $(BUILD)/bsr_partition/views/bsr_partition.lef
+bsr_partition-abstract: $(BUILD)/bsr_partition/views/bsr_partition.lef \
+  $(BUILD)/bsr_partition/views/bsr_partition_typical.lib $(BUILD)/bsr_partition/views/bsr_partition_fast.lib
 
 # Partition through global placement, with its checks
 ci-flow: $(BUILD)/bsr_partition/reports/check_place_global.txt
 
 clean-layout:
 	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch,$(BUILD)/$(level)/$(stage).odb))
+
+# Continuous integration: the README's test command
+CI_OUT := $(BUILD)/ci
+SIGNOFF ?= signoff
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-bench ci-equiv ci-early
+
+ci: ci-bench ci-flow ci-equiv ci-early
+	@echo "ci: every step passed"
+
+# Sign-off's own checks of the sources and the testbench
+ci-bench:
+	$(SIGNOFF) run signoff/bsr_partition.toml --only lock,design --out $(CI_OUT)/partition-design
+	$(SIGNOFF) run signoff/bsr_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/top-bench
+
+# The netlist after global placement against the RTL
+ci-equiv: ci-flow bsr_partition-equiv-layout
+
+# Constraints of both levels, the partition on its placed layout and the top
+# on its netlist, synthesized against the partition's timing view
+ci-early: ci-flow bsr_partition-abstract
+	$(MAKE) --no-print-directory $(BUILD)/bsr_top/synth/synth.v
+	$(SIGNOFF) run signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def --out $(CI_OUT)/partition-early
+	$(SIGNOFF) run signoff/bsr_top.toml --early $(BUILD)/bsr_top/synth/synth.v --out $(CI_OUT)/top-early

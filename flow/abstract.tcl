@@ -6,9 +6,13 @@ set stage_input place_detail
 source [file dirname [info script]]/load.tcl
 file mkdir $flow_build/views
 
-write_abstract_lef -bloat_occupied_layers $flow_build/views/$flow_level.lef
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $flow_build/views/$flow_level.lef
+  puts "FLOW abstract: wrote $flow_build/views/$flow_level.lef"
+}
 
-# One corner a session, from placement parasitics
+# Write one corner a session, from placement parasitics, because with several
+# corners loaded the fast view gets the slow clock-to-output
 estimate_parasitics -placement
-write_timing_model -library_name ${flow_level}_slow $flow_build/views/${flow_level}_slow.lib
-puts "FLOW abstract: wrote $flow_build/views/$flow_level.lef and ${flow_level}_slow.lib"
+write_timing_model -library_name ${flow_level}_$corner $flow_build/views/${flow_level}_$corner.lib
+puts "FLOW abstract: wrote ${flow_level}_$corner.lib"

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${flow_level}_func.sdc"}]
 
-foreach lib [concat $slow_libs $macro_libs] {
+foreach lib [concat $corner_libs $macro_libs] {
   read_liberty $lib
 }
 read_db $flow_build/$stage_input.odb

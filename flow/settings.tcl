@@ -11,11 +11,15 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set slow_libs {}
+set slow_libs [list]
+set corner_libs [list]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt SS]
+    lappend corner_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner_code]
   }
 }
 

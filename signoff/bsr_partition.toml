@@ -33,3 +33,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# Port budgets of the partition (Constraints, Partition budgets)
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.4889]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = ["rx_*", "rst_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.15]
+output_ns = [0.0, 1.15]
+
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+input_ns = [0.0, 1.15]
+output_ns = [0.0, 1.15]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.4889]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

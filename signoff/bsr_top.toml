@@ -1,6 +1,6 @@
 # Sign-off of the slice, with its four partitions as hardened blocks
 include = "signoff/bsr_top.limits.toml"
-design = "design.json"
+design = "designs/bsr_top.json"
 patience = 4
 
 [files]
@@ -52,3 +52,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# Port budgets in the test modes, and drivers and loads
+[[timing.port]]
+name = ["rx*", "rst_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.15]
+output_ns = [0.0, 1.15]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["air_time*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
