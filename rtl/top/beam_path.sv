@@ -33,6 +33,7 @@ module beam_path
 
   logic                        sample_valid;
   logic [4:0]                  sample_beam;
+  logic [$clog2(MAC_COLUMNS)-1:0] sample_lane;
   logic [3:0]                  sample_sc;
   logic signed [15:0]          sample_real;
   logic signed [15:0]          sample_imag;
@@ -71,6 +72,7 @@ module beam_path
     .psum_last       (psum_last),
     .sample_valid    (sample_valid),
     .sample_beam     (sample_beam),
+    .sample_lane     (sample_lane),
     .sample_sc       (sample_sc),
     .sample_real     (sample_real),
     .sample_imag     (sample_imag),
@@ -92,6 +94,7 @@ module beam_path
     .average_reset   (average_reset),
     .sample_valid    (sample_valid),
     .sample_beam     (sample_beam),
+    .sample_lane     (sample_lane),
     .sample_sc       (sample_sc),
     .sample_real     (sample_real),
     .sample_imag     (sample_imag),

@@ -22,6 +22,7 @@ module beam_sum
   // beam values
   output logic                       sample_valid,
   output logic [4:0]                 sample_beam,
+  output logic [$clog2(MAC_COLUMNS)-1:0] sample_lane,
   output logic [3:0]                 sample_sc,
   output logic signed [15:0]         sample_real,
   output logic signed [15:0]         sample_imag,
@@ -39,6 +40,8 @@ module beam_sum
   output logic [63:0]                read_data
 );
 
+  localparam int LANE_BITS = $clog2(MAC_COLUMNS);
+
   logic data_clk;
 
   // input stage
@@ -55,6 +58,7 @@ module beam_sum
   logic                s1_first;
   logic                s1_last;
   logic [4:0]          s1_beam;
+  logic [LANE_BITS-1:0] s1_lane;
   logic [3:0]          s1_sc;
   logic signed [24:0]  s1_real_low;
   logic signed [24:0]  s1_real_high;
@@ -66,6 +70,7 @@ module beam_sum
   logic                s2_first;
   logic                s2_last;
   logic [4:0]          s2_beam;
+  logic [LANE_BITS-1:0] s2_lane;
   logic [3:0]          s2_sc;
   logic signed [25:0]  s2_real;
   logic signed [25:0]  s2_imag;
@@ -75,6 +80,7 @@ module beam_sum
   logic                s3_first;
   logic                s3_last;
   logic [4:0]          s3_beam;
+  logic [LANE_BITS-1:0] s3_lane;
   logic [3:0]          s3_sc;
   logic signed [26:0]  s3_real;
   logic signed [26:0]  s3_imag;
@@ -84,7 +90,8 @@ module beam_sum
   logic                s4_last;
 
   // bank write
-  logic [3:0][31:0]    even_value;
+  logic [MAC_COLUMNS-1:0][31:0] even_value;
+  logic [31:0]         even_selected;
   logic                write_bank;
   logic                next_bank;
   logic                write_now;
@@ -106,7 +113,8 @@ module beam_sum
   logic [4:0]               any_beam;
   logic [3:0]               any_sc;
   logic                     any_last;
-  logic [3:0]               scale_held;
+  logic [3:0]               scale_real;
+  logic [3:0]               scale_imag;
   logic signed [26:0]       rounding;
 
   // Gate the datapath while no partial sum is in flight
@@ -165,6 +173,7 @@ module beam_sum
     s1_first <= s0_first;
     s1_last <= s0_last;
     s1_beam <= s0_beam;
+    s1_lane <= LANE_BITS'(s0_beam % 5'(MAC_COLUMNS));
     s1_sc <= s0_sc;
     s1_real_low <= 25'(s0_real[0]) + 25'(s0_real[1]);
     s1_real_high <= 25'(s0_real[2]) + 25'(s0_real[3]);
@@ -177,14 +186,17 @@ module beam_sum
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_beam <= s1_beam;
+    s2_lane <= s1_lane;
     s2_sc <= s1_sc;
     s2_real <= 26'(s1_real_low) + 26'(s1_real_high);
     s2_imag <= 26'(s1_imag_low) + 26'(s1_imag_high);
   end
 
-  // Register the static scale and its rounding constant
+  // Register the static scale and its rounding constant. Keep one copy of
+  // the scale for each shifter, because a copy drives over 40 loads.
   always_ff @(posedge clk) begin
-    scale_held <= scale;
+    scale_real <= scale;
+    scale_imag <= scale;
     rounding <= (scale == 4'd0) ? 27'sd0 : 27'sd1 <<< (scale - 4'd1);
   end
 
@@ -194,30 +206,35 @@ module beam_sum
     s3_first <= s2_first;
     s3_last <= s2_last;
     s3_beam <= s2_beam;
+    s3_lane <= s2_lane;
     s3_sc <= s2_sc;
     s3_real <= 27'(s2_real) + rounding;
     s3_imag <= 27'(s2_imag) + rounding;
   end
 
-  // Shift and saturate
+  // Shift and saturate. The overflow test looks at the unshifted bits from
+  // 15 + shift up, so that it runs beside the shifter instead of after it.
   function automatic logic signed [15:0] scale_value(logic signed [26:0] value, logic [3:0] shift);
-    logic signed [26:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 27'sd32767) begin
-      return 16'sh7fff;
-    end else if (shifted < -27'sd32768) begin
-      return -16'sh8000;
+    logic [15:0] shifted;
+    logic [26:0] above;
+    shifted = 16'(value >>> shift);
+    for (int i = 0; i < 27; i++) begin
+      above[i] = i >= 15 + int'(shift);
     end
-    return shifted[15:0];
+    if (|((value ^ {27{value[26]}}) & above)) begin
+      return value[26] ? -16'sh8000 : 16'sh7fff;
+    end
+    return shifted;
   endfunction
 
   always_ff @(posedge data_clk) begin
     s4_first <= s3_first;
     s4_last <= s3_last;
     sample_beam <= s3_beam;
+    sample_lane <= s3_lane;
     sample_sc <= s3_sc;
-    sample_real <= scale_value(s3_real, scale_held);
-    sample_imag <= scale_value(s3_imag, scale_held);
+    sample_real <= scale_value(s3_real, scale_real);
+    sample_imag <= scale_value(s3_imag, scale_imag);
   end
 
   // Move the tag along with the first beam value
@@ -232,10 +249,20 @@ module beam_sum
     end
   end
 
-  // Hold even subcarriers until the odd one arrives
+  // Hold the even subcarrier of each beam in the group until the odd one
   always_ff @(posedge data_clk) begin
     if (sample_valid && !sample_sc[0]) begin
-      even_value[sample_beam[1:0]] <= {sample_imag, sample_real};
+      even_value[sample_lane] <= {sample_imag, sample_real};
+    end
+  end
+
+  // Select the lane by compare, so that no index passes the last column
+  always_comb begin
+    even_selected = '0;
+    for (int c = 0; c < MAC_COLUMNS; c++) begin
+      if (sample_lane == LANE_BITS'(c)) begin
+        even_selected = even_value[c];
+      end
     end
   end
 
@@ -259,7 +286,7 @@ module beam_sum
   // Load the bank inputs, writes ahead of reads
   always_ff @(posedge data_clk) begin
     if (write_now) begin
-      ram_write_data <= {sample_imag, sample_real, even_value[sample_beam[1:0]]};
+      ram_write_data <= {sample_imag, sample_real, even_selected};
     end
   end
 

@@ -11,6 +11,7 @@ module power_avg
   // beam values
   input  logic               sample_valid,
   input  logic [4:0]         sample_beam,
+  input  logic [$clog2(MAC_COLUMNS)-1:0] sample_lane,
   input  logic [3:0]         sample_sc,
   input  logic signed [15:0] sample_real,
   input  logic signed [15:0] sample_imag,
@@ -25,19 +26,26 @@ module power_avg
   input  logic               list_written
 );
 
+  localparam int LANE_BITS = $clog2(MAC_COLUMNS);
+
+  // power memory words
+  localparam int POWER_LANES = 128 / 32;
+  localparam int WORDS = BEAMS / POWER_LANES;
+  localparam int WORD_BITS = $clog2(WORDS);
+
   // Words from SCRATCH_BASE on hold the raw powers of the last two SRS
   // resource blocks. The averages are written only after all 32 powers are
   // known, so that an AVERAGE_RESET during the update can restart it from
   // the raw powers alone.
-  localparam logic [7:0] SCRATCH_BASE = 8'(RBS_PER_SYMBOL * BEAM_GROUPS);
+  localparam logic [7:0] SCRATCH_BASE = 8'(RBS_PER_SYMBOL * WORDS);
 
   logic stream_clk;
   logic pass_clk;
 
   // magnitudes
   logic               m_valid;
-  logic [1:0]         m_lane;
-  logic [2:0]         m_group;
+  logic [LANE_BITS-1:0] m_lane;
+  logic [4:0]         m_beam;
   logic               m_first;
   logic               m_final;
   logic [4:0]         m_rb;
@@ -46,8 +54,8 @@ module power_avg
 
   // squares, partial products
   logic               q0_valid;
-  logic [1:0]         q0_lane;
-  logic [2:0]         q0_group;
+  logic [LANE_BITS-1:0] q0_lane;
+  logic [4:0]         q0_beam;
   logic               q0_first;
   logic               q0_final;
   logic [4:0]         q0_rb;
@@ -56,8 +64,8 @@ module power_avg
 
   // squares
   logic               q1_valid;
-  logic [1:0]         q1_lane;
-  logic [2:0]         q1_group;
+  logic [LANE_BITS-1:0] q1_lane;
+  logic [4:0]         q1_beam;
   logic               q1_first;
   logic               q1_final;
   logic [4:0]         q1_rb;
@@ -66,8 +74,8 @@ module power_avg
 
   // power of one subcarrier
   logic               q2_valid;
-  logic [1:0]         q2_lane;
-  logic [2:0]         q2_group;
+  logic [LANE_BITS-1:0] q2_lane;
+  logic [4:0]         q2_beam;
   logic               q2_first;
   logic               q2_final;
   logic [4:0]         q2_rb;
@@ -75,22 +83,26 @@ module power_avg
 
   // accumulators
   logic               q3_valid;
-  logic [1:0]         q3_lane;
-  logic [2:0]         q3_group;
+  logic [LANE_BITS-1:0] q3_lane;
+  logic [4:0]         q3_beam;
   logic               q3_final;
   logic [4:0]         q3_rb;
-  logic [3:0][34:0]   accumulator;
+  logic [MAC_COLUMNS-1:0][34:0] accumulator;
+  logic [34:0]        running_sum;
+  logic [34:0]        finished_sum;
 
-  // rounded powers of one beam group
+  // rounded powers, one memory word
   logic               final_valid;
-  logic [1:0]         final_lane;
-  logic [2:0]         final_group;
+  logic [4:0]         final_beam;
   logic [4:0]         final_rb;
   logic [34:0]        final_sum;
   logic [32:0]        final_rounded;
-  logic [3:0][31:0]   group_power;
+  logic [31:0]        final_power;
+  logic               word_done;
+  logic [POWER_LANES-2:0][31:0] word_power;
+  logic [POWER_LANES-1:0][31:0] scratch_word;
   logic               scratch_pending;
-  logic [2:0]         scratch_group;
+  logic [WORD_BITS-1:0] scratch_index;
   logic [4:0]         scratch_rb;
   logic               scratch_region;
   logic               scratch_grant;
@@ -103,7 +115,7 @@ module power_avg
   logic               pass_running;
   logic [4:0]         pass_rb;
   logic               pass_region;
-  logic [2:0]         pass_group;
+  logic [WORD_BITS-1:0] pass_word;
   logic [3:0]         pass_step;
   logic               use_average;
   logic               restart;
@@ -115,6 +127,7 @@ module power_avg
   logic               shift_step;
   logic               result_step;
   logic signed [32:0] difference;
+  logic [3:0]         weight_held;
   logic [31:0]        shifted;
   logic [31:0]        lane_power;
   logic [31:0]        lane_average;
@@ -170,8 +183,8 @@ module power_avg
 
   // Take magnitudes, 32768 still fits in 16 bits
   always_ff @(posedge stream_clk) begin
-    m_lane <= sample_beam[1:0];
-    m_group <= sample_beam[4:2];
+    m_lane <= sample_lane;
+    m_beam <= sample_beam;
     m_first <= sample_sc == 4'd0;
     m_final <= sample_sc == 4'(SUBCARRIERS - 1);
     m_rb <= sample_rb;
@@ -182,7 +195,7 @@ module power_avg
   // Split each square into four 16 x 4 products
   always_ff @(posedge stream_clk) begin
     q0_lane <= m_lane;
-    q0_group <= m_group;
+    q0_beam <= m_beam;
     q0_first <= m_first;
     q0_final <= m_final;
     q0_rb <= m_rb;
@@ -195,7 +208,7 @@ module power_avg
   // Join the products
   always_ff @(posedge stream_clk) begin
     q1_lane <= q0_lane;
-    q1_group <= q0_group;
+    q1_beam <= q0_beam;
     q1_first <= q0_first;
     q1_final <= q0_final;
     q1_rb <= q0_rb;
@@ -206,56 +219,97 @@ module power_avg
   // Add I and Q
   always_ff @(posedge stream_clk) begin
     q2_lane <= q1_lane;
-    q2_group <= q1_group;
+    q2_beam <= q1_beam;
     q2_first <= q1_first;
     q2_final <= q1_final;
     q2_rb <= q1_rb;
     q2_power <= 32'(q1_real_square) + 32'(q1_imag_square);
   end
 
+  // Select the lanes by compare, so that no index passes the last column
+  always_comb begin
+    running_sum = '0;
+    finished_sum = '0;
+    for (int c = 0; c < MAC_COLUMNS; c++) begin
+      if (q2_lane == LANE_BITS'(c)) begin
+        running_sum = accumulator[c];
+      end
+      if (q3_lane == LANE_BITS'(c)) begin
+        finished_sum = accumulator[c];
+      end
+    end
+  end
+
   // Accumulate twelve subcarriers
   always_ff @(posedge stream_clk) begin
     q3_lane <= q2_lane;
-    q3_group <= q2_group;
+    q3_beam <= q2_beam;
     q3_final <= q2_final;
     q3_rb <= q2_rb;
     if (q2_valid) begin
-      accumulator[q2_lane] <= (q2_first ? 35'd0 : accumulator[q2_lane]) + 35'(q2_power);
+      accumulator[q2_lane] <= (q2_first ? 35'd0 : running_sum) + 35'(q2_power);
     end
   end
 
   // Take the finished sum of one beam
   always_ff @(posedge stream_clk) begin
-    final_lane <= q3_lane;
-    final_group <= q3_group;
+    final_beam <= q3_beam;
     final_rb <= q3_rb;
-    final_sum <= accumulator[q3_lane];
+    final_sum <= finished_sum;
   end
 
   // Round to 32 bits with saturation
   assign final_rounded = 33'((36'(final_sum) + 36'd4) >> 3);
+  assign final_power = final_rounded[32] ? 32'hffff_ffff : final_rounded[31:0];
 
+  // Beams finish in order, so a word is complete with its last lane
+  assign word_done = final_valid && final_beam[1:0] == 2'(POWER_LANES - 1);
+
+  // Collect the powers of one memory word
   always_ff @(posedge stream_clk) begin
-    if (final_valid) begin
-      group_power[final_lane] <= final_rounded[32] ? 32'hffff_ffff : final_rounded[31:0];
+    if (final_valid && !word_done) begin
+      word_power[final_beam[1:0]] <= final_power;
     end
   end
 
-  // Queue the group for the scratch write
+  if (POWER_LANES % MAC_COLUMNS == 0) begin : g_word_direct
+    logic [31:0] last_power;
+
+    // Groups end on word boundaries, so the collection holds still until the
+    // scratch write
+    always_ff @(posedge stream_clk) begin
+      if (word_done) begin
+        last_power <= final_power;
+      end
+    end
+
+    assign scratch_word = {last_power, word_power};
+  end else begin : g_word_held
+    // Hold the complete word apart. The next group's powers overwrite the
+    // collection in the next cycle, and the scratch write can wait up to
+    // three cycles for the update pass.
+    always_ff @(posedge stream_clk) begin
+      if (word_done) begin
+        scratch_word <= {final_power, word_power};
+      end
+    end
+  end
+
+  // Queue the word for the scratch write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scratch_pending <= 1'b0;
       scratch_region <= 1'b0;
       pass_pending <= 1'b0;
     end else begin
-      if (final_valid && final_lane == 2'd3) begin
+      if (word_done) begin
         scratch_pending <= 1'b1;
-        scratch_group <= final_group;
+        scratch_index <= final_beam[4:2];
         scratch_rb <= final_rb;
       end else if (scratch_grant) begin
         scratch_pending <= 1'b0;
       end
-      if (scratch_grant && scratch_group == 3'(BEAM_GROUPS - 1)) begin
+      if (scratch_grant && scratch_index == WORD_BITS'(WORDS - 1)) begin
         scratch_region <= !scratch_region;
         pass_pending <= 1'b1;
         pending_rb <= scratch_rb;
@@ -266,7 +320,7 @@ module power_avg
     end
   end
 
-  // Sequence the update pass, 16 steps a beam group:
+  // Sequence the update pass, 16 steps a memory word:
   // step 0 reads the raw powers, step 1 the old averages, steps 4 to 12
   // run the four lanes through the blend and step 13 writes the averages.
   assign restart = average_reset && pass_busy;
@@ -277,19 +331,19 @@ module power_avg
     if (!rst_n) begin
       pass_busy <= 1'b0;
       pass_running <= 1'b0;
-      pass_group <= '0;
+      pass_word <= '0;
       pass_step <= '0;
       average_valid <= '0;
     end else begin
       if (restart) begin
         pass_running <= 1'b1;
-        pass_group <= '0;
+        pass_word <= '0;
         pass_step <= '0;
         use_average <= 1'b0;
       end else if (pass_pending && !pass_busy) begin
         pass_busy <= 1'b1;
         pass_running <= 1'b1;
-        pass_group <= '0;
+        pass_word <= '0;
         pass_step <= '0;
         pass_rb <= pending_rb;
         pass_region <= pending_region;
@@ -297,8 +351,8 @@ module power_avg
       end else if (pass_running) begin
         pass_step <= pass_step + 4'd1;
         if (pass_step == 4'd15) begin
-          pass_group <= pass_group + 3'd1;
-          if (pass_group == 3'(BEAM_GROUPS - 1)) begin
+          pass_word <= pass_word + WORD_BITS'(1);
+          if (pass_word == WORD_BITS'(WORDS - 1)) begin
             pass_running <= 1'b0;
           end
         end
@@ -333,13 +387,13 @@ module power_avg
   always_ff @(posedge clk) begin
     if (pass_port) begin
       case (pass_step)
-        4'd0: ram_address <= SCRATCH_BASE + 8'({pass_region, pass_group});
-        default: ram_address <= 8'({pass_rb, pass_group});
+        4'd0: ram_address <= SCRATCH_BASE + 8'({pass_region, pass_word});
+        default: ram_address <= 8'({pass_rb, pass_word});
       endcase
       ram_write_data <= result_word;
     end else if (scratch_grant) begin
-      ram_address <= SCRATCH_BASE + 8'({scratch_region, scratch_group});
-      ram_write_data <= group_power;
+      ram_address <= SCRATCH_BASE + 8'({scratch_region, scratch_index});
+      ram_write_data <= scratch_word;
     end
   end
 
@@ -366,6 +420,11 @@ module power_avg
     end
   end
 
+  // Register the static weight beside its shifter
+  always_ff @(posedge clk) begin
+    weight_held <= average_weight;
+  end
+
   // Blend one lane every other step
   assign lane_step = pass_running && pass_step >= 4'd4 && pass_step <= 4'd10 && !pass_step[0];
   assign shift_step = pass_running && pass_step >= 4'd5 && pass_step <= 4'd11 && pass_step[0];
@@ -378,7 +437,7 @@ module power_avg
       lane_average <= average_word[0];
     end
     if (shift_step) begin
-      shifted <= 32'(difference >>> average_weight);
+      shifted <= 32'(difference >>> weight_held);
     end
   end
 
@@ -401,8 +460,8 @@ module power_avg
     end
     if (result_step) begin
       candidate_value <= result;
-      candidate_beam <= {pass_group, 2'(pass_step[3:1] - 3'd3)};
-      candidate_last <= pass_group == 3'(BEAM_GROUPS - 1) && pass_step == 4'd12;
+      candidate_beam <= {pass_word, 2'(pass_step[3:1] - 3'd3)};
+      candidate_last <= pass_word == WORD_BITS'(WORDS - 1) && pass_step == 4'd12;
     end
   end
 

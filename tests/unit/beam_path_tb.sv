@@ -3,9 +3,15 @@ module beam_path_tb;
 
   import bsr_pkg::*;
 
-  localparam int RBS = 22;
+  localparam int RBS = 24;
   localparam int PSUM_DELAY = 20;
   localparam int FIRST_START = 40;
+
+  // partial-sum order: beam groups of MAC_COLUMNS, the last one possibly short
+  localparam int SC_CYCLES = 16;
+  localparam int GROUP_CYCLES = SC_CYCLES * SUBCARRIERS;
+  localparam int LAST_GROUP_BEAMS = BEAMS - MAC_COLUMNS * (BEAM_GROUPS - 1);
+  localparam int LAST_PSUM = GROUP_CYCLES * (BEAM_GROUPS - 1) + SC_CYCLES * (SUBCARRIERS - 1) + LAST_GROUP_BEAMS - 1;
 
   // stimulus kinds
   localparam int RANDOM = 0;
@@ -14,13 +20,17 @@ module beam_path_tb;
   localparam int TIED = 3;
   localparam int SILENT = 4;
 
-  // reset placement: none, mid-stream, early in the update pass, late in it
+  // reset placement: none, mid-stream, early in the update pass, late in it,
+  // and counted from the next start so that the restarted pass is at step 0
+  // when the next block's first power word waits for the memory
   localparam int NO_RESET = 0;
   localparam int RESET_STREAM = 1;
   localparam int RESET_PASS = 2;
   localparam int RESET_LATE = 3;
+  localparam int RESET_OVERLAP = 4;
   localparam int RESET_PASS_OFFSET = 30;
   localparam int RESET_LATE_OFFSET = 120;
+  localparam int RESET_OVERLAP_OFFSET = 110;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -73,6 +83,7 @@ module beam_path_tb;
   longint last_psum_cycle [RBS];
   longint max_latency = 0;
   longint min_latency = 1000000;
+  longint max_finish = 0;
 
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
@@ -267,7 +278,7 @@ module beam_path_tb;
       rb_index[n] = random_range(0, RBS_PER_SYMBOL - 1);
       rb_symbol[n] = random_range(0, 13);
       rb_srs[n] = random_range(0, 1) == 1;
-      rb_time[n] = 64'h0123_4567_0000_0000 + 64'(n) * 1536 + 64'($urandom);
+      rb_time[n] = 64'h0123_4567_0000_0000 + 64'(n) * 64'(RB_CYCLES) + 64'($urandom);
       rb_missing_mask[n] = '0;
       rb_scale[n] = 0;
       rb_weight[n] = random_range(0, 15);
@@ -299,6 +310,9 @@ module beam_path_tb;
     rb_scale[17] = 7; rb_kind[17] = SATURATING;
     rb_index[18] = 23; rb_srs[18] = 1'b1; rb_kind[18] = FULL_SCALE; rb_weight[18] = 15;
     rb_missing_mask[19] = 4'b0111;
+    // restarted pass against the next block's scratch writes, back to back
+    rb_index[22] = 14; rb_srs[22] = 1'b1; rb_reset[22] = RESET_OVERLAP; rb_gap[22] = 0;
+    rb_index[23] = 15; rb_srs[23] = 1'b1; rb_gap[23] = 0;
 
     for (int n = 0; n < RBS; n++) begin
       start_cycle[n] = (n == 0) ? FIRST_START : start_cycle[n - 1] + RB_CYCLES + rb_gap[n];
@@ -308,7 +322,8 @@ module beam_path_tb;
     for (int n = 0; n < RBS; n++) begin
       model_rb(n);
     end
-    $display("scenario: %0d resource blocks, last start at cycle %0d", RBS, start_cycle[RBS - 1]);
+    $display("scenario: %0d resource blocks, %0d MAC columns, %0d beam groups, %0d cycles an RB, last start at cycle %0d",
+             RBS, MAC_COLUMNS, BEAM_GROUPS, RB_CYCLES, start_cycle[RBS - 1]);
   end
 
   // Drive starts, partials, settings and resets
@@ -342,16 +357,17 @@ module beam_path_tb;
           $display("cycle %0d: AVERAGE_RESET in block %0d", cycle, n);
         end
       end
-      if ((rb_reset[n] == RESET_PASS && t == 1523 + RESET_PASS_OFFSET) ||
-          (rb_reset[n] == RESET_LATE && t == 1523 + RESET_LATE_OFFSET)) begin
+      if ((rb_reset[n] == RESET_PASS && t == LAST_PSUM + RESET_PASS_OFFSET) ||
+          (rb_reset[n] == RESET_LATE && t == LAST_PSUM + RESET_LATE_OFFSET) ||
+          (rb_reset[n] == RESET_OVERLAP && t == RB_CYCLES + RESET_OVERLAP_OFFSET)) begin
         average_reset <= 1'b1;
         $display("cycle %0d: AVERAGE_RESET after block %0d", cycle, n);
       end
       if (t >= 0 && t < RB_CYCLES) begin
-        step = int'(t % 16);
-        k = int'((t / 16) % SUBCARRIERS);
-        g = int'(t / (16 * SUBCARRIERS));
-        if (step < MAC_COLUMNS) begin
+        step = int'(t % SC_CYCLES);
+        k = int'((t / SC_CYCLES) % SUBCARRIERS);
+        g = int'(t / GROUP_CYCLES);
+        if (step < ((g == BEAM_GROUPS - 1) ? LAST_GROUP_BEAMS : MAC_COLUMNS)) begin
           b = MAC_COLUMNS * g + step;
           for (int p = 0; p < PARTITIONS; p++) begin
             if (!rb_missing_mask[n][p]) begin
@@ -365,6 +381,48 @@ module beam_path_tb;
           if (b == BEAMS - 1 && k == SUBCARRIERS - 1) last_psum_cycle[n] = cycle + 1;
         end
       end
+    end
+  end
+
+  // Check the beam bank of each resource block once its last write is in
+  int banks_checked = 0;
+  int bank_wait = 0;
+  bit bank_pending = 1'b0;
+  bit bank_written;
+
+  always @(posedge clk) begin
+    logic [63:0] stored;
+    logic [63:0] model;
+    int n;
+    int bank_errors;
+    if (rst_n && dut.u_beam_sum.rb_done) begin
+      bank_pending = 1'b1;
+      bank_written = dut.u_beam_sum.rb_bank;
+      bank_wait = 4;
+    end else if (bank_pending) begin
+      bank_wait--;
+    end
+    if (bank_pending && bank_wait == 0) begin
+      bank_pending = 1'b0;
+      n = banks_checked;
+      bank_errors = 0;
+      for (int b = 0; b < BEAMS; b++) begin
+        for (int k = 0; k < SUBCARRIERS; k += 2) begin
+          model = {16'(beam_value(n, b, k + 1, 1'b1)), 16'(beam_value(n, b, k + 1, 1'b0)),
+                   16'(beam_value(n, b, k, 1'b1)), 16'(beam_value(n, b, k, 1'b0))};
+          stored = bank_written ? dut.u_beam_sum.g_bank[1].u_ram.u_macro.mem[b * 6 + k / 2]
+                                : dut.u_beam_sum.g_bank[0].u_ram.u_macro.mem[b * 6 + k / 2];
+          if (stored !== model) begin
+            if (bank_errors < 4) begin
+              $error("block %0d bank %0d beam %0d subcarrier %0d: %h, expected %h", n, bank_written, b, k, stored, model);
+            end
+            bank_errors++;
+          end
+        end
+      end
+      $display("cycle %0d: block %0d bank %0d checked, %0d bad words", cycle, n, bank_written, bank_errors);
+      errors += bank_errors;
+      banks_checked++;
     end
   end
 
@@ -404,6 +462,13 @@ module beam_path_tb;
           errors++;
         end
         if (word == SECTION_WORDS - 1) begin
+          // The next block but one writes this bank again, so the section must
+          // be out within one RB of its last partial
+          if (cycle - last_psum_cycle[section] > max_finish) max_finish = cycle - last_psum_cycle[section];
+          if (cycle - last_psum_cycle[section] >= RB_CYCLES) begin
+            $error("section %0d finished %0d cycles after its last partial", section, cycle - last_psum_cycle[section]);
+            errors++;
+          end
           word = 0;
           section++;
         end else begin
@@ -454,7 +519,12 @@ module beam_path_tb;
         end
       end
     end
+    if (banks_checked != RBS) begin
+      $error("%0d of %0d beam banks checked", banks_checked, RBS);
+      errors++;
+    end
     $display("latency from last partial to first section word: %0d to %0d cycles", min_latency, max_latency);
+    $display("latency from last partial to last section word: at most %0d cycles", max_finish);
     if (errors == 0) begin
       $display("PASS beam_path_tb: %0d sections", section);
     end else begin
