@@ -2,7 +2,7 @@
 package bsr_pkg;
 
   // mac array shape
-  localparam int MAC_COLUMNS = 4;
+  localparam int MAC_COLUMNS = 5;
   localparam int BEAMS = 32;
   localparam int BEAM_GROUPS = (BEAMS + MAC_COLUMNS - 1) / MAC_COLUMNS;
   localparam int ANTENNAS = 16;
