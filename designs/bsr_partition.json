@@ -74,7 +74,8 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/bsr_model_pkg.sv",

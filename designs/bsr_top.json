@@ -120,7 +120,8 @@
    "+test=review_align",
    "+test=review_queue",
    "+test=mixed"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/bsr_model_pkg.sv",

@@ -1,0 +1,249 @@
+Verification
+============
+
+The slice is verified at the top level by one self-checking testbench,
+``bsr_tb``, against a reference model written from the interface page. The
+model (``model/bsr_model_pkg.sv``) is a SystemVerilog package that builds and
+parses fronthaul packets, decompresses the samples, forms the conjugate
+products, partial sums and beam values, keeps the running averages and beam
+lists of every RB index, and packs the expected section of an RB from the
+packets of the partitions that took part and the configuration. The
+testbench reads nothing inside the design: it sees only the ports of
+``bsr_top`` and the registers.
+
+Running the testbench
+---------------------
+
+``make sim`` builds the testbench and runs every test in Verilator, as
+sign-off does, and then in the team's four-state simulator. Each run is
+selected by a plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL`` on its
+last line. The file list is ``tb/sim.f``. The make rules and the simulator
+commands are in ``tools/``, whose README names the simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+test=NAME``
+     - Selects the run (default ``workload``)
+   * - ``+seed=N``
+     - Seeds the random data and the random ``tx_tready`` (default 1)
+   * - ``+period_ns=P``
+     - Sets the ``core_clk`` period (default 0.8889)
+
+Stimulus
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Stimulus
+   * - ``core_clk``
+     - 0.8889 ns
+   * - ``port_clk0`` to ``port_clk3``
+     - 2.560, 2.562, 2.558 and 2.560 ns, each with its own phase
+   * - ``cfg_clk``
+     - 5 ns
+   * - ``air_time``
+     - One step every core cycle from 0x00003A5C00000000
+   * - ``rxN_*``
+     - Back-to-back packets with ``tvalid`` high while a packet waits, noise on
+       ``tdata`` and ``tlast`` while ``tvalid`` is low, noise in the ignored
+       header bits and exponent bits
+   * - ``tx_tready``
+     - High, held low or random, by run
+   * - Register port
+     - Four-phase master, one request at a time
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 0
+
+Every run first releases the resets, checks ``ID`` and the reset values of the
+registers, waits for ``STATUS`` to show every port up and programs the DFT
+codebook of every partition (1,024 writes). Beam b of global antenna n has the
+weight 127 exp(j 2 pi n b / 32), rounded to the nearest integer in each part.
+Timestamps lie about 7,000 cycles ahead of the RB's start, so that every
+section is queued well before its timestamp less ``GUARD``.
+
+Checks
+------
+
+These checks run in every test:
+
+* Every section is compared with the model beat by beat. The testbench keeps
+  an ordered list of the RBs that it expects to start, each marked as one that
+  must be sent, must be dropped or may be either, with the partitions that
+  must and may be present. A section whose tag skips an RB that must be sent,
+  an unexpected section or a wrong missing-partition field fails.
+* A section is offered (``tx_tvalid`` rises) when ``air_time`` lies from T to
+  T + 5, and at exactly T + 3 when the previous section ended 8 or more cycles
+  before T.
+* ``tx_tvalid``, ``tx_tdata`` and ``tx_tlast`` hold until the beat is
+  accepted, and ``tx_tlast`` is on beat 29 alone.
+* No beat is accepted at a ``port_clkN`` edge while ``rst_portN_n`` is low, or
+  while ``rst_core_n`` is low from the fourth port edge after its fall
+  (concurrent assertion ``a_no_beat_in_reset``).
+* ``reg_ack`` is low from the second ``cfg_clk`` edge of a register port reset
+  and from the eighth of a core reset (assertion ``a_no_ack_in_reset``).
+* ``reg_ack`` is seen low by the second ``cfg_clk`` edge after the request
+  falls, and every request is answered within 2,000 cycles.
+* At the end, ``RB_STARTED`` equals ``SECTIONS_SENT`` plus the four queue and
+  egress drop counters, ``SECTIONS_SENT`` equals the sections received, and
+  the other counters hold the values that the run expects.
+
+A run also fails on a 400 us watchdog and stops after 20 errors.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Run
+     - What it checks
+     - Design review finding
+   * - ``workload``
+     - 12 RBs with every port saturated and timestamps one RB time (1,344
+       cycles) apart, RB indices 0 to 3 in turn with SRS occasions on two of
+       every three, so that averages update again and again
+       (``AVERAGE_WEIGHT`` 2). Fails unless every RB leaves with no drop.
+       Prints ``FIGURE rb_cycles N`` from ``FIRST_START``, ``LAST_START`` and
+       ``RB_STARTED``, and fails unless N equals the RB time.
+     - Grid write bandwidth (every sample reaches the sections), throughput
+       figure
+   * - ``reset_core``
+     - Two core resets in mid-traffic with the default registers. A register
+       request waits through the first and is served after it, and a request
+       in the first cycle after the second is served. ``tx_tvalid`` and every
+       ``rxN_tready`` are low 24 core cycles into the reset. RBs in flight may
+       be lost or partial, and every later RB must leave whole.
+     - Beats accepted in reset
+   * - ``reset_port``
+     - Port 2 is reset halfway through the third RB. ``rx2_tready`` falls at
+       once, ``STATUS`` shows the port down, the running RB must leave whole
+       and correct, and the next six RBs may go without partition 2. Then the
+       register port is reset with a request in progress, a request in the
+       first cycle after the reset is served, and ``SCALE`` and
+       ``AVERAGE_WEIGHT`` keep their values.
+     - Port-only reset, beats accepted in reset
+   * - ``review_data``
+     - Eight RBs each carry plane waves on four beams over the 64 antennas, so
+       that every beam is the strongest in one RB, and the list must rank them
+       by amplitude. One RB holds beam 0 at I = Q = 16,256 on every
+       subcarrier (a power of 6.34e9) beside beam 5 at about 10,000, and beam
+       0 must stay first. A plain RB then reuses the list of RB 0.
+     - Beam power overflow, one codebook image for four antenna groups
+   * - ``review_timing``
+     - A section inside ``GUARD`` is dropped. Timestamps 32, 31 and 33 cycles
+       after the last queued one, and an equal timestamp, give two sections
+       sent and two ``QUEUE_LATE``. A section offered into 110 cycles of low
+       ``tx_tready`` is sent whole, and the next, 40 cycles later, is dropped
+       as ``EGRESS_LATE``. Three RBs follow with random ``tx_tready``.
+     - Release latency with close timestamps
+   * - ``review_align``
+     - One malformed packet of each kind (early ``tlast``, no ``tlast`` on
+       beat 57, RB index 25, symbol 14), each on its own port, leaves its RB
+       flagged with that partition missing and the next RB whole. Two
+       exponents above 7 count in ``SATURATED``. Banks 2^50 and 1.5 times
+       ``HORIZON`` ahead are dropped as ``AHEAD_DROPPED``. A port held back
+       past ``TIMEOUT`` (set to 0x700) gives a time-out start, whose distance
+       from the previous start is measured, and its late bank with the same
+       tag is dropped as ``STALE_DROPPED`` without a second average update.
+       Partition 2 is taken out by ``ENABLE`` for two RBs, and its packet for
+       the first of them, sent while it is out, leaves no count. Then the
+       counters, ``FIRST_START`` and ``LAST_START`` and the averages are
+       cleared.
+     - Aligner loses a whole RB
+   * - ``review_queue``
+     - 36 RBs with timestamps 40 cycles apart, far ahead, fill the queue:
+       34 are queued and 2 counted in ``QUEUE_OVERFLOW``. Four more RBs after
+       the queue has drained are written past the end of the buffer.
+     - Release latency with close timestamps (queue room)
+   * - ``mixed``
+     - 10 RBs with random gaps between beats on every port, ``tx_tready``
+       high half the time, every exponent from 0 to 7, ``SCALE`` 7 and
+       ``AVERAGE_WEIGHT`` 15.
+     - Grid write bandwidth
+
+Results
+-------
+
+The figures below are from ``make sim`` with seed 1 on the RTL of commit
+e7ea9c3, on a machine shared with other jobs. The four-state times include
+the compilation from its cache.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state
+     - Result
+   * - ``workload``
+     - 1.3 s
+     - 1.1 s
+     - pass, ``rb_cycles`` 1344
+   * - ``reset_core``
+     - 2.1 s
+     - 1.1 s
+     - pass
+   * - ``reset_port``
+     - 1.6 s
+     - 1.3 s
+     - pass
+   * - ``review_data``
+     - 1.4 s
+     - 0.9 s
+     - pass
+   * - ``review_timing``
+     - 1.4 s
+     - 1.2 s
+     - pass
+   * - ``review_align``
+     - 2.1 s
+     - 1.0 s
+     - pass
+   * - ``review_queue``
+     - 2.8 s
+     - 1.8 s
+     - pass
+   * - ``mixed``
+     - 1.6 s
+     - 1.0 s
+     - pass
+
+The eight runs take about 15 s together in Verilator.
+
+Each check was seen to fail once on a behavioural stand-in of the top with a
+fault switched in: the beat-in-reset assertion (a ready that ignores a port or
+a core reset), the release window (T + 6) and the idle release (T + 2), the
+hold rule (data that changes while stalled), the acknowledge in reset and its
+fall (four cycles late), the ``tx_tlast`` position (beat 28), the beat
+comparison (a flipped payload bit), the missing-partition field, an extra
+section, and a counter comparison (a wrong ``SECTIONS_SENT``). The check for
+an RB that left no section failed on an early version of that stand-in, and
+the time-out distance failed on the RTL with too tight a bound.
+
+What is not checked
+-------------------
+
+* ``QUEUE_ORDER`` cannot count. The aligner starts RBs in rising tag order
+  and drops older banks as stale, so no section reaches the queue with a
+  timestamp below the last one queued. No run tries it.
+* A bank that is both stale and too far ahead is not tried, because the RB
+  that it repeats would stay at the head of the queue until its release.
+* A codebook write against an RB start, ``AVERAGE_RESET`` against an average
+  update, and a counter clear against an increment are not tried. The
+  testbench writes the codebook and clears only while no RB runs.
+* The clamp of the beam power to 2^32 - 1 cannot act, because the largest
+  sum is 24 x 32,768^2, which is below 2^35.
+* Counter saturation at 65,535 and the 32-bit wrap of ``RB_STARTED`` and
+  ``SECTIONS_SENT`` are not reached.
+* After a core reset the testbench keeps the codebook as written, and checks
+  ``SCALE`` and ``ENABLE`` back at their reset values.
+* ``rxN_tready`` is not checked for the time after ``rst_core_n`` rises, while
+  the core logic may still be in reset.
+* The exponent byte of a section is expected with bits 7:4 at 0.
+* With ``test_mode`` at 0 throughout, the scan chains are not exercised here.

@@ -1,0 +1,1503 @@
+// Top-level testbench
+`timescale 1ns / 1ps
+
+module bsr_tb;
+
+  import bsr_model_pkg::*;
+  import bsr_tb_pkg::*;
+
+  // Register map
+  localparam int ADDR_ID = 12'h000;
+  localparam int ADDR_ENABLE = 12'h001;
+  localparam int ADDR_SCALE = 12'h002;
+  localparam int ADDR_AVERAGE_WEIGHT = 12'h003;
+  localparam int ADDR_TIMEOUT = 12'h004;
+  localparam int ADDR_GUARD = 12'h005;
+  localparam int ADDR_HORIZON = 12'h006;
+  localparam int ADDR_COMMAND = 12'h007;
+  localparam int ADDR_STATUS = 12'h008;
+  localparam int ADDR_RB_STARTED = 12'h010;
+  localparam int ADDR_SECTIONS_SENT = 12'h011;
+  localparam int ADDR_FIRST_START = 12'h012;
+  localparam int ADDR_LAST_START = 12'h014;
+  localparam int ADDR_MALFORMED = 12'h020;
+  localparam int ADDR_SATURATED = 12'h024;
+  localparam int ADDR_MISSING = 12'h028;
+  localparam int ADDR_STALE_DROPPED = 12'h02C;
+  localparam int ADDR_AHEAD_DROPPED = 12'h030;
+  localparam int ADDR_QUEUE_LATE = 12'h034;
+  localparam int ADDR_QUEUE_ORDER = 12'h035;
+  localparam int ADDR_QUEUE_OVERFLOW = 12'h036;
+  localparam int ADDR_EGRESS_LATE = 12'h037;
+  localparam int ADDR_CODEBOOK = 12'h400;
+
+  // Timing of the traffic
+  // RB time of five MAC columns; the other runs space their timestamps as for
+  // four columns, so that they pass with either array
+  localparam longint RB_TIME = 1344;
+  localparam longint RB_CYCLES = 1536;
+  localparam longint RELEASE_LEAD = 7000;
+  localparam int MAX_ERRORS = 20;
+
+  // Clocks and resets
+  logic core_clk;
+  logic cfg_clk;
+  logic port_clk[PARTITIONS];
+  logic rst_core_n;
+  logic rst_cfg_n;
+  logic rst_port_n[PARTITIONS];
+  real core_period;
+
+  // Fronthaul ports
+  logic [63:0] rx_tdata[PARTITIONS];
+  logic rx_tvalid[PARTITIONS];
+  logic rx_tlast[PARTITIONS];
+  wire rx_tready[PARTITIONS];
+
+  // Register port
+  logic reg_req;
+  logic reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  wire reg_ack;
+
+  // Air time and egress
+  logic [63:0] air_time;
+  wire [63:0] tx_tdata;
+  wire tx_tvalid;
+  wire tx_tlast;
+  logic tx_tready;
+
+  // Test pins
+  logic test_mode;
+  logic scan_en;
+  logic [19:0] scan_in;
+  wire [19:0] scan_out;
+
+  bsr_top dut (
+    .core_clk     (core_clk),
+    .rst_core_n   (rst_core_n),
+    .port_clk0    (port_clk[0]),
+    .port_clk1    (port_clk[1]),
+    .port_clk2    (port_clk[2]),
+    .port_clk3    (port_clk[3]),
+    .rst_port0_n  (rst_port_n[0]),
+    .rst_port1_n  (rst_port_n[1]),
+    .rst_port2_n  (rst_port_n[2]),
+    .rst_port3_n  (rst_port_n[3]),
+    .rx0_tdata    (rx_tdata[0]),
+    .rx0_tvalid   (rx_tvalid[0]),
+    .rx0_tlast    (rx_tlast[0]),
+    .rx0_tready   (rx_tready[0]),
+    .rx1_tdata    (rx_tdata[1]),
+    .rx1_tvalid   (rx_tvalid[1]),
+    .rx1_tlast    (rx_tlast[1]),
+    .rx1_tready   (rx_tready[1]),
+    .rx2_tdata    (rx_tdata[2]),
+    .rx2_tvalid   (rx_tvalid[2]),
+    .rx2_tlast    (rx_tlast[2]),
+    .rx2_tready   (rx_tready[2]),
+    .rx3_tdata    (rx_tdata[3]),
+    .rx3_tvalid   (rx_tvalid[3]),
+    .rx3_tlast    (rx_tlast[3]),
+    .rx3_tready   (rx_tready[3]),
+    .cfg_clk      (cfg_clk),
+    .rst_cfg_n    (rst_cfg_n),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .air_time     (air_time),
+    .tx_tdata     (tx_tdata),
+    .tx_tvalid    (tx_tvalid),
+    .tx_tlast     (tx_tlast),
+    .tx_tready    (tx_tready),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int seed;
+  int errors;
+  bsr_model model;
+  rb_entry entries[$];
+  int entry_count;
+  int sections_received;
+  int sections_dropped;
+  int sections_base;
+  int test_id;
+
+  // Loops around register accesses take their bounds from variables, so that
+  // they are not unrolled into one very large C++ function by Verilator.
+  int partition_count = PARTITIONS;
+  int codebook_words = CODEBOOK_WORDS;
+
+  int test_running;
+  port_item port_queue[PARTITIONS][$];
+  bit gate_open[int];
+  int entry_progress[PARTITIONS][int];
+  int lost_packets[PARTITIONS];
+  bit tx_hold_low;
+  int tx_ready_percent;
+  int port_gap_percent;
+
+  // Report one failed check
+  function automatic void fail(string message);
+    errors++;
+    if (errors > MAX_ERRORS) return;
+    $display("[%0t] ERROR: %s", $time, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (errors < MAX_ERRORS) $display("[%0t] %s", $time, message);
+  endfunction
+
+  // Core clock from the sign-off period
+  initial begin
+    core_period = 0.8889;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    #0.211;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Port clocks on their own phases and slightly different periods
+  initial begin
+    port_clk[0] = 1'b0;
+    #0.370;
+    forever #1.280 port_clk[0] = ~port_clk[0];
+  end
+
+  initial begin
+    port_clk[1] = 1'b0;
+    #1.050;
+    forever #1.281 port_clk[1] = ~port_clk[1];
+  end
+
+  initial begin
+    port_clk[2] = 1'b0;
+    #1.730;
+    forever #1.279 port_clk[2] = ~port_clk[2];
+  end
+
+  initial begin
+    port_clk[3] = 1'b0;
+    #2.210;
+    forever #1.280 port_clk[3] = ~port_clk[3];
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #0.900;
+    forever #2.500 cfg_clk = ~cfg_clk;
+  end
+
+  // Air-time count
+  initial begin
+    air_time = 64'h0000_3A5C_0000_0000;
+  end
+
+  always @(posedge core_clk) begin
+    air_time <= air_time + 64'd1;
+  end
+
+  // Egress ready
+  always @(posedge core_clk) begin
+    if (tx_hold_low) tx_tready <= 1'b0;
+    else tx_tready <= ($urandom_range(99) < tx_ready_percent);
+  end
+
+  // Fronthaul drivers
+  for (genvar n = 0; n < PARTITIONS; n++) begin : g_port
+    port_item current;
+    int position;
+    int core_low_edges;
+
+    initial begin
+      current = null;
+      position = 0;
+      core_low_edges = 0;
+    end
+
+    always @(posedge port_clk[n]) begin
+      // Retire an accepted beat
+      if (rx_tvalid[n] && rx_tready[n] && current != null) begin
+        if (entry_progress[n].exists(current.entry)) entry_progress[n][current.entry]++;
+        else entry_progress[n][current.entry] = 1;
+        position++;
+        if (position == current.beats.size()) begin
+          note($sformatf("port %0d took %s", n, current.label));
+          current = null;
+          position = 0;
+        end
+      end
+
+      // Lose the packet in progress on a port reset
+      if (!rst_port_n[n] && current != null && position > 0) begin
+        note($sformatf("port %0d reset drops packet %s after %0d beats", n, current.label, position));
+        lost_packets[n]++;
+        current = null;
+        position = 0;
+      end
+
+      // Take the next item once its gate is open
+      if (current == null && port_queue[n].size() > 0) begin
+        if (port_queue[n][0].gate == 0 || gate_open.exists(port_queue[n][0].gate)) begin
+          current = port_queue[n].pop_front();
+          position = 0;
+        end
+      end
+
+      // Offer a beat, hold one that waits, or leave a random gap
+      if (current != null && (rx_tvalid[n] && !rx_tready[n] || $urandom_range(99) >= port_gap_percent)) begin
+        rx_tvalid[n] <= 1'b1;
+        rx_tdata[n] <= current.beats[position];
+        rx_tlast[n] <= current.lasts[position];
+      end else begin
+        rx_tvalid[n] <= 1'b0;
+        rx_tdata[n] <= {$urandom, $urandom};
+        rx_tlast[n] <= 1'($urandom);
+      end
+    end
+
+    // Count port edges while the core reset is low
+    always @(posedge port_clk[n]) begin
+      if (rst_core_n) core_low_edges <= 0;
+      else core_low_edges <= core_low_edges + 1;
+    end
+
+    // No beat is accepted while the port or the core is in reset. The core
+    // reset reaches rx_tready through a synchronizer, so the first three port
+    // edges after its fall are exempt.
+    a_no_beat_in_reset: assert property (@(posedge port_clk[n])
+        !(rx_tvalid[n] && rx_tready[n] && (!rst_port_n[n] || (!rst_core_n && core_low_edges >= 3))))
+      else fail($sformatf("port %0d accepted a beat in reset", n));
+  end
+
+  // Register acknowledge stays low in reset
+  int cfg_low_edges;
+  int core_low_cfg_edges;
+
+  initial begin
+    cfg_low_edges = 0;
+    core_low_cfg_edges = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_low_edges <= rst_cfg_n ? 0 : cfg_low_edges + 1;
+    core_low_cfg_edges <= rst_core_n ? 0 : core_low_cfg_edges + 1;
+  end
+
+  a_no_ack_in_reset: assert property (@(posedge cfg_clk)
+      !(reg_ack && ((!rst_cfg_n && cfg_low_edges >= 1) || (!rst_core_n && core_low_cfg_edges >= 8))))
+    else fail("reg_ack high in reset");
+
+  // Egress monitor
+  beat_t section_beats[$];
+  bit offer_open;
+  bit stalled;
+  logic [63:0] held_data;
+  logic held_last;
+  logic [63:0] last_end_air;
+  bit any_section_ended;
+
+  initial begin
+    offer_open = 0;
+    stalled = 0;
+    any_section_ended = 0;
+    last_end_air = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_core_n) begin
+      if (section_beats.size() > 0) note("core reset cuts a section short");
+      section_beats.delete();
+      offer_open = 0;
+      stalled = 0;
+      any_section_ended = 0;
+    end else begin
+      // Hold data while stalled
+      if (stalled && (!tx_tvalid || tx_tdata != held_data || tx_tlast != held_last)) begin
+        fail("tx_tvalid or tx_tdata changed before the beat was accepted");
+      end
+
+      // Check the release window on the first beat
+      if (tx_tvalid && !offer_open) begin
+        longint lateness;
+        offer_open = 1;
+        lateness = longint'(air_time - tx_tdata);
+        if (lateness < 0 || lateness > 5) begin
+          fail($sformatf("section ts 0x%0h offered at air time 0x%0h (%0d after its timestamp)",
+                         tx_tdata, air_time, lateness));
+        end else if ((!any_section_ended || last_end_air + 64'd8 <= tx_tdata) && lateness != 3) begin
+          fail($sformatf("section ts 0x%0h offered %0d cycles after its timestamp by an idle egress",
+                         tx_tdata, lateness));
+        end
+      end
+
+      // Collect accepted beats
+      if (tx_tvalid && tx_tready) begin
+        section_beats.push_back(tx_tdata);
+        if (tx_tlast != (section_beats.size() == SECTION_BEATS)) begin
+          fail($sformatf("tx_tlast is %0d on beat %0d", tx_tlast, section_beats.size() - 1));
+        end
+        if (tx_tlast || section_beats.size() == SECTION_BEATS) begin
+          check_section(section_beats);
+          section_beats.delete();
+          offer_open = 0;
+          last_end_air = air_time;
+          any_section_ended = 1;
+        end
+      end
+
+      stalled = tx_tvalid && !tx_tready;
+      held_data = tx_tdata;
+      held_last = tx_tlast;
+    end
+  end
+
+  // Retire an entry that left no section
+  function automatic void retire_unsent(rb_entry entry);
+    if (entry.fate == FATE_SEND) fail($sformatf("%s left no section", entry.name()));
+    else note($sformatf("%s left no section, as allowed", entry.name()));
+    sections_dropped++;
+  endfunction
+
+  // Compare one section with the model
+  function automatic void check_section(beat_t beats[$]);
+    rb_entry entry;
+    bsr_section expected;
+    beat_t expected_beats[$];
+    logic [63:0] timestamp;
+    int rb;
+    logic [3:0] missing;
+    int mismatches;
+    int match;
+
+    timestamp = beats[0];
+    rb = int'(beats[1][4:0]);
+    missing = beats[1][19:16];
+
+    // Find the entry of this tag and retire the ones it skips
+    match = -1;
+    foreach (entries[i]) begin
+      if (match < 0 && entries[i].timestamp == timestamp && entries[i].rb == rb) match = i;
+    end
+    if (match < 0) begin
+      fail($sformatf("unexpected section rb %0d ts 0x%0h", rb, timestamp));
+      return;
+    end
+    repeat (match) retire_unsent(entries.pop_front());
+    entry = entries.pop_front();
+    sections_received++;
+    if (beats.size() != SECTION_BEATS) begin
+      fail($sformatf("%s has %0d beats", entry.name(), beats.size()));
+      return;
+    end
+    if (entry.fate == FATE_DROP) fail($sformatf("%s was sent but must be dropped", entry.name()));
+
+    // Check the missing partitions
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!missing[p] && !entry.present_allowed[p]) begin
+        fail($sformatf("%s has partition %0d present", entry.name(), p));
+      end
+      if (missing[p] && entry.present_required[p]) begin
+        fail($sformatf("%s has partition %0d missing", entry.name(), p));
+      end
+      if (!missing[p] && entry.packets[p] == null) begin
+        fail($sformatf("%s: partition %0d sent nothing for this tag", entry.name(), p));
+        return;
+      end
+    end
+
+    // Compare with the model beat by beat
+    expected = model.build_section(entry.timestamp, entry.rb, entry.symbol, entry.srs, entry.packets, missing);
+    expected.to_beats(expected_beats);
+    mismatches = 0;
+    foreach (expected_beats[i]) begin
+      if (beats[i] !== expected_beats[i]) begin
+        if (mismatches < 4) begin
+          fail($sformatf("%s beat %0d is 0x%016h, expected 0x%016h", entry.name(), i, beats[i],
+                         expected_beats[i]));
+        end
+        mismatches++;
+      end
+    end
+
+    // Check the strongest beams that the stimulus steered
+    foreach (entry.strongest[j]) begin
+      if (expected.beam[j] != entry.strongest[j]) begin
+        fail($sformatf("%s: model lists beam %0d as entry %0d, stimulus steered beam %0d",
+                       entry.name(), expected.beam[j], j, entry.strongest[j]));
+      end
+      if (int'(beats[1][24 + 5 * j +: 5]) != entry.strongest[j]) begin
+        fail($sformatf("%s: section lists beam %0d as entry %0d, expected beam %0d", entry.name(),
+                       beats[1][24 + 5 * j +: 5], j, entry.strongest[j]));
+      end
+    end
+
+    note($sformatf("section %0d: %s, missing 0x%0h, list %s, beams %0d %0d %0d %0d %0d %0d %0d %0d: %s",
+                   sections_received, entry.name(), missing, expected.list_valid ? "valid" : "unset",
+                   expected.beam[0], expected.beam[1], expected.beam[2], expected.beam[3],
+                   expected.beam[4], expected.beam[5], expected.beam[6], expected.beam[7],
+                   (mismatches == 0) ? "match" : "MISMATCH"));
+  endfunction
+
+  // Register master, serving one request at a time in order
+  bit request_write[$];
+  int request_address[$];
+  logic [31:0] request_data[$];
+  logic [31:0] request_result[int];
+  int requests_issued;
+  int requests_done;
+
+  initial begin
+    requests_issued = 0;
+    requests_done = 0;
+    forever begin
+      int wait_cycles;
+      @(posedge cfg_clk);
+      if (request_write.size() > 0) begin
+        reg_req <= 1'b1;
+        reg_we <= request_write[0];
+        reg_addr <= request_address[0][11:0];
+        reg_wdata <= request_data[0];
+        wait_cycles = 0;
+        do begin
+          @(posedge cfg_clk);
+          wait_cycles++;
+          if (wait_cycles == 2000) fail($sformatf("no reg_ack for address 0x%03h", request_address[0]));
+        end while (reg_ack !== 1'b1 && wait_cycles < 2000);
+        request_result[requests_done] = reg_rdata;
+        reg_req <= 1'b0;
+        wait_cycles = 0;
+        do begin
+          @(posedge cfg_clk);
+          wait_cycles++;
+        end while (reg_ack !== 1'b0 && wait_cycles < 100);
+        if (wait_cycles > 2) fail($sformatf("reg_ack fell %0d cycles after the request", wait_cycles));
+        void'(request_write.pop_front());
+        void'(request_address.pop_front());
+        void'(request_data.pop_front());
+        requests_done++;
+      end
+    end
+  end
+
+  // Queue a request and wait for its acknowledge
+  task automatic reg_access(input bit write, input int address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int ticket;
+    ticket = requests_issued;
+    requests_issued++;
+    request_write.push_back(write);
+    request_address.push_back(address);
+    request_data.push_back(data);
+    while (requests_done <= ticket) @(posedge cfg_clk);
+    read_data = request_result[ticket];
+    request_result.delete(ticket);
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_expect(input int address, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, data, value));
+  endtask
+
+  task automatic reg_read64(input int address, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(address, low);
+    reg_read(address + 1, high);
+    data = {high, low};
+  endtask
+
+  // New scoreboard entry with random packets
+  function automatic rb_entry plan_rb(logic [63:0] timestamp, int rb, int symbol, bit srs,
+                                      int min_exponent, int max_exponent, int mantissa_limit);
+    rb_entry entry;
+    entry = new(entry_count, timestamp, rb, symbol, srs);
+    entry_count++;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      entry.packets[p] = packet_maker::random_packet(timestamp, rb, symbol, srs, min_exponent, max_exponent, mantissa_limit);
+    end
+    entries.push_back(entry);
+    return entry;
+  endfunction
+
+  // Queue a packet of an entry on its port
+  function automatic void send_packet(int p, rb_entry entry, int gate = 0);
+    port_item item;
+    item = new();
+    item.set_packet(entry.packets[p]);
+    item.entry = entry.index;
+    item.gate = gate;
+    item.label = $sformatf("entry %0d", entry.index);
+    port_queue[p].push_back(item);
+  endfunction
+
+  function automatic void send_all(rb_entry entry);
+    for (int p = 0; p < PARTITIONS; p++) send_packet(p, entry);
+  endfunction
+
+  // Wait for core cycles
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Wait until the air time reaches a value
+  task automatic wait_air(logic [63:0] value);
+    while (air_time < value) @(posedge core_clk);
+  endtask
+
+  // Poll RB_STARTED until it reaches a count
+  task automatic wait_rb_started(int count, int timeout_cycles);
+    logic [31:0] started;
+    longint limit;
+    limit = longint'(air_time) + timeout_cycles;
+    do begin
+      reg_read(ADDR_RB_STARTED, started);
+      if (longint'(air_time) > limit) begin
+        fail($sformatf("RB_STARTED stays at %0d, waiting for %0d", started, count));
+        return;
+      end
+    end while (int'(started) < count);
+    note($sformatf("RB_STARTED reached %0d", started));
+  endtask
+
+  // Wait until every entry has left or been dropped
+  task automatic wait_all_resolved();
+    logic [63:0] last_timestamp;
+    last_timestamp = '0;
+    foreach (entries[i]) begin
+      if (entries[i].timestamp > last_timestamp && entries[i].timestamp < air_time + 64'd100000000) begin
+        last_timestamp = entries[i].timestamp;
+      end
+    end
+    wait_air(last_timestamp + 64'd200);
+    wait_core(50);
+    while (entries.size() > 0) retire_unsent(entries.pop_front());
+    foreach (port_queue[p]) begin
+      if (port_queue[p].size() > 0) fail($sformatf("port %0d still holds %0d packets", p, port_queue[p].size()));
+    end
+    if (g_port[0].current != null || g_port[1].current != null || g_port[2].current != null
+        || g_port[3].current != null) begin
+      fail("a port is still sending a packet");
+    end
+  endtask
+
+  // Read a counter and compare with its expected value
+  task automatic check_counter(input int address, input string name, input int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (int'(data) != value) fail($sformatf("%s is %0d, expected %0d", name, data, value));
+    else note($sformatf("%s = %0d", name, data));
+  endtask
+
+  task automatic read_counter(input int address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data);
+  endtask
+
+  // Check that every started RB is accounted for
+  task automatic check_conservation(int sent_here);
+    int started;
+    int sent;
+    int queue_late;
+    int queue_order;
+    int queue_overflow;
+    int egress_late;
+    read_counter(ADDR_RB_STARTED, started);
+    read_counter(ADDR_SECTIONS_SENT, sent);
+    read_counter(ADDR_QUEUE_LATE, queue_late);
+    read_counter(ADDR_QUEUE_ORDER, queue_order);
+    read_counter(ADDR_QUEUE_OVERFLOW, queue_overflow);
+    read_counter(ADDR_EGRESS_LATE, egress_late);
+    note($sformatf("started %0d, sent %0d, queue late %0d, order %0d, overflow %0d, egress late %0d",
+                   started, sent, queue_late, queue_order, queue_overflow, egress_late));
+    if (sent != sent_here) fail($sformatf("SECTIONS_SENT is %0d, the testbench received %0d", sent, sent_here));
+    if (started != sent + queue_late + queue_order + queue_overflow + egress_late) begin
+      fail("RB_STARTED differs from the sections sent and dropped");
+    end
+  endtask
+
+  // Check every per-port counter against expected values
+  task automatic check_port_counters(int malformed[PARTITIONS], int saturated[PARTITIONS],
+                                     int missing[PARTITIONS], int stale[PARTITIONS], int ahead[PARTITIONS]);
+    for (int p = 0; p < partition_count; p++) begin
+      if (malformed[p] >= 0) check_counter(ADDR_MALFORMED + p, $sformatf("MALFORMED %0d", p), malformed[p]);
+      if (saturated[p] >= 0) check_counter(ADDR_SATURATED + p, $sformatf("SATURATED %0d", p), saturated[p]);
+      if (missing[p] >= 0) check_counter(ADDR_MISSING + p, $sformatf("MISSING %0d", p), missing[p]);
+      if (stale[p] >= 0) check_counter(ADDR_STALE_DROPPED + p, $sformatf("STALE_DROPPED %0d", p), stale[p]);
+      if (ahead[p] >= 0) check_counter(ADDR_AHEAD_DROPPED + p, $sformatf("AHEAD_DROPPED %0d", p), ahead[p]);
+    end
+  endtask
+
+  // Set the model and the registers alike
+  task automatic configure(int scale, int average_weight);
+    reg_write(ADDR_SCALE, scale);
+    reg_write(ADDR_AVERAGE_WEIGHT, average_weight);
+    reg_expect(ADDR_SCALE, scale, "SCALE");
+    reg_expect(ADDR_AVERAGE_WEIGHT, average_weight, "AVERAGE_WEIGHT");
+    model.scale = scale;
+    model.average_weight = average_weight;
+  endtask
+
+  // Reset every domain and program the codebooks
+  task automatic bring_up();
+    logic [31:0] status;
+    int polls;
+
+    // Hold every reset
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    foreach (rst_port_n[p]) rst_port_n[p] = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tx_hold_low = 1'b0;
+    tx_ready_percent = 100;
+    port_gap_percent = 0;
+    foreach (rx_tvalid[p]) begin
+      rx_tvalid[p] = 1'b0;
+      rx_tdata[p] = '0;
+      rx_tlast[p] = 1'b0;
+    end
+    #100.3;
+
+    // Release the domains in turn
+    rst_cfg_n = 1'b1;
+    #7.1;
+    rst_port_n[2] = 1'b1;
+    rst_port_n[0] = 1'b1;
+    #3.3;
+    rst_core_n = 1'b1;
+    #5.9;
+    rst_port_n[3] = 1'b1;
+    rst_port_n[1] = 1'b1;
+    note("resets released");
+
+    // Check the identity and the reset values
+    reg_expect(ADDR_ID, 32'h4253_5201, "ID");
+    reg_expect(ADDR_ENABLE, 32'hF, "ENABLE");
+    reg_expect(ADDR_SCALE, 32'h0, "SCALE");
+    reg_expect(ADDR_AVERAGE_WEIGHT, 32'h0, "AVERAGE_WEIGHT");
+    reg_expect(ADDR_TIMEOUT, 32'h800, "TIMEOUT");
+    reg_expect(ADDR_GUARD, 32'h40, "GUARD");
+    reg_expect(ADDR_HORIZON, 32'h0010_0000, "HORIZON");
+    reg_expect(ADDR_RB_STARTED, 32'h0, "RB_STARTED");
+    reg_expect(12'h009, 32'h0, "unlisted address 0x009");
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, 32'h4253_5201, "ID after a write");
+
+    // Wait for every port to come up
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[3:0] != 4'hF && polls < 50);
+    if (status[3:0] != 4'hF) fail($sformatf("STATUS is 0x%0h after reset", status));
+
+    // Program the DFT codebook of every partition
+    note("programming the codebooks");
+    for (int p = 0; p < partition_count; p++) begin
+      for (int word = 0; word < codebook_words; word++) begin
+        logic [63:0] data;
+        data = dft_codebook_word(p, word);
+        model.codebook[p][word] = data;
+        reg_write(ADDR_CODEBOOK + 256 * p + 2 * word, data[31:0]);
+        reg_write(ADDR_CODEBOOK + 256 * p + 2 * word + 1, data[63:32]);
+      end
+    end
+    reg_expect(ADDR_CODEBOOK + 3, 32'h0, "codebook read");
+    note("codebooks programmed");
+  endtask
+
+  // Sustained workload
+  task automatic run_workload();
+    logic [63:0] base;
+    logic [63:0] first_start;
+    logic [63:0] last_start;
+    int started;
+    int rb_cycles;
+    int zero[PARTITIONS];
+
+    configure(2, 2);
+    base = air_time + RELEASE_LEAD;
+    for (int i = 0; i < 12; i++) begin
+      rb_entry entry;
+      if (i % 2 == 0) entry = plan_rb(base + RB_TIME * i, i % 4, i % 14, (i % 3) != 2, 0, 4, 256);
+      else entry = plan_rb(base + RB_TIME * i, i % 4, i % 14, (i % 3) != 2, 0, 0, 8);
+      send_all(entry);
+    end
+    note("workload: 12 RBs queued on every port");
+    wait_all_resolved();
+
+    // Every started RB leaves with no drop
+    foreach (zero[p]) zero[p] = 0;
+    check_port_counters(zero, zero, zero, zero, zero);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 12);
+    check_counter(ADDR_SECTIONS_SENT, "SECTIONS_SENT", 12);
+    check_counter(ADDR_QUEUE_LATE, "QUEUE_LATE", 0);
+    check_counter(ADDR_QUEUE_ORDER, "QUEUE_ORDER", 0);
+    check_counter(ADDR_QUEUE_OVERFLOW, "QUEUE_OVERFLOW", 0);
+    check_counter(ADDR_EGRESS_LATE, "EGRESS_LATE", 0);
+
+    // Throughput figure
+    read_counter(ADDR_RB_STARTED, started);
+    reg_read64(ADDR_FIRST_START, first_start);
+    reg_read64(ADDR_LAST_START, last_start);
+    if (started < 2) begin
+      fail("too few RBs started for the throughput figure");
+    end else begin
+      rb_cycles = int'((last_start - first_start + longint'(started) - 2) / (started - 1));
+      $display("FIGURE rb_cycles %0d", rb_cycles);
+      if (rb_cycles > RB_TIME) fail($sformatf("RBs start every %0d cycles, above the RB time of %0d", rb_cycles, RB_TIME));
+      if ((last_start - first_start) < RB_TIME * (started - 1)) fail("RBs start more often than once an RB time");
+    end
+  endtask
+
+  // New entry with plane-wave packets
+  function automatic rb_entry plan_plane_rb(logic [63:0] timestamp, int rb, int symbol, bit srs,
+                                            int beams[$], real amplitudes[$], real rotation);
+    rb_entry entry;
+    entry = new(entry_count, timestamp, rb, symbol, srs);
+    entry_count++;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      entry.packets[p] = packet_maker::plane_packet(p, timestamp, rb, symbol, srs, beams, amplitudes, rotation);
+    end
+    entries.push_back(entry);
+    return entry;
+  endfunction
+
+  // Queue a port item with its own beats
+  function automatic void send_beats(int p, rb_entry entry, beat_t beats[$], int last_beat, string label);
+    port_item item;
+    item = new();
+    item.beats = beats;
+    foreach (beats[i]) item.lasts.push_back(i == last_beat);
+    item.entry = entry.index;
+    item.label = label;
+    port_queue[p].push_back(item);
+  endfunction
+
+  // Mark the entries that a core reset may lose. An SRS occasion among them
+  // either never starts or starts after the reset, when averages are empty, so
+  // the model follows it from its section.
+  function automatic void mark_core_reset_losses();
+    int marked;
+    marked = 0;
+    foreach (entries[i]) begin
+      bit touched;
+      touched = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (entry_progress[p].exists(entries[i].index)) touched = 1;
+      end
+      if (touched) begin
+        entries[i].fate = FATE_EITHER;
+        entries[i].present_required = 4'h0;
+        entries[i].label = "in flight at a core reset";
+        marked++;
+      end
+    end
+    note($sformatf("core reset: %0d entries in flight may be lost or partial", marked));
+  endfunction
+
+  // Register requests around a core reset, run beside the reset itself. This
+  // is a process of its own rather than a fork, because the sign-off build
+  // with Verilator splits a fork into functions that do not compile.
+  bit request_during_reset;
+  bit request_after_reset;
+  bit request_served;
+
+  initial begin
+    logic [31:0] data;
+    request_during_reset = 0;
+    request_after_reset = 0;
+    request_served = 0;
+    forever begin
+      wait (request_during_reset || request_after_reset);
+
+      // Make a request wait through the reset
+      if (request_during_reset) begin
+        request_during_reset = 0;
+        wait_core(30);
+        reg_read(ADDR_ID, data);
+        if (data !== 32'h4253_5201) fail($sformatf("ID read across a core reset gives 0x%08h", data));
+        if (!rst_core_n) fail("register request served during a core reset");
+        else note("register request held through the core reset was served after it");
+      end
+
+      // Request in the first cycle after the release
+      if (request_after_reset) begin
+        request_after_reset = 0;
+        @(posedge rst_core_n);
+        reg_read(ADDR_ID, data);
+        if (data !== 32'h4253_5201) fail($sformatf("ID read after a core reset gives 0x%08h", data));
+        else note("register request in the first cycle after the core reset was served");
+      end
+      request_served = 1;
+    end
+  end
+
+  // Pulse the core reset in mid-traffic
+  task automatic pulse_core_reset(bit request_during, bit request_after);
+    @(posedge core_clk);
+    #0.13;
+    rst_core_n = 1'b0;
+    note("core reset asserted");
+    mark_core_reset_losses();
+    model.clear_averages();
+    model.scale = 0;
+    model.average_weight = 0;
+    sections_base = sections_received;
+
+    request_during_reset = request_during;
+    request_after_reset = request_after;
+    request_served = 0;
+
+    // Hold the reset and check the outputs fall
+    wait_core(24);
+    if (tx_tvalid) fail("tx_tvalid still high 24 cycles into a core reset");
+    foreach (rx_tready[p]) begin
+      if (rx_tready[p]) fail($sformatf("rx%0d_tready still high 24 core cycles into a core reset", p));
+    end
+    wait_core(76);
+    #0.29;
+    rst_core_n = 1'b1;
+    note("core reset released");
+    if (request_during || request_after) wait (request_served);
+    reg_expect(ADDR_SCALE, 32'h0, "SCALE after a core reset");
+    reg_expect(ADDR_ENABLE, 32'hF, "ENABLE after a core reset");
+  endtask
+
+  // Core reset in mid-traffic, twice
+  task automatic run_reset_core();
+    logic [63:0] base;
+    int missing_unchecked[PARTITIONS];
+    int zero[PARTITIONS];
+
+    // Default registers, so that a core reset leaves the configuration alone
+    base = air_time + RELEASE_LEAD;
+    for (int i = 0; i < 20; i++) begin
+      rb_entry entry;
+      bit srs;
+      srs = (i < 3) || (i >= 17 && i % 2 == 0);
+      entry = plan_rb(base + RB_CYCLES * i, (3 * i) % 24, i % 14, srs, 0, 1, 8);
+      send_all(entry);
+    end
+    note("reset_core: 20 RBs queued on every port");
+
+    wait (sections_received >= 3);
+    wait_core(300);
+    pulse_core_reset(1'b1, 1'b0);
+
+    wait (sections_received >= sections_base + 3);
+    wait_core(700);
+    pulse_core_reset(1'b0, 1'b1);
+
+    wait_all_resolved();
+    foreach (zero[p]) begin
+      zero[p] = 0;
+      missing_unchecked[p] = -1;
+    end
+    check_port_counters(zero, zero, missing_unchecked, zero, zero);
+    check_conservation(sections_received - sections_base);
+  endtask
+
+  // Port reset in mid-RB, then a register port reset
+  task automatic run_reset_port();
+    logic [63:0] base;
+    logic [31:0] status;
+    logic [31:0] data;
+    int started;
+    int unchecked[PARTITIONS];
+    int zero[PARTITIONS];
+
+    configure(2, 1);
+    base = air_time + RELEASE_LEAD;
+    for (int i = 0; i < 14; i++) begin
+      rb_entry entry;
+      entry = plan_rb(base + RB_CYCLES * i, (5 * i + 2) % 24, i % 14, i % 2 == 0, 0, (i % 2 == 0) ? 4 : 1, 64);
+      send_all(entry);
+    end
+    note("reset_port: 14 RBs queued on every port");
+
+    // Reset port 2 halfway through the third RB
+    wait_rb_started(3, 20000);
+    wait_core(400);
+    #0.37;
+    rst_port_n[2] = 1'b0;
+    #0.05;
+    if (rx_tready[2] !== 1'b0) fail("rx2_tready did not fall at once on the port reset");
+    note("port 2 reset asserted while entry 2 runs");
+    foreach (entries[i]) begin
+      if (entries[i].index >= 3 && entries[i].index <= 8) begin
+        entries[i].present_required = 4'b1011;
+        entries[i].label = "near a port 2 reset";
+      end
+    end
+    repeat (10) @(posedge port_clk[2]);
+    reg_read(ADDR_STATUS, status);
+    if (status[2] !== 1'b0) fail("STATUS shows port 2 up during its reset");
+    repeat (50) @(posedge port_clk[2]);
+    #0.41;
+    rst_port_n[2] = 1'b1;
+    note("port 2 reset released");
+    do reg_read(ADDR_STATUS, status); while (status[2] !== 1'b1);
+    note("port 2 is up again");
+
+    // Reset the register port in the middle of a request
+    wait (sections_received >= 8);
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= ADDR_RB_STARTED;
+    repeat (4) @(posedge cfg_clk);
+    #1.3;
+    rst_cfg_n = 1'b0;
+    note("register port reset asserted with a request in progress");
+    @(posedge cfg_clk);
+    reg_req <= 1'b0;
+    repeat (10) @(posedge cfg_clk);
+    #1.1;
+    rst_cfg_n = 1'b1;
+    note("register port reset released");
+    reg_read(ADDR_SCALE, data);
+    if (data !== 32'd2) fail($sformatf("SCALE reads %0d after a register port reset", data));
+    else note("request in the first cycle after the register port reset was served");
+    reg_expect(ADDR_AVERAGE_WEIGHT, 32'd1, "AVERAGE_WEIGHT after a register port reset");
+
+    wait_all_resolved();
+    foreach (zero[p]) begin
+      zero[p] = 0;
+      unchecked[p] = (p == 2) ? -1 : 0;
+    end
+    check_port_counters(zero, zero, unchecked, unchecked, zero);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 14);
+    check_conservation(sections_received);
+  endtask
+
+  // Full-scale beams and plane waves on every beam
+  task automatic run_review_data();
+    logic [63:0] base;
+    real amplitudes[$];
+    int beams[$];
+    int values[BEAMS][2 * SUBCARRIERS];
+    longint power;
+    rb_entry entry;
+    int zero[PARTITIONS];
+
+    configure(4, 3);
+    base = air_time + RELEASE_LEAD;
+
+    // Four plane waves an RB, eight RBs, every beam strongest once in its RB
+    for (int i = 0; i < 8; i++) begin
+      beams.delete();
+      amplitudes.delete();
+      for (int rank = 0; rank < 4; rank++) begin
+        beams.push_back(i + 8 * ((rank + i) % 4));
+        amplitudes.push_back(1000.0 - 250.0 * real'(rank));
+      end
+      entry = plan_plane_rb(base + RB_CYCLES * i, i, i, 1'b1, beams, amplitudes, 0.05);
+      entry.strongest = beams;
+      entry.label = $sformatf("plane waves on beams %0d %0d %0d %0d", beams[0], beams[1], beams[2], beams[3]);
+      send_all(entry);
+    end
+
+    // Beam 0 near full scale on every subcarrier, beam 5 weaker
+    beams = '{0, 5};
+    amplitudes = '{2048.0 * 1.41421356237, 1260.0 * 1.41421356237};
+    entry = plan_plane_rb(base + RB_CYCLES * 8, 8, 8, 1'b1, beams, amplitudes, 0.0);
+    entry.strongest = beams;
+    entry.label = "full-scale beam 0";
+    model.beam_values(entry.packets, 4'hF, values);
+    power = 0;
+    for (int i = 0; i < 2 * SUBCARRIERS; i++) power += longint'(values[0][i]) * longint'(values[0][i]);
+    note($sformatf("full-scale beam 0: I0 %0d Q0 %0d, power %0d (32 bits hold %0d)", values[0][0], values[0][1],
+                   power, 64'hFFFF_FFFF));
+    if (power <= 64'hFFFF_FFFF) fail("the full-scale case does not exceed 32 bits");
+    send_all(entry);
+
+    // Reuse the list of RB 0 on a plain RB, then an RB of small samples
+    entry = plan_rb(base + RB_CYCLES * 9, 0, 13, 1'b0, 0, 4, 256);
+    entry.strongest = '{0, 8, 16, 24};
+    entry.label = "list of RB 0 reused";
+    send_all(entry);
+    entry = plan_rb(base + RB_CYCLES * 10, 9, 2, 1'b1, 0, 0, 4);
+    send_all(entry);
+    note("review_data: 11 RBs queued on every port");
+
+    wait_all_resolved();
+    foreach (zero[p]) zero[p] = 0;
+    check_port_counters(zero, zero, zero, zero, zero);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 11);
+    check_conservation(sections_received);
+  endtask
+
+  // Close timestamps, guard time and back-pressure
+  task automatic run_review_timing();
+    logic [63:0] air_start;
+    logic [63:0] close_base;
+    logic [63:0] stall_base;
+    rb_entry entry;
+    int zero[PARTITIONS];
+
+    configure(2, 0);
+    reg_write(ADDR_GUARD, 32'h50);
+    reg_expect(ADDR_GUARD, 32'h50, "GUARD");
+    air_start = air_time;
+
+    // Late for the guard time
+    entry = plan_rb(air_start + 600, 1, 0, 1'b0, 0, 3, 256);
+    entry.fate = FATE_DROP;
+    entry.label = "inside the guard time";
+    send_all(entry);
+
+    // At, below and above the 32-cycle spacing, and an equal timestamp
+    close_base = air_start + RELEASE_LEAD + 5 * RB_CYCLES;
+    entry = plan_rb(close_base, 2, 1, 1'b1, 0, 3, 256);
+    send_all(entry);
+    entry = plan_rb(close_base + 32, 3, 1, 1'b1, 0, 3, 256);
+    entry.label = "32 after the last";
+    send_all(entry);
+    entry = plan_rb(close_base + 63, 4, 1, 1'b0, 0, 3, 256);
+    entry.fate = FATE_DROP;
+    entry.label = "31 after the last queued";
+    send_all(entry);
+    entry = plan_rb(close_base + 65, 5, 1, 1'b0, 0, 3, 256);
+    entry.label = "33 after the last queued";
+    send_all(entry);
+    entry = plan_rb(close_base + 65, 6, 1, 1'b0, 0, 3, 256);
+    entry.fate = FATE_DROP;
+    entry.label = "equal timestamp";
+    send_all(entry);
+
+    // Back-pressure on an offered head section, which delays the next past its window
+    stall_base = air_start + RELEASE_LEAD + 8 * RB_CYCLES;
+    entry = plan_rb(stall_base, 7, 2, 1'b1, 0, 3, 256);
+    entry.label = "offered into back-pressure";
+    send_all(entry);
+    entry = plan_rb(stall_base + 40, 8, 2, 1'b0, 0, 3, 256);
+    entry.fate = FATE_DROP;
+    entry.label = "behind a stalled section";
+    send_all(entry);
+    entry = plan_rb(stall_base + 400, 9, 2, 1'b0, 0, 3, 256);
+    send_all(entry);
+
+    // Random ready
+    for (int i = 0; i < 3; i++) begin
+      entry = plan_rb(air_start + RELEASE_LEAD + (9 + i) * RB_CYCLES, 10 + i, 3, i != 1, 0, 3, 256);
+      entry.label = "random tx_tready";
+      send_all(entry);
+    end
+    note("review_timing: 12 RBs queued on every port");
+
+    // Hold tx_tready low around the stalled section
+    wait_air(stall_base - 10);
+    tx_hold_low = 1'b1;
+    note("tx_tready held low");
+    wait_air(stall_base + 100);
+    tx_hold_low = 1'b0;
+    note("tx_tready released");
+    wait_air(stall_base + 600);
+    tx_ready_percent = 60;
+
+    wait_all_resolved();
+    tx_ready_percent = 100;
+    foreach (zero[p]) zero[p] = 0;
+    check_port_counters(zero, zero, zero, zero, zero);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 12);
+    check_counter(ADDR_QUEUE_LATE, "QUEUE_LATE", 3);
+    check_counter(ADDR_EGRESS_LATE, "EGRESS_LATE", 1);
+    check_counter(ADDR_QUEUE_ORDER, "QUEUE_ORDER", 0);
+    check_counter(ADDR_QUEUE_OVERFLOW, "QUEUE_OVERFLOW", 0);
+    check_conservation(sections_received);
+  endtask
+
+  // Malformed packets, time-out, stale and ahead banks, ENABLE, clears
+  task automatic run_review_align();
+    logic [63:0] base;
+    logic [63:0] previous_start;
+    logic [63:0] timeout_start;
+    logic [63:0] first_start;
+    logic [63:0] last_start;
+    beat_t beats[$];
+    beat_t bad_beats[$];
+    rb_entry entry;
+    rb_entry ahead;
+    bsr_packet packet;
+    int beams[$];
+    real amplitudes[$];
+    int malformed[PARTITIONS];
+    int saturated[PARTITIONS];
+    int missing[PARTITIONS];
+    int stale[PARTITIONS];
+    int ahead_count[PARTITIONS];
+    int zero[PARTITIONS];
+
+    configure(3, 1);
+    reg_write(ADDR_TIMEOUT, 32'h700);
+    reg_expect(ADDR_TIMEOUT, 32'h700, "TIMEOUT");
+    base = air_time + RELEASE_LEAD;
+
+    // Entry 0 whole
+    entry = plan_rb(base, 4, 0, 1'b1, 0, 4, 256);
+    send_all(entry);
+
+    // Entry 1: port 3 ends its packet early
+    entry = plan_rb(base + RB_CYCLES, 5, 1, 1'b1, 0, 4, 256);
+    entry.present_required = 4'b0111;
+    entry.present_allowed = 4'b0111;
+    entry.label = "port 3 malformed";
+    for (int p = 0; p < 3; p++) send_packet(p, entry);
+    entry.packets[3].to_beats(beats);
+    bad_beats = beats[0:29];
+    send_beats(3, entry, bad_beats, 29, "tlast on beat 29");
+
+    // Entry 2 whole
+    entry = plan_rb(base + 2 * RB_CYCLES, 6, 2, 1'b1, 0, 4, 256);
+    entry.label = "after the malformed packet";
+    send_all(entry);
+
+    // Entry 3: port 0 runs past beat 57
+    entry = plan_rb(base + 3 * RB_CYCLES, 7, 3, 1'b0, 0, 4, 256);
+    entry.present_required = 4'b1110;
+    entry.present_allowed = 4'b1110;
+    entry.label = "port 0 malformed";
+    for (int p = 1; p < 4; p++) send_packet(p, entry);
+    entry.packets[0].to_beats(beats);
+    beats.push_back(64'hDEAD_0000_BEEF_0001);
+    beats.push_back(64'hDEAD_0000_BEEF_0002);
+    send_beats(0, entry, beats, 59, "no tlast on beat 57");
+
+    // Entry 4: port 1 gives RB index 25
+    entry = plan_rb(base + 4 * RB_CYCLES, 8, 4, 1'b0, 0, 4, 256);
+    entry.present_required = 4'b1101;
+    entry.present_allowed = 4'b1101;
+    entry.label = "port 1 malformed";
+    for (int p = 0; p < 4; p++) if (p != 1) send_packet(p, entry);
+    packet = packet_maker::random_packet(entry.timestamp, 25, 4, 1'b0, 0, 4, 256);
+    packet.to_beats(beats);
+    send_beats(1, entry, beats, 57, "RB index 25");
+
+    // Entry 5: port 2 gives symbol 14, port 1 has exponents above 7
+    entry = plan_rb(base + 5 * RB_CYCLES, 9, 5, 1'b0, 0, 4, 256);
+    entry.present_required = 4'b1011;
+    entry.present_allowed = 4'b1011;
+    entry.label = "port 2 malformed, port 1 saturated";
+    entry.packets[1].exponent[3] = 9;
+    entry.packets[1].exponent[7] = 15;
+    entry.packets[1].mantissa[7][0] = 0;
+    entry.packets[1].mantissa[7][5] = -1;
+    for (int p = 0; p < 4; p++) if (p != 2) send_packet(p, entry);
+    packet = packet_maker::random_packet(entry.timestamp, 9, 14, 1'b0, 0, 4, 256);
+    packet.to_beats(beats);
+    send_beats(2, entry, beats, 57, "symbol 14");
+
+    // Entries 6 and 7 whole, with banks far ahead on ports 1 and 2 between them
+    entry = plan_rb(base + 6 * RB_CYCLES, 10, 6, 1'b1, 0, 4, 256);
+    send_all(entry);
+    ahead = new(-1, air_time + (64'd1 << 50), 0, 0, 1'b0);
+    packet = packet_maker::random_packet(ahead.timestamp, 0, 0, 1'b0, 0, 4, 256);
+    packet.to_beats(beats);
+    send_beats(1, ahead, beats, 57, "2^50 ahead");
+    packet = packet_maker::random_packet(air_time + 64'h0018_0000, 1, 0, 1'b0, 0, 4, 256);
+    packet.to_beats(beats);
+    send_beats(2, ahead, beats, 57, "1.5 HORIZON ahead");
+    entry = plan_rb(base + 7 * RB_CYCLES, 11, 7, 1'b1, 0, 4, 256);
+    entry.label = "after a bank far ahead";
+    send_all(entry);
+
+    // Entry 8: port 3 comes after the time-out with a strong beam 20
+    entry = plan_rb(base + 8 * RB_CYCLES + 512, 12, 8, 1'b1, 0, 2, 64);
+    entry.present_required = 4'b0111;
+    entry.present_allowed = 4'b0111;
+    entry.label = "port 3 after the time-out";
+    beams = '{20};
+    amplitudes = '{3000.0};
+    entry.packets[3] = packet_maker::plane_packet(3, entry.timestamp, 12, 8, 1'b1, beams, amplitudes, 0.0);
+    for (int p = 0; p < 3; p++) send_packet(p, entry);
+    send_packet(3, entry, 1);
+
+    // Entry 9 reuses the list of entry 8
+    entry = plan_rb(base + 9 * RB_CYCLES + 512, 12, 9, 1'b0, 0, 4, 256);
+    entry.label = "list after the stale bank";
+    send_all(entry);
+
+    // Entries 10 and 11 without partition 2, whose packet for entry 10 comes
+    // while it is disabled, then 12 and 13 whole once it is enabled again
+    for (int i = 10; i < 14; i++) begin
+      entry = plan_rb(base + i * RB_CYCLES + 512, 13 + i - 10, i, i % 2 == 0, 0, 4, 256);
+      if (i < 12) begin
+        entry.present_required = 4'b1011;
+        entry.present_allowed = 4'b1011;
+        entry.label = "partition 2 disabled";
+        for (int p = 0; p < 4; p++) if (p != 2) send_packet(p, entry);
+        if (i == 10) send_packet(2, entry, 3);
+      end else begin
+        for (int p = 0; p < 4; p++) if (p != 2) send_packet(p, entry);
+        send_packet(2, entry, (i == 12) ? 4 : 0);
+      end
+    end
+    note("review_align: 14 RBs queued");
+
+    // Measure the time-out start
+    wait_rb_started(8, 30000);
+    reg_read64(ADDR_LAST_START, previous_start);
+    wait_rb_started(9, 30000);
+    reg_read64(ADDR_LAST_START, timeout_start);
+    note($sformatf("time-out start %0d cycles after the previous start", timeout_start - previous_start));
+    if (timeout_start - previous_start < 64'h700 || timeout_start - previous_start > 64'h700 + 450) begin
+      fail("the time-out start does not follow TIMEOUT");
+    end
+    gate_open[1] = 1;
+
+    // Take partition 2 out for two RBs
+    wait_rb_started(10, 30000);
+    reg_write(ADDR_ENABLE, 32'hB);
+    reg_expect(ADDR_ENABLE, 32'hB, "ENABLE");
+    note("partition 2 disabled");
+    gate_open[3] = 1;
+    wait_rb_started(12, 30000);
+    reg_write(ADDR_ENABLE, 32'hF);
+    note("partition 2 enabled");
+    gate_open[4] = 1;
+
+    wait_all_resolved();
+    foreach (zero[p]) zero[p] = 0;
+    malformed = '{1, 1, 1, 1};
+    saturated = '{0, 2, 0, 0};
+    missing = '{1, 1, 1, 2};
+    stale = '{0, 0, 0, 1};
+    ahead_count = '{0, 1, 1, 0};
+    check_port_counters(malformed, saturated, missing, stale, ahead_count);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 14);
+    check_conservation(sections_received);
+
+    // Clear the counters
+    reg_write(ADDR_COMMAND, 32'h1);
+    check_port_counters(zero, zero, zero, zero, zero);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED after a clear", 0);
+    check_counter(ADDR_SECTIONS_SENT, "SECTIONS_SENT after a clear", 0);
+    reg_read64(ADDR_FIRST_START, first_start);
+    reg_read64(ADDR_LAST_START, last_start);
+    if (first_start != 0 || last_start != 0) fail("FIRST_START or LAST_START survives a counter clear");
+    sections_base = sections_received;
+
+    // Clear the averages and lists, then reuse two RB indices
+    reg_write(ADDR_COMMAND, 32'h2);
+    model.clear_averages();
+    note("averages cleared");
+    base = air_time + RELEASE_LEAD;
+    entry = plan_rb(base, 4, 10, 1'b0, 0, 4, 256);
+    entry.label = "list cleared";
+    send_all(entry);
+    entry = plan_rb(base + RB_CYCLES, 12, 11, 1'b1, 0, 4, 256);
+    entry.label = "average cleared";
+    send_all(entry);
+    wait_all_resolved();
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 2);
+    check_conservation(sections_received - sections_base);
+    reg_read64(ADDR_FIRST_START, first_start);
+    reg_read64(ADDR_LAST_START, last_start);
+    if (first_start == 0 || last_start - first_start < RB_TIME || last_start - first_start > RB_CYCLES + 1000) begin
+      fail($sformatf("FIRST_START 0x%0h and LAST_START 0x%0h do not frame two starts", first_start, last_start));
+    end
+  endtask
+
+  // Fill the section queue past its 34 sections, then wrap it
+  task automatic run_review_queue();
+    logic [63:0] base;
+    rb_entry entry;
+    int zero[PARTITIONS];
+
+    configure(1, 4);
+    base = air_time + RELEASE_LEAD + 36 * RB_CYCLES;
+    for (int i = 0; i < 36; i++) begin
+      entry = plan_rb(base + 40 * i, i % 24, i % 14, i < 24, 0, 2, 128);
+      if (i >= 34) begin
+        entry.fate = FATE_DROP;
+        entry.srs = 1'b0;
+        foreach (entry.packets[p]) entry.packets[p].srs = 1'b0;
+        entry.label = "queue full";
+      end
+      send_all(entry);
+    end
+
+    // Four more after the queue has drained, written past its end
+    for (int i = 0; i < 4; i++) begin
+      entry = plan_rb(base + 40 * 36 + RELEASE_LEAD + RB_CYCLES * i, 20 + i, 5, 1'b1, 0, 2, 128);
+      entry.label = "after the drain";
+      for (int p = 0; p < PARTITIONS; p++) send_packet(p, entry, 2);
+    end
+    note("review_queue: 40 RBs queued on every port");
+
+    // Release the last four once the queue is empty
+    wait (sections_received >= 34);
+    note("queue drained");
+    gate_open[2] = 1;
+    reg_write(ADDR_HORIZON, 32'h0004_0000);
+    reg_expect(ADDR_HORIZON, 32'h0004_0000, "HORIZON");
+
+    wait_all_resolved();
+    foreach (zero[p]) zero[p] = 0;
+    check_port_counters(zero, zero, zero, zero, zero);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 40);
+    check_counter(ADDR_QUEUE_OVERFLOW, "QUEUE_OVERFLOW", 2);
+    check_counter(ADDR_QUEUE_LATE, "QUEUE_LATE", 0);
+    check_conservation(sections_received);
+  endtask
+
+  // Irregular traffic on every port and on the egress
+  task automatic run_mixed();
+    logic [63:0] base;
+    rb_entry entry;
+    int zero[PARTITIONS];
+
+    configure(7, 15);
+    port_gap_percent = 30;
+    tx_ready_percent = 50;
+    base = air_time + RELEASE_LEAD;
+    for (int i = 0; i < 10; i++) begin
+      entry = plan_rb(base + RB_CYCLES * i, 23 - (i % 3), 13 - i, 1'b1, 0, 7, 256);
+      send_all(entry);
+    end
+    note("mixed: 10 RBs queued with gaps on every port and random tx_tready");
+
+    wait_all_resolved();
+    foreach (zero[p]) zero[p] = 0;
+    check_port_counters(zero, zero, zero, zero, zero);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 10);
+    check_conservation(sections_received);
+    check_counter(ADDR_EGRESS_LATE, "EGRESS_LATE", 0);
+  endtask
+
+  // Main sequence
+  initial begin
+    errors = 0;
+    entry_count = 0;
+    sections_received = 0;
+    sections_dropped = 0;
+    sections_base = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    model = new();
+    note($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period));
+
+    case (test_name)
+      "workload": test_id = 1;
+      "reset_core": test_id = 2;
+      "reset_port": test_id = 3;
+      "review_data": test_id = 4;
+      "review_timing": test_id = 5;
+      "review_align": test_id = 6;
+      "review_queue": test_id = 7;
+      "mixed": test_id = 8;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_id = 99;
+      end
+    endcase
+    bring_up();
+    test_running = test_id;
+  end
+
+  // Run each test in a process of its own to keep the C++ output small
+  initial begin
+    wait (test_running == 1);
+    run_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 2);
+    run_reset_core();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 3);
+    run_reset_port();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 4);
+    run_review_data();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 5);
+    run_review_timing();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 6);
+    run_review_align();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 7);
+    run_review_queue();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 8);
+    run_mixed();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 99);
+    finish_run();
+  end
+
+  // Print the verdict
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #400000;
+    $display("BENCH FAIL: watchdog at %0t", $time);
+    $finish;
+  end
+
+endmodule
