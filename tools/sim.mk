@@ -1,0 +1,70 @@
+# Simulation rules
+
+BUILD ?= build
+
+SIM_TOP := bsr_tb
+SIM_FILES := tb/sim.f
+SIM_TESTS ?= workload reset_core reset_port review_data review_timing review_align review_queue mixed
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+SIM_SOURCES := $(shell sed -e 's/\#.*//' $(SIM_FILES))
+
+VERILATOR_DIR := $(BUILD)/sim/verilator
+VERILATOR_EXE := $(VERILATOR_DIR)/V$(SIM_TOP)
+POPPY_DIR := $(BUILD)/sim/poppy
+
+# Fail when an RTL file is missing from the file list
+.PHONY: sim-files
+sim-files:
+	@missing=0; \
+	for f in rtl/*.sv rtl/*/*.sv; do \
+	  grep -qx "$$f" $(SIM_FILES) || { echo "sim: $$f is not in $(SIM_FILES)"; missing=1; }; \
+	done; \
+	exit $$missing
+
+# Build the testbench with Verilator
+$(VERILATOR_EXE): $(SIM_FILES) $(SIM_SOURCES)
+	@mkdir -p $(VERILATOR_DIR)
+	@echo "sim: building $(SIM_TOP) with Verilator, log in $(VERILATOR_DIR)/build.log"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	  --top-module $(SIM_TOP) -f $(SIM_FILES) -Mdir $(VERILATOR_DIR) > $(VERILATOR_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(VERILATOR_DIR)/build.log; exit 1; }
+
+# Run every test in Verilator; a run passes only on a last line of BENCH PASS
+.PHONY: sim-verilator
+sim-verilator: sim-files $(VERILATOR_EXE)
+	@failed=0; \
+	for t in $(SIM_TESTS); do \
+	  log=$(VERILATOR_DIR)/$$t.log; \
+	  start=$$(date +%s.%N); \
+	  $(VERILATOR_EXE) +test=$$t +seed=$(SIM_SEED) +period_ns=0.8889 > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(tail -n 1 $$log); \
+	  grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	    && result=PASS || { result=FAIL; failed=1; }; \
+	  printf "sim: verilator %-14s %s %6.1f s\n" $$t $$result $$(echo "$$end - $$start" | bc); \
+	  grep -h "^FIGURE" $$log || true; \
+	done; \
+	exit $$failed
+
+# Run every test in Poppy, four-state; its exit code and the last line must both pass
+.PHONY: sim-poppy
+sim-poppy: sim-files
+	@mkdir -p $(POPPY_DIR)
+	@failed=0; \
+	for t in $(SIM_TESTS); do \
+	  log=$(POPPY_DIR)/$$t.log; \
+	  start=$$(date +%s.%N); \
+	  poppy sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    --cache $(POPPY_DIR)/cache +test=$$t +seed=$(SIM_SEED) +period_ns=0.8889 > $$log 2>&1; \
+	  rc=$$?; \
+	  end=$$(date +%s.%N); \
+	  [ $$rc -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log \
+	    && result=PASS || { result=FAIL; failed=1; }; \
+	  printf "sim: poppy     %-14s %s %6.1f s\n" $$t $$result $$(echo "$$end - $$start" | bc); \
+	  grep -h "^FIGURE" $$log || true; \
+	done; \
+	exit $$failed
+
+.PHONY: sim
+sim: sim-verilator sim-poppy
