@@ -231,7 +231,13 @@ module recompress
       if (arrival_count == 3'd0) begin
         record[RECORD_BITS-1 -: 8] <= {5'd0, exponent};
       end
-      record[RECORD_BITS-9 - 36*arrival_count -: 36] <= segment;
+      // Select the slot by comparison. A variable part-select here is rewritten
+      // into a shifted select at a negative offset, which Verilator mis-simulates.
+      for (int slot = 0; slot < WORDS_PER_BEAM; slot++) begin
+        if (arrival_count == 3'(slot)) begin
+          record[RECORD_BITS-9 - 36*slot -: 36] <= segment;
+        end
+      end
     end else if (emit) begin
       record <= record << 32;
     end
