@@ -5,7 +5,9 @@
 # target after the growth that taps, the clock tree, repair and hold fixing add.
 set utilization_target 0.54
 set utilization_growth 0.12
-set core_aspect 1.0
+# A core slightly taller than wide lets four partitions and their channels
+# span the 2:1 top die, whose height the partition sets.
+set core_aspect 1.12
 set core_margin 1.08
 set core_size {}
 

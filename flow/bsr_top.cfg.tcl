@@ -26,13 +26,14 @@ set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib
 # SRAMs stand on the south core edge with their pins towards their logic: the
 # beam banks face beam_sum between them, the power and list RAMs face
 # power_avg and beam_select to their west, and the queue RAMs face the
-# section_queue and egress logic between them at the east edge.
+# section_queue and egress logic between them at the east edge. The power and
+# list RAMs follow the beam banks at 10 um, within the 12 um channel limit.
 set macro_groups [list \
   [list master bsr_partition edge north along 0.50 gap $block_channel \
      inset [expr {$block_north_gap - $core_margin}] pins {south south south south}] \
   {master fakeram_256x64 edge south along 0.50 gap 30.0 pins {east west}} \
-  {master fakeram_256x128 match *power_avg* edge south along 0.64 pins {west}} \
-  {master fakeram_32x46 edge south along 0.70 pins {west}} \
+  {master fakeram_256x128 match *power_avg* edge south along 0.64 follow 10.0 pins {west}} \
+  {master fakeram_32x46 edge south along 0.70 follow 10.0 pins {west}} \
   {master fakeram_256x128 match *section_queue* edge south along 1.00 gap 26.0 pins {east west}}]
 set macro_halo 2.0
 

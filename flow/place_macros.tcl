@@ -70,6 +70,11 @@ foreach group $macro_groups {
   } else {
     set length [expr {[llength $insts] * $width + ([llength $insts] - 1) * $gap}]
     set start [expr {$core_x0 + $along * ($core_x1 - $core_x0) - $length / 2}]
+
+    # Follow the group before at a set channel width, where the plan says so
+    if {[dict exists $group follow]} {
+      set start [expr {$group_end + [dict get $group follow]}]
+    }
     set start [expr {max($core_x0, min($start, $core_x1 - $length))}]
     set start [expr {$core_x0 + round(($start - $core_x0) / $site_width) * $site_width}]
   }
@@ -92,8 +97,10 @@ foreach group $macro_groups {
     puts [format "FLOW place_macros: %s %s at (%.3f, %.3f) %s, pins face %s" \
       [$inst getName] $master_name [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] $orient $facing]
     if {$edge in {west east}} {
+      set group_end [expr {$start + $height}]
       set start [expr {$start + $height + $gap}]
     } else {
+      set group_end [expr {$start + $width}]
       set start [expr {$start + $width + $gap}]
     }
   }

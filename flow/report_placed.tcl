@@ -26,10 +26,19 @@ report_checks -path_delay min -group_path_count 3 >> $report_file
 # Fail on an endpoint that no constraint reaches
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
 puts $unconstrained
+
+# Count only endpoints that no path reaches, since a block's reset pin that a
+# set_max_delay bounds is still listed
 set unconstrained_count 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained -> unconstrained_count
-if {$unconstrained_count == 0 && [regexp -line {^\s*\S} $unconstrained]} {
-  set unconstrained_count -1
+foreach line [regexp -all -inline -line {^\s*\S+.*$} $unconstrained] {
+  set endpoint [string trim $line]
+  if {[string match "Warning:*" $endpoint]} {
+    continue
+  }
+  with_output_to_variable bound_report { report_checks -to $endpoint -format end }
+  if {![regexp {\((MET|VIOLATED)\)} $bound_report]} {
+    incr unconstrained_count
+  }
 }
 dict set metrics unconstrained $unconstrained_count
 

@@ -41,9 +41,21 @@ set sdc_faults [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-\d+.*$} $sdc
 result sdc [expr {[llength $sdc_faults] == 0}] "[llength $sdc_faults] unmatched or refused lines [join $sdc_faults { | }]"
 
 # Every endpoint is constrained
+# A block's reset pin that only a set_max_delay bounds is listed by
+# check_setup, so keep only endpoints that no path reaches.
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
-set setup_lines [regexp -all -inline -line {^\s*\S+.*$} $setup_report]
-result unconstrained [expr {[llength $setup_lines] == 0}] "[join [lrange $setup_lines 0 6] { | }]"
+set unconstrained [list]
+foreach line [regexp -all -inline -line {^\s*\S+.*$} $setup_report] {
+  set endpoint [string trim $line]
+  if {[string match "Warning:*" $endpoint]} {
+    continue
+  }
+  with_output_to_variable bound_report { report_checks -to $endpoint -format end }
+  if {![regexp {\((MET|VIOLATED)\)} $bound_report]} {
+    lappend unconstrained $endpoint
+  }
+}
+result unconstrained [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] endpoints without a bound [join [lrange $unconstrained 0 6] { | }]"
 
 # Routing layers against the limits
 set limits [read [open $limits_file]]
