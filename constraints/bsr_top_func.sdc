@@ -80,6 +80,11 @@ set_output_delay {*}$core_edge -min 0 $core_scan_out
 set resets [get_ports {rst_core_n rst_cfg_n rst_port*_n}]
 set_max_delay -ignore_clock_latency 888.9 -from $resets -to [all_registers -async_pins]
 set_max_delay -ignore_clock_latency 888.9 -from $resets -to [get_pins {u_part*/rst_core_n u_part*/rst_port_n}]
+
+# The register port also samples the raw core reset through a two-flop
+# synchronizer in cfg_clk, so that it never acknowledges into a core in reset.
+# Bound that data path to one core period like the clears.
+set_max_delay -ignore_clock_latency 888.9 -from [get_ports rst_core_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from $resets
 
 # Crossings between cfg_clk and core_clk
