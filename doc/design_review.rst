@@ -6,7 +6,7 @@ operation, limits with errors and mode changes, and budgets. Each finding below
 was shown with a worked case, and the plan was fixed as the table says. A second
 reading of the plan later raised the cases in the second table. The last column
 names the testbench run, assertion or script that covers each finding. Runs are
-named as in the verification plan (``+test=NAME``).
+named as in the verification page (``+test=NAME``).
 
 First review
 ------------
@@ -27,8 +27,8 @@ First review
      - serious
      - Power is summed in 35 bits and bits 34 to 3 are kept with rounding. The
        average is 32 bits.
-     - ``full_scale``: beams near full scale on every subcarrier, lists checked
-       against the model
+     - ``review_data``: beam 0 at I = Q = 16,256 on every subcarrier beside a
+       weaker beam, lists checked against the model
    * - 2
      - Sections with close timestamps. If all 24 sections of a symbol carry one
        timestamp T, the 24th leaves at T + 693 against the five-cycle limit,
@@ -37,7 +37,7 @@ First review
      - The queue drops as late a section below the last queued timestamp plus
        32 cycles, and the egress drops a head section that can no longer be
        offered in time. An offered section is always sent whole.
-     - ``release``: timestamps at, below and above the 32-cycle spacing,
+     - ``review_timing``: timestamps at, below and above the 32-cycle spacing,
        ``tx_tready`` held low, release window and late counts checked
    * - 3
      - Grid write bandwidth. A packet of 56 beats needs 96 writes on one write
@@ -45,24 +45,24 @@ First review
      - serious
      - Word a x 6 + k / 2 is written in arrival order, and ``rx_tready`` is low
        while the staging is full.
-     - ``workload``: back-to-back packets with ``tvalid`` always high, every
-       sample checked through the sections
+     - ``workload`` and ``mixed``: back-to-back packets with ``tvalid`` high,
+       every sample checked through the sections
    * - 4
      - One codebook image for four antenna groups gives partition N a factor
        (-1)^(bN), so a plane wave on beam 1 sums to zero.
      - serious
      - Each partition has its own codebook image and write enable, and the
        codebook window has a partition field.
-     - ``plane_wave``: a plane wave on each beam over 64 antennas must give that
-       beam as the strongest
+     - ``review_data``: a plane wave on each beam over 64 antennas must give
+       that beam as the strongest
    * - 5
      - The aligner loses an RB. Port 3 drops RB 5 as malformed and holds RB 6,
        so the three RB 5 banks were dropped as older and no section left.
      - serious
      - When banks disagree the oldest tag starts at once with the partitions
        that hold it. The others keep their newer banks and count as missing.
-     - ``malformed``: one malformed packet on one port, RB 5 flagged with that
-       partition missing and RB 6 whole
+     - ``review_align``: one malformed packet of each kind on one port, its RB
+       flagged with that partition missing and the next RB whole
    * - 6
      - A port reset alone freed a bank that the MAC array was still reading, so
        a mixed section left without a flag.
@@ -78,8 +78,9 @@ First review
      - ``rx_tready`` comes from one partition register, cleared asynchronously
        by the port reset and synchronously through a synchronizer by the core
        reset, which reaches the core logic 16 cycles later.
-     - Testbench assertion, active in every run, that no beat is accepted while
-       a reset is low, with an access in the first cycle after each reset
+     - Assertion ``a_no_beat_in_reset``, active in every run, with
+       ``reset_core`` and ``reset_port`` and an access in the first cycle after
+       each reset
    * - 8
      - Partition size. 6,400 um2 at 54% was sized on the netlist without scan.
        Scan, taps, the tree, repair and hold fixing bring it to 61 to 71% and
@@ -87,7 +88,8 @@ First review
      - serious
      - The core is sized from the scan-inserted netlist plus measured growth,
        and every channel is held to 12 um.
-     - Own layout check script on the placed layout, in CI
+     - Layout check script on the placed partition, in CI (utilization band
+       and channels)
    * - 9
      - Hold-fix area at the top. 615 SRAM inputs need 50 ps of hold plus 10 ps
        uncertainty against 35 to 43 ps from a scan flop at FF, about two
@@ -96,7 +98,8 @@ First review
      - SRAM clock pins are about 40 ps ahead of their input registers, the
        boundary registers hang on the trunk beside each partition, hold buffers
        are allowed, and hold-fix area is reported by level, mode and corner.
-     - Own hold-fix area report from the first clock tree on (not yet run)
+     - Hold-fix area report by level, mode and corner, from the first clock
+       tree on. No clock tree has been built yet, so it has not run.
    * - 10
      - The throughput figure counted aligner starts, so a run that dropped 14 of
        48 sections still printed 1,536.
@@ -125,8 +128,8 @@ Second review
      - serious
      - Every bank whose tag is equal to or older than the last RB started is
        dropped and counted.
-     - ``late_packet``: late packet after a time-out start, ``STALE_DROPPED``
-       and averages checked
+     - ``review_align``: late bank after a time-out start, ``STALE_DROPPED``
+       and no second average update
    * - 2
      - After a port reset alone the port side loaded the core's toggle and
        refilled the bank that the core was still reading.
@@ -141,8 +144,8 @@ Second review
      - serious
      - Only head sections not yet offered are dropped. An offered section is
        sent whole.
-     - ``release``: stream rule assertion and back-pressure on an offered
-       section
+     - ``review_timing``: a section offered into 110 cycles of low
+       ``tx_tready`` is sent whole, and the stream rule is checked on every beat
    * - 4
      - A core reset cleared ``rx_tready`` asynchronously while the port was
        sampling it, so the port and the ingress could see different handshakes.
@@ -156,5 +159,5 @@ Second review
      - serious
      - A bank whose timestamp is more than ``HORIZON`` ahead of the air time is
        dropped and counted before it is compared.
-     - ``late_packet``: a timestamp 2^50 ahead, ``AHEAD_DROPPED`` and later
+     - ``review_align``: a timestamp 2^50 ahead, ``AHEAD_DROPPED`` and later
        traffic checked

@@ -80,13 +80,17 @@ module bsr_partition
     .rst_n      (core_rst_n)
   );
 
-  bsr_reset_sync u_core_reset_port (
-    .clk        (clk_port),
-    .rst_n_raw  (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (),
-    .rst_n      (core_rst_port_n)
+  // See the core reset in the port clock through plain flops, so that
+  // rx_tready falls on a port edge, well before the delayed core reset acts
+  logic core_seen_port_n;
+
+  bsr_sync u_core_reset_port (
+    .clk      (clk_port),
+    .async_in (rst_core_n),
+    .sync_out (core_seen_port_n)
   );
+
+  assign core_rst_port_n = test_mode ? rst_core_n : core_seen_port_n;
 
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -132,7 +136,7 @@ module bsr_partition
   ingress u_ingress (
     .clk             (clk_port),
     .rst_n           (port_rst_n),
-    .ready_clear_n   (rst_port_n & rst_core_n),
+    .ready_clear_n   (rst_port_n),
     .scan_en         (scan_en),
     .rx_tdata        (rx_tdata),
     .rx_tvalid       (rx_tvalid),

@@ -223,10 +223,20 @@ module partition_tb;
     end
   end
 
-  // No beat is taken while a reset is low or the logic behind it is reset
+  // Count port edges since the core reset fell
+  int core_low_edges;
+
+  always @(posedge port_clk) begin
+    core_low_edges <= rst_core_n ? 0 : core_low_edges + 1;
+  end
+
+  // No beat is taken while a reset is low or the logic behind it is reset.
+  // The core reset reaches rx_tready through a synchronizer, so beats may
+  // still pass at the first three port edges after it falls.
   property no_beat_in_reset;
     @(posedge port_clk) !(rx_tvalid && rx_tready &&
-                         (!rst_port_n || !rst_core_n || !dut.port_rst_n || !dut.core_rst_n));
+                         (!rst_port_n || (!rst_core_n && core_low_edges >= 3) ||
+                          !dut.port_rst_n || !dut.core_rst_n));
   endproperty
 
   assert property (no_beat_in_reset) else begin
@@ -352,7 +362,7 @@ module partition_tb;
         end
       end
       if (dut.bank_release) begin
-        if (reads_of_rb != 1536) begin
+        if (reads_of_rb != bsr_pkg::RB_CYCLES) begin
           $error("RB of packet %0d released after %0d reads", running_packet, reads_of_rb);
           errors++;
         end
@@ -582,7 +592,7 @@ module partition_tb;
     $display("RBs started %0d, dropped %0d, grid words checked %0d", rb_started, rb_dropped,
              words_checked);
     $display("packet end to bank_ready: %0d to %0d ps", ready_latency_min, ready_latency_max);
-    if (rb_started < 10 || words_checked < 10 * 1536) begin
+    if (rb_started < 10 || words_checked < 10 * bsr_pkg::RB_CYCLES) begin
       $error("too little traffic checked");
       errors++;
     end
