@@ -380,8 +380,9 @@ module ingress
     end
   end
 
-  // Clear the ready at once on either raw reset, so that no beat is taken
-  // while the logic behind the port is held in reset.
+  // Clear the ready at once on the raw port reset, so that no beat is taken
+  // while the port logic is held in reset. A core reset lowers it through
+  // link_up on a port edge instead.
   always_ff @(posedge clk or negedge ready_clear_n) begin
     if (!ready_clear_n) begin
       rx_tready <= 1'b0;
