@@ -48,6 +48,11 @@ set resets [get_ports {rst_core_n rst_port_n}]
 set_max_delay -ignore_clock_latency 888.9 -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets
 
+# The port side samples the raw core reset through a two-flop synchronizer in
+# port_clk, so that rx_tready falls on a port edge. Bound that data path to
+# one core period like the clears.
+set_max_delay -ignore_clock_latency 888.9 -from [get_ports rst_core_n] -to [get_clocks port_clk]
+
 # Crossings between port_clk and core_clk
 # Every crossing ends in a synchronizer or carries data that is held until
 # a synchronized handshake reads it. Bound each path to one core period, the
