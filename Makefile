@@ -142,3 +142,15 @@ ci-early: ci-flow bsr_partition-abstract
 	$(MAKE) --no-print-directory $(BUILD)/bsr_top/synth/synth.v
 	$(SIGNOFF) run signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def --out $(CI_OUT)/partition-early
 	$(SIGNOFF) run signoff/bsr_top.toml --early $(BUILD)/bsr_top/synth/synth.v --out $(CI_OUT)/top-early
+
+# Small copies of the placed layouts for the documents
+CONVERT ?= /usr/bin/convert
+
+doc/pictures/bsr_partition_placed.png: $(BUILD)/bsr_partition/place_detail.png
+	$(CONVERT) $< -resize 480x -colors 64 $@
+
+doc/pictures/bsr_top_placed.png: $(BUILD)/bsr_top/place_detail.png
+	$(CONVERT) $< -resize 800x -colors 64 $@
+
+.PHONY: pictures
+pictures: doc/pictures/bsr_partition_placed.png doc/pictures/bsr_top_placed.png

@@ -75,25 +75,27 @@ The core is square, rounded up to whole sites and rows, with 1.08 um between
 core and die on every side. ``core_size`` in the settings freezes the outline
 once the RTL is frozen.
 
-.. list-table:: Outline of the current netlist (run place-partition-1)
+.. list-table:: Outline of the current netlist (run place-partition-2)
    :header-rows: 1
 
    * - Item
      - Value
    * - Scan cell area
-     - 1,732.4 um2 (2,060 flops)
+     - 3,310.9 um2 (5,130 flops)
    * - Macro area
      - 922.9 um2
    * - Core needed
-     - 5,302 um2
+     - 8,576 um2
    * - Core
-     - 72.846 x 72.900 um (5,310 um2)
+     - 87.534 x 98.010 um (8,579 um2)
    * - Die
-     - 75.006 x 75.060 um
+     - 89.694 x 100.170 um
 
-This is below the first estimate of about 8,000 um2, because the netlist is
-smaller than the 23,000 cells planned. The outline is recomputed on every
-synthesis until it is frozen.
+This is close to the first estimate of about 8,000 um2. The core is 1.12
+times taller than wide (``core_aspect``), because a square partition of the
+same area made the row of four too wide for the 2:1 top, whose height the
+partition sets. The outline is recomputed on every synthesis until it is
+frozen.
 
 Macros
 ~~~~~~
@@ -177,17 +179,17 @@ gap at each end of the partition row follows from it. The floorplan stops if
 that gap falls outside 0 to 12 um, which means the partition's aspect has to
 change.
 
-.. list-table:: Outline from the current partition
+.. list-table:: Outline from the current partition (run place-top-1)
    :header-rows: 1
 
    * - Item
      - Value
    * - Partition
-     - 75.006 x 75.060 um
+     - 89.694 x 100.170 um
    * - Die
-     - 346.680 x 173.340 um
+     - 396.900 x 198.450 um
    * - Gap at the ends of the row
-     - 11.33 um
+     - 7.06 um
    * - Gap above the queue RAMs
      - 7.12 um
 
@@ -196,8 +198,9 @@ Macros
 
 Every SRAM stands on the south core edge and is only mirrored, never turned.
 The two beam banks stand 30 um apart under the middle of the partition row,
-facing ``beam_sum`` between them. The power RAM and the list RAM stand east of
-them and face west towards ``power_avg`` and ``beam_select``. The two queue
+facing ``beam_sum`` between them. The power RAM and the list RAM follow them
+to the east, each 10 um after the one before, and face west towards
+``power_avg`` and ``beam_select``. The two queue
 RAMs stand against the east core edge, 26 um apart, facing the section queue
 and egress logic between them.
 

@@ -24,16 +24,22 @@ Levels
    * - partition
      - ``bsr_partition``
      - ``u_part0`` to ``u_part3``, identical
-     - 23,000
+     - 19,400 (first planned at 23,000)
      - 2 x ``fakeregfile_128x64``, 1 x ``fakeram7_128x64``
    * - top
      - ``bsr_top``
      -
-     - 16,000 of its own
+     - 29,500 of its own (first planned at 16,000)
      - 2 x ``fakeram_256x64``, 3 x ``fakeram_256x128``, 1 x ``fakeram_32x46``
 
 The partition is hardened once and placed four times. It takes no parameter from
-the top. Its number of MAC columns is fixed in the shared package.
+the top. Its number of MAC columns is fixed in the shared package. The cell
+counts are those of synthesis (runs place-partition-2 and place-top-1),
+which replaced the first estimates. The partition holds five MAC columns, the
+largest number allowed, and still falls short of its first estimate. The top
+exceeds its own, mostly in the register and counter bank, the section queue,
+the egress buffer and the boundary registers, and stays within the locked
+ceiling of 32,000 cells.
 
 Data flow
 ---------
@@ -126,7 +132,11 @@ Top
 
 ``egress``
    Holds the head section's first words in registers, compares the registered
-   air time with its timestamp and sends it at air time.
+   air time with its timestamp and sends it at air time. The stream leaves
+   from an output register with a skid register at the east edge, so that
+   ``tx_tready``, which arrives 400 ps into the cycle, reaches only the
+   handshake flops. A section takes 30 cycles with ``tx_tready`` high, and one
+   idle cycle separates two sections sent back to back.
 
 Bank handshake
 --------------
