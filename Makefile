@@ -121,6 +121,7 @@ clean-layout:
 # Continuous integration: the README's test command
 CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 CI_BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-bench ci-equiv ci-early
@@ -130,8 +131,8 @@ ci: ci-bench ci-flow ci-equiv ci-early
 
 # Sign-off's own checks of the sources and the testbench
 ci-bench:
-	$(SIGNOFF) run signoff/bsr_partition.toml --only lock,design --out $(CI_OUT)/partition-design
-	$(SIGNOFF) run signoff/bsr_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/top-bench
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml --only lock,design --out $(CI_OUT)/partition-design
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/top-bench
 
 # The netlist after global placement against the RTL
 ci-equiv: ci-flow bsr_partition-equiv-layout
@@ -140,8 +141,8 @@ ci-equiv: ci-flow bsr_partition-equiv-layout
 # on its netlist, synthesized against the partition's timing view
 ci-early: ci-flow bsr_partition-abstract
 	$(MAKE) --no-print-directory $(BUILD)/bsr_top/synth/synth.v
-	$(SIGNOFF) run signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def --out $(CI_OUT)/partition-early
-	$(SIGNOFF) run signoff/bsr_top.toml --early $(BUILD)/bsr_top/synth/synth.v --out $(CI_OUT)/top-early
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def --out $(CI_OUT)/partition-early
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml --early $(BUILD)/bsr_top/synth/synth.v --out $(CI_OUT)/top-early
 
 # Small copies of the placed layouts for the documents
 CONVERT ?= /usr/bin/convert
