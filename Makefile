@@ -122,7 +122,7 @@ clean-layout:
 CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-bench ci-equiv ci-early
 
@@ -155,3 +155,31 @@ doc/pictures/bsr_top_placed.png: $(BUILD)/bsr_top/place_detail.png
 
 .PHONY: pictures
 pictures: doc/pictures/bsr_partition_placed.png doc/pictures/bsr_top_placed.png
+
+# Clock tree, routing and final views of the partition
+ROUTE_COMMON := $(FLOW_COMMON) flow/load_corners.tcl flow/clock_report.tcl
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place_detail.odb flow/cts.tcl $(ROUTE_COMMON)
+	$(call run_stage,$*,cts)
+
+$(BUILD)/%/route_global.odb: $(BUILD)/%/cts.odb flow/route_global.tcl $(ROUTE_COMMON)
+	$(call run_stage,$*,route_global)
+
+$(BUILD)/%/route_detail.odb: $(BUILD)/%/route_global.odb flow/route_detail.tcl $(ROUTE_COMMON)
+	$(call run_stage,$*,route_detail)
+
+$(BUILD)/%/final/final.def: $(BUILD)/%/route_detail.odb flow/finish.tcl flow/merge_gds.py $(ROUTE_COMMON)
+	$(call run_stage,$*,finish)
+
+$(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def ;
+
+$(BUILD)/%/final/final.png: $(BUILD)/%/final/final.def flow/picture_final.tcl
+	@echo "== $*: final picture"
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PICTURE) flow/picture_final.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
+	@grep -E '^FLOW' $(BUILD)/$*/logs/picture_final.log
+
+.PHONY: bsr_partition-cts bsr_partition-route_global bsr_partition-route_detail bsr_partition-final
+bsr_partition-cts: $(BUILD)/bsr_partition/cts.odb
+bsr_partition-route_global: $(BUILD)/bsr_partition/route_global.odb
+bsr_partition-route_detail: $(BUILD)/bsr_partition/route_detail.odb
+bsr_partition-final: $(BUILD)/bsr_partition/final/final.gds $(BUILD)/bsr_partition/final/final.png
