@@ -57,7 +57,7 @@ Stimulus
    * - Register port
      - Four-phase master, one request at a time
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 0
+     - 0, except that ``reset_port`` first holds ``test_mode`` at 1
 
 Every run first releases the resets, checks ``ID`` and the reset values of the
 registers, waits for ``STATUS`` to show every port up and programs the DFT
@@ -121,12 +121,21 @@ Runs
        be lost or partial, and every later RB must leave whole.
      - Beats accepted in reset
    * - ``reset_port``
-     - Port 2 is reset halfway through the third RB. ``rx2_tready`` falls at
-       once, ``STATUS`` shows the port down, the running RB must leave whole
-       and correct, and the next six RBs may go without partition 2. Then the
-       register port is reset with a request in progress, a request in the
-       first cycle after the reset is served, and ``SCALE`` and
-       ``AVERAGE_WEIGHT`` keep their values.
+     - Before the normal bring-up, every domain runs from ``core_clk`` with
+       ``test_mode`` at 1 and ``scan_en`` at 0, as in capture. Every
+       ``rxN_tready`` must be high 100 cycles after the resets are released,
+       and ``ID`` and ``STATUS`` must read right. Then port 2 is reset halfway
+       through the third RB. ``rx2_tready`` falls at once, ``STATUS`` shows
+       the port down, the running RB must leave whole and correct, and the
+       next six RBs may go without partition 2. Then the register port is
+       reset with a request in progress, a request in the first cycle after
+       the reset is served, and ``SCALE`` and ``AVERAGE_WEIGHT`` keep their
+       values. Last, the counters are cleared as the last access before a
+       register port reset, which is held while one RB passes. ``RB_STARTED``
+       and ``SECTIONS_SENT`` must then read 1, because a reset must not
+       repeat a finished access. This is done twice, with one and with two
+       accesses between a reset pulse and the clear, so that the reset
+       follows an odd and an even number of accesses.
      - Port-only reset, beats accepted in reset
    * - ``review_data``
      - Eight RBs each carry plane waves on four beams over the 64 antennas, so
@@ -145,14 +154,19 @@ Runs
    * - ``review_align``
      - One malformed packet of each kind (early ``tlast``, no ``tlast`` on
        beat 57, RB index 25, symbol 14), each on its own port, leaves its RB
-       flagged with that partition missing and the next RB whole. Two
+       flagged with that partition missing and the next RB whole. A packet of
+       one beat, with ``tlast`` on beat 0, is followed at once by a whole
+       packet on port 2 and counts in ``MALFORMED``. Two
        exponents above 7 count in ``SATURATED``. Banks 2^50 and 1.5 times
        ``HORIZON`` ahead are dropped as ``AHEAD_DROPPED``. A port held back
        past ``TIMEOUT`` (set to 0x700) gives a time-out start, whose distance
        from the previous start is measured, and its late bank with the same
        tag is dropped as ``STALE_DROPPED`` without a second average update.
-       Partition 2 is taken out by ``ENABLE`` for two RBs, and its packet for
-       the first of them, sent while it is out, leaves no count. Then the
+       Partition 0 is taken out by ``ENABLE`` for two RBs, and its packet for
+       the first of them, sent while it is out, leaves no count. These two
+       RBs and the one that misses partition 0 through a malformed packet
+       have symbols 12 and 13, so the symbol in their headers comes from the
+       other partitions with bit 1 clear. Then the
        counters, ``FIRST_START`` and ``LAST_START`` and the averages are
        cleared.
      - Aligner loses a whole RB
@@ -164,14 +178,16 @@ Runs
    * - ``mixed``
      - 10 RBs with random gaps between beats on every port, ``tx_tready``
        high half the time, every exponent from 0 to 7, ``SCALE`` 7 and
-       ``AVERAGE_WEIGHT`` 15.
-     - Grid write bandwidth
+       ``AVERAGE_WEIGHT`` 15. Then four SRS RBs of fresh RB indices with 60
+       ``AVERAGE_RESET`` writes during their updates, whose sections must all
+       leave as without the writes.
+     - Grid write bandwidth, ``AVERAGE_RESET`` against an update
 
 Results
 -------
 
 The figures below are from ``make sim`` with seed 1 on the RTL of commit
-e7ea9c3, on a machine shared with other jobs. The four-state times include
+c89d0df, on a machine shared with other jobs. The four-state times include
 the compilation from its cache.
 
 .. list-table::
@@ -182,36 +198,36 @@ the compilation from its cache.
      - Four-state
      - Result
    * - ``workload``
-     - 1.3 s
-     - 1.1 s
+     - 1.4 s
+     - 2.7 s
      - pass, ``rb_cycles`` 1344
    * - ``reset_core``
-     - 2.1 s
+     - 1.8 s
      - 1.1 s
      - pass
    * - ``reset_port``
-     - 1.6 s
-     - 1.3 s
+     - 1.7 s
+     - 1.1 s
      - pass
    * - ``review_data``
-     - 1.4 s
+     - 1.5 s
      - 0.9 s
      - pass
    * - ``review_timing``
-     - 1.4 s
-     - 1.2 s
+     - 1.9 s
+     - 1.5 s
      - pass
    * - ``review_align``
-     - 2.1 s
-     - 1.0 s
-     - pass
-   * - ``review_queue``
-     - 2.8 s
+     - 1.7 s
      - 1.8 s
      - pass
+   * - ``review_queue``
+     - 3.2 s
+     - 2.0 s
+     - pass
    * - ``mixed``
-     - 1.6 s
-     - 1.0 s
+     - 1.9 s
+     - 1.1 s
      - pass
 
 The eight runs take about 15 s together in Verilator.
@@ -226,6 +242,12 @@ section, and a counter comparison (a wrong ``SECTIONS_SENT``). The check for
 an RB that left no section failed on an early version of that stand-in, and
 the time-out distance failed on the RTL with too tight a bound.
 
+Three checks were seen to fail on copies of the RTL with one fault each: the
+counters after a register port reset (the core side of the register port no
+longer following the request toggle while it wakes up, which repeats the
+clear), the test-mode bring-up (partition 1's test clock held at 1) and the
+section header (bit 1 of the symbol in partition 1's bank tag held at 1).
+
 What is not checked
 -------------------
 
@@ -234,9 +256,22 @@ What is not checked
   timestamp below the last one queued. No run tries it.
 * A bank that is both stale and too far ahead is not tried, because the RB
   that it repeats would stay at the head of the queue until its release.
-* A codebook write against an RB start, ``AVERAGE_RESET`` against an average
-  update, and a counter clear against an increment are not tried. The
-  testbench writes the codebook and clears only while no RB runs.
+* A codebook write against an RB start and a counter clear against an
+  increment are not tried. The testbench writes the codebook and clears the
+  counters only while no RB runs. A single ``AVERAGE_RESET`` that meets an
+  update is not tried on its own, only within the burst below.
+* A burst of 60 ``AVERAGE_RESET`` writes was first found by a probe to lose
+  and corrupt sections, because every write restarted the update of the
+  running RB and held it past the next SRS RB. The update now restarts only
+  when it blends with old averages, and ``mixed`` ends with that burst over
+  the updates of four fresh RB indices, whose sections must all leave
+  unchanged. That ending fails on the RTL before the fix (11 of 14 sections
+  sent).
+* How soon ``rxN_tready`` rises after a malformed packet is not specified
+  and not checked. After a packet of one beat the port may take the next
+  beat in the following cycle or later.
+* ``test_mode`` at 1 is checked only for the bring-up of the ports and the
+  register port, with no traffic and no scan shift.
 * The clamp of the beam power to 2^32 - 1 cannot act, because the largest
   sum is 24 x 32,768^2, which is below 2^35.
 * Counter saturation at 65,535 and the 32-bit wrap of ``RB_STARTED`` and
@@ -246,4 +281,4 @@ What is not checked
 * ``rxN_tready`` is not checked for the time after ``rst_core_n`` rises, while
   the core logic may still be in reset.
 * The exponent byte of a section is expected with bits 7:4 at 0.
-* With ``test_mode`` at 0 throughout, the scan chains are not exercised here.
+* The scan chains are not exercised here.

@@ -663,12 +663,8 @@ module bsr_tb;
     model.average_weight = average_weight;
   endtask
 
-  // Reset every domain and program the codebooks
-  task automatic bring_up();
-    logic [31:0] status;
-    int polls;
-
-    // Hold every reset
+  // Hold every reset with the inputs idle
+  task automatic hold_resets();
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     foreach (rst_port_n[p]) rst_port_n[p] = 1'b0;
@@ -687,6 +683,42 @@ module bsr_tb;
       rx_tdata[p] = '0;
       rx_tlast[p] = 1'b0;
     end
+  endtask
+
+  // Run every domain from core_clk, as in scan capture with scan_en low, and
+  // check that the ports and the registers come up
+  task automatic check_test_clocks();
+    logic [31:0] status;
+
+    hold_resets();
+    test_mode = 1'b1;
+    #40.3;
+    rst_cfg_n = 1'b1;
+    foreach (rst_port_n[p]) rst_port_n[p] = 1'b1;
+    rst_core_n = 1'b1;
+    note("resets released with test_mode high");
+
+    // Check every port becomes ready and the registers answer
+    wait_core(100);
+    foreach (rx_tready[p]) begin
+      if (rx_tready[p] !== 1'b1) fail($sformatf("rx%0d_tready is %b 100 cycles after reset in test mode", p, rx_tready[p]));
+    end
+    reg_expect(ADDR_ID, 32'h4253_5201, "ID in test mode");
+    reg_read(ADDR_STATUS, status);
+    if (status[3:0] != 4'hF) fail($sformatf("STATUS is 0x%0h in test mode", status));
+
+    // Return to functional mode under reset
+    hold_resets();
+    #40.1;
+    note("test mode left");
+  endtask
+
+  // Reset every domain and program the codebooks
+  task automatic bring_up();
+    logic [31:0] status;
+    int polls;
+
+    hold_resets();
     #100.3;
 
     // Release the domains in turn
@@ -1000,6 +1032,50 @@ module bsr_tb;
     check_port_counters(zero, zero, unchecked, unchecked, zero);
     check_counter(ADDR_RB_STARTED, "RB_STARTED", 14);
     check_conservation(sections_received);
+
+    // Clear the counters and reset the register port while one RB passes,
+    // with an odd and an even number of accesses between the two resets
+    for (int round = 0; round < 2; round++) clear_across_cfg_reset(20 + round, round);
+  endtask
+
+  // Pulse the register port reset
+  task automatic pulse_cfg_reset();
+    @(posedge cfg_clk);
+    #1.3;
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #1.1;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // Clear the counters as the last access before a register port reset. The
+  // reset must not repeat the clear, so the RB sent during it stays counted.
+  task automatic clear_across_cfg_reset(int rb, int reads);
+    rb_entry entry;
+    int received;
+
+    pulse_cfg_reset();
+    repeat (reads) reg_expect(ADDR_ID, 32'h4253_5201, "ID");
+    reg_write(ADDR_COMMAND, 32'h1);
+    @(posedge cfg_clk);
+    #1.3;
+    rst_cfg_n = 1'b0;
+    note("register port reset asserted after a counter clear");
+
+    // Send one RB while the register port is held in reset
+    received = sections_received;
+    entry = plan_rb(air_time + 3000, rb, 5, 1'b0, 0, 3, 256);
+    send_all(entry);
+    wait (sections_received > received);
+    wait_core(40);
+    @(posedge cfg_clk);
+    #1.1;
+    rst_cfg_n = 1'b1;
+    note("register port reset released");
+
+    // The clear holds only what came before the reset
+    check_counter(ADDR_RB_STARTED, "RB_STARTED after a register port reset", 1);
+    check_counter(ADDR_SECTIONS_SENT, "SECTIONS_SENT after a register port reset", 1);
   endtask
 
   // Full-scale beams and plane waves on every beam
@@ -1179,13 +1255,16 @@ module bsr_tb;
     bad_beats = beats[0:29];
     send_beats(3, entry, bad_beats, 29, "tlast on beat 29");
 
-    // Entry 2 whole
+    // Entry 2 whole, with a packet of one beat just ahead of it on port 2
     entry = plan_rb(base + 2 * RB_CYCLES, 6, 2, 1'b1, 0, 4, 256);
     entry.label = "after the malformed packet";
+    entry.packets[2].to_beats(beats);
+    bad_beats = beats[0:0];
+    send_beats(2, entry, bad_beats, 0, "tlast on beat 0");
     send_all(entry);
 
     // Entry 3: port 0 runs past beat 57
-    entry = plan_rb(base + 3 * RB_CYCLES, 7, 3, 1'b0, 0, 4, 256);
+    entry = plan_rb(base + 3 * RB_CYCLES, 7, 12, 1'b0, 0, 4, 256);
     entry.present_required = 4'b1110;
     entry.present_allowed = 4'b1110;
     entry.label = "port 0 malformed";
@@ -1249,19 +1328,21 @@ module bsr_tb;
     entry.label = "list after the stale bank";
     send_all(entry);
 
-    // Entries 10 and 11 without partition 2, whose packet for entry 10 comes
-    // while it is disabled, then 12 and 13 whole once it is enabled again
+    // Entries 10 and 11 without partition 0, whose packet for entry 10 comes
+    // while it is disabled, then 12 and 13 whole once it is enabled again.
+    // The first two take symbols 12 and 13, so that a symbol bit stuck at 1 in
+    // the tag of another partition shows.
     for (int i = 10; i < 14; i++) begin
-      entry = plan_rb(base + i * RB_CYCLES + 512, 13 + i - 10, i, i % 2 == 0, 0, 4, 256);
+      entry = plan_rb(base + i * RB_CYCLES + 512, 13 + i - 10, (i < 12) ? i + 2 : i, i % 2 == 0, 0, 4, 256);
       if (i < 12) begin
-        entry.present_required = 4'b1011;
-        entry.present_allowed = 4'b1011;
-        entry.label = "partition 2 disabled";
-        for (int p = 0; p < 4; p++) if (p != 2) send_packet(p, entry);
-        if (i == 10) send_packet(2, entry, 3);
+        entry.present_required = 4'b1110;
+        entry.present_allowed = 4'b1110;
+        entry.label = "partition 0 disabled";
+        for (int p = 1; p < 4; p++) send_packet(p, entry);
+        if (i == 10) send_packet(0, entry, 3);
       end else begin
-        for (int p = 0; p < 4; p++) if (p != 2) send_packet(p, entry);
-        send_packet(2, entry, (i == 12) ? 4 : 0);
+        for (int p = 1; p < 4; p++) send_packet(p, entry);
+        send_packet(0, entry, (i == 12) ? 4 : 0);
       end
     end
     note("review_align: 14 RBs queued");
@@ -1277,20 +1358,20 @@ module bsr_tb;
     end
     gate_open[1] = 1;
 
-    // Take partition 2 out for two RBs
+    // Take partition 0 out for two RBs
     wait_rb_started(10, 30000);
-    reg_write(ADDR_ENABLE, 32'hB);
-    reg_expect(ADDR_ENABLE, 32'hB, "ENABLE");
-    note("partition 2 disabled");
+    reg_write(ADDR_ENABLE, 32'hE);
+    reg_expect(ADDR_ENABLE, 32'hE, "ENABLE");
+    note("partition 0 disabled");
     gate_open[3] = 1;
     wait_rb_started(12, 30000);
     reg_write(ADDR_ENABLE, 32'hF);
-    note("partition 2 enabled");
+    note("partition 0 enabled");
     gate_open[4] = 1;
 
     wait_all_resolved();
     foreach (zero[p]) zero[p] = 0;
-    malformed = '{1, 1, 1, 1};
+    malformed = '{1, 1, 2, 1};
     saturated = '{0, 2, 0, 0};
     missing = '{1, 1, 1, 2};
     stale = '{0, 0, 0, 1};
@@ -1395,6 +1476,24 @@ module bsr_tb;
     check_counter(ADDR_RB_STARTED, "RB_STARTED", 10);
     check_conservation(sections_received);
     check_counter(ADDR_EGRESS_LATE, "EGRESS_LATE", 0);
+
+    // Hold back the updates of four fresh RB indices with a burst of
+    // AVERAGE_RESET writes, which must neither lose nor change their sections
+    configure(2, 2);
+    port_gap_percent = 0;
+    tx_ready_percent = 100;
+    base = air_time + RELEASE_LEAD;
+    for (int i = 0; i < 4; i++) begin
+      entry = plan_rb(base + RB_CYCLES * i, i + 1, 3, 1'b1, 0, 4, 256);
+      send_all(entry);
+    end
+    wait_rb_started(11, 30000);
+    wait_core(1000);
+    note("mixed: 60 AVERAGE_RESET writes during the updates of 4 SRS RBs");
+    repeat (60) reg_write(ADDR_COMMAND, 32'h2);
+    wait_all_resolved();
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 14);
+    check_conservation(sections_received);
   endtask
 
   // Main sequence
@@ -1425,6 +1524,7 @@ module bsr_tb;
         test_id = 99;
       end
     endcase
+    if (test_id == 3) check_test_clocks();
     bring_up();
     test_running = test_id;
   end
