@@ -31,6 +31,7 @@ module beam_path
   input  logic                        section_ready
 );
 
+  logic                        pass_restart;
   logic                        sample_valid;
   logic [4:0]                  sample_beam;
   logic [$clog2(MAC_COLUMNS)-1:0] sample_lane;
@@ -104,6 +105,7 @@ module beam_path
     .candidate_value (candidate_value),
     .candidate_beam  (candidate_beam),
     .candidate_last  (candidate_last),
+    .pass_restart    (pass_restart),
     .list_written    (list_written)
   );
 
@@ -119,6 +121,7 @@ module beam_path
     .candidate_value (candidate_value),
     .candidate_beam  (candidate_beam),
     .candidate_last  (candidate_last),
+    .pass_restart    (pass_restart),
     .list_written    (list_written),
     .job_valid       (job_valid),
     .job_tag         (job_tag),

@@ -17,6 +17,7 @@ module beam_select
   input  logic [31:0]                candidate_value,
   input  logic [4:0]                 candidate_beam,
   input  logic                       candidate_last,
+  input  logic                       pass_restart,
   output logic                       list_written,
 
   // section job
@@ -83,7 +84,7 @@ module beam_select
     if (!rst_n) begin
       insert_valid <= 1'b0;
     end else begin
-      insert_valid <= candidate_valid && state == COLLECT && !average_reset;
+      insert_valid <= candidate_valid && state == COLLECT && !pass_restart;
     end
     insert_last <= candidate_last;
     insert_value <= candidate_value;
@@ -95,7 +96,7 @@ module beam_select
 
   // Insert and shift the weaker entries down
   always_ff @(posedge clk) begin
-    if (!rst_n || average_reset || (rb_done && srs)) begin
+    if (!rst_n || pass_restart || (rb_done && srs)) begin
       entry_valid <= '0;
     end else if (insert_valid) begin
       for (int i = 0; i < SELECTED_BEAMS; i++) begin
@@ -148,13 +149,13 @@ module beam_select
         end
 
         COLLECT: begin
-          if (insert_valid && insert_last && !average_reset) begin
+          if (insert_valid && insert_last && !pass_restart) begin
             state <= WRITE;
           end
         end
 
         WRITE: begin
-          if (average_reset) begin
+          if (pass_restart) begin
             state <= COLLECT;
           end else begin
             ram_enable <= 1'b1;
@@ -164,12 +165,13 @@ module beam_select
           end
         end
 
-        // The reset wins when it meets the commit
+        // A restarted update sorts again. A reset that meets the commit of an
+        // update from the new powers alone still clears the list flag.
         COMMIT: begin
-          if (average_reset) begin
+          if (pass_restart) begin
             state <= COLLECT;
           end else begin
-            if (rb_index < 5'(RBS_PER_SYMBOL)) begin
+            if (rb_index < 5'(RBS_PER_SYMBOL) && !average_reset) begin
               list_valid[rb_index] <= 1'b1;
             end
             job_valid <= 1'b1;

@@ -23,6 +23,7 @@ module power_avg
   output logic [31:0]        candidate_value,
   output logic [4:0]         candidate_beam,
   output logic               candidate_last,
+  output logic               pass_restart,
   input  logic               list_written
 );
 
@@ -323,7 +324,11 @@ module power_avg
   // Sequence the update pass, 16 steps a memory word:
   // step 0 reads the raw powers, step 1 the old averages, steps 4 to 12
   // run the four lanes through the blend and step 13 writes the averages.
-  assign restart = average_reset && pass_busy;
+  // Restart only a pass that blends with old averages. A pass that already
+  // uses the new powers alone gives what the reset asks for, and restarting
+  // it again on every reset would hold back the sections behind it.
+  assign restart = average_reset && pass_busy && use_average;
+  assign pass_restart = restart;
   assign pass_port = pass_running && (pass_step == 4'd0 || pass_step == 4'd1 || pass_step == 4'd13);
   assign scratch_grant = scratch_pending && !pass_port;
 
