@@ -282,3 +282,41 @@ What is not checked
   the core logic may still be in reset.
 * The exponent byte of a section is expected with bits 7:4 at 0.
 * The scan chains are not exercised here.
+
+Mutants
+-------
+
+Sign-off's mutant check runs in CI. On commit 8728dcc it caught 27 of 30
+mutants over all modules and 18 of 20 in control logic, against bars of 26
+and 14. These mutants survive, and no check that follows the interface page
+can see them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run sees it
+   * - ``ingress``: ``~packet_open_next`` stuck at 1 in the next ready
+     - After a one-beat packet the port takes the next beat a cycle early and
+       still processes it correctly. Only the timing of ``rxN_tready``
+       changes, which the interface page leaves open.
+   * - Grid regfile write clock inverted
+     - Address, data and enable are registered on the rising edge, so the
+       write lands half a cycle later with the same values. The core reads a
+       bank only several cycles after the handshake, so zero-delay simulation
+       cannot tell.
+   * - Test-mode bypass of a port reset synchronizer stuck off
+     - In test mode the port reset is then released two cycles later, which
+       nothing specifies.
+   * - ``power_avg``: start of a new update held back
+     - Only visible when the next SRS RB's powers arrive while an update is
+       still busy. RB starts are 1,344 cycles apart and an update takes about
+       140 cycles, so this needs an update held back by resets, and the
+       restart rule no longer allows that.
+   * - ``bank_control_port``: the four-cycle wait before the port side loads
+       its toggles stuck at done
+     - The wait covers synchronizers that settle in different cycles.
+       Zero-delay simulation settles them together, so the wait makes no
+       difference there. This is a weakness of the testbench: only a check
+       with random synchronizer delays could show it.
