@@ -7,3 +7,4 @@ mac-columns-5,2026-12-20,bsr_partition,synth,5ecf5f6,-48.8,,,,,18381,3736.2,"MAC
 rtl-fix-egress,2026-12-20,bsr_top,synth,f2a21ac-dirty,-64.7,-3271.6,,,,29848,4501.1,"own standard cells without SRAMs and partitions; against core_clk tightened by 120 ps; ideal clocks and wires by fan-out; worst in u_beam_path.u_power_avg; tx_tready behind an output and skid register; control units +99.6 ps or more against the real clock; equivalent to RTL"
 place-partition-2,2026-12-20,bsr_partition,place_detail,7ba0382,30.9,0.0,-8.7,0,,19990,3395.3,"five MAC columns; ideal clocks; estimate on typical-only SRAM views; utilization 50.3%"
 place-top-1,2026-12-20,bsr_top,place_detail,7ba0382,44.3,0.0,-8.4,3,,34812,5834.6,"partition as a block from its placed views; ideal clocks; estimate; own cells 29477 at synthesis"
+reset-check-1,2026-12-20,bsr_top,rtl,8728dcc,,,,,,,,"four-state reset check on the RTL passes; seen to fail with the tx_tvalid reset removed"
