@@ -68,3 +68,17 @@ sim-poppy: sim-files
 
 .PHONY: sim
 sim: sim-verilator sim-poppy
+
+# Four-state reset check: no control output unknown after reset
+RESET_FILES := tests/reset/reset.f
+RESET_SOURCES := $(shell sed -e 's/\#.*//' $(RESET_FILES))
+
+.PHONY: reset-check
+reset-check: $(RESET_FILES) $(RESET_SOURCES)
+	@mkdir -p $(BUILD)/sim/reset
+	@echo "sim: four-state reset check, log in $(BUILD)/sim/reset/reset.log"
+	@poppy sim -f $(RESET_FILES) --top reset_known_tb --seed $(SIM_SEED) \
+	  --cache $(BUILD)/sim/reset/cache > $(BUILD)/sim/reset/reset.log 2>&1; \
+	rc=$$?; \
+	grep -h "^RESET CHECK" $(BUILD)/sim/reset/reset.log; \
+	[ $$rc -eq 0 ] && grep -q "^RESET CHECK PASS" $(BUILD)/sim/reset/reset.log
