@@ -65,3 +65,16 @@ and 26.7 ps of setup uncertainty::
 The target of -44 ps or better is met. The layout check passed on the global
 and the detailed placement, and the placed netlist was proved equal to the
 RTL. Hold is left to the clock tree stage.
+
+SLVT share
+----------
+
+The layout check now also counts the SLVT cells against the 25% limit of each
+level. On this placement it read::
+
+   CHECK PASS slvt: 1.7% of 19859 cells, limit 25%
+
+A copy of the check with the limit set to 1% failed on the same database, as
+it should::
+
+   CHECK FAIL slvt: 1.7% of 19859 cells, limit 1%

@@ -270,6 +270,23 @@ if {[info exists channel_max]} {
   source [file dirname [info script]]/check_channels.tcl
 }
 
+# SLVT share of the standard cells
+set slvt_limit 25.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    incr cell_count
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_count
+    }
+  }
+}
+set slvt_pct [expr {100.0 * $slvt_count / max(1, $cell_count)}]
+result slvt [expr {$cell_count > 0 && $slvt_pct <= $slvt_limit}] \
+  [format "%.1f%% of %d cells, limit %.0f%%" $slvt_pct $cell_count $slvt_limit]
+
 # Scan
 source [file dirname [info script]]/check_scan.tcl
 
