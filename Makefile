@@ -60,6 +60,7 @@ $(BUILD)/%/place_detail.odb: $(BUILD)/%/stitch.odb flow/place_detail.tcl flow/lo
 	$(call run_stage,$*,place_detail)
 
 $(BUILD)/%/place_detail.def: $(BUILD)/%/place_detail.odb ;
+$(BUILD)/%/place_detail.v: $(BUILD)/%/place_detail.odb ;
 
 $(BUILD)/%/reports/place_detail.metrics: $(BUILD)/%/place_detail.odb flow/report_placed.tcl
 	$(call run_stage,$*,report_placed)

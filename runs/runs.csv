@@ -8,3 +8,4 @@ rtl-fix-egress,2026-12-20,bsr_top,synth,f2a21ac-dirty,-64.7,-3271.6,,,,29848,450
 place-partition-2,2026-12-20,bsr_partition,place_detail,7ba0382,30.9,0.0,-8.7,0,,19990,3395.3,"five MAC columns; ideal clocks; estimate on typical-only SRAM views; utilization 50.3%"
 place-top-1,2026-12-20,bsr_top,place_detail,7ba0382,44.3,0.0,-8.4,3,,34812,5834.6,"partition as a block from its placed views; ideal clocks; estimate; own cells 29477 at synthesis"
 reset-check-1,2026-12-20,bsr_top,rtl,8728dcc,,,,,,,,"four-state reset check on the RTL passes; seen to fail with the tx_tvalid reset removed"
+scan-flush-1,2026-12-20,bsr_partition,place_detail,62fc5db-dirty,,,,,,,,"scan flush of chains of 479, 1551, 1551 and 1549 flops, all inverting, passes; seen to fail with two SI pins of chain 2 swapped"
