@@ -82,3 +82,41 @@ reset-check: $(RESET_FILES) $(RESET_SOURCES)
 	rc=$$?; \
 	grep -h "^RESET CHECK" $(BUILD)/sim/reset/reset.log; \
 	[ $$rc -eq 0 ] && grep -q "^RESET CHECK PASS" $(BUILD)/sim/reset/reset.log
+
+# Scan flush of the stitched partition netlist, four-state from X
+SCAN_NETLIST ?= $(BUILD)/bsr_partition/place_detail.v
+SCAN_CHAINS ?= $(BUILD)/bsr_partition/scan_chains.txt
+SCAN_DIR ?= $(BUILD)/sim/scan
+SCAN_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS := $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(SCAN_CELL_DIR)/empty.v
+SCAN_MACROS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_128x64.sv
+
+# The kit models the RVT cells only, so the netlist copy names its LVT and SLVT
+# cells, which have the same function, as RVT
+.PHONY: scan-flush
+scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_params.py tests/scan/scan_flush_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_chain_params.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --params $(SCAN_DIR)/scan_chain_params.svh
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(SCAN_DIR)/netlist_rvt.v
+	@echo "scan-flush: $(SCAN_NETLIST) in poppy, log in $(SCAN_DIR)/scan_flush.log"
+	@start=$$SECONDS; \
+	poppy sim $(SCAN_CELLS) $(SCAN_MACROS) $(SCAN_DIR)/netlist_rvt.v tests/scan/scan_flush_tb.sv \
+	  -nospecify +incdir+$(SCAN_DIR) --top scan_flush_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	  --cache $(SCAN_DIR)/cache > $(SCAN_DIR)/scan_flush.log 2>&1; \
+	rc=$$?; \
+	grep -h -e "^scan flush: chain .* compared" -e "^SCAN FLUSH" $(SCAN_DIR)/scan_flush.log; \
+	echo "scan-flush: poppy ended with $$rc after $$((SECONDS - start)) s"; \
+	[ $$rc -eq 0 ] && grep -q "^SCAN FLUSH PASS$$" $(SCAN_DIR)/scan_flush.log \
+	  && ! grep -q "SCAN FLUSH FAIL" $(SCAN_DIR)/scan_flush.log
+
+# Flush a copy with two scan inputs swapped; passes only when the flush fails
+.PHONY: scan-flush-broken
+scan-flush-broken: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/swap_scan_inputs.py
+	@mkdir -p $(SCAN_DIR)/broken
+	@python3 tests/scan/swap_scan_inputs.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --output $(SCAN_DIR)/broken/place_detail.v
+	@! $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(SCAN_DIR)/broken/place_detail.v \
+	  SCAN_DIR=$(SCAN_DIR)/broken \
+	  && grep -q "^SCAN FLUSH FAIL" $(SCAN_DIR)/broken/scan_flush.log \
+	  && echo "scan-flush-broken: the flush failed on the broken copy, as it must"
