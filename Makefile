@@ -117,7 +117,8 @@ bsr_partition-abstract: $(BUILD)/bsr_partition/views/bsr_partition.lef \
 ci-flow: $(BUILD)/bsr_partition/reports/check_place_global.txt
 
 clean-layout:
-	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch,$(BUILD)/$(level)/$(stage).odb))
+	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch cts route_global route_detail,$(BUILD)/$(level)/$(stage).odb))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/final)
 
 # Continuous integration: the README's test command
 CI_OUT := $(BUILD)/ci
@@ -154,8 +155,11 @@ doc/pictures/bsr_partition_placed.png: $(BUILD)/bsr_partition/place_detail.png
 doc/pictures/bsr_top_placed.png: $(BUILD)/bsr_top/place_detail.png
 	$(CONVERT) $< -resize 800x -colors 64 $@
 
+doc/pictures/bsr_partition_routed.png: $(BUILD)/bsr_partition/final/final.png
+	$(CONVERT) $< -resize 480x -colors 64 $@
+
 .PHONY: pictures
-pictures: doc/pictures/bsr_partition_placed.png doc/pictures/bsr_top_placed.png
+pictures: doc/pictures/bsr_partition_placed.png doc/pictures/bsr_top_placed.png doc/pictures/bsr_partition_routed.png
 
 # Clock tree, routing and final views of the partition
 ROUTE_COMMON := $(FLOW_COMMON) flow/load_corners.tcl flow/clock_report.tcl

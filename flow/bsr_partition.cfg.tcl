@@ -74,3 +74,26 @@ set clock_keep_cells {*u_icg* *clock_mux*}
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# Clock wires run on M5, whose resistance is well under the platform's
+# estimate for clocks. The skew bound leaves half of the 80 ps budget to
+# routing and to the SRAM clock pins.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 40
+set macro_clock_lead 40
+set macro_clock_reach 80.0
+
+# Timing repair
+# The hold buffers are free here although the platform's *xp* pattern bars them.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 10
+set setup_margin 10
+set hold_area_limit_pct 8.0
+set test_modes {shift capture}
+
+# Global and detailed routing
+set route_layer_adjustment 0.25
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -9,3 +9,4 @@ place-partition-2,2026-12-20,bsr_partition,place_detail,7ba0382,30.9,0.0,-8.7,0,
 place-top-1,2026-12-20,bsr_top,place_detail,7ba0382,44.3,0.0,-8.4,3,,34812,5834.6,"partition as a block from its placed views; ideal clocks; estimate; own cells 29477 at synthesis"
 reset-check-1,2026-12-20,bsr_top,rtl,8728dcc,,,,,,,,"four-state reset check on the RTL passes; seen to fail with the tx_tvalid reset removed"
 scan-flush-1,2026-12-20,bsr_partition,place_detail,62fc5db-dirty,,,,,,,,"scan flush of chains of 479, 1551, 1551 and 1549 flops, all inverting, passes; seen to fail with two SI pins of chain 2 swapped"
+route-partition-1,2026-12-20,bsr_partition,final,4c4f331-dirty,28.1,0.0,8.7,0,0,23070,3615.5,"clock tree, routes, fill and GDS; func, shift and capture at SS and FF in repair; sign-off slack +34.4/+8.2 ps; hold cells 5.0% of cell area; utilization 52.9% without fill; estimate on typical-only SRAM views"

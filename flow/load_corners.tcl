@@ -1,0 +1,61 @@
+# Load a saved stage at the slow and fast corners
+
+source [file dirname [info script]]/settings.tcl
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${flow_level}_func.sdc"}]
+
+# Libraries by corner
+# Repair sees setup at SS and hold at FF in one session. The SRAMs have one
+# view, which serves both corners under the constraints' own derates.
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $flow_build/$stage_input.odb
+
+# Read the constraints of every mode and stop on any unmatched object
+# The functional mode takes the two corners above. Each test mode gets its
+# own pair of scenes, so that repair also sees the shift and capture paths.
+proc read_constraints {mode sdc_file} {
+  with_output_to_variable sdc_messages { read_sdc -mode $mode $sdc_file }
+  puts $sdc_messages
+  # The fast SIMPLE RVT view lacks a few arc groups of the slow one
+  # (STA-1122), and a mode with two scenes is only noted (STA-1556).
+  if {[regexp -line {(?:WARNING|ERROR) STA-(?!(?:1122|1556)\M)\d+} $sdc_messages]} {
+    puts "FLOW-ERROR load: $sdc_file has unmatched or refused lines"
+    exit 1
+  }
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc read_modes {} {
+  global sdc_file test_modes flow_level slow_libs macro_libs
+  read_constraints func $sdc_file
+  foreach mode $test_modes {
+    set_mode $mode
+    if {[lsearch [lmap scene [sta::scenes] {$scene name}] ${mode}_slow] < 0} {
+      define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
+      define_scene ${mode}_fast -mode $mode -liberty [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs]
+    }
+    read_constraints $mode constraints/${flow_level}_$mode.sdc
+  }
+  set_mode func
+}
+
+if {[info exists clock_tree_built]} {
+  set ::clock_tree_built 1
+}
+read_modes
+
+# Set wire values
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Limit cells and layers
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
