@@ -161,6 +161,41 @@ half, so both ends lie near the south-edge scan pins. A chain never ends on a
 synchronizer's first stage. Every chain inverts at each flop, because
 ``SDFHx1`` has only QN.
 
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make bsr_partition-final`` continues from detailed placement through the
+clock tree (``flow/cts.tcl``), global routing, detailed routing and the
+finish (fill, final database, netlist, DEF and GDS). The tree is built with
+clock wires estimated on M5 and a skew bound of 40 ps. The SRAM clock pins
+are taken off the clock nets before the tree is built and are then hung on
+the tree net whose arrival comes nearest to 40 ps ahead of their input
+registers. The constraints are read again once the tree is built, and repair
+then times the functional, shift and capture modes at the slow and fast
+corners together, so that the removal checks of the reset synchronizers in
+the test modes are repaired as well. Hold repair may use the ``HB`` delay
+cells. Every port gets a buffer before repair.
+
+.. list-table:: Routed partition (run route-partition-1)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core_clk insertion from the pin, SS and FF
+     - 198 ps and 111 ps
+   * - port_clk insertion from the pin, SS and FF
+     - 173 ps and 93 ps
+   * - Spread of register clock arrivals, SS
+     - 50 ps (core_clk), 55 ps (port_clk)
+   * - Hold cells
+     - 2,915, 180.6 um2, 5.0% of the cell area
+   * - Utilization without fill
+     - 52.9%
+
+The insertion delays are shorter than the plan's 365 ps (core_clk) and
+350 ps (port_clk), and the SRAM clocks arrive between 33 ps after and 12 ps
+ahead of their input registers instead of 40 ps ahead. Both are open.
+
 Top
 ---
 
