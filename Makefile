@@ -188,3 +188,39 @@ bsr_partition-cts: $(BUILD)/bsr_partition/cts.odb
 bsr_partition-route_global: $(BUILD)/bsr_partition/route_global.odb
 bsr_partition-route_detail: $(BUILD)/bsr_partition/route_detail.odb
 bsr_partition-final: $(BUILD)/bsr_partition/final/final.gds $(BUILD)/bsr_partition/final/final.png
+
+# Partition views from the routed layout, one corner a session
+ROUTED_VIEWS := $(BUILD)/bsr_partition/views_routed
+
+$(ROUTED_VIEWS)/bsr_partition.lef: $(BUILD)/bsr_partition/final/final.def flow/abstract_routed.tcl
+	$(call run_stage,bsr_partition,abstract_routed)
+
+$(ROUTED_VIEWS)/bsr_partition_slow.lib: $(ROUTED_VIEWS)/bsr_partition.lef ;
+
+$(ROUTED_VIEWS)/bsr_partition_typical.lib: export CORNER = typical
+$(ROUTED_VIEWS)/bsr_partition_typical.lib: $(ROUTED_VIEWS)/bsr_partition.lef
+	$(call run_stage,bsr_partition,abstract_routed_typical,flow/abstract_routed.tcl)
+
+$(ROUTED_VIEWS)/bsr_partition_fast.lib: export CORNER = fast
+$(ROUTED_VIEWS)/bsr_partition_fast.lib: $(ROUTED_VIEWS)/bsr_partition.lef
+	$(call run_stage,bsr_partition,abstract_routed_fast,flow/abstract_routed.tcl)
+
+.PHONY: bsr_partition-views-routed
+bsr_partition-views-routed: $(ROUTED_VIEWS)/bsr_partition.lef \
+  $(ROUTED_VIEWS)/bsr_partition_typical.lib $(ROUTED_VIEWS)/bsr_partition_fast.lib
+
+# The top reads the partition's placed views unless PARTITION_VIEWS=views_routed
+ifdef PARTITION_VIEWS
+export PARTITION_VIEWS
+$(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition.lef
+endif
+
+# Clock tree, routing and final views of the top
+.PHONY: bsr_top-cts bsr_top-route_global bsr_top-route_detail bsr_top-final
+bsr_top-cts: $(BUILD)/bsr_top/cts.odb
+bsr_top-route_global: $(BUILD)/bsr_top/route_global.odb
+bsr_top-route_detail: $(BUILD)/bsr_top/route_detail.odb
+bsr_top-final: $(BUILD)/bsr_top/final/final.gds $(BUILD)/bsr_top/final/final.png
+
+# The top's GDS takes in the partition's own
+$(BUILD)/bsr_top/final/final.def: $(BUILD)/bsr_partition/final/final.gds

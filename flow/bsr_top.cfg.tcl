@@ -15,7 +15,9 @@ set core_margin 2.16
 set channel_max 12.0
 
 # Views
-set partition_views $flow_build/../bsr_partition/views
+# PARTITION_VIEWS=views_routed reads the views written from the routed
+# partition, whose clock tree paths the top's tree then allows for.
+set partition_views $flow_build/../bsr_partition/[expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "views"}]
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram_32x46.lef $partition_views/bsr_partition.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram_256x128.lib \
@@ -87,3 +89,26 @@ set clock_keep_cells {*u_icg* *clock_mux*}
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# The partitions stay on the tree as sinks with the clock tree paths of
+# their views, so that the top's registers are balanced against the
+# partitions' own registers. The SRAMs reach further from their tree nets
+# than the partition's, because the top's SRAMs are larger.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 40
+set macro_clock_lead 40
+set macro_clock_reach 120.0
+
+# Timing repair
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 10
+set setup_margin 10
+set hold_area_limit_pct 10.0
+set test_modes {shift capture}
+
+# Global and detailed routing
+set route_layer_adjustment 0.25
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -30,6 +30,32 @@ proc report_stage {stage} {
       dict set metrics registers.$name [llength $times]
     }
   }
+  # Arrival at the clock pins of hardened blocks, which are no register sinks
+  global block_master
+  if {[info exists block_master]} {
+    set block_times [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $block_master} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {![sta::is_clock $pin]} continue
+        foreach clock [all_clocks] {
+          foreach scene {slow fast} {
+            set time [clock_arrival $pin [get_name $clock] $scene]
+            if {$time eq ""} continue
+            puts [format "FLOW %s: %s %s arrival %.1f ps at %s" $stage [$iterm getName] [get_name $clock] $time $scene]
+            dict lappend block_times [string map {0 "" 1 "" 2 "" 3 ""} [get_name $clock]].$scene $time
+          }
+        }
+      }
+    }
+    dict for {key times} $block_times {
+      dict set metrics block_insertion_ps.$key [format %.1f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+      dict set metrics block_spread_ps.$key [format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+  }
+
   with_output_to_variable skew_report { report_clock_skew -setup -digits 1 }
   puts $skew_report
   set clock ""

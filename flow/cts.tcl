@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 # Take the SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, far
 # ahead of their registers, so they are hung on the register tree afterwards.
+# A hardened partition stays on the tree, which balances its clock tree paths.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  if {[info exists block_master] && [[$inst getMaster] getName] eq $block_master} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} continue

@@ -7,6 +7,7 @@ import klayout.db as db
 technology_file, def_file, out_file = sys.argv[1:4]
 lef_files = sys.argv[4].split()
 gds_files = sys.argv[5].split()
+block_files = sys.argv[6].split() if len(sys.argv) > 6 else []
 
 # Read the DEF with empty cells, so that the libraries' GDS fills them
 technology = db.Technology()
@@ -24,6 +25,14 @@ print(f"FLOW gds: read {def_file}, top cell {top.name}")
 for gds_file in gds_files:
     layout.read(gds_file)
     print(f"FLOW gds: merged {gds_file}")
+
+# Merge the hardened blocks
+# Their standard cells are drawn already, so only cells that are still empty are taken.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for block_file in block_files:
+    layout.read(block_file, block_options)
+    print(f"FLOW gds: merged block {block_file}")
 
 # Report the cells that no library draws
 used = set(top.called_cells())

@@ -10,3 +10,4 @@ place-top-1,2026-12-20,bsr_top,place_detail,7ba0382,44.3,0.0,-8.4,3,,34812,5834.
 reset-check-1,2026-12-20,bsr_top,rtl,8728dcc,,,,,,,,"four-state reset check on the RTL passes; seen to fail with the tx_tvalid reset removed"
 scan-flush-1,2026-12-20,bsr_partition,place_detail,62fc5db-dirty,,,,,,,,"scan flush of chains of 479, 1551, 1551 and 1549 flops, all inverting, passes; seen to fail with two SI pins of chain 2 swapped"
 route-partition-1,2026-12-20,bsr_partition,final,4c4f331-dirty,28.1,0.0,8.7,0,0,23070,3615.5,"clock tree, routes, fill and GDS; func, shift and capture at SS and FF in repair; sign-off slack +34.4/+8.2 ps; hold cells 5.0% of cell area; utilization 52.9% without fill; estimate on typical-only SRAM views"
+route-top-1,2026-12-20,bsr_top,route_global,8d5f4cb-dirty,22.7,0.0,10.6,2,,49789,6997.5,"stopped at global route on overflow 2 in the channel below u_part2; partitions read from their routed views; hold cells 6.3% of cell area; utilization 63.8%; trial past the stop routed with 0 violations and failed sign-off slack (hold -87 ps at FF) and electrical (core_clk slew at partition pins); estimate on typical-only SRAM views"
