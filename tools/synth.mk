@@ -11,7 +11,7 @@ SYNTH_PARTITION_RTL := $(SYNTH_SHARED_RTL) $(wildcard rtl/partition/*.sv)
 SYNTH_TOP_RTL := $(SYNTH_PARTITION_RTL) $(wildcard rtl/top/*.sv)
 
 # The top takes the partition's slow view once the partition has been laid out
-PARTITION_SLOW_VIEW ?= $(BUILD)/bsr_partition/views/bsr_partition_slow.lib
+PARTITION_SLOW_VIEW ?= $(BUILD)/bsr_partition/$(or $(PARTITION_VIEWS),views_routed)/bsr_partition_slow.lib
 SYNTH_PARTITION_VIEW = $(wildcard $(PARTITION_SLOW_VIEW))
 
 # Run the synthesis script and print its summary
