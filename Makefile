@@ -11,7 +11,11 @@ BUILD ?= build
 LEVELS := bsr_partition bsr_top
 STAGES := floorplan pdn scan place_global stitch place_detail
 
+# The top reads the routed partition's views unless PARTITION_VIEWS=views
+export PARTITION_VIEWS ?= views_routed
+
 include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
 
 # Pictures come from the open tool, which reads the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -83,7 +87,6 @@ $(BUILD)/bsr_partition/views/bsr_partition_fast.lib: export CORNER = fast
 $(BUILD)/bsr_partition/views/bsr_partition_fast.lib: $(BUILD)/bsr_partition/views/bsr_partition.lef
 	$(call run_stage,bsr_partition,abstract_fast,flow/abstract.tcl)
 
-$(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/views/bsr_partition.lef
 
 # Check a stage against the floorplan and scan targets
 $(BUILD)/%/reports/check_place_detail.txt: export STAGE = place_detail
@@ -140,8 +143,8 @@ ci-bench:
 ci-equiv: ci-flow bsr_partition-equiv-layout
 
 # Constraints of both levels, the partition on its placed layout and the top
-# on its netlist, synthesized against the partition's timing view
-ci-early: ci-flow bsr_partition-abstract
+# on its netlist, synthesized against the routed partition's timing view
+ci-early: ci-flow bsr_partition-views-routed
 	$(MAKE) --no-print-directory $(BUILD)/bsr_top/synth/synth.v
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def --out $(CI_OUT)/partition-early
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml --early $(BUILD)/bsr_top/synth/synth.v --out $(CI_OUT)/top-early
@@ -209,11 +212,8 @@ $(ROUTED_VIEWS)/bsr_partition_fast.lib: $(ROUTED_VIEWS)/bsr_partition.lef
 bsr_partition-views-routed: $(ROUTED_VIEWS)/bsr_partition.lef \
   $(ROUTED_VIEWS)/bsr_partition_typical.lib $(ROUTED_VIEWS)/bsr_partition_fast.lib
 
-# The top reads the partition's placed views unless PARTITION_VIEWS=views_routed
-ifdef PARTITION_VIEWS
-export PARTITION_VIEWS
+# The top reads the routed partition's views
 $(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition.lef
-endif
 
 # Clock tree, routing and final views of the top
 .PHONY: bsr_top-cts bsr_top-route_global bsr_top-route_detail bsr_top-final

@@ -3,11 +3,12 @@
 # Outline
 # The core is sized so that the routed partition comes to the utilization
 # target after the growth that taps, the clock tree, repair and hold fixing add.
+# The growth is the one measured from the scan netlist to the routed partition.
 set utilization_target 0.54
-set utilization_growth 0.12
+set utilization_growth 0.09
 # A core slightly taller than wide lets four partitions and their channels
 # span the 2:1 top die, whose height the partition sets.
-set core_aspect 1.12
+set core_aspect 1.10
 set core_margin 1.08
 set core_size {}
 

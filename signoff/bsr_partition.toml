@@ -16,6 +16,19 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# The testbench instantiates the whole slice, so the top's SRAMs need models here too
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bsr_partition_func.sdc"]
@@ -68,3 +81,37 @@ output_pct = [0.0, 55.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Clock-domain crossings (Interface, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_grid_banks.u_core_control.core_busy", "u_grid_banks.u_core_control.core_toggle", "u_grid_banks.u_core_control.core_up", "u_grid_banks.u_port_control.port_toggle", "u_grid_banks.u_port_control.port_up", "u_malformed_sync.src_toggle", "u_saturated_sync.src_toggle"]
+modes = ["func"]
+reason = "bank handshake levels and toggles, and the error event toggles, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_grid_banks.tag_rb", "u_grid_banks.tag_srs", "u_grid_banks.tag_symbol", "u_grid_banks.tag_time"]
+to = ["u_grid_banks.u_core_control.bank_tag"]
+modes = ["func"]
+reason = "a bank's tag is written before its port toggle flips and is held until the core hands the bank back, so the core captures it only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through two flops in core_clk, and seen in port_clk through two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_port_n"]
+to = ["u_port_reset.stage1", "u_port_reset.stage2"]
+modes = ["func"]
+reason = "the port reset is asserted at once and released through two flops in port_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_port_n"]
+to = ["u_ingress.rx_tready"]
+modes = ["func"]
+reason = "rx_tready is cleared at once by the raw port reset so that no beat is taken in reset; on release its D input stays low for two more port cycles under the synchronized reset, so a release near a clock edge cannot change it"

@@ -30,9 +30,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "bsr_partition"
-lef = "build/bsr_partition/views/bsr_partition.lef"
+lef = "build/bsr_partition/views_routed/bsr_partition.lef"
 gds = "build/bsr_partition/final/final.gds"
-lib = { slow = "build/bsr_partition/views/bsr_partition_slow.lib", typical = "build/bsr_partition/views/bsr_partition_typical.lib", fast = "build/bsr_partition/views/bsr_partition_fast.lib" }
+lib = { slow = "build/bsr_partition/views_routed/bsr_partition_slow.lib", typical = "build/bsr_partition/views_routed/bsr_partition_typical.lib", fast = "build/bsr_partition/views_routed/bsr_partition_fast.lib" }
 report = "build/signoff/bsr_partition/report.json"
 
 [[mode]]
