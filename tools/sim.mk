@@ -84,7 +84,7 @@ reset-check: $(RESET_FILES) $(RESET_SOURCES)
 	[ $$rc -eq 0 ] && grep -q "^RESET CHECK PASS" $(BUILD)/sim/reset/reset.log
 
 # Scan flush of the stitched partition netlist, four-state from X
-SCAN_NETLIST ?= $(BUILD)/bsr_partition/place_detail.v
+SCAN_NETLIST ?= $(BUILD)/bsr_partition/final/final.v
 SCAN_CHAINS ?= $(BUILD)/bsr_partition/scan_chains.txt
 SCAN_DIR ?= $(BUILD)/sim/scan
 SCAN_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -94,7 +94,11 @@ SCAN_MACROS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_128x64.sv
 # The kit models the RVT cells only, so the netlist copy names its LVT and SLVT
 # cells, which have the same function, as RVT
 .PHONY: scan-flush
-scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_params.py tests/scan/scan_flush_tb.sv
+# The layout is no prerequisite, so that a flush never rebuilds it
+scan-flush: scripts/scan_chain_params.py tests/scan/scan_flush_tb.sv
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
+	  [ -f "$$file" ] || { echo "scan-flush: missing input $$file"; echo "SCAN FLUSH FAIL"; exit 1; }; \
+	done
 	@mkdir -p $(SCAN_DIR)
 	@python3 scripts/scan_chain_params.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 	  --params $(SCAN_DIR)/scan_chain_params.svh
@@ -112,11 +116,14 @@ scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_chain_params.py tests/sc
 
 # Flush a copy with two scan inputs swapped; passes only when the flush fails
 .PHONY: scan-flush-broken
-scan-flush-broken: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/swap_scan_inputs.py
+scan-flush-broken: tests/scan/swap_scan_inputs.py
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
+	  [ -f "$$file" ] || { echo "scan-flush-broken: missing input $$file"; exit 1; }; \
+	done
 	@mkdir -p $(SCAN_DIR)/broken
 	@python3 tests/scan/swap_scan_inputs.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
-	  --output $(SCAN_DIR)/broken/place_detail.v
-	@! $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(SCAN_DIR)/broken/place_detail.v \
+	  --output $(SCAN_DIR)/broken/final.v
+	@! $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(SCAN_DIR)/broken/final.v \
 	  SCAN_DIR=$(SCAN_DIR)/broken \
 	  && grep -q "^SCAN FLUSH FAIL" $(SCAN_DIR)/broken/scan_flush.log \
 	  && echo "scan-flush-broken: the flush failed on the broken copy, as it must"
