@@ -86,6 +86,10 @@ set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 set clock_max_skew 40
 set macro_clock_lead 40
 set macro_clock_reach 80.0
+# SRAM clock buffers run from the fastest to the slowest, and the slow RVT
+# cells fill the gaps between the arrivals of the tree's levels.
+set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # Timing repair
 # The hold buffers are free here although the platform's *xp* pattern bars them.
@@ -97,4 +101,5 @@ set test_modes {shift capture}
 
 # Global and detailed routing
 set route_layer_adjustment 0.25
+set overflow_limit 0
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -3,21 +3,24 @@
 # Outline
 # The die is a 2:1 rectangle around a row of four partitions along the north
 # edge. The gap at the row's ends follows from the partition size, the gap
-# above the tall queue RAMs and the 2:1 aspect.
+# above the tall queue RAMs and the 2:1 aspect. That gap is held near the 12 um
+# channel limit, because it carries every horizontal wire to the partitions'
+# south pins above the power and queue RAMs, and 7 um of it overflowed.
 set block_master bsr_partition
 set block_count 4
 set block_channel 8.0
 set block_north_gap 5.0
-set south_channel 7.0
+set south_channel 11.5
 set south_macro_height 84.0
 set die_aspect 0.5
 set core_margin 2.16
 set channel_max 12.0
 
 # Views
-# PARTITION_VIEWS=views_routed reads the views written from the routed
-# partition, whose clock tree paths the top's tree then allows for.
-set partition_views $flow_build/../bsr_partition/[expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "views"}]
+# The top reads the views written from the routed partition, whose clock tree
+# paths its own tree allows for. PARTITION_VIEWS=views selects the placed
+# partition's views for an early start.
+set partition_views $flow_build/../bsr_partition/[expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "views_routed"}]
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram_32x46.lef $partition_views/bsr_partition.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram_256x128.lib \
@@ -28,13 +31,15 @@ set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib
 # SRAMs stand on the south core edge with their pins towards their logic: the
 # beam banks face beam_sum between them, the power and list RAMs face
 # power_avg and beam_select to their west, and the queue RAMs face the
-# section_queue and egress logic between them at the east edge. The power and
-# list RAMs follow the beam banks at 10 um, within the 12 um channel limit.
+# section_queue and egress logic between them at the east edge. The power RAM
+# stands about 48 um east of the beam banks, so that its 270 pins open onto
+# the logic of power_avg and beam_select. In a 10 um channel there, their
+# wires overflowed the channel's mouth below the partitions.
 set macro_groups [list \
   [list master bsr_partition edge north along 0.50 gap $block_channel \
      inset [expr {$block_north_gap - $core_margin}] pins {south south south south}] \
   {master fakeram_256x64 edge south along 0.50 gap 30.0 pins {east west}} \
-  {master fakeram_256x128 match *power_avg* edge south along 0.64 follow 10.0 pins {west}} \
+  {master fakeram_256x128 match *power_avg* edge south along 0.72 pins {west}} \
   {master fakeram_32x46 edge south along 0.70 follow 10.0 pins {west}} \
   {master fakeram_256x128 match *section_queue* edge south along 1.00 gap 26.0 pins {east west}}]
 set macro_halo 2.0
@@ -101,6 +106,8 @@ set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 set clock_max_skew 40
 set macro_clock_lead 40
 set macro_clock_reach 120.0
+set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # Timing repair
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -111,4 +118,5 @@ set test_modes {shift capture}
 
 # Global and detailed routing
 set route_layer_adjustment 0.25
+set overflow_limit 100
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

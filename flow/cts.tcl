@@ -65,8 +65,8 @@ proc net_driver {net} {
 }
 
 # Return the mean clock arrival of the registers that feed an SRAM pin's
-# inputs in its clock, at the slow corner
-proc macro_launch {iterm clock} {
+# inputs in its clock, at the slow corner unless another is given
+proc macro_launch {iterm clock {scene slow}} {
   set block [ord::get_db_block]
   set data_pins [get_pins -of_objects [[sta::find_pin [$iterm getName]] instance] -filter "direction == input"]
   set launch {}
@@ -76,7 +76,7 @@ proc macro_launch {iterm clock} {
     if {$slash < 0} continue
     set source [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$source eq "NULL" || [[$source getMaster] isBlock]} continue
-    set time [clock_arrival $pin $clock slow]
+    set time [clock_arrival $pin $clock $scene]
     if {$time ne ""} {
       lappend launch $time
     }
@@ -88,53 +88,111 @@ proc macro_launch {iterm clock} {
   return [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
 }
 
+# Return the input pin of a buffer
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Feed an SRAM's clock buffer from the candidate and cell nearest the lead
+# The cells run from fastest to slowest, so a net that the slowest cell
+# reaches too early, or the fastest too late, needs no more tries.
+proc hang_macro_clock {iterm clock tap buffer candidates} {
+  global macro_clock_buffers macro_clock_lead
+  set pin [sta::find_pin [$iterm getName]]
+  set fastest [lindex $macro_clock_buffers 0]
+  set slowest [lindex $macro_clock_buffers end]
+  set best_error 1e9
+  foreach candidate $candidates {
+    lassign $candidate net x y
+    [buffer_input $tap] disconnect
+    [buffer_input $tap] connect $net
+    $tap setLocation $x $y
+    foreach cell [concat $slowest $fastest [lrange $macro_clock_buffers 1 end-1]] {
+      replace_cell [$buffer getName] $cell
+      estimate_parasitics -placement
+      set lead [expr {[macro_launch $iterm $clock] - [clock_arrival $pin $clock slow]}]
+      puts [format "cts: %s from %s through %s leads by %.1f ps" [$iterm getName] [$net getName] $cell $lead]
+      if {abs($lead - $macro_clock_lead) < $best_error} {
+        set best [list $candidate $cell]
+        set best_error [expr {abs($lead - $macro_clock_lead)}]
+      }
+      if {($cell eq $slowest && $lead >= $macro_clock_lead) || ($cell eq $fastest && $lead <= $macro_clock_lead)} break
+    }
+  }
+  lassign $best candidate cell
+  lassign $candidate net x y
+  [buffer_input $tap] disconnect
+  [buffer_input $tap] connect $net
+  $tap setLocation $x $y
+  replace_cell [$buffer getName] $cell
+  estimate_parasitics -placement
+  return [list [$net getName] $cell]
+}
+
 # Hang each SRAM clock pin on its register tree
-# Pick the tree net within reach whose arrival comes closest to the lead
-# ahead of the registers that drive the SRAM's inputs, at the slow corner.
+# Each pin gets a buffer beside it, fed by a tap at the driver of a tree net
+# within reach. The tap keeps the SRAM's wire off the tree net, whose
+# registers it would delay, and off the port clock mux, whose whole tree it
+# would delay against the core tree in the test modes.
+set macro_clocks {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
   set root [$block findNet $root_name]
+  set pin [sta::find_pin [$iterm getName]]
   $iterm connect $root
   set clock ""
   foreach candidate [all_clocks] {
-    if {$clock eq "" && [clock_arrival [sta::find_pin [$iterm getName]] [get_name $candidate] slow] ne ""} {
+    if {$clock eq "" && [clock_arrival $pin [get_name $candidate] slow] ne ""} {
       set clock [get_name $candidate]
     }
   }
+  lappend macro_clocks $iterm $clock
 
-  # Measure with the pin off again, since its wire on the root would delay every register
+  # List the tree nets within reach ahead of the target, timed with the pin off
   $iterm disconnect
   estimate_parasitics -placement
-  set launch [macro_launch $iterm $clock]
-  lappend macro_clocks $iterm $clock
-  set target [expr {$launch - $macro_clock_lead}]
-
-  # Tree nets by the distance of their driver to the pin
+  set target [expr {[macro_launch $iterm $clock] - $macro_clock_lead}]
   set pin_box [$iterm getBBox]
-  set best $root
-  set best_error 1e9
+  set candidates {}
   foreach net [tree_nets $root] {
     set driver [net_driver $net]
-    if {$driver eq ""} continue
+    if {$driver eq "" || [string match macro_clock_* [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] found x y
     if {!$found} {
       lassign [[$driver getInst] getLocation] x y
     }
     set distance [expr {(abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / 1000.0}]
-    if {$distance > $macro_clock_reach} continue
     set time [clock_arrival [sta::find_pin [$driver getName]] $clock slow]
-    if {$time eq ""} continue
-    set error [expr {abs($time - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+    if {$distance <= $macro_clock_reach && $time ne "" && $time < $target} {
+      lappend candidates [list $net $x $y]
     }
   }
-  $iterm connect $best
-  estimate_parasitics -placement
-  set arrival [clock_arrival [sta::find_pin [$iterm getName]] $clock slow]
-  puts [format "FLOW cts: %s on %s, arrival %.1f ps, input registers %.1f ps" [$iterm getName] \
-    [$best getName] $arrival $launch]
+  if {[llength $candidates] == 0} {
+    puts [format "FLOW-ERROR cts: no tree net within %.0f um of %s arrives ahead of %.1f ps" \
+      $macro_clock_reach [$iterm getName] $target]
+    exit 1
+  }
+
+  # Buffer the pin, and tap the first candidate with the tree's smallest buffer
+  lassign [lindex $candidates 0] net x y
+  $iterm connect $net
+  insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins $pin \
+    -buffer_name macro_clock_buffer -net_name macro_clock_net
+  set buffer [[net_driver [$iterm getNet]] getInst]
+  insert_buffer -buffer_cell [lindex $clock_tree_buffers end] -load_pins [sta::find_pin [[buffer_input $buffer] getName]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name macro_clock_tap -net_name macro_clock_net
+  set tap [[net_driver [[buffer_input $buffer] getNet]] getInst]
+
+  # Choose the net and the cell, then keep both buffers as they are
+  lassign [hang_macro_clock $iterm $clock $tap $buffer $candidates] source cell
+  $tap setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  puts [format "FLOW cts: %s on %s through %s, arrival %.1f ps, input registers %.1f ps" [$iterm getName] \
+    $source $cell [clock_arrival $pin $clock slow] [macro_launch $iterm $clock]]
 }
 
 estimate_parasitics -placement
@@ -170,8 +228,10 @@ estimate_parasitics -placement
 
 # Report the lead of each SRAM clock pin after repair
 foreach {iterm clock} $macro_clocks {
-  puts [format "FLOW cts: %s arrival %.1f ps, input registers %.1f ps" [$iterm getName] \
-    [clock_arrival [sta::find_pin [$iterm getName]] $clock slow] [macro_launch $iterm $clock]]
+  foreach scene {slow fast} {
+    puts [format "FLOW cts: %s arrival %.1f ps, input registers %.1f ps at %s" [$iterm getName] \
+      [clock_arrival [sta::find_pin [$iterm getName]] $clock $scene] [macro_launch $iterm $clock $scene] $scene]
+  }
 }
 set cts_metrics [report_stage cts]
 

@@ -7,6 +7,7 @@ source [file dirname [info script]]/clock_report.tcl
 
 # Route
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+
 with_output_to_variable route_log { global_route -congestion_iterations 100 -verbose }
 puts $route_log
 
@@ -29,18 +30,27 @@ estimate_parasitics -global_routing
 set metrics [report_stage route_global]
 
 # Overflow from the route's summary
+# The layer adjustment holds back a share of every edge's tracks for the
+# detailed router. The stage stops on any edge short of its real tracks, and
+# on more than overflow_limit tracks over the adjusted capacity, where a few
+# dozen routed clean before.
 set overflow -1
+set short_edges -1
 foreach line [split $route_log \n] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/} $line -> value]} {
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> value]} {
     set overflow $value
   }
+  if {[regexp {Overflow(?: of the first routes)?: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks} $line -> value]} {
+    set short_edges $value
+  }
 }
-puts "FLOW route_global: overflow $overflow"
+puts "FLOW route_global: overflow $overflow tracks over the adjusted capacity, $short_edges edges short of tracks"
 set metrics_file [open $flow_build/reports/route_global.metrics a]
 puts $metrics_file "overflow $overflow"
+puts $metrics_file "short_edges $short_edges"
 close $metrics_file
-if {$overflow != 0} {
-  puts "FLOW-ERROR route_global: overflow $overflow, or no overflow figure in the route log"
+if {$overflow < 0 || $short_edges != 0 || $overflow > $overflow_limit} {
+  puts "FLOW-ERROR route_global: overflow $overflow (limit $overflow_limit), $short_edges edges short of tracks, or no figures in the route log"
   exit 1
 }
 
