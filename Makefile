@@ -224,3 +224,27 @@ bsr_top-final: $(BUILD)/bsr_top/final/final.gds $(BUILD)/bsr_top/final/final.png
 
 # The top's GDS takes in the partition's own
 $(BUILD)/bsr_top/final/final.def: $(BUILD)/bsr_partition/final/final.gds
+
+# Sign-off of both levels from a clean checkout
+# Every level is built to GDS first. The top's sign-off reads the partition's
+# report, so the partition goes first. The own checks then cover what the
+# sign-off command does not measure. Every step runs, and any failure fails
+# the target at the end.
+OWN_CHECKS ?= check-final hold-fix-area flat-timing clock-latency scan-flush scan-flush-top \
+  reset-check reset-check-netlist
+
+.PHONY: signoff signoff-layout
+signoff-layout: bsr_partition-final bsr_partition-views-routed bsr_top-final
+
+signoff: signoff-layout
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "signoff: own check $$check passed"; \
+	  else \
+	    echo "signoff: own check $$check FAILED"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -2,6 +2,8 @@
 
 source [file dirname [info script]]/../flow/settings.tcl
 set stage $::env(STAGE)
+set database [expr {$stage eq "final" ? "$flow_build/final/final.odb" : "$flow_build/$stage.odb"}]
+set legal_stage [expr {$stage in {place_detail final}}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${flow_level}_func.sdc"}]
 set limits_file signoff/$flow_level.limits.toml
 set failures 0
@@ -20,7 +22,7 @@ proc um {value} {
   return [expr {$value / 1000.0}]
 }
 
-foreach path [list $flow_build/$stage.odb $sdc_file $limits_file] {
+foreach path [list $database $sdc_file $limits_file] {
   if {![file exists $path]} {
     puts "CHECK FAIL input: $path is missing"
     exit 1
@@ -30,7 +32,7 @@ puts "CHECK: $flow_level at $stage"
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
-read_db $flow_build/$stage.odb
+read_db $database
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]
@@ -100,11 +102,22 @@ foreach inst [$block getInsts] {
 }
 if {[info exists utilization_target]} {
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  set low [expr {$utilization_target / (1.0 + $placed_growth_max)}]
-  set high [expr {$utilization_target / (1.0 + $placed_growth_min)}]
-  result utilization [expr {$utilization >= $low && $utilization <= $high}] [format \
-    "%.1f%% of %.0f um2 placed, band %.1f%% to %.1f%% for %.0f%% routed" \
-    [expr {100 * $utilization}] $core_area [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $utilization_target}]]
+  if {$stage eq "final"} {
+    # Hold the routed layout within one point of the target, a tolerance set
+    # here because the target is a single figure. Taps count as cells, and
+    # fill and decap cells are spacers, so they are left out.
+    set low [expr {$utilization_target - 0.01}]
+    set high [expr {$utilization_target + 0.01}]
+    result utilization [expr {$utilization >= $low && $utilization <= $high}] [format \
+      "%.2f%% of %.0f um2 routed, %.1f um2 of cells and %.1f um2 of macros, band %.1f%% to %.1f%%" \
+      [expr {100 * $utilization}] $core_area $cell_area $macro_area [expr {100 * $low}] [expr {100 * $high}]]
+  } else {
+    set low [expr {$utilization_target / (1.0 + $placed_growth_max)}]
+    set high [expr {$utilization_target / (1.0 + $placed_growth_min)}]
+    result utilization [expr {$utilization >= $low && $utilization <= $high}] [format \
+      "%.1f%% of %.0f um2 placed, band %.1f%% to %.1f%% for %.0f%% routed" \
+      [expr {100 * $utilization}] $core_area [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $utilization_target}]]
+  }
 }
 
 # Macros inside the core, on the grid, apart and with their halos clear
@@ -135,7 +148,7 @@ foreach inst $macros {
       incr intruders
     }
   }
-  foreach cell [expr {$stage eq "place_detail" ? [$block getInsts] : {}}] {
+  foreach cell [expr {$legal_stage ? [$block getInsts] : {}}] {
     if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
     set cell_box [$cell getBBox]
     if {[$cell_box xMax] > [$keepout xMin] && [$cell_box xMin] < [$keepout xMax] && [$cell_box yMax] > [$keepout yMin] && [$cell_box yMin] < [$keepout yMax]} {
@@ -256,7 +269,7 @@ foreach inst [$block getInsts] {
 }
 result supply_pins [expr {$floating == 0}] "$floating supply pins without a net"
 # Cells are legal only after detailed placement, so before it only the grid and the fixed cells are judged.
-set grid_options [expr {$stage eq "place_detail" ? {} : {-floorplanning}}]
+set grid_options [expr {$legal_stage ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
   if {[catch {with_output_to_variable grid_report { check_power_grid -net $net {*}$grid_options }} message]} {
     result grid/$net 0 "check_power_grid stopped with $message"

@@ -161,7 +161,8 @@ if {$tie_net ne "NULL"} {
     set net [[[$block findInst $name] findITerm SE] getNet]
     while {$net ne "NULL" && $net ne $enable_net} {
       set driver [scan_driver $net]
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      # Repair may leave a hold buffer (HB) on the enable tree, which passes it unchanged
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         set net "NULL"
         break
       }
