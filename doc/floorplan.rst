@@ -66,16 +66,18 @@ Outline
 
 Utilization is the standard cells, taps and macros over the core, and the
 routed partition must come to 54%. The core is sized from the netlist with
-every plain flop counted at the area of its scan twin, plus 12% for the
-taps, the clock tree, repair and hold fixing:
+every plain flop counted at the area of its scan twin, plus 9% for the taps,
+the clock tree, repair and hold fixing, which is the growth measured from the
+scan netlist to the routed partition (route-partition-1):
 
-   core area = (scan cell area x 1.12 + macro area) / 0.54
+   core area = (scan cell area x 1.09 + macro area) / 0.54
 
-The core is square, rounded up to whole sites and rows, with 1.08 um between
-core and die on every side. ``core_size`` in the settings freezes the outline
-once the RTL is frozen.
+The core is 1.10 times taller than wide (``core_aspect``), rounded up to
+whole sites and rows, with 1.08 um between core and die on every side. The
+outline is frozen with the RTL: ``core_size`` in the settings holds the core
+below, which the rule gave for the frozen netlist.
 
-.. list-table:: Outline of the current netlist (run place-partition-2)
+.. list-table:: Frozen outline (runs route-partition-2 and route-partition-3)
    :header-rows: 1
 
    * - Item
@@ -85,17 +87,17 @@ once the RTL is frozen.
    * - Macro area
      - 922.9 um2
    * - Core needed
-     - 8,576 um2
+     - 8,392 um2
    * - Core
-     - 87.534 x 98.010 um (8,579 um2)
+     - 87.372 x 96.120 um (8,398 um2)
    * - Die
-     - 89.694 x 100.170 um
+     - 89.532 x 98.280 um
+   * - Routed utilization, without fill
+     - 53.6% (route-partition-3)
 
-This is close to the first estimate of about 8,000 um2. The core is 1.12
-times taller than wide (``core_aspect``), because a square partition of the
-same area made the row of four too wide for the 2:1 top, whose height the
-partition sets. The outline is recomputed on every synthesis until it is
-frozen.
+A square partition of the same area makes the row of four too wide for the
+2:1 top, whose height the partition sets, and an aspect of 1.12 made the row
+too narrow, with 12.3 um at its ends.
 
 Macros
 ~~~~~~
@@ -168,33 +170,38 @@ Clock tree and routing
 clock tree (``flow/cts.tcl``), global routing, detailed routing and the
 finish (fill, final database, netlist, DEF and GDS). The tree is built with
 clock wires estimated on M5 and a skew bound of 40 ps. The SRAM clock pins
-are taken off the clock nets before the tree is built and are then hung on
-the tree net whose arrival comes nearest to 40 ps ahead of their input
-registers. The constraints are read again once the tree is built, and repair
+are taken off the clock nets before the tree is built and are fed
+afterwards as described below. The constraints are read again once the tree is built, and repair
 then times the functional, shift and capture modes at the slow and fast
 corners together, so that the removal checks of the reset synchronizers in
 the test modes are repaired as well. Hold repair may use the ``HB`` delay
 cells. Every port gets a buffer before repair.
 
-.. list-table:: Routed partition (run route-partition-1)
+.. list-table:: Routed partition (run route-partition-3)
    :header-rows: 1
 
    * - Figure
      - Value
    * - core_clk insertion from the pin, SS and FF
-     - 198 ps and 111 ps
+     - 205 ps and 116 ps
    * - port_clk insertion from the pin, SS and FF
-     - 173 ps and 93 ps
+     - 178 ps and 96 ps
    * - Spread of register clock arrivals, SS
-     - 50 ps (core_clk), 55 ps (port_clk)
+     - 49 ps (core_clk), 6 ps (port_clk)
    * - Hold cells
-     - 2,915, 180.6 um2, 5.0% of the cell area
+     - 2,155, 131.7 um2, 3.7% of the cell area
    * - Utilization without fill
-     - 52.9%
+     - 53.6%
 
-The insertion delays are shorter than the plan's 365 ps (core_clk) and
-350 ps (port_clk), and the SRAM clocks arrive between 33 ps after and 12 ps
-ahead of their input registers instead of 40 ps ahead. Both are open.
+Each SRAM clock pin is fed by a buffer of its own beside the SRAM, which a
+small tap buffer at the driver of a tree net feeds in turn. The tree stage
+picks the tree net and the buffer cell whose lead over the SRAM's input
+registers comes nearest to 40 ps at SS, so that the SRAM's 25 fF load stays
+off the register tree (route-partition-3). The pins lead by 35 to 42 ps at
+SS and 17 to 24 ps at FF. The insertion delays, 205 ps (core_clk) and 178 ps
+(port_clk) at SS, are shorter than the plan's 365 ps and 350 ps. The top
+balances its own registers against them, and the total stays within the
+595 ps and 350 ps budgets (clock-latency check).
 
 Top
 ---
@@ -203,39 +210,45 @@ Outline
 ~~~~~~~
 
 The die is a 2:1 rectangle. The four partitions hang in a row 5 um below the
-north die edge with 8 um channels between them, and the 84 um queue RAMs stand
-on the south core edge. The die height is therefore
+north die edge with 8 um channels between them, and the 84 um queue and
+power RAMs stand on the south core edge. The die height is therefore
 
-   height = 5 + partition height + 7 + 84 + 2.16
+   height = 5 + partition height + 11.5 + 84 + 2.16
 
-rounded up to a row, where 7 um is the channel above the queue RAMs and
+rounded up to a row, where 11.5 um is the channel above the tall RAMs and
 2.16 um the gap between core and die. The width is twice the height, and the
 gap at each end of the partition row follows from it. The floorplan stops if
 that gap falls outside 0 to 12 um, which means the partition's aspect has to
-change.
+change. A 7 um channel above the tall RAMs overflowed in global routing
+(route-top-1), because every horizontal wire to the partitions' south pins
+above those RAMs runs in it.
 
-.. list-table:: Outline from the current partition (run place-top-1)
+.. list-table:: Outline from the frozen partition (run route-top-3)
    :header-rows: 1
 
    * - Item
      - Value
    * - Partition
-     - 89.694 x 100.170 um
+     - 89.532 x 98.280 um
    * - Die
-     - 396.900 x 198.450 um
+     - 402.300 x 201.150 um
+   * - Core
+     - 397.980 x 196.830 um
    * - Gap at the ends of the row
-     - 7.06 um
-   * - Gap above the queue RAMs
-     - 7.12 um
+     - 10.09 um
+   * - Gap above the queue and power RAMs
+     - 11.71 um
 
 Macros
 ~~~~~~
 
 Every SRAM stands on the south core edge and is only mirrored, never turned.
 The two beam banks stand 30 um apart under the middle of the partition row,
-facing ``beam_sum`` between them. The power RAM and the list RAM follow them
-to the east, each 10 um after the one before, and face west towards
-``power_avg`` and ``beam_select``. The two queue
+facing ``beam_sum`` between them. The power RAM stands about 48 um east of
+them, with the logic of ``power_avg`` and ``beam_select`` between, which its
+pins face, and the list RAM follows it 10 um to the east, also facing west.
+With the power RAM 10 um after the beam banks, its 270 pins crowded that
+channel and the channel above it (route-top-2). The two queue
 RAMs stand against the east core edge, 26 um apart, facing the section queue
 and egress logic between them.
 
@@ -294,14 +307,15 @@ keeping the routes, to give an overflow figure.
 Layout check
 ------------
 
-``scripts/check_layout.tcl`` holds a placed level to this page and to the
-limits. It fails on any of the following:
+``scripts/check_layout.tcl`` holds a placed or routed level to this page and
+to the limits (``make check-final`` on the routed levels). It fails on any of the following:
 
 * a constraint that matches nothing, or an unconstrained endpoint
 * a top routing layer or supply pin layer other than the limits', or a grid
   shape above the top routing layer
 * a partition utilization outside 48.2% to 51.9% once placed, which leaves
-  4% to 12% of growth to the routed 54%
+  4% to 12% of growth to the routed 54%, or outside 53% to 55% once routed
+  (``STAGE=final``)
 * a macro outside the core, off the manufacturing grid, not fixed, overlapping
   another, with a row or cell in its halo, off its planned edge, or with its
   pins facing another side than planned

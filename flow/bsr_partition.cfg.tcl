@@ -10,7 +10,8 @@ set utilization_growth 0.09
 # span the 2:1 top die, whose height the partition sets.
 set core_aspect 1.10
 set core_margin 1.08
-set core_size {}
+# The outline is frozen with the RTL at the size that the rule above gave
+set core_size {87.372 96.120}
 
 # The placed layout already holds the taps and the placement buffers, so
 # only the clock tree, repair and hold fixing are still to come.

@@ -86,3 +86,46 @@ output_ns = [0.0, 0.3556]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Clock-domain crossings (Interface, Clocks and resets)
+# The partitions' own crossings are listed in their sign-off
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_toggle", "u_reg_port.core_up", "u_reg_port.req_toggle", "u_reg_port.cfg_up"]
+modes = ["func"]
+reason = "register port request and acknowledge toggles and each side's up level, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_wdata", "u_reg_port.held_addr"]
+to = ["u_reg_port.access_write", "u_reg_port.access_wdata", "u_reg_port.access_addr"]
+modes = ["func"]
+reason = "the request is held in cfg_clk from before its toggle flips until the acknowledge returns, so core_clk captures it only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_hold"]
+to = ["u_reg_port.reg_rdata"]
+modes = ["func"]
+reason = "read data is held in core_clk from before the acknowledge toggle flips until the next request, so cfg_clk captures it only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_cfg_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through two flops in core_clk, and seen in cfg_clk through two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.stage1", "u_cfg_reset.stage2"]
+modes = ["func"]
+reason = "the register port reset is asserted at once and released through two flops in cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_port*_n"]
+to = ["u_part*.rst_core_n", "u_part*.rst_port_n"]
+modes = ["func"]
+reason = "the raw resets reach each partition's pins unsynchronized, and the partition synchronizes them to each of its clocks, as its own sign-off checks"
