@@ -73,7 +73,14 @@
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reset_core",
+   "+test=reset_port",
+   "+test=review_data",
+   "+test=review_timing",
+   "+test=review_align",
+   "+test=review_queue",
+   "+test=mixed"
   ],
   "timescale": "1ns/1ps"
  },

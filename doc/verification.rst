@@ -118,7 +118,12 @@ Runs
        request waits through the first and is served after it, and a request
        in the first cycle after the second is served. ``tx_tvalid`` and every
        ``rxN_tready`` are low 24 core cycles into the reset. RBs in flight may
-       be lost or partial, and every later RB must leave whole.
+       be lost or partial, and every later RB must leave whole. Port 0 gives
+       a one-beat packet and an antenna with exponent 8 before the first
+       reset and again after the second. ``MALFORMED`` 0 and ``SATURATED`` 0
+       must read 1 before the first reset, 0 after each reset and 1 at the
+       end, so a reset neither keeps a count nor sends an event on its
+       release.
      - Beats accepted in reset
    * - ``reset_port``
      - Before the normal bring-up, every domain runs from ``core_clk`` with
@@ -126,8 +131,13 @@ Runs
        ``rxN_tready`` must be high 100 cycles after the resets are released,
        and ``ID`` and ``STATUS`` must read right. Then port 2 is reset halfway
        through the third RB. ``rx2_tready`` falls at once, ``STATUS`` shows
-       the port down, the running RB must leave whole and correct, and the
-       next six RBs may go without partition 2. Then the register port is
+       the port down and must show it up again within two RB times
+       (3,072 cycles) of the release, the running RB must leave whole and
+       correct, and the next six RBs may go without partition 2. Port 2 gives
+       a one-beat packet and an antenna with exponent 12 before its reset, and
+       ``MALFORMED`` 2 and ``SATURATED`` 2 must read exactly 1 after the
+       reset and at the end, so that a port reset alone sends no error event.
+       Then the register port is
        reset with a request in progress, a request in the first cycle after
        the reset is served, and ``SCALE`` and ``AVERAGE_WEIGHT`` keep their
        values. Last, the counters are cleared as the last access before a
@@ -156,8 +166,9 @@ Runs
        beat 57, RB index 25, symbol 14), each on its own port, leaves its RB
        flagged with that partition missing and the next RB whole. A packet of
        one beat, with ``tlast`` on beat 0, is followed at once by a whole
-       packet on port 2 and counts in ``MALFORMED``. Two
-       exponents above 7 count in ``SATURATED``. Banks 2^50 and 1.5 times
+       packet on port 2 and counts in ``MALFORMED``. Two exponents above 7
+       count in ``SATURATED``, and their antennas carry mantissas of 0, 1
+       and -1 in every lane of a grid word. Banks 2^50 and 1.5 times
        ``HORIZON`` ahead are dropped as ``AHEAD_DROPPED``. A port held back
        past ``TIMEOUT`` (set to 0x700) gives a time-out start, whose distance
        from the previous start is measured, and its late bank with the same
@@ -248,6 +259,16 @@ longer following the request toggle while it wakes up, which repeats the
 clear), the test-mode bring-up (partition 1's test clock held at 1) and the
 section header (bit 1 of the symbol in partition 1's bank tag held at 1).
 
+The error counts across resets failed on two more such copies. With the
+error event toggles cleared by a port reset alone, ``reset_port`` reads 2 in
+``MALFORMED`` 2 and ``SATURATED`` 2. With the receiving toggle register
+cleared in a core reset instead of loaded, ``reset_core`` reads 1 in both
+counters of port 0 after each reset. The bound on port 2 coming up again
+failed on the sign-off mutant that keeps the core side from handing back a
+waiting bank after the port goes down, and the zero and one mantissas failed
+on the mutant that inverts bit 0 of lane 1 in the zero test of the
+decompressor.
+
 What is not checked
 -------------------
 
@@ -281,40 +302,97 @@ What is not checked
 * ``rxN_tready`` is not checked for the time after ``rst_core_n`` rises, while
   the core logic may still be in reset.
 * The exponent byte of a section is expected with bits 7:4 at 0.
+* Error counts across a reset are checked on one port for each kind of
+  reset: port 0 through the core resets of ``reset_core`` and port 2 through
+  its own reset in ``reset_port``.
 * The scan chains are not exercised here.
 
 Mutants
 -------
 
-Sign-off's mutant check runs in CI. On commit 8728dcc it caught 27 of 30
-mutants over all modules and 18 of 20 in control logic, against bars of 26
-and 14. These mutants survive, and no check that follows the interface page
-can see them:
+Sign-off's mutant check of the top runs in CI, and the partition's runs in
+its full sign-off. The partition's check builds the slice testbench with
+every instance of the partition mutated and takes the same eight runs as the
+top's. The figures below come from
+``signoff run signoff/bsr_partition.toml --only bench,mutants`` and
+``signoff run signoff/bsr_top.toml --only bench,coverage,mutants`` on the RTL
+of commit 8c845a2 with the testbench described here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
 
-   * - Mutant
+   * - Level
+     - Over all modules
+     - In control logic
+     - Eight runs together
+   * - Partition
+     - 28 of 30
+     - 19 of 20
+     - 16.9 s
+   * - Top
+     - 27 of 30
+     - 18 of 20
+     - 17.5 s
+
+The bars are 26 of 30 and 14 of 20. These mutants survive, and no check that
+follows the interface page can see them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
+
+   * - Level
+     - Mutant
      - Why no run sees it
-   * - ``ingress``: ``~packet_open_next`` stuck at 1 in the next ready
+   * - Partition
+     - ``bank_control_core``: ``bank_tag`` not cleared by the core reset
+     - The tag is loaded in the cycle in which ``bank_ready`` rises, and the
+       aligner reads it only while ``bank_ready`` is high. The mutant changes
+       ``bank_tag`` only while ``bank_ready`` is low, where the interface
+       page gives it no value.
+   * - Partition
+     - ``ingress``: datapath clock gate enabled out of reset instead of in
+       reset
+     - The gate then also opens while the port is idle, which costs only
+       power. In reset it stays closed unless a beat or a fill is pending,
+       but the staging is zero whenever its fill is zero, so there is nothing
+       to clear. Only a start with a nonzero staging, a zero fill and no beat
+       could show it. The testbench cannot set such a state, and sign-off
+       starts every run from all ones, where the first reset edge clears the
+       staging.
+   * - Partition
+     - ``mac_sequencer``: start-of-group mark not cleared by the core reset
+     - The mark can differ only in the first two cycles of a reset, while the
+       weight buffer that takes it is held in reset too. A stray mark gets
+       through only when the internal reset lasts exactly two cycles, from an
+       ``rst_core_n`` pulse shorter than a core cycle, and falls on the first
+       word of a beam group. It then swaps the two weight rings and starts a
+       load while the array is idle, and the next RB start reloads the rings
+       from the codebook. This follows from reading the RTL. No run tries
+       such a pulse.
+   * - Top
+     - ``ingress``: ``~packet_open_next`` stuck at 1 in the next ready
      - After a one-beat packet the port takes the next beat a cycle early and
        still processes it correctly. Only the timing of ``rxN_tready``
        changes, which the interface page leaves open.
-   * - Grid regfile write clock inverted
+   * - Top
+     - Grid regfile write clock inverted
      - Address, data and enable are registered on the rising edge, so the
        write lands half a cycle later with the same values. The core reads a
        bank only several cycles after the handshake, so zero-delay simulation
        cannot tell.
-   * - Test-mode bypass of a port reset synchronizer stuck off
+   * - Top
+     - Test-mode bypass of a port reset synchronizer stuck off
      - In test mode the port reset is then released two cycles later, which
        nothing specifies.
-   * - ``power_avg``: start of a new update held back
+   * - Top
+     - ``power_avg``: start of a new update held back
      - Only visible when the next SRS RB's powers arrive while an update is
        still busy. RB starts are 1,344 cycles apart and an update takes about
        140 cycles, so this needs an update held back by resets, and the
        restart rule no longer allows that.
-   * - ``bank_control_port``: the four-cycle wait before the port side loads
+   * - Top
+     - ``bank_control_port``: the four-cycle wait before the port side loads
        its toggles stuck at done
      - The wait covers synchronizers that settle in different cycles.
        Zero-delay simulation settles them together, so the wait makes no

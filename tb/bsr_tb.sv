@@ -827,14 +827,25 @@ module bsr_tb;
   endfunction
 
   // Queue a port item with its own beats
-  function automatic void send_beats(int p, rb_entry entry, beat_t beats[$], int last_beat, string label);
+  function automatic void send_beats(int p, rb_entry entry, beat_t beats[$], int last_beat, string label,
+                                     int gate = 0);
     port_item item;
     item = new();
     item.beats = beats;
     foreach (beats[i]) item.lasts.push_back(i == last_beat);
     item.entry = entry.index;
+    item.gate = gate;
     item.label = label;
     port_queue[p].push_back(item);
+  endfunction
+
+  // Queue a malformed packet of one beat, the header beat of an entry with tlast
+  function automatic void send_short_packet(int p, rb_entry entry, int gate = 0);
+    beat_t beats[$];
+    beat_t short_beats[$];
+    entry.packets[p].to_beats(beats);
+    short_beats = beats[0:0];
+    send_beats(p, entry, short_beats, 0, "tlast on beat 0", gate);
   endfunction
 
   // Mark the entries that a core reset may lose. An SRS occasion among them
@@ -931,34 +942,54 @@ module bsr_tb;
   task automatic run_reset_core();
     logic [63:0] base;
     int missing_unchecked[PARTITIONS];
+    int errors_after[PARTITIONS];
     int zero[PARTITIONS];
 
-    // Default registers, so that a core reset leaves the configuration alone
+    // Default registers, so that a core reset leaves the configuration alone.
+    // Port 0 gives one malformed packet and one saturated antenna ahead of
+    // entry 0, and again ahead of entry 19 once the second reset is over.
     base = air_time + RELEASE_LEAD;
     for (int i = 0; i < 20; i++) begin
       rb_entry entry;
       bit srs;
       srs = (i < 3) || (i >= 17 && i % 2 == 0);
       entry = plan_rb(base + RB_CYCLES * i, (3 * i) % 24, i % 14, srs, 0, 1, 8);
+      if (i == 0 || i == 19) begin
+        entry.packets[0].exponent[5] = 8;
+        send_short_packet(0, entry, (i == 19) ? 1 : 0);
+      end
       send_all(entry);
     end
     note("reset_core: 20 RBs queued on every port");
 
+    // Count the error events before the first reset
     wait (sections_received >= 3);
+    check_error_counts(0, 1, "before the first core reset");
     wait_core(300);
     pulse_core_reset(1'b1, 1'b0);
 
+    // A core reset clears the counters and sends no event on its release
+    check_error_counts(0, 0, "after the first core reset");
     wait (sections_received >= sections_base + 3);
     wait_core(700);
     pulse_core_reset(1'b0, 1'b1);
+    check_error_counts(0, 0, "after the second core reset");
+    gate_open[1] = 1;
 
     wait_all_resolved();
     foreach (zero[p]) begin
       zero[p] = 0;
       missing_unchecked[p] = -1;
     end
-    check_port_counters(zero, zero, missing_unchecked, zero, zero);
+    errors_after = '{1, 0, 0, 0};
+    check_port_counters(errors_after, errors_after, missing_unchecked, zero, zero);
     check_conservation(sections_received - sections_base);
+  endtask
+
+  // Check MALFORMED and SATURATED of one port
+  task automatic check_error_counts(int p, int count, string when);
+    check_counter(ADDR_MALFORMED + p, $sformatf("MALFORMED %0d %s", p, when), count);
+    check_counter(ADDR_SATURATED + p, $sformatf("SATURATED %0d %s", p, when), count);
   endtask
 
   // Port reset in mid-RB, then a register port reset
@@ -966,15 +997,23 @@ module bsr_tb;
     logic [63:0] base;
     logic [31:0] status;
     logic [31:0] data;
+    logic [63:0] up_limit;
     int started;
     int unchecked[PARTITIONS];
+    int errors_after[PARTITIONS];
     int zero[PARTITIONS];
 
+    // Port 2 gives one malformed packet and one saturated antenna ahead of
+    // entry 0, so that both its event toggles stand at 1 through its reset
     configure(2, 1);
     base = air_time + RELEASE_LEAD;
     for (int i = 0; i < 14; i++) begin
       rb_entry entry;
       entry = plan_rb(base + RB_CYCLES * i, (5 * i + 2) % 24, i % 14, i % 2 == 0, 0, (i % 2 == 0) ? 4 : 1, 64);
+      if (i == 0) begin
+        entry.packets[2].exponent[11] = 12;
+        send_short_packet(2, entry);
+      end
       send_all(entry);
     end
     note("reset_port: 14 RBs queued on every port");
@@ -1000,8 +1039,16 @@ module bsr_tb;
     #0.41;
     rst_port_n[2] = 1'b1;
     note("port 2 reset released");
-    do reg_read(ADDR_STATUS, status); while (status[2] !== 1'b1);
+
+    // Stop at once if the port stays down, since every later RB would wait on it
+    up_limit = air_time + 64'(2 * RB_CYCLES);
+    do reg_read(ADDR_STATUS, status); while (status[2] !== 1'b1 && air_time < up_limit);
+    if (status[2] !== 1'b1) begin
+      fail("port 2 is still down two RB times after its reset");
+      finish_run();
+    end
     note("port 2 is up again");
+    check_error_counts(2, 1, "after the port 2 reset");
 
     // Reset the register port in the middle of a request
     wait (sections_received >= 8);
@@ -1028,8 +1075,9 @@ module bsr_tb;
     foreach (zero[p]) begin
       zero[p] = 0;
       unchecked[p] = (p == 2) ? -1 : 0;
+      errors_after[p] = (p == 2) ? 1 : 0;
     end
-    check_port_counters(zero, zero, unchecked, unchecked, zero);
+    check_port_counters(errors_after, errors_after, unchecked, unchecked, zero);
     check_counter(ADDR_RB_STARTED, "RB_STARTED", 14);
     check_conservation(sections_received);
 
@@ -1293,6 +1341,10 @@ module bsr_tb;
     entry.packets[1].exponent[7] = 15;
     entry.packets[1].mantissa[7][0] = 0;
     entry.packets[1].mantissa[7][5] = -1;
+
+    // Put mantissas of 0, 1 and -1 in every lane of a saturated antenna
+    for (int i = 0; i < 12; i++) entry.packets[1].mantissa[3][i] = i / 4 - 1;
+    for (int i = 12; i < 16; i++) entry.packets[1].mantissa[7][i] = 0;
     for (int p = 0; p < 4; p++) if (p != 2) send_packet(p, entry);
     packet = packet_maker::random_packet(entry.timestamp, 9, 14, 1'b0, 0, 4, 256);
     packet.to_beats(beats);
