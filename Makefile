@@ -161,8 +161,12 @@ doc/pictures/bsr_top_placed.png: $(BUILD)/bsr_top/place_detail.png
 doc/pictures/bsr_partition_routed.png: $(BUILD)/bsr_partition/final/final.png
 	$(CONVERT) $< -resize 480x -colors 64 $@
 
+doc/pictures/bsr_top_routed.png: $(BUILD)/bsr_top/final/final.png
+	$(CONVERT) $< -resize 800x -colors 64 $@
+
 .PHONY: pictures
-pictures: doc/pictures/bsr_partition_placed.png doc/pictures/bsr_top_placed.png doc/pictures/bsr_partition_routed.png
+pictures: doc/pictures/bsr_partition_placed.png doc/pictures/bsr_top_placed.png doc/pictures/bsr_partition_routed.png \
+  doc/pictures/bsr_top_routed.png
 
 # Clock tree, routing and final views of the partition
 ROUTE_COMMON := $(FLOW_COMMON) flow/load_corners.tcl flow/clock_report.tcl
