@@ -6,6 +6,8 @@ SHELL := /bin/bash
 .SECONDARY:
 
 export FLOW_HOME ?= /opt/orfs/flow
+# The GDS merge needs a Python with the KLayout module
+export PYTHON_EXE ?= python3
 LEVEL ?= bsr_partition
 BUILD ?= build
 LEVELS := bsr_partition bsr_top

@@ -140,8 +140,8 @@ M1 and M2 follow the rows at a pitch of 0.54 um. M5 straps (0.12 um at
 5.4 um) and M6 straps (0.288 um at 5.4 um) cross the core, and the M6 straps
 are the partition's supply pins. The macros' M4 supply pins join the M5
 straps through their own macro grid. The grid stays at or below M6, the
-partition's top routing layer. Its static drop has not yet been analysed
-against the 1% share of the partition.
+partition's top routing layer. Sign-off puts its static drop at 0.81%
+(5.6 mV) against the 1% share of the partition (signoff-partition-3).
 
 Scan
 ~~~~
@@ -176,6 +176,13 @@ then times the functional, shift and capture modes at the slow and fast
 corners together, so that the removal checks of the reset synchronizers in
 the test modes are repaired as well. Hold repair may use the ``HB`` delay
 cells. Every port gets a buffer before repair.
+
+Global routing holds back a quarter of every edge's tracks for the detailed
+router (a layer adjustment of 0.25). The stage stops on any edge short of its
+real tracks, and on more than ``overflow_limit`` tracks over the adjusted
+capacity: 0 in the partition and 100 at the top, where the buses to the
+partitions fill the band under the partition row and 67 such tracks routed
+with no violation (route-top-2).
 
 .. list-table:: Routed partition (run route-partition-3)
    :header-rows: 1
@@ -286,8 +293,11 @@ Power grid
 
 The top has the partition's rails and M5 and M6 straps in its own area, and
 M7 straps (0.544 um at 10.8 um) over the whole die. The M7 straps join the
-partitions' M6 supply pins through a macro grid with a cut pitch of 0.078 um,
-which keeps the V6 cuts apart.
+partitions' M6 supply pins through a macro grid, and the top's own M6 straps
+directly, both with a cut pitch of 0.078 um, which keeps the V6 cuts 45 nm
+apart. The list RAM, only 6 um wide, has M5 straps of its own at 1.08 um,
+tied to its M4 pins and to the M6 straps, because a single core strap across
+it dropped 2.9% (signoff-top-3).
 
 Placement
 ---------

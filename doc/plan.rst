@@ -221,9 +221,16 @@ Each port clock reaches its registers 350 ps after its north-edge pin, with
 partition, and its test input is a branch from the partition's ``core_clk`` pin
 balanced to the partition's core registers.
 
-SRAM clock pins are taken off the tree before clock tree synthesis and joined to
-the register tree of their domain afterwards, about 40 ps ahead of their input
-registers, which meets the 50 ps input hold of every macro pin.
+SRAM clock pins are taken off the tree before clock tree synthesis and fed
+afterwards from the register tree of their domain through a buffer of their
+own, about 40 ps ahead of their input registers at SS. At FF the lead is 17 to
+42 ps, less than the SRAM views' 55 ps input hold, so hold cells remain on the
+SRAM inputs.
+
+The built trees are shorter than this budget. At SS the partitions' core
+registers are reached 366 to 384 ps after the corner pin and the top's own
+330 to 345 ps after it, 54 ps of skew over both levels, and the port
+registers after 203 to 209 ps (run flat-timing-1).
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) sit behind a wrapper and
 gate the MAC array, the ingress datapath and the top's datapath stages while
@@ -238,3 +245,25 @@ four chains, one for its port domain and three for its core domain, and the top
 has four, one of them for the register clock domain. No chain ends on the first
 stage of a synchronizer. In ``shift`` and ``capture``, ``test_mode`` is 1, every
 clock is ``core_clk`` at 10 ns and the reset synchronizers are bypassed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8728dcc, the last change under ``rtl/``, with the
+outline below, which the 54% utilization rule gave for the measured
+partition (route-partition-2). From here an RTL change needs a reason from a
+report, a review or a failing test, and a run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core
+     - Die
+   * - ``bsr_partition``
+     - 87.372 x 96.120 um
+     - 89.532 x 98.280 um
+   * - ``bsr_top``
+     - 397.980 x 196.830 um
+     - 402.300 x 201.150 um
+

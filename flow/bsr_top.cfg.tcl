@@ -68,9 +68,15 @@ set grid_straps {
   {layer M6 width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
   {layer M7 width 0.544 spacing 0.096 pitch 10.80 offset 1.000}
 }
-set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
+# The M6 to M7 cuts are spread to 78 nm, because the default array breaks
+# the V6 spacing rule
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.078 0.078}}}
+# The list RAM is only 6 um wide, so it gets M5 straps of its own. With one
+# core strap across it, its 2 mW came through 14 cuts and dropped 2.9%.
 set macro_grids {
-  {cells {fakeram_256x64 fakeram_256x128 fakeram_32x46} connect {M4 M5}}
+  {cells {fakeram_256x64 fakeram_256x128} connect {M4 M5}}
+  {cells {fakeram_32x46} connect {M4 M5} connect_up {M5 M6}
+     straps {{layer M5 width 0.120 spacing 0.072 pitch 1.08 offset 0.54}}}
   {cells {bsr_partition} connect {M6 M7} cut_pitch {0.078 0.078}}
 }
 

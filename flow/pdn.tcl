@@ -17,8 +17,12 @@ foreach strap $grid_straps {
   add_pdn_stripe -grid core -layer [dict get $strap layer] -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
-foreach layers $grid_connects {
-  add_pdn_connect -grid core -layers $layers
+foreach connect $grid_connects {
+  if {[llength $connect] == 3} {
+    add_pdn_connect -grid core -layers [lrange $connect 0 1] -cut_pitch [lindex $connect 2]
+  } else {
+    add_pdn_connect -grid core -layers $connect
+  }
 }
 
 # Join the macros' own supply pins
@@ -27,10 +31,19 @@ foreach grid $macro_grids {
   set name macros$macro_index
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells [dict get $grid cells] \
     -halo [lrepeat 4 $macro_halo]
+  if {[dict exists $grid straps]} {
+    foreach strap [dict get $grid straps] {
+      add_pdn_stripe -grid $name -layer [dict get $strap layer] -width [dict get $strap width] \
+        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+    }
+  }
   if {[dict exists $grid cut_pitch]} {
     add_pdn_connect -grid $name -layers [dict get $grid connect] -cut_pitch [dict get $grid cut_pitch]
   } else {
     add_pdn_connect -grid $name -layers [dict get $grid connect]
+  }
+  if {[dict exists $grid connect_up]} {
+    add_pdn_connect -grid $name -layers [dict get $grid connect_up]
   }
   incr macro_index
 }

@@ -11,3 +11,14 @@ reset-check-1,2026-12-20,bsr_top,rtl,8728dcc,,,,,,,,"four-state reset check on t
 scan-flush-1,2026-12-20,bsr_partition,place_detail,62fc5db-dirty,,,,,,,,"scan flush of chains of 479, 1551, 1551 and 1549 flops, all inverting, passes; seen to fail with two SI pins of chain 2 swapped"
 route-partition-1,2026-12-20,bsr_partition,final,4c4f331-dirty,28.1,0.0,8.7,0,0,23070,3615.5,"clock tree, routes, fill and GDS; func, shift and capture at SS and FF in repair; sign-off slack +34.4/+8.2 ps; hold cells 5.0% of cell area; utilization 52.9% without fill; estimate on typical-only SRAM views"
 route-top-1,2026-12-20,bsr_top,route_global,8d5f4cb-dirty,22.7,0.0,10.6,2,,49789,6997.5,"stopped at global route on overflow 2 in the channel below u_part2; partitions read from their routed views; hold cells 6.3% of cell area; utilization 63.8%; trial past the stop routed with 0 violations and failed sign-off slack (hold -87 ps at FF) and electrical (core_clk slew at partition pins); estimate on typical-only SRAM views"
+signoff-partition-1,2026-12-20,bsr_partition,signoff,f272ebf,34.4,0.0,8.2,,0,23070,3615.5,"whole sign-off run on route-partition-1; bench-based checks could not build (top SRAM models missing), crossings unlisted, no record row; layout and timing checks passed"
+route-partition-2,2026-12-20,bsr_partition,final,fd7e5c1,30.6,0.0,10.0,0,0,22866,3598.5,"outline sized with the measured 9% growth at aspect 1.10: core 87.372 x 96.120 um; utilization 53.8%; hold cells 4.5%"
+signoff-partition-2,2026-12-20,bsr_partition,signoff,fd7e5c1,37.2,0.0,9.7,,0,22866,3563.2,"whole sign-off run; failed clocks (slew 85.5 ps at TT beside an SRAM read clock pin) and mutants (22 of 30); the rest passed; recorded"
+route-top-2,2026-12-20,bsr_top,final,b8ec61c,35.5,0.0,9.9,67,0,49206,6963.7,"four attempts at the overflow: 11.7 um channel, power RAM moved east, channel track adjustment (worse, set back), stop read against real tracks; routed with 0 violations; hold cells 7.95%"
+route-partition-3,2026-12-20,bsr_partition,final,b8ec61c,60.8,0.0,10.3,0,0,22426,3576.3,"SRAM clock pins on buffers of their own, leading by 35 to 42 ps at SS; hold cells 3.7%; utilization 53.6%"
+signoff-top-1,2026-12-20,bsr_top,signoff,b8ec61c,30.5,0.0,10.2,,,49206,6718.2,"partial sign-off (slack, electrical, crossings, levels, placement, macros) on route-top-2; crossings unlisted, levels failed on the partition's report; timing passed"
+route-top-3,2026-12-20,bsr_top,final,8c845a2,92.9,0.0,10.2,6,0,47131,6765.5,"top with SRAM clock buffers on route-partition-3's views; spread 55.6 ps; hold cells 5.66%; rebuilt the same with the frozen outline"
+signoff-partition-3,2026-12-21,bsr_partition,signoff,8c845a2,66.6,0.0,10.0,,0,22426,3541.1,"whole sign-off run; every check passed but mutants (22 of 30, bar 26); recorded"
+signoff-top-2,2026-12-21,bsr_top,signoff,8c845a2,93.2,0.0,6.4,,,47131,6520.0,"partial sign-off (slack, electrical, clocks, crossings, placement, routing, grid) on route-top-3; all passed"
+flat-timing-1,2026-12-21,bsr_top,flat,8c845a2,62.7,0.0,9.8,,,,,"flat timing of both levels in every mode at SS, TT and FF, all pass; core_clk 384.1 ps and 53.7 ps skew at SS, 10.4 ps in a partition; port clocks 209.1 ps, 6.6 ps"
+scan-flush-2,2026-12-21,bsr_top,final,8c845a2,,,,,,,,"scan flush of the partition's 4 and the hierarchy's 20 chains and reset checks of the RTL and four netlists pass; each seen to fail on a damaged copy"

@@ -1,0 +1,127 @@
+Sign-off
+========
+
+hesdin-bsr is signed off by the sign-off command ``signoff``, run on
+``signoff/bsr_partition.toml`` and then on ``signoff/bsr_top.toml``, in the
+``func``, ``shift`` and ``capture`` modes at every corner. Only its verdict
+``SIGNOFF PASS`` counts as signed off. The project's own checks cover the
+targets that the command does not measure. Items that still fail stand in
+``signoff/pending``, one row each, with their figure and cause.
+
+Running it
+----------
+
+From a clean checkout, run::
+
+   make signoff
+
+This builds both levels to GDS (synthesis, floorplan, scan, placement, clock
+tree, routing, fill and the partition's routed views), runs the sign-off
+command on the partition and then on the top, whose level check reads the
+partition's report, and then runs every own check below. Every step runs
+even when one before it fails, and the target fails at the end if any did.
+On 15 shared cores the layout takes about 35 minutes, the partition's
+sign-off about 40 and the top's about an hour.
+
+A single level or check can be run alone, for example
+``signoff run signoff/bsr_top.toml --only slack --out build/signoff-slack``.
+Give each partial run a folder of its own, because a run empties its folder
+first and the top reads the partition's report from
+``build/signoff/bsr_partition/``.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Limit
+   * - ``check-final``
+     - the routed layout check of both levels: routed utilization of the partition, channels of the top, SLVT share, macros, pins, grid, scan chains and scan enable
+     - 53% to 55% (target 54%), channels at most 12 um, SLVT at most 25%
+   * - ``hold-fix-area``
+     - hold-fix cells over the standard-cell area of each level, and the cells each mode and corner needs
+     - under 8% a partition, 10% at the top
+   * - ``flat-timing``
+     - setup and hold of both levels' routed netlists linked flat, each on its own parasitics, in every mode at SS, TT and FF
+     - slack 0 or better
+   * - ``clock-latency``
+     - core_clk and port clock insertion and skew over both levels, and the SRAM clock leads
+     - 595 ps, 100 ps over the hierarchy, 80 ps in a partition; 350 ps and 80 ps
+   * - ``scan-flush``, ``scan-flush-top``
+     - a pattern shifted through the 4 chains of the routed partition and the 20 chains of the whole hierarchy in ``shift``, from X
+     - every bit out as shifted in
+   * - ``reset-check``, ``reset-check-netlist``
+     - no control output unknown after reset, on the RTL and on the synthesized and routed netlists of both levels, four-state
+     - no X
+
+Each has a ``-broken`` target that damages a copy of its input and passes
+only when the check fails on it: a hold cell area of 14.6%, a channel of
+22 um, a partition clock buffer swapped for a hold cell, a net taken out of
+the parasitics, two scan inputs swapped, and a reset pin tied off.
+
+The hold-fix area counts every instance named ``hold<N>`` and every ``HB``
+cell, because repair also sizes port and rebuffer cells to ``HB``. A cell is
+needed in a mode and corner when the worst hold slack through it is below
+its own delay there, or below the summed delay of the hold cells on that
+path. Both figures overcount, because the driver takes up part of the delay
+when a cell is removed.
+
+Flat timing reads the top's constraints for each mode. The partition's
+SRAM derates are carried over, its case analysis comes from the top's equal
+settings on the same ports, and its port delays, drivers and loads are
+dropped because real paths replace them. The top's bound on the raw resets
+into the partitions cannot end a path in the flat design, so it is replaced
+by a bound of 1,777.8 ps through those pins, the sum of the two levels'
+one-period bounds.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - ``signoff`` on ``bsr_partition``
+     - every check passes but ``mutants`` (22 of 30 in all modules, bar 26)
+     - signoff-partition-3
+   * - ``signoff`` on ``bsr_top``
+     - see the signoff-top-3 record
+     - signoff-top-3
+   * - ``check-final``
+     - pass: partition 53.57%, top 26 channels within 12 um, SLVT 4.7% and 5.9%
+     - route-partition-3, route-top-3
+   * - ``hold-fix-area``
+     - pass: partition 3.7%, top 5.87%
+     - route-partition-3, route-top-3
+   * - ``flat-timing``
+     - pass in every mode and corner, setup +62.7 ps at SS, hold +9.8 ps at FF
+     - flat-timing-1
+   * - ``clock-latency``
+     - pass: core_clk 384.1 ps and 53.7 ps at SS, 10.4 ps in a partition; port clocks 209.1 ps and 9.2 ps
+     - flat-timing-1
+   * - ``scan-flush``, ``scan-flush-top``
+     - pass on 4 and 20 chains
+     - scan-flush-2
+   * - ``reset-check``, ``reset-check-netlist``
+     - pass on the RTL and on four netlists
+     - scan-flush-2
+
+What the checks leave out
+-------------------------
+
+* LVS traces the GDS's metal and vias to the cells' pins. The kit has no LVS
+  deck, so no device is extracted, and the SRAMs are taken as their LEF pins.
+* DRC samples 36 of the partition's 90 windows and leaves markers in rules
+  that stock blocks break too.
+* Paths through the SRAMs are estimates, because their views are typical
+  only.
+* The scan flush and the reset checks have no delays (``-nospecify``), so
+  races on the clock trees are not simulated. All resets are released
+  together in the reset checks.
+* The per-mode hold-fix figures are estimates, and only the total is held to
+  the limit.
