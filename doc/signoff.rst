@@ -5,8 +5,9 @@ hesdin-bsr is signed off by the sign-off command ``signoff``, run on
 ``signoff/bsr_partition.toml`` and then on ``signoff/bsr_top.toml``, in the
 ``func``, ``shift`` and ``capture`` modes at every corner. Only its verdict
 ``SIGNOFF PASS`` counts as signed off. The project's own checks cover the
-targets that the command does not measure. Items that still fail stand in
-``signoff/pending``, one row each, with their figure and cause.
+targets that the command does not measure. Items that fail stand in
+``signoff/pending``, one row each, with their figure and cause. Both levels
+pass (signoff-partition-4, signoff-top-4), so the list is empty.
 
 Running it
 ----------
@@ -22,6 +23,10 @@ partition's report, and then runs every own check below. Every step runs
 even when one before it fails, and the target fails at the end if any did.
 On 15 shared cores the layout takes about 35 minutes, the partition's
 sign-off about 40 and the top's about an hour.
+
+The results below come from its parts run one by one on the same build
+(the layout targets, the two sign-off runs and each own check). The target
+itself has not yet been run from a clean checkout in one go.
 
 A single level or check can be run alone, for example
 ``signoff run signoff/bsr_top.toml --only slack --out build/signoff-slack``.
@@ -87,23 +92,23 @@ Results
      - Result
      - Run
    * - ``signoff`` on ``bsr_partition``
-     - every check passes but ``mutants`` (22 of 30 in all modules, bar 26)
-     - signoff-partition-3
+     - SIGNOFF PASS, 27 checks; mutants 28 of 30 and 19 of 20
+     - signoff-partition-4
    * - ``signoff`` on ``bsr_top``
-     - see the signoff-top-3 record
-     - signoff-top-3
+     - SIGNOFF PASS, 29 checks; setup +57.1 ps, hold +5.6 ps, IR drop 1.70%
+     - signoff-top-4
    * - ``check-final``
-     - pass: partition 53.57%, top 26 channels within 12 um, SLVT 4.7% and 5.9%
-     - route-partition-3, route-top-3
+     - pass: partition 53.57%, top 26 channels within 12 um, SLVT 4.7% and 5.3%
+     - route-partition-3, route-top-4
    * - ``hold-fix-area``
-     - pass: partition 3.7%, top 5.87%
-     - route-partition-3, route-top-3
+     - pass: partition 3.72%, top 5.87%
+     - route-partition-3, route-top-4
    * - ``flat-timing``
-     - pass in every mode and corner, setup +62.7 ps at SS, hold +9.8 ps at FF
-     - flat-timing-1
+     - pass in every mode and corner, setup +25.5 ps at SS, hold +5.1 ps at FF
+     - flat-timing-2
    * - ``clock-latency``
-     - pass: core_clk 384.1 ps and 53.7 ps at SS, 10.4 ps in a partition; port clocks 209.1 ps and 9.2 ps
-     - flat-timing-1
+     - pass: core_clk 387.2 ps and 50.2 ps at SS, 10.4 ps in a partition; port clocks 208.8 ps and 9.2 ps
+     - flat-timing-2
    * - ``scan-flush``, ``scan-flush-top``
      - pass on 4 and 20 chains
      - scan-flush-2

@@ -22,3 +22,8 @@ signoff-partition-3,2026-12-21,bsr_partition,signoff,8c845a2,66.6,0.0,10.0,,0,22
 signoff-top-2,2026-12-21,bsr_top,signoff,8c845a2,93.2,0.0,6.4,,,47131,6520.0,"partial sign-off (slack, electrical, clocks, crossings, placement, routing, grid) on route-top-3; all passed"
 flat-timing-1,2026-12-21,bsr_top,flat,8c845a2,62.7,0.0,9.8,,,,,"flat timing of both levels in every mode at SS, TT and FF, all pass; core_clk 384.1 ps and 53.7 ps skew at SS, 10.4 ps in a partition; port clocks 209.1 ps, 6.6 ps"
 scan-flush-2,2026-12-21,bsr_top,final,8c845a2,,,,,,,,"scan flush of the partition's 4 and the hierarchy's 20 chains and reset checks of the RTL and four netlists pass; each seen to fail on a damaged copy"
+signoff-top-3,2026-12-21,bsr_top,signoff,8b30ba3,93.2,0.0,6.4,,27398,47131,6520.0,"first whole sign-off run of the top; failed ir (2.89% at the list RAM), drc (V6 spacing in the core grid) and levels (partition GDS written again); 26 passed; recorded"
+route-top-4,2026-12-21,bsr_top,final,e2ba7eb,55.1,0.0,8.4,10,0,47421,6839.6,"list RAM with its own M5 straps, core V6 cuts at 78 nm pitch; hold cells 5.66%"
+signoff-partition-4,2026-12-21,bsr_partition,signoff,e2ba7eb,66.6,0.0,10.0,,0,22426,3541.1,"whole sign-off run on the final partition with all eight tests: SIGNOFF PASS; mutants 28 of 30 and 19 of 20; recorded"
+flat-timing-2,2026-12-21,bsr_top,flat,d3fb47e,25.5,0.0,5.1,,,,,"flat timing on route-top-4 in every mode at SS, TT and FF, all pass; core_clk 387.2 ps and 50.2 ps skew at SS, 10.4 ps in a partition; port clocks 208.8 ps, 9.2 ps"
+signoff-top-4,2026-12-21,bsr_top,signoff,d3fb47e,57.1,0.0,5.6,,0,47421,6594.1,"whole sign-off run of the top: SIGNOFF PASS, 29 checks; IR drop 1.70%; mutants 27 of 30 and 18 of 20; recorded"

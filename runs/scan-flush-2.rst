@@ -39,6 +39,10 @@ The broken copies failed as they must::
 
 No module is defined in both netlists, so the join renamed nothing.
 
+After route-top-4 rebuilt the top, ``scan-flush-top``,
+``reset-check-netlist`` and ``scan-flush-top-broken`` were run again on its
+routed netlist with the same results.
+
 Not covered: the simulations have no delays (``-nospecify``), so races on
 the clock trees are not seen. The reset checks release every reset together
 and watch the control outputs at core_clk edges for 2 us, with no traffic.

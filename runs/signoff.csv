@@ -14,16 +14,16 @@ bsr_partition,synth_cells,19398
 bsr_partition,timed_endpoints,31950
 bsr_partition,wire_length_um,100970
 bsr_top,bench_rb_cycles,1344
-bsr_top,cell_area_um2,6519.99
+bsr_top,cell_area_um2,6594.08
 bsr_top,core_area_um2,78334.4
 bsr_top,die_area_um2,80922.6
 bsr_top,excepted_endpoints,188
 bsr_top,exceptions,16
-bsr_top,hold_slack_ns,0.006411
+bsr_top,hold_slack_ns,0.005559
 bsr_top,max_delays_ns,0.8889
 bsr_top,period_ns,0.8889
-bsr_top,power_mw,61.6562
-bsr_top,setup_slack_ns,0.093169
+bsr_top,power_mw,175.57
+bsr_top,setup_slack_ns,0.057051
 bsr_top,synth_cells,29682
 bsr_top,timed_endpoints,52120
-bsr_top,wire_length_um,349812
+bsr_top,wire_length_um,352082
