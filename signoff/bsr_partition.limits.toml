@@ -36,3 +36,8 @@ name = "core_clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Frozen outline: 89.532 x 98.280 um die, from 54% routed utilization of the partition at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 8800

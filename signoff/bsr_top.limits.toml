@@ -74,3 +74,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_rb_cycles"
 max = 1536
+
+# Frozen outline: 402.300 x 201.150 um die, a 2:1 rectangle around the row of four partitions with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 80923
