@@ -43,7 +43,7 @@ define run_stage
 	exit $$status
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/%.cfg.tcl
+FLOW_COMMON := flow/settings.tcl flow/%.cfg.tcl $(FLOW_TOOL_HOOKS)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v constraints/%_func.sdc $(FLOW_COMMON) \
     flow/floorplan.tcl flow/place_macros.tcl flow/place_pins.tcl

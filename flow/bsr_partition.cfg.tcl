@@ -93,9 +93,12 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t
   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # Timing repair
-# The hold buffers are free here although the platform's *xp* pattern bars them.
+# The platform's *xp* pattern bars the hold buffers, which hold repair alone
+# frees. Hold repair aims at the constraints' own 10 ps uncertainty with no
+# margin on top, and the stage after detailed routing mends what extraction
+# finds.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 10
+set hold_margin 0
 set setup_margin 10
 set hold_area_limit_pct 8.0
 set test_modes {shift capture}

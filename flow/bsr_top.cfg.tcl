@@ -116,8 +116,9 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t
   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # Timing repair
+# Hold repair aims at the constraints' own uncertainty, as in the partition.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 10
+set hold_margin 0
 set setup_margin 10
 set hold_area_limit_pct 10.0
 set test_modes {shift capture}

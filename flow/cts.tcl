@@ -209,16 +209,12 @@ foreach net [tree_nets [[$block findBTerm $scan_enable_port] getNet]] {
   }
 }
 
-# Repair slew, load, setup and hold
+# Repair slew, load and setup
 # Every switching port gets a buffer of its own, as the sign-off expects.
+# Hold waits for the global routes, whose wires come closer to extraction.
 buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-
-# Repair the slew of the hold buffer chains, then the hold that this costs
-repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
 # Legalize
 detailed_placement

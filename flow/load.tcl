@@ -22,3 +22,8 @@ source $platform_dir/setRC.tcl
 # Limit cells and layers
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Apply the tool's own settings, where the build names them
+if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
+  source $::env(FLOW_TOOL_HOOKS)
+}

@@ -59,5 +59,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Limit cells and layers
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Apply the tool's own settings, where the build names them
+if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
+
+# Repair hold with the hold buffers
+# Other repairs would take the hold buffers as small buffers, so they are
+# free only here, and every hold buffer in the layout is a hold fix.
+proc repair_hold {} {
+  global hold_cells hold_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  set_dont_use $hold_cells
+}

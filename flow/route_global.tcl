@@ -15,11 +15,11 @@ puts $route_log
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold
 
 # Repair the slew of the hold buffer chains, then the hold that this costs
 repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold
 
 # Legalize and route the changed nets again
 detailed_placement
