@@ -62,6 +62,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Apply the tool's own settings, where the build names them
+set hold_repair_options {}
 if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
   source $::env(FLOW_TOOL_HOOKS)
 }
@@ -70,8 +71,8 @@ if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
 # Other repairs would take the hold buffers as small buffers, so they are
 # free only here, and every hold buffer in the layout is a hold fix.
 proc repair_hold {} {
-  global hold_cells hold_margin
+  global hold_cells hold_margin hold_repair_options
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 {*}$hold_repair_options
   set_dont_use $hold_cells
 }
