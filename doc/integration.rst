@@ -82,3 +82,69 @@ Timing budgets
      - 2.0 ns
 
 Delays count from the mean clock arrival at the block's port registers.
+
+Partition clock pins
+--------------------
+
+Each copy of ``bsr_partition`` is a hardened macro inside the block, and its
+timing views give the delay from each clock pin to the partition's registers
+as a min and a max clock tree path. The top's clock tree keeps the partition
+pins on its trees and balances them against these paths. At SS the longest
+path on a rising edge is 164.1 ps from ``core_clk`` and 158.4 ps from
+``port_clk``.
+
+.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Min rise
+     - Min fall
+     - Max rise
+     - Max fall
+   * - ``core_clk``
+     - SS
+     - 100.4
+     - 101.5
+     - 164.1
+     - 173.9
+   * - ``core_clk``
+     - TT
+     - 72.3
+     - 72.1
+     - 118.7
+     - 122.2
+   * - ``core_clk``
+     - FF
+     - 55.8
+     - 55.7
+     - 92.9
+     - 94.0
+   * - ``port_clk``
+     - SS
+     - 133.5
+     - 133.6
+     - 158.4
+     - 172.9
+   * - ``port_clk``
+     - TT
+     - 95.1
+     - 94.1
+     - 113.0
+     - 119.8
+   * - ``port_clk``
+     - FF
+     - 73.2
+     - 72.3
+     - 87.4
+     - 91.2
+
+The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
+the routed views of run route-partition-3. It reads the views at an input
+transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
+top gives the partitions' ``port_clk`` pins at SS (route-top-4), and writes
+``checks/clock_pins.rst`` in the build folder, so you can replace the table
+after a new build. Note that these paths are shorter than the partition's own
+flow figure for ``core_clk`` at SS, a mean register arrival of 205.1 ps with a
+buffer driving the pin (route-partition-3). The flat clock latency check
+measures the total over both levels.
