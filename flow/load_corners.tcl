@@ -6,12 +6,13 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${flow
 # Libraries by corner
 # Repair sees setup at SS and hold at FF in one session. The SRAMs have one
 # view, which serves both corners under the constraints' own derates.
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
-  read_liberty -corner fast $lib
+# A stage that sets load_typical before sourcing this file gets TT as well.
+set load_codes [expr {[info exists load_typical] ? {slow SS typical TT fast FF} : {slow SS fast FF}}]
+define_corners {*}[dict keys $load_codes]
+dict for {load_corner code} $load_codes {
+  foreach lib [concat [string map [list _SS_ _${code}_] $slow_libs] $macro_libs] {
+    read_liberty -corner $load_corner $lib
+  }
 }
 read_db $flow_build/$stage_input.odb
 
@@ -35,13 +36,14 @@ proc read_constraints {mode sdc_file} {
 }
 
 proc read_modes {} {
-  global sdc_file test_modes flow_level slow_libs macro_libs
+  global sdc_file test_modes flow_level slow_libs macro_libs load_codes
   read_constraints func $sdc_file
   foreach mode $test_modes {
     set_mode $mode
     if {[lsearch [lmap scene [sta::scenes] {$scene name}] ${mode}_slow] < 0} {
-      define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
-      define_scene ${mode}_fast -mode $mode -liberty [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs]
+      dict for {load_corner code} $load_codes {
+        define_scene ${mode}_$load_corner -mode $mode -liberty [concat [string map [list _SS_ _${code}_] $slow_libs] $macro_libs]
+      }
     }
     read_constraints $mode constraints/${flow_level}_$mode.sdc
   }
