@@ -122,7 +122,7 @@ bsr_partition-abstract: $(BUILD)/bsr_partition/views/bsr_partition.lef \
 ci-flow: $(BUILD)/bsr_partition/reports/check_place_global.txt
 
 clean-layout:
-	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch cts route_global route_detail,$(BUILD)/$(level)/$(stage).odb))
+	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch cts route_global route_detail eco,$(BUILD)/$(level)/$(stage).odb))
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/final)
 
 # Continuous integration: the README's test command
@@ -182,7 +182,10 @@ $(BUILD)/%/route_global.odb: $(BUILD)/%/cts.odb flow/route_global.tcl $(ROUTE_CO
 $(BUILD)/%/route_detail.odb: $(BUILD)/%/route_global.odb flow/route_detail.tcl $(ROUTE_COMMON)
 	$(call run_stage,$*,route_detail)
 
-$(BUILD)/%/final/final.def: $(BUILD)/%/route_detail.odb flow/finish.tcl flow/merge_gds.py $(ROUTE_COMMON)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route_detail.odb flow/eco.tcl $(ROUTE_COMMON)
+	$(call run_stage,$*,eco)
+
+$(BUILD)/%/final/final.def: $(BUILD)/%/eco.odb flow/finish.tcl flow/merge_gds.py $(ROUTE_COMMON)
 	$(call run_stage,$*,finish)
 
 $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def ;
@@ -192,10 +195,11 @@ $(BUILD)/%/final/final.png: $(BUILD)/%/final/final.def flow/picture_final.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PICTURE) flow/picture_final.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
 	@grep -E '^FLOW' $(BUILD)/$*/logs/picture_final.log
 
-.PHONY: bsr_partition-cts bsr_partition-route_global bsr_partition-route_detail bsr_partition-final
+.PHONY: bsr_partition-cts bsr_partition-route_global bsr_partition-route_detail bsr_partition-eco bsr_partition-final
 bsr_partition-cts: $(BUILD)/bsr_partition/cts.odb
 bsr_partition-route_global: $(BUILD)/bsr_partition/route_global.odb
 bsr_partition-route_detail: $(BUILD)/bsr_partition/route_detail.odb
+bsr_partition-eco: $(BUILD)/bsr_partition/eco.odb
 bsr_partition-final: $(BUILD)/bsr_partition/final/final.gds $(BUILD)/bsr_partition/final/final.png
 
 # Partition views from the routed layout, one corner a session
@@ -222,10 +226,11 @@ bsr_partition-views-routed: $(ROUTED_VIEWS)/bsr_partition.lef \
 $(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition.lef
 
 # Clock tree, routing and final views of the top
-.PHONY: bsr_top-cts bsr_top-route_global bsr_top-route_detail bsr_top-final
+.PHONY: bsr_top-cts bsr_top-route_global bsr_top-route_detail bsr_top-eco bsr_top-final
 bsr_top-cts: $(BUILD)/bsr_top/cts.odb
 bsr_top-route_global: $(BUILD)/bsr_top/route_global.odb
 bsr_top-route_detail: $(BUILD)/bsr_top/route_detail.odb
+bsr_top-eco: $(BUILD)/bsr_top/eco.odb
 bsr_top-final: $(BUILD)/bsr_top/final/final.gds $(BUILD)/bsr_top/final/final.png
 
 # The top's GDS takes in the partition's own

@@ -1,6 +1,6 @@
 # Fill and final views
 
-set stage_input route_detail
+set stage_input eco
 set clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/clock_report.tcl

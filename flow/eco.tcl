@@ -1,0 +1,269 @@
+# Post-route timing repair
+
+set stage_input route_detail
+set clock_tree_built 1
+set load_typical 1
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+file mkdir $flow_build/reports
+# Repair rounds, which a test of the stage's failure sets to 0
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set rc_rules $platform_dir/rcx_patterns.rules
+set violators_file $flow_build/reports/eco_violators.rpt
+close [open $violators_file w]
+
+# Count signal nets that have pins to join but no wires
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Extract, then count and list what fails
+# A check fails below zero slack. The repair margins only set how far
+# repair aims, so a path between zero and the margin passes.
+proc count_failures {label} {
+  global rc_rules violators_file
+  extract_parasitics -ext_model_file $rc_rules -for_timing
+  set counts [dict create]
+  foreach scene [lmap item [sta::scenes] {$item name}] {
+    foreach {kind delay} {setup max hold min} {
+      with_output_to_variable text { report_checks -scene $scene -path_delay $delay -format slack_only -digits 1 }
+      set values [regexp -all -inline {\-?\d+\.\d+} $text]
+      if {[llength $values] == 0} {
+        puts "FLOW-ERROR eco: no $kind slack at $scene in: $text"
+        exit 1
+      }
+      with_output_to_variable text {
+        report_checks -scene $scene -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end
+      }
+      set fails [regexp -all {\(VIOLATED\)} $text]
+      dict set counts ${kind}_ps.$scene [tcl::mathfunc::min {*}$values]
+      dict set counts ${kind}_fails.$scene $fails
+      puts "FLOW eco: $label $kind at $scene worst [tcl::mathfunc::min {*}$values] ps, $fails endpoints failing"
+    }
+  }
+  dict set counts slew_fails [sta::max_slew_violation_count]
+  dict set counts capacitance_fails [sta::max_capacitance_violation_count]
+  dict set counts fanout_fails [sta::max_fanout_violation_count]
+  dict set counts unrouted_nets [llength [unrouted_nets]]
+  foreach key {slew_fails capacitance_fails fanout_fails unrouted_nets} {
+    puts "FLOW eco: $label [string map {_ " "} $key] [dict get $counts $key]"
+  }
+
+  # List every failing check
+  set report [open $violators_file a]
+  puts $report "== $label"
+  close $report
+  report_check_types -violators -max_delay -min_delay -max_slew -max_capacitance -max_fanout -digits 1 >> $violators_file
+  return $counts
+}
+
+proc count_kind {counts kind} {
+  set total 0
+  dict for {key value} $counts {
+    if {[string match $kind $key]} {
+      incr total $value
+    }
+  }
+  return $total
+}
+
+# Record each cell's master and place, and each net's pins with theirs
+proc layout_snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      lappend pins "[$iterm getName] [dict get $cells [[$iterm getInst] getName]]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Record the length, count of entries and extent of each net's wires
+proc wire_snapshot {} {
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    dict set wires [$net getName] [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $wires
+}
+
+# Write the figures of every round after the stage's own
+proc write_metrics {rounds drc} {
+  global flow_build
+  set metrics_file [open $flow_build/reports/eco.metrics a]
+  dict for {label counts} $rounds {
+    dict for {key value} $counts {
+      puts $metrics_file "$label.$key $value"
+    }
+  }
+  puts $metrics_file "drc $drc"
+  close $metrics_file
+}
+
+# Route in detail, once more where a pin loses its access
+# The router can stop on pins of nets that the edit did not touch (DRT-1231).
+# Their wires are then destroyed as well and the route is run again.
+proc route_changes {round} {
+  global flow_build min_routing_layer max_routing_layer
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set failed [catch {
+      with_output_to_variable route_log {
+        detailed_route -output_drc $flow_build/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+          -top_routing_layer $max_routing_layer -verbose 1
+      }
+    } message]
+    if {!$failed} {
+      puts $route_log
+      return [detailed_route_num_drvs]
+    }
+    puts $message
+    if {![string match *DRT-1231* $message] || $attempt == 2} {
+      puts "FLOW-ERROR eco: round $round detailed route stopped: $message"
+      exit 1
+    }
+    set stuck {}
+    foreach word [regexp -all -inline {[^\s',;]+/[^\s',;]+} $message] {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend stuck [$iterm getNet]
+      }
+    }
+    if {[llength $stuck] == 0} {
+      puts "FLOW-ERROR eco: round $round no net named in the router's DRT-1231 message"
+      exit 1
+    }
+    puts "FLOW eco: round $round DRT-1231 on [llength [lsort -unique $stuck]] untouched nets, their wires destroyed"
+    foreach net [lsort -unique $stuck] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# Count what fails on the routed layout
+set rounds [dict create]
+set counts [count_failures before]
+dict set rounds before $counts
+set failing [count_kind $counts *_fails*]
+incr failing [dict get $counts unrouted_nets]
+puts "FLOW eco: before repair $failing failing checks and unrouted nets"
+
+# Keep the routed layout unchanged when nothing fails
+if {$failing == 0} {
+  file copy -force $flow_build/route_detail.odb $flow_build/eco.odb
+  report_stage eco
+  write_metrics $rounds 0
+  puts "FLOW eco: nothing to repair, eco.odb is a byte copy of route_detail.odb"
+  exit 0
+}
+
+set drc 0
+set start [clock seconds]
+for {set round 1} {$round <= $eco_rounds && $failing > 0} {incr round} {
+  lassign [layout_snapshot] cells_before nets_before
+
+  # Repair each kind that fails
+  # Hold repair alone may use the hold buffers, as in the global route stage.
+  global_route -start_incremental
+  if {[dict get $counts slew_fails] + [dict get $counts capacitance_fails] + [dict get $counts fanout_fails] > 0} {
+    puts "FLOW eco: round $round repairs slew, capacitance and fanout"
+    repair_design
+  }
+  if {[count_kind $counts setup_fails.*] > 0} {
+    puts "FLOW eco: round $round repairs setup"
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {[count_kind $counts hold_fails.*] > 0} {
+    puts "FLOW eco: round $round repairs hold"
+    repair_hold
+  }
+
+  # Legalize the new and changed cells only
+  set block [ord::get_db_block]
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "FLOW eco: round $round $changed new or changed cells legalized, [llength $locked] cells held"
+
+  # Destroy the wires of nets whose pins changed or moved
+  set nets_after [lindex [layout_snapshot] 1]
+  set rewired 0
+  dict for {name pins} $nets_after {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rewired
+  }
+  global_route -end_incremental
+  puts "FLOW eco: round $round $rewired nets to route again"
+
+  # Route and count again
+  # The router may also move wires of untouched nets to make way.
+  set wires_before [wire_snapshot]
+  set drc [route_changes $round]
+  set wires_after [wire_snapshot]
+  set routed 0
+  set moved 0
+  dict for {name wire} $wires_after {
+    if {![dict exists $wires_before $name]} {
+      incr routed
+    } elseif {[dict get $wires_before $name] ne $wire} {
+      incr moved
+    }
+  }
+  puts "FLOW eco: round $round $drc router violations, $routed nets routed, wires of $moved other nets changed"
+  set counts [count_failures round$round]
+  dict set rounds round$round $counts
+  set failing [count_kind $counts *_fails*]
+  incr failing [dict get $counts unrouted_nets]
+  incr failing $drc
+  puts "FLOW eco: round $round left $failing failing checks, unrouted nets and router violations"
+}
+puts "FLOW eco: repair took [expr {[clock seconds] - $start}] s"
+
+report_stage eco
+write_metrics $rounds $drc
+write_db $flow_build/eco.odb
+write_def $flow_build/eco.def
+puts "FLOW eco: wrote $flow_build/eco.odb"
+if {$failing > 0} {
+  puts "FLOW-ERROR eco: $failing failing checks, unrouted nets or router violations left after [expr {$round - 1}] rounds, see $violators_file"
+  exit 1
+}
