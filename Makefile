@@ -202,6 +202,23 @@ bsr_partition-route_detail: $(BUILD)/bsr_partition/route_detail.odb
 bsr_partition-eco: $(BUILD)/bsr_partition/eco.odb
 bsr_partition-final: $(BUILD)/bsr_partition/final/final.gds $(BUILD)/bsr_partition/final/final.png
 
+# Repair after routing, on short scan paths planted in a copy of the routed
+# partition. The copy must fail hold before the repair and pass after it.
+ECO_PLANTED := $(BUILD)/eco-planted
+PLANT_COUNT ?= 4
+
+.PHONY: eco-planted
+eco-planted: $(BUILD)/bsr_partition/route_detail.odb tests/cases/eco/plant_hold.tcl scripts/check_eco.py
+	rm -rf $(ECO_PLANTED)/bsr_partition
+	mkdir -p $(ECO_PLANTED)/bsr_partition/logs
+	cp $(BUILD)/bsr_partition/route_detail.odb $(ECO_PLANTED)/bsr_partition/
+	LEVEL=bsr_partition BUILD_DIR=$(ECO_PLANTED)/bsr_partition PLANT_COUNT=$(PLANT_COUNT) $(PNR) tests/cases/eco/plant_hold.tcl \
+	  > $(ECO_PLANTED)/bsr_partition/logs/plant_hold.log 2>&1; \
+	status=$$?; grep -E '^(FLOW|\[ERROR|Error)' $(ECO_PLANTED)/bsr_partition/logs/plant_hold.log; exit $$status
+	$(MAKE) --no-print-directory BUILD=$(ECO_PLANTED) -o $(ECO_PLANTED)/bsr_partition/route_detail.odb \
+	  $(ECO_PLANTED)/bsr_partition/eco.odb
+	python3 scripts/check_eco.py $(ECO_PLANTED)/bsr_partition/reports/eco.metrics
+
 # Partition views from the routed layout, one corner a session
 ROUTED_VIEWS := $(BUILD)/bsr_partition/views_routed
 
