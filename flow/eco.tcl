@@ -61,7 +61,7 @@ proc count_failures {label} {
   set report [open $violators_file a]
   puts $report "== $label"
   close $report
-  report_check_types -violators -max_delay -min_delay -max_slew -max_capacitance -max_fanout -digits 1 >> $violators_file
+  report_check_types -violators -format end -max_delay -min_delay -max_slew -max_capacitance -max_fanout -digits 1 >> $violators_file
   return $counts
 }
 
