@@ -167,8 +167,9 @@ Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make bsr_partition-final`` continues from detailed placement through the
-clock tree (``flow/cts.tcl``), global routing, detailed routing and the
-finish (fill, final database, netlist, DEF and GDS). The tree is built with
+clock tree (``flow/cts.tcl``), global routing, detailed routing, the
+post-route repair (``flow/eco.tcl``) and the finish (fill, final database,
+netlist, DEF and GDS). The tree is built with
 clock wires estimated on M5 and a skew bound of 40 ps. The SRAM clock pins
 are taken off the clock nets before the tree is built and are fed
 afterwards as described below. The constraints are read again once the tree is built, and repair
@@ -183,6 +184,28 @@ real tracks, and on more than ``overflow_limit`` tracks over the adjusted
 capacity: 0 in the partition and 100 at the top, where the buses to the
 partitions fill the band under the partition row and 67 such tracks routed
 with no violation (route-top-2).
+
+After detailed routing, the ``eco`` stage (``make bsr_partition-eco``)
+extracts the routed layout and times the functional, shift and capture modes
+at SS, TT and FF. It counts the endpoints below zero setup or hold slack in
+each scene, the slew, capacitance and fanout violations, and the nets that
+have pins but no wires. The counts go to ``reports/eco.metrics`` and the
+failing checks to ``reports/eco_violators.rpt``. When nothing fails,
+``eco.odb`` is a byte copy of ``route_detail.odb``. Otherwise each failing
+kind is repaired on an incremental global route, with the margins of global
+routing and the ``HB`` cells for hold only. Only the new and changed cells
+are legalized, and the nets whose pins changed or moved lose their wires and
+are routed again in detail. The layout is extracted and timed after each
+round. The stage stops with an error if anything still fails after three
+rounds or the router leaves violations. The finish reads ``eco.odb``.
+
+You can see the repair work with ``make eco-planted``. It copies the routed
+partition into ``build/eco-planted/``, takes out the hold buffers in front of
+the four scan inputs behind the longest chains of them
+(``tests/cases/eco/plant_hold.tcl``) and runs the ``eco`` stage on the copy.
+The target passes only if the copy fails hold before the repair and the last
+round leaves no failing check, unrouted net or router violation
+(``scripts/check_eco.py``, run eco-planted-1).
 
 .. list-table:: Routed partition (run route-partition-3)
    :header-rows: 1

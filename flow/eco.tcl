@@ -171,7 +171,10 @@ puts "FLOW eco: before repair $failing failing checks and unrouted nets"
 
 # Keep the routed layout unchanged when nothing fails
 if {$failing == 0} {
+  # Date the copy now, because the copy keeps the source's time and make
+  # would run the stage again
   file copy -force $flow_build/route_detail.odb $flow_build/eco.odb
+  file mtime $flow_build/eco.odb [clock seconds]
   report_stage eco
   write_metrics $rounds 0
   puts "FLOW eco: nothing to repair, eco.odb is a byte copy of route_detail.odb"
