@@ -52,10 +52,11 @@ rounds = sorted({int(match.group(1)) for key in figures if (match := re.match(r"
 if not rounds:
     fail("no repair round in the figures")
 last = f"round{rounds[-1]}"
-left = {kind: failures(last, kind) for kind in
-        (r"setup_fails\.\S+", r"hold_fails\.\S+", "slew_fails", "capacitance_fails", "fanout_fails", "unrouted_nets")}
-for kind, count in left.items():
-    print(f"CHECK eco: {last} {kind.split(chr(92))[0]} {count:.0f}")
+kinds = {"setup_fails": r"setup_fails\.\S+", "hold_fails": r"hold_fails\.\S+", "slew_fails": "slew_fails",
+         "capacitance_fails": "capacitance_fails", "fanout_fails": "fanout_fails", "unrouted_nets": "unrouted_nets"}
+left = {name: failures(last, pattern) for name, pattern in kinds.items()}
+for name, count in left.items():
+    print(f"CHECK eco: {last} {name} {count:.0f}")
 if "drc" not in figures:
     fail("no router violation count")
 print(f"CHECK eco: {last} router violations {figures['drc']:.0f}")
