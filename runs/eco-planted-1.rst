@@ -9,7 +9,8 @@ command was::
    make eco-planted BUILD=/var/cache/hesdin-bsr/eco PNR_THREADS=4 \
      -o /var/cache/hesdin-bsr/eco/bsr_partition/route_detail.odb
 
-The ``-o`` keeps make from rebuilding the copied layout. The target took
+The ``-o`` keeps make from rebuilding the copied layout. The target was run
+again on the last commit of the stage, with the same figures, in 94 s. The target took
 97 s on 4 threads: 72 s for the ``eco`` stage, of which 15 s were the repair
 round itself (hold repair 8.2 s, detailed routing 1.9 s), and the rest for
 the copy and the plant.
