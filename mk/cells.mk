@@ -55,3 +55,31 @@ cell-classes-broken: tests/cases/cells/add_unknown_cell.tcl tests/cases/cells/my
 	@grep -E '^CHECK|no class' $(CELLS_BROKEN_DIR)/unknown.log
 	@grep -q '^CHECK FAIL classes:' $(CELLS_BROKEN_DIR)/unknown.log
 	@echo "cell-classes-broken: the count failed on both faulty copies, as it must"
+
+# Count the synthesized cells of each level by unit
+# The largest units are counted by their own sub-units.
+UNITS_SPLIT_bsr_partition = u_mac_array
+UNITS_SPLIT_bsr_top = u_beam_path
+
+.PHONY: cells-by-unit cells-by-unit-broken
+cells-by-unit: scripts/cells_by_unit.py
+	@mkdir -p $(CELLS_DIR)
+	@for level in $(LEVELS); do \
+	  echo "== $$level: synthesized cells by unit"; \
+	  split=$(UNITS_SPLIT_bsr_partition); [ $$level = bsr_top ] && split=$(UNITS_SPLIT_bsr_top); \
+	  python3 scripts/cells_by_unit.py $(BUILD)/$$level/synth/synth.v --split $$split \
+	    > $(CELLS_DIR)/$${level}_units.txt.part; status=$$?; \
+	  cat $(CELLS_DIR)/$${level}_units.txt.part; \
+	  if [ $$status -ne 0 ] || ! grep -q '^UNITS PASS' $(CELLS_DIR)/$${level}_units.txt.part; then \
+	    echo "== $$level: cells by unit failed with status $$status"; exit 1; \
+	  fi; \
+	  mv $(CELLS_DIR)/$${level}_units.txt.part $(CELLS_DIR)/$${level}_units.txt; \
+	done
+
+# Check that the count by unit fails on a netlist with a cell of an unknown kind
+cells-by-unit-broken: scripts/cells_by_unit.py tests/cases/cells/unknown_cell.v
+	@echo "== cells by unit on a netlist with a cell of an unknown kind"
+	@! python3 scripts/cells_by_unit.py tests/cases/cells/unknown_cell.v > $(CELLS_DIR)/unknown_cell_units.txt 2>&1
+	@cat $(CELLS_DIR)/unknown_cell_units.txt
+	@grep -q '^UNITS FAIL: no output pin known' $(CELLS_DIR)/unknown_cell_units.txt
+	@echo "cells-by-unit-broken: the count failed, as it must"
