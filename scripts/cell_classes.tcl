@@ -76,8 +76,8 @@ while {[llength $pending] > 0} {
 puts "CELLS: [dict size $clock_nets] clock nets"
 
 # Class each instance
-# Hold cells are those that hold repair inserted (hold<N>) and any hold
-# buffer (HB*), since repair also sizes other buffers down to hold buffers.
+# Hold cells are those that hold repair inserted (hold<N>) and any other hold
+# buffer (HB*), since port buffering and repair may also take hold buffers.
 # A buffer or inverter counts as a repair buffer when its name is one that
 # repair gives or the synthesized netlist lacks it.
 set logic_pattern {^(A2O1A1O?1?I|O2A1O1I|AOI?[0-9]+|OAI?[0-9]+|N?AND[0-9]|X?N?OR[0-9]|FA|HA|MAJI?)x}
@@ -125,7 +125,13 @@ foreach inst [$block getInsts] {
     set detail ties
   } elseif {[regexp {^hold[0-9]+$} $name] || [string match HB* $master_name]} {
     set class hold
-    set detail [expr {[regexp {^hold[0-9]+$} $name] ? "inserted by hold repair" : "other buffers sized to hold buffers"}]
+    if {[regexp {^hold[0-9]+$} $name]} {
+      set detail "inserted by hold repair"
+    } elseif {[regexp $repair_pattern $name -> prefix]} {
+      set detail "hold buffers named $prefix"
+    } else {
+      set detail "hold buffers of other names"
+    }
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name prefix]} {
     set class registers
     set detail [dict get {DFF flops SDF "scan flops" DHL latches DLL latches ICG "clock gates"} $prefix]
