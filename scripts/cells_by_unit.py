@@ -165,6 +165,37 @@ def main():
     print(f"UNITS: {'total':34s} {total_registers + total_logic:7.0f} {total_registers:9d} {total_logic:7.0f}")
     if unreached:
         print(f"UNITS: {unreached} logic cells feed no register, macro or output")
+
+    # Sort the inverters behind flop outputs by what they feed
+    # A hold gate is a gate that reads the flop's own output and drives its
+    # data pin, as a register with an enable takes in a library without
+    # enable flops.
+    data_net = {}
+    for name, (cell_type, pins) in cells.items():
+        if cell_type.startswith(("DFF", "SDF")):
+            data_net[name] = next((net for pin, net in pins if pin == "D"), None)
+    behind = collections.Counter()
+    for net, (kind, name) in drivers.items():
+        if kind != "cell" or not cells[name][0].startswith(("DFF", "SDF")):
+            continue
+        for reader in readers.get(net, []):
+            if reader is None or not cells[reader][0].startswith("INV"):
+                continue
+            loads = [load for output in outputs_of[reader] for load in readers.get(output, [])]
+            if any(load is None for load in loads):
+                kind_of_loads = "drive an output port"
+            elif any(REGISTER.match(cells[load][0]) or not CELL_SUFFIX.search(cells[load][0]) for load in loads):
+                kind_of_loads = "feed a register or macro"
+            elif any(data_net[name] in outputs_of[load] for load in loads):
+                kind_of_loads = "feed logic only, the flop's own hold gate among it"
+            elif len(loads) == 1:
+                kind_of_loads = "feed one logic gate only"
+            else:
+                kind_of_loads = "feed several logic gates only"
+            behind[kind_of_loads] += 1
+    print(f"UNITS: {sum(behind.values())} inverters read a flop's QN output, of which these")
+    for kind_of_loads, count in sorted(behind.items(), key=lambda item: -item[1]):
+        print(f"UNITS:   {kind_of_loads:50s} {count:7d}")
     print("UNITS PASS: every cell has a unit")
 
 
