@@ -267,3 +267,240 @@ report, a review or a failing test, and a run record.
      - 397.980 x 196.830 um
      - 402.300 x 201.150 um
 
+
+Cell count
+----------
+
+The specification counts about 108,000 placed cells. The last full pass holds
+137,125, that is 22,426 in each partition (route-partition-3) and 47,421 at
+the top (route-top-4), counting every placed standard cell but taps, end
+caps, fill and decap cells. The logic and registers that carry the function
+come to 106,847 of them, and the other 30,278 are hold cells, repair buffers,
+clock buffers and ties.
+
+You can count a level's cells by class with ``make cell-classes``, which reads
+the routed database of each level in the build folder (``CELLS_STAGE`` names
+another stage, such as ``place_detail``) and writes
+``checks/cells/<level>.txt`` there. It fails on a database that it can't read
+and on a cell that fits no class, and ``make cell-classes-broken`` shows both.
+
+.. list-table:: Classes of placed cells
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - Logic
+     - Combinational cells of the synthesized netlist, and gates that timing
+       repair remapped
+   * - Registers
+     - Flops, scan flops, latches and clock gates
+   * - Clock tree
+     - Buffers and inverters on clock nets
+   * - Hold cells
+     - Cells that hold repair inserted (``hold<N>``) and any other hold buffer
+       (``HB*``)
+   * - Repair buffers
+     - Other buffers and inverters that the layout added, by the names that
+       repair gives them (``load_slew``, ``rebuffer``, ``split``, port
+       buffers) or because the synthesized netlist lacks them
+   * - Taps and ties
+     - Tap and end cap cells, tie cells
+
+Fill and decap cells and the macros are counted apart. The figures below come
+from run cell-count-1 on the routed databases of route-partition-3 and
+route-top-4.
+
+.. list-table:: Placed cells by class (cell-count-1)
+   :header-rows: 1
+
+   * - Class
+     - Partition
+     - Partition um2
+     - Top
+     - Top um2
+     - Four partitions and top
+   * - Logic
+     - 14,130
+     - 1,427.9
+     - 21,627
+     - 2,163.7
+     - 78,147
+   * - Registers
+     - 5,142
+     - 1,874.8
+     - 8,132
+     - 2,964.5
+     - 28,700
+   * - Clock tree
+     - 295
+     - 49.0
+     - 444
+     - 73.7
+     - 1,624
+   * - Hold cells
+     - 2,155
+     - 131.7
+     - 6,125
+     - 387.1
+     - 14,745
+   * - Repair buffers
+     - 573
+     - 51.9
+     - 11,069
+     - 1,004.0
+     - 13,361
+   * - Ties
+     - 131
+     - 5.7
+     - 24
+     - 1.0
+     - 548
+   * - Total
+     - 22,426
+     - 3,541.1
+     - 47,421
+     - 6,594.1
+     - 137,125
+   * - Taps and end caps
+     - 1,208
+     - 35.2
+     - 8,421
+     - 245.6
+     - 13,253
+
+Cells without a function
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most cells beyond the function come from repair at the top and from hold
+repair on both levels (cell-count-1).
+
+* The top holds 9,741 buffers named ``load_slew``. Of these, 7,427 count as
+  repair buffers and 2,314 are hold buffers, so they count as hold cells. Most of them buffer the nets into and over the partitions
+  against crosstalk, which no limit of the specification asks for, and the
+  layout no longer adds these.
+* Hold repair inserted 1,865 cells in each partition and 2,897 at the top.
+  Another 290 hold buffers in each partition and 3,228 at the top are port
+  buffers and repair buffers that were made as or sized down to hold buffers.
+  The layout now repairs hold once, after global routing, with no margin over
+  the constraints' uncertainty, and takes the hold buffers for hold repair
+  alone.
+* The clock tree takes 295 cells in each partition and 444 at the top.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The plan gave the top 16,000 cells of its own and each partition 23,000, one
+figure for each level, with no share for each unit. ``make cells-by-unit``
+counts the synthesized netlists by unit and writes
+``checks/cells/<level>_units.txt``. A register or named cell belongs to the
+unit of its instance path, and a gate of synthesis belongs to the units whose
+registers, macros and outputs it feeds, in equal shares where it feeds
+several, so a column can miss its total by a cell or two. The macros are
+left out. The netlists are those that
+route-partition-3 and route-top-4 were laid out from (cell-count-1). The
+count fails on a cell whose output it doesn't know, which
+``make cells-by-unit-broken`` shows.
+
+.. list-table:: Synthesized cells of the top by unit (cell-count-1)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Logic
+   * - ``u_beam_path.u_power_avg``
+     - 6,551
+     - 1,561
+     - 4,990
+   * - ``u_egress``
+     - 4,455
+     - 1,124
+     - 3,331
+   * - ``u_registers``
+     - 3,923
+     - 824
+     - 3,099
+   * - ``u_beam_path.u_beam_sum``
+     - 3,226
+     - 1,072
+     - 2,154
+   * - ``u_aligner``
+     - 2,832
+     - 365
+     - 2,467
+   * - ``u_section_queue``
+     - 2,629
+     - 910
+     - 1,719
+   * - ``u_beam_path.u_beam_select``
+     - 2,101
+     - 561
+     - 1,540
+   * - ``u_beam_path.u_recompress``
+     - 1,825
+     - 524
+     - 1,301
+   * - ``bsr_top`` itself (boundary registers)
+     - 1,491
+     - 983
+     - 508
+   * - ``u_reg_port``
+     - 544
+     - 180
+     - 364
+   * - Resets, synchronizers, clock mux and output ports
+     - 106
+     - 28
+     - 78
+   * - Total (plan 16,000)
+     - 29,682
+     - 8,132
+     - 21,550
+
+.. list-table:: Synthesized cells of the partition by unit (cell-count-1)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Logic
+   * - ``u_mac_array.g_column`` (five MAC columns)
+     - 9,660
+     - 1,100
+     - 8,560
+   * - ``u_mac_array.g_buffered`` (weight store)
+     - 5,560
+     - 2,716
+     - 2,844
+   * - ``u_ingress``
+     - 1,475
+     - 311
+     - 1,164
+   * - ``u_grid_banks``
+     - 1,093
+     - 394
+     - 699
+   * - ``u_mac_array`` (its own, ``u_psum_out``, ``u_sequencer``,
+       ``u_codebook``, ``u_datapath_gate``)
+     - 1,359
+     - 515
+     - 844
+   * - Resets, synchronizers, clock mux, boundary registers and output ports
+     - 249
+     - 106
+     - 143
+   * - Total (plan 23,000)
+     - 19,398
+     - 5,142
+     - 14,256
+
+The top's registers alone take half of its plan. The library has no flop
+with an enable, so each register that holds its value gets a gate before its
+data pin that reads its own output. Every register is a ``DFFHQN`` that
+stores its RTL value, because the sign-off's RTL check pairs registers by name
+and polarity, so logic that needs the true value reads it through an inverter
+after QN. At the top 5,091 such inverters follow the flops, and 3,035 of them
+feed the flop's own hold gate. Synthesis already reads QN straight where the
+logic takes the complement, and it has no option that takes these inverters
+into the logic behind them while the registers keep their names and
+polarity. Run cell-count-1 lists the trials.
