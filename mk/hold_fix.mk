@@ -79,3 +79,57 @@ check-final-broken: $(BROKEN_DIR)/bsr_partition/final/final.odb $(BROKEN_DIR)/bs
 	@grep -E '^CHECK (FAIL|PASS) channels' $(BROKEN_DIR)/check_final_top.log
 	@grep -q '^CHECK FAIL channels:' $(BROKEN_DIR)/check_final_top.log
 	@echo "check-final-broken: the check failed on both faulty copies, as it must"
+
+# Hold-fix cells by path class, and the global-route estimate against extraction
+# HOLD_PATHS_VIEW=fast times the partitions on their fast view at FF, where
+# the flow's loader reads their slow view at both corners.
+HOLD_PATHS_DIR ?= $(BUILD)/checks/hold_paths
+HOLD_PATHS_VIEW ?= flow
+HOLD_PATHS_ENV = HOLD_PATHS_DIR=$(HOLD_PATHS_DIR) HOLD_PATHS_PARTITION_VIEW=$(HOLD_PATHS_VIEW)
+
+.PHONY: hold-paths hold-paths-broken
+
+# Endpoint slacks at FF on the global routes
+$(HOLD_PATHS_DIR)/%_estimate.tsv: $(BUILD)/%/route_global.odb scripts/hold_paths.tcl flow/load_corners.tcl flow/%.cfg.tcl
+	@mkdir -p $(@D)
+	@echo "== $*: hold slack on the global routes, log in $(HOLD_PATHS_DIR)/$*_estimate.log"
+	@LEVEL=$* BUILD_DIR=$(BUILD)/$* HOLD_PATHS_ROLE=estimate $(HOLD_PATHS_ENV) $(PNR) scripts/hold_paths.tcl \
+	  > $(HOLD_PATHS_DIR)/$*_estimate.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FLOW|CHECK)' $(HOLD_PATHS_DIR)/$*_estimate.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS estimate:' $(HOLD_PATHS_DIR)/$*_estimate.log; then \
+	  echo "== $*: hold slack on the global routes failed with status $$status"; rm -f $@; exit 1; \
+	fi
+
+# Hold cells by class on the routed layout
+# A run passes only on status 0, every check line passing and the class table.
+$(HOLD_PATHS_DIR)/%.txt: $(BUILD)/%/final/final.odb $(HOLD_PATHS_DIR)/%_estimate.tsv scripts/hold_paths.tcl \
+    flow/load_corners.tcl flow/%.cfg.tcl
+	@echo "== $*: hold cells by path class, log in $(HOLD_PATHS_DIR)/$*.log"
+	@start=$$SECONDS; \
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(HOLD_PATHS_ENV) $(PNR) scripts/hold_paths.tcl 2>&1 \
+	  | tee $(HOLD_PATHS_DIR)/$*.log | grep --line-buffered -E '^(FLOW|CHECK)'; \
+	status=$${PIPESTATUS[0]}; \
+	grep -E '^(HOLD|CHECK)' $(HOLD_PATHS_DIR)/$*.log > $@.part; \
+	if [ $$status -ne 0 ] || grep -q '^CHECK FAIL' $@.part || ! grep -q '^HOLD: all classes' $@.part; then \
+	  echo "== $*: hold cells by path class failed with status $$status"; rm -f $@.part; exit 1; \
+	fi; \
+	mv $@.part $@; \
+	echo "== $*: hold cells by path class in $@ after $$((SECONDS - start)) s"
+
+hold-paths: $(HOLD_PATHS_DIR)/bsr_partition.txt $(HOLD_PATHS_DIR)/bsr_top.txt
+
+# The partition's run on estimates with one unreadable slack must fail
+# twice, on the unread line and on the endpoint that it leaves out.
+HOLD_PATHS_BROKEN_DIR = $(HOLD_PATHS_DIR)/broken
+
+hold-paths-broken: $(HOLD_PATHS_DIR)/bsr_partition_estimate.tsv
+	@mkdir -p $(HOLD_PATHS_BROKEN_DIR)
+	@sed '2s/[^\t]*$$/unknown/' $< > $(HOLD_PATHS_BROKEN_DIR)/bsr_partition_estimate.tsv
+	@echo "== bsr_partition: hold cells by path class on estimates with an unreadable slack"
+	@! LEVEL=bsr_partition BUILD_DIR=$(BUILD)/bsr_partition HOLD_PATHS_DIR=$(HOLD_PATHS_BROKEN_DIR) \
+	  $(PNR) scripts/hold_paths.tcl > $(HOLD_PATHS_BROKEN_DIR)/bsr_partition.log 2>&1
+	@grep -E '^CHECK' $(HOLD_PATHS_BROKEN_DIR)/bsr_partition.log
+	@grep -q '^CHECK FAIL estimate_parse: 1 lines' $(HOLD_PATHS_BROKEN_DIR)/bsr_partition.log
+	@grep -q '^CHECK FAIL estimate_match: 1 of' $(HOLD_PATHS_BROKEN_DIR)/bsr_partition.log
+	@echo "hold-paths-broken: the unreadable estimate failed the run, as it must"
