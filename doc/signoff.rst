@@ -49,6 +49,9 @@ Own checks
    * - ``hold-fix-area``
      - hold-fix cells over the standard-cell area of each level, and the cells each mode and corner needs
      - under 8% a partition, 10% at the top
+   * - ``hold-paths``
+     - hold-fix cells of each level by path class and by the mode and corner of their worst path, the global-route estimate of the worst hold endpoints at FF against extraction, and the partitions' boundary at the top
+     - none, a report that fails on an unreadable estimate or path
    * - ``flat-timing``
      - setup and hold of both levels' routed netlists linked flat, each on its own parasitics, in every mode at SS, TT and FF
      - slack 0 or better
@@ -65,7 +68,8 @@ Own checks
 Each has a ``-broken`` target that damages a copy of its input and passes
 only when the check fails on it: a hold cell area of 14.6%, a channel of
 22 um, a partition clock buffer swapped for a hold cell, a net taken out of
-the parasitics, two scan inputs swapped, and a reset pin tied off.
+the parasitics, two scan inputs swapped, a reset pin tied off, and an
+unreadable line in the estimated hold slacks.
 
 The hold-fix area counts every instance named ``hold<N>`` and every ``HB``
 cell, because repair also sizes port and rebuffer cells to ``HB``. A cell is
@@ -103,6 +107,9 @@ Results
    * - ``hold-fix-area``
      - pass: partition 3.72%, top 5.87%
      - route-partition-3, route-top-4
+   * - ``hold-paths``
+     - 438 of the partition's 2,155 hold-fix cells and 1,504 of the top's 6,125 are needed with their chain
+     - hold-paths-1
    * - ``flat-timing``
      - pass in every mode and corner, setup +25.5 ps at SS, hold +5.1 ps at FF
      - flat-timing-2
@@ -130,3 +137,6 @@ What the checks leave out
   together in the reset checks.
 * The per-mode hold-fix figures are estimates, and only the total is held to
   the limit.
+* The top's FF scenes in the layout flow time the partitions on their slow
+  view. ``HOLD_PATHS_VIEW=fast`` times them on their fast view in the
+  hold-path report.

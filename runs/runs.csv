@@ -27,3 +27,4 @@ route-top-4,2026-12-21,bsr_top,final,e2ba7eb,55.1,0.0,8.4,10,0,47421,6839.6,"lis
 signoff-partition-4,2026-12-21,bsr_partition,signoff,e2ba7eb,66.6,0.0,10.0,,0,22426,3541.1,"whole sign-off run on the final partition with all eight tests: SIGNOFF PASS; mutants 28 of 30 and 19 of 20; recorded"
 flat-timing-2,2026-12-21,bsr_top,flat,d3fb47e,25.5,0.0,5.1,,,,,"flat timing on route-top-4 in every mode at SS, TT and FF, all pass; core_clk 387.2 ps and 50.2 ps skew at SS, 10.4 ps in a partition; port clocks 208.8 ps, 9.2 ps"
 signoff-top-4,2026-12-21,bsr_top,signoff,d3fb47e,57.1,0.0,5.6,,0,47421,6594.1,"whole sign-off run of the top: SIGNOFF PASS, 29 checks; IR drop 1.70%; mutants 27 of 30 and 18 of 20; recorded"
+hold-paths-1,2026-12-21,bsr_top,final,3949d21,,,8.4,,,47421,6594.1,"hold-fix cells of route-partition-3 and route-top-4 by path class: 438 of 2,155 and 1,504 of 6,125 needed with their chain; global-route estimate up to 14 ps more hopeful than extraction at SRAM inputs; a top clock 30 ps later saves no cell and costs at most 32"
