@@ -30,3 +30,4 @@ signoff-top-4,2026-12-21,bsr_top,signoff,d3fb47e,57.1,0.0,5.6,,0,47421,6594.1,"w
 eco-planted-1,2026-12-21,bsr_partition,eco,a40f4ef,60.9,0.0,10.3,,0,22425,3576.3,"9 hold buffers before 4 scan inputs removed from a copy of the routed partition: hold -60.8 ps at SS and -39.8 ps at FF before; one round, 8 hold buffers, 12 nets routed, no other wire changed; unplanted layout passed on unchanged"
 cell-count-1,2026-12-21,bsr_partition,final,e58af54,,,,,,22426,3576.3,"cells by class on route-partition-3's database: logic 14130, registers 5142, clock tree 295, hold 2155, repair buffers 573, ties 131; synthesis trials on the QN inverters, none taken"
 cell-count-1,2026-12-21,bsr_top,final,e58af54,,,,,,47421,6839.6,"cells by class on route-top-4's database: logic 21627, registers 8132, clock tree 444, hold 6125, repair buffers 11069, ties 24; synthesized cells by unit"
+hold-paths-1,2026-12-21,bsr_top,final,3949d21,,,8.4,,,47421,6594.1,"hold-fix cells of route-partition-3 and route-top-4 by path class: 438 of 2,155 and 1,504 of 6,125 needed with their chain; global-route estimate up to 14 ps more hopeful than extraction at SRAM inputs; a top clock 30 ps later saves no cell and costs at most 32"
