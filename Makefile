@@ -239,8 +239,10 @@ $(ROUTED_VIEWS)/bsr_partition_fast.lib: $(ROUTED_VIEWS)/bsr_partition.lef
 bsr_partition-views-routed: $(ROUTED_VIEWS)/bsr_partition.lef \
   $(ROUTED_VIEWS)/bsr_partition_typical.lib $(ROUTED_VIEWS)/bsr_partition_fast.lib
 
-# The top reads the routed partition's views
+# The top reads the routed partition's views, from the clock tree on at each corner
 $(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition.lef
+$(BUILD)/bsr_top/cts.odb: $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition_typical.lib \
+  $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition_fast.lib
 
 # Clock tree, routing and final views of the top
 .PHONY: bsr_top-cts bsr_top-route_global bsr_top-route_detail bsr_top-eco bsr_top-final

@@ -7,10 +7,16 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${flow
 # Repair sees setup at SS and hold at FF in one session. The SRAMs have one
 # view, which serves both corners under the constraints' own derates.
 # A stage that sets load_typical before sourcing this file gets TT as well.
+# A hardened partition's view is written for each corner, and each corner
+# reads its own.
 set load_codes [expr {[info exists load_typical] ? {slow SS typical TT fast FF} : {slow SS fast FF}}]
+proc libraries_at {load_corner code} {
+  global slow_libs macro_libs
+  return [concat [string map [list _SS_ _${code}_] $slow_libs] [string map [list _slow.lib _$load_corner.lib] $macro_libs]]
+}
 define_corners {*}[dict keys $load_codes]
 dict for {load_corner code} $load_codes {
-  foreach lib [concat [string map [list _SS_ _${code}_] $slow_libs] $macro_libs] {
+  foreach lib [libraries_at $load_corner $code] {
     read_liberty -corner $load_corner $lib
   }
 }
@@ -36,13 +42,13 @@ proc read_constraints {mode sdc_file} {
 }
 
 proc read_modes {} {
-  global sdc_file test_modes flow_level slow_libs macro_libs load_codes
+  global sdc_file test_modes flow_level load_codes
   read_constraints func $sdc_file
   foreach mode $test_modes {
     set_mode $mode
     if {[lsearch [lmap scene [sta::scenes] {$scene name}] ${mode}_slow] < 0} {
       dict for {load_corner code} $load_codes {
-        define_scene ${mode}_$load_corner -mode $mode -liberty [concat [string map [list _SS_ _${code}_] $slow_libs] $macro_libs]
+        define_scene ${mode}_$load_corner -mode $mode -liberty [libraries_at $load_corner $code]
       }
     }
     read_constraints $mode constraints/${flow_level}_$mode.sdc
