@@ -262,6 +262,8 @@ $(BUILD)/bsr_top/final/final.def: $(BUILD)/bsr_partition/final/final.gds
 # the target at the end.
 OWN_CHECKS ?= check-final hold-fix-area flat-timing clock-latency scan-flush scan-flush-top \
   reset-check reset-check-netlist
+# Reports for the run's record, which fail only on an input they can't read
+OWN_REPORTS ?= hold-paths cell-classes cells-by-unit clock-pins
 
 .PHONY: signoff signoff-layout
 signoff-layout: bsr_partition-final bsr_partition-views-routed bsr_top-final
@@ -270,7 +272,7 @@ signoff: signoff-layout
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml || status=1; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(OWN_REPORTS); do \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    echo "signoff: own check $$check passed"; \
 	  else \

@@ -99,6 +99,10 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t
 # finds.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 0
+# The stage after detailed routing repairs hold under 2 ps on extracted wires,
+# because sign-off's own extraction read up to 1.1 ps less hold on a scan path
+# than this flow's (trial with no margin at all).
+set eco_hold_margin 2
 set setup_margin 10
 set hold_area_limit_pct 8.0
 set test_modes {shift capture}

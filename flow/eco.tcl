@@ -26,14 +26,15 @@ proc unrouted_nets {} {
 }
 
 # Extract, then count and list what fails
-# A check fails below zero slack. The repair margins only set how far
-# repair aims, so a path between zero and the margin passes.
+# Setup fails below zero slack, and hold below the stage's own hold margin,
+# which allows for sign-off's extraction. The setup margin only sets how far
+# repair aims, so a path between zero and that margin passes.
 proc count_failures {label} {
-  global rc_rules violators_file
+  global rc_rules violators_file eco_hold_margin
   extract_parasitics -ext_model_file $rc_rules -for_timing
   set counts [dict create]
   foreach scene [lmap item [sta::scenes] {$item name}] {
-    foreach {kind delay} {setup max hold min} {
+    foreach {kind delay limit} [list setup max 0 hold min $eco_hold_margin] {
       with_output_to_variable text { report_checks -scene $scene -path_delay $delay -format slack_only -digits 1 }
       set values [regexp -all -inline {\-?\d+\.\d+} $text]
       if {[llength $values] == 0} {
@@ -41,12 +42,12 @@ proc count_failures {label} {
         exit 1
       }
       with_output_to_variable text {
-        report_checks -scene $scene -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end
+        report_checks -scene $scene -path_delay $delay -slack_max $limit -group_path_count 100000 -endpoint_path_count 1 -format end
       }
-      set fails [regexp -all {\(VIOLATED\)} $text]
+      set fails [regexp -all {\((?:MET|VIOLATED)\)} $text]
       dict set counts ${kind}_ps.$scene [tcl::mathfunc::min {*}$values]
       dict set counts ${kind}_fails.$scene $fails
-      puts "FLOW eco: $label $kind at $scene worst [tcl::mathfunc::min {*}$values] ps, $fails endpoints failing"
+      puts "FLOW eco: $label $kind at $scene worst [tcl::mathfunc::min {*}$values] ps, $fails endpoints under $limit ps"
     }
   }
   dict set counts slew_fails [sta::max_slew_violation_count]
@@ -199,7 +200,7 @@ for {set round 1} {$round <= $eco_rounds && $failing > 0} {incr round} {
   }
   if {[count_kind $counts hold_fails.*] > 0} {
     puts "FLOW eco: round $round repairs hold"
-    repair_hold
+    repair_hold $eco_hold_margin
   }
 
   # Legalize the new and changed cells only

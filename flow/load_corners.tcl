@@ -78,9 +78,12 @@ if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
 # Repair hold with the hold buffers
 # Other repairs would take the hold buffers as small buffers, so they are
 # free only here, and every hold buffer in the layout is a hold fix.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
   global hold_cells hold_margin hold_repair_options
+  if {$margin eq ""} {
+    set margin $hold_margin
+  }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 {*}$hold_repair_options
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20 {*}$hold_repair_options
   set_dont_use $hold_cells
 }
