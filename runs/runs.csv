@@ -31,3 +31,5 @@ eco-planted-1,2026-12-21,bsr_partition,eco,a40f4ef,60.9,0.0,10.3,,0,22425,3576.3
 cell-count-1,2026-12-21,bsr_partition,final,e58af54,,,,,,22426,3576.3,"cells by class on route-partition-3's database: logic 14130, registers 5142, clock tree 295, hold 2155, repair buffers 573, ties 131; synthesis trials on the QN inverters, none taken"
 cell-count-1,2026-12-21,bsr_top,final,e58af54,,,,,,47421,6839.6,"cells by class on route-top-4's database: logic 21627, registers 8132, clock tree 444, hold 6125, repair buffers 11069, ties 24; synthesized cells by unit"
 hold-paths-1,2026-12-21,bsr_top,final,3949d21,,,8.4,,,47421,6594.1,"hold-fix cells of route-partition-3 and route-top-4 by path class: 438 of 2,155 and 1,504 of 6,125 needed with their chain; global-route estimate up to 14 ps more hopeful than extraction at SRAM inputs; a top clock 30 ps later saves no cell and costs at most 32"
+hold-repair-1,2026-12-21,bsr_partition,route_detail,46b59e6,30.1,0.0,0.2,0,0,20727,3445.7,"hold repaired once on global routes at 0 ps for missing ends only, hold buffers for hold alone, no crosstalk buffering: hold cells 2155 -> 221 (0.54%); utilization 52.4%; sign-off slack then failed hold at FF by 0.9 fs, mended by the post-route stage at 2 ps (+1.1 ps)"
+hold-repair-1,2026-12-21,bsr_top,final,46b59e6,,0.0,,27,0,33906,5476.8,"same settings on the trial partition: 47421 -> 33906 cells, hold-fix cells 6125 -> 885 (1.40%), 822 needed; post-route stage mended 41 hold misses at FF; flat timing passes, setup +30.0 ps SS, hold +0.2 ps FF; partition timed with its slow view at FF"
