@@ -232,6 +232,19 @@ registers are reached 366 to 384 ps after the corner pin and the top's own
 330 to 345 ps after it, 54 ps of skew over both levels, and the port
 registers after 203 to 209 ps (run flat-timing-1).
 
+The top's tree balances its registers as one group against each partition
+pin plus the insertion that the partition's timing view states, 164.1 ps at
+SS for ``core_clk``. Flat timing finds the partitions' registers about 200 ps
+behind their pins, so the top's registers clock about 30 ps ahead of the
+partitions'. The boundary registers stay in that group rather than on the
+trunk beside each partition pin, because the boundary paths gain nothing
+from the move. Into the partitions, hold keeps at least +53 ps at FF and
++125 ps at SS with no hold cell needed. Out of the partitions, the views
+give +13.0 ps of hold at FF and flat timing +41.9 ps. Clocking the top's
+registers 30 ps later at SS (19 ps at FF) frees no hold cell and, by the
+partition's fast view, needs about 32 more (runs hold-paths-1 and
+flat-timing-2).
+
 Clock gates (``ICGx1``, test enable from ``scan_en``) sit behind a wrapper and
 gate the MAC array, the ingress datapath and the top's datapath stages while
 they are idle.
