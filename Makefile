@@ -19,8 +19,10 @@ export PARTITION_VIEWS ?= views_routed
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
-# Pictures come from the open tool, which reads the DEF
+# Pictures come from the open tool, which reads the DEF, and so do the
+# post-route stage's parasitics, which sign-off extracts with it too
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+export EXTRACT_EXE ?= openroad
 
 .PHONY: all $(STAGES) report picture abstract check ci-flow clean-layout \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,synth $(STAGES) report picture abstract check))
@@ -182,7 +184,7 @@ $(BUILD)/%/route_global.odb: $(BUILD)/%/cts.odb flow/route_global.tcl $(ROUTE_CO
 $(BUILD)/%/route_detail.odb: $(BUILD)/%/route_global.odb flow/route_detail.tcl $(ROUTE_COMMON)
 	$(call run_stage,$*,route_detail)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/route_detail.odb flow/eco.tcl $(ROUTE_COMMON)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route_detail.odb flow/eco.tcl flow/extract.tcl $(ROUTE_COMMON)
 	$(call run_stage,$*,eco)
 
 $(BUILD)/%/final/final.def: $(BUILD)/%/eco.odb flow/finish.tcl flow/merge_gds.py $(ROUTE_COMMON)

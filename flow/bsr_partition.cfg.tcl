@@ -10,8 +10,11 @@ set utilization_growth 0.09
 # span the 2:1 top die, whose height the partition sets.
 set core_aspect 1.10
 set core_margin 1.08
-# The outline is frozen with the RTL at the size that the rule above gave
-set core_size {87.372 96.120}
+# The outline was frozen with the RTL at the size that the rule above gave,
+# 87.372 x 96.120 um. Once hold repair stopped over-repairing, the routed
+# partition came to 52.5% there, so the core is narrowed to 54% of it. The
+# height, which sets the top die, stays.
+set core_size {84.834 96.120}
 
 # The placed layout already holds the taps and the placement buffers, so
 # only the clock tree, repair and hold fixing are still to come.
@@ -99,10 +102,10 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t
 # finds.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 0
-# The stage after detailed routing repairs hold under 2 ps on extracted wires,
-# because sign-off's own extraction read up to 1.1 ps less hold on a scan path
-# than this flow's (trial with no margin at all).
-set eco_hold_margin 2
+# The stage after detailed routing times the wires as sign-off extracts them,
+# and repairs hold under half a picosecond, which covers the rounding of the
+# parasitics file.
+set eco_hold_margin 0.5
 set setup_margin 10
 set hold_area_limit_pct 8.0
 set test_modes {shift capture}

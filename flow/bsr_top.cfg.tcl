@@ -8,7 +8,8 @@
 # south pins above the power and queue RAMs, and 7 um of it overflowed.
 set block_master bsr_partition
 set block_count 4
-set block_channel 8.0
+# The narrowed partitions leave 11 um channels between them in the same die
+set block_channel 11.0
 set block_north_gap 5.0
 set south_channel 11.5
 set south_macro_height 84.0
@@ -119,10 +120,10 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t
 # Hold repair aims at the constraints' own uncertainty, as in the partition.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 0
-# The stage after detailed routing repairs hold under 2 ps on extracted wires,
-# because sign-off's own extraction read up to 1.1 ps less hold on a scan path
-# than this flow's (trial with no margin at all).
-set eco_hold_margin 2
+# The stage after detailed routing times the wires as sign-off extracts them,
+# and repairs hold under half a picosecond, which covers the rounding of the
+# parasitics file.
+set eco_hold_margin 0.5
 set setup_margin 10
 set hold_area_limit_pct 10.0
 set test_modes {shift capture}

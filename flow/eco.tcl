@@ -6,9 +6,9 @@ set load_typical 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 file mkdir $flow_build/reports
+set extract_script [file dirname [info script]]/extract.tcl
 # Repair rounds, which a test of the stage's failure sets to 0
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-set rc_rules $platform_dir/rcx_patterns.rules
 set violators_file $flow_build/reports/eco_violators.rpt
 close [open $violators_file w]
 
@@ -25,13 +25,36 @@ proc unrouted_nets {} {
   return $nets
 }
 
+# Extract the wires with the open tool that sign-off runs
+# The router's own extraction put up to 1.1 fF more on nets into the
+# partitions, and so read hold 4.5 ps better than sign-off did.
+proc extract_wires {label} {
+  global flow_build
+  set def_file $flow_build/eco_$label.def
+  set spef_file $flow_build/eco_$label.spef
+  set log_file $flow_build/logs/eco_extract_$label.log
+  write_def $def_file
+  file delete -force $spef_file
+  set ::env(EXTRACT_DEF) $def_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  set failed [catch {exec $::env(EXTRACT_EXE) -no_init -exit $::extract_script >& $log_file}]
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  if {$failed || ![file exists $spef_file] || ![string match "*FLOW extract: wrote*" $text]} {
+    puts "FLOW-ERROR eco: extraction for $label failed, see $log_file"
+    exit 1
+  }
+  read_spef $spef_file
+}
+
 # Extract, then count and list what fails
-# Setup fails below zero slack, and hold below the stage's own hold margin,
-# which allows for sign-off's extraction. The setup margin only sets how far
-# repair aims, so a path between zero and that margin passes.
+# Setup fails below zero slack, and hold below the stage's own hold margin.
+# The setup margin only sets how far repair aims, so a path between zero and
+# that margin passes.
 proc count_failures {label} {
-  global rc_rules violators_file eco_hold_margin
-  extract_parasitics -ext_model_file $rc_rules -for_timing
+  global violators_file eco_hold_margin
+  extract_wires $label
   set counts [dict create]
   foreach scene [lmap item [sta::scenes] {$item name}] {
     foreach {kind delay limit} [list setup max 0 hold min $eco_hold_margin] {
