@@ -129,27 +129,51 @@ clean-layout:
 CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+CI_PARTITION_CHECKS := lock,design
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 3
 
-.PHONY: ci ci-bench ci-equiv ci-early
+.PHONY: ci ci-bench ci-bench-partition ci-bench-top ci-equiv ci-early ci-early-partition ci-early-top
 
-ci: ci-bench ci-flow ci-equiv ci-early
-	@echo "ci: every step passed"
+# Run the steps side by side. Each stage writes files of its own, and every
+# sign-off run has its own output folder. The steps are listed longest chain
+# first, so that make starts the partition's views before the shorter checks.
+CI_STEPS := ci-bench ci-early-top ci-flow ci-equiv ci-early-partition
+
+ci:
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEPS) || { echo "ci: FAILED after $$((SECONDS - start)) s"; exit 1; }; \
+	echo "ci: every step passed in $$((SECONDS - start)) s"
+
+# Run the sign-off command with its lines named by step, since steps interleave
+# $(1): step, $(2): configuration and options
+define ci_signoff
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(2) --out $(CI_OUT)/$(1) 2>&1 | sed -u 's/^/$(1): /'
+endef
 
 # Sign-off's own checks of the sources and the testbench
-ci-bench:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml --only lock,design --out $(CI_OUT)/partition-design
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/top-bench
+ci-bench: ci-bench-partition ci-bench-top
+
+ci-bench-partition:
+	$(call ci_signoff,partition-design,signoff/bsr_partition.toml --only $(CI_PARTITION_CHECKS))
+
+ci-bench-top:
+	$(call ci_signoff,top-bench,signoff/bsr_top.toml --only $(CI_BENCH_CHECKS))
 
 # The netlist after global placement against the RTL
 ci-equiv: ci-flow bsr_partition-equiv-layout
 
 # Constraints of both levels, the partition on its placed layout and the top
-# on its netlist, synthesized against the routed partition's timing view
-ci-early: ci-flow bsr_partition-views-routed
-	$(MAKE) --no-print-directory $(BUILD)/bsr_top/synth/synth.v
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def --out $(CI_OUT)/partition-early
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml --early $(BUILD)/bsr_top/synth/synth.v --out $(CI_OUT)/top-early
+# on its netlist. The top is synthesized against the placed partition's
+# views, which are ready long before the routed ones.
+ci-early: ci-early-partition ci-early-top
+
+ci-early-partition: ci-flow
+	$(call ci_signoff,partition-early,signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def)
+
+ci-early-top: bsr_partition-abstract
+	$(MAKE) --no-print-directory PARTITION_VIEWS=views $(BUILD)/bsr_top/synth/synth.v
+	$(call ci_signoff,top-early,signoff/bsr_top.toml -D partition_views=views --early $(BUILD)/bsr_top/synth/synth.v)
 
 # Small copies of the placed layouts for the documents
 CONVERT ?= /usr/bin/convert

@@ -3,6 +3,10 @@ include = "signoff/bsr_top.limits.toml"
 design = "designs/bsr_top.json"
 patience = 4
 
+# Partition views, the routed ones unless CI's early check asks for the placed ones
+[vars]
+partition_views = "views_routed"
+
 [files]
 synth = "build/bsr_top/synth/synth.v"
 def = "build/bsr_top/final/final.def"
@@ -30,9 +34,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "bsr_partition"
-lef = "build/bsr_partition/views_routed/bsr_partition.lef"
+lef = "build/bsr_partition/$partition_views/bsr_partition.lef"
 gds = "build/bsr_partition/final/final.gds"
-lib = { slow = "build/bsr_partition/views_routed/bsr_partition_slow.lib", typical = "build/bsr_partition/views_routed/bsr_partition_typical.lib", fast = "build/bsr_partition/views_routed/bsr_partition_fast.lib" }
+lib = { slow = "build/bsr_partition/$partition_views/bsr_partition_slow.lib", typical = "build/bsr_partition/$partition_views/bsr_partition_typical.lib", fast = "build/bsr_partition/$partition_views/bsr_partition_fast.lib" }
 report = "build/signoff/bsr_partition/report.json"
 
 [[mode]]
