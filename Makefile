@@ -122,7 +122,7 @@ bsr_partition-abstract: $(BUILD)/bsr_partition/views/bsr_partition.lef \
 ci-flow: $(BUILD)/bsr_partition/reports/check_place_global.txt
 
 clean-layout:
-	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch cts route_global route_detail,$(BUILD)/$(level)/$(stage).odb))
+	rm -f $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) scan_swap scan_stitch cts route_global route_detail eco,$(BUILD)/$(level)/$(stage).odb))
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/final)
 
 # Continuous integration: the README's test command
@@ -206,7 +206,10 @@ $(BUILD)/%/route_global.odb: $(BUILD)/%/cts.odb flow/route_global.tcl $(ROUTE_CO
 $(BUILD)/%/route_detail.odb: $(BUILD)/%/route_global.odb flow/route_detail.tcl $(ROUTE_COMMON)
 	$(call run_stage,$*,route_detail)
 
-$(BUILD)/%/final/final.def: $(BUILD)/%/route_detail.odb flow/finish.tcl flow/merge_gds.py $(ROUTE_COMMON)
+$(BUILD)/%/eco.odb: $(BUILD)/%/route_detail.odb flow/eco.tcl $(ROUTE_COMMON)
+	$(call run_stage,$*,eco)
+
+$(BUILD)/%/final/final.def: $(BUILD)/%/eco.odb flow/finish.tcl flow/merge_gds.py $(ROUTE_COMMON)
 	$(call run_stage,$*,finish)
 
 $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def ;
@@ -216,11 +219,29 @@ $(BUILD)/%/final/final.png: $(BUILD)/%/final/final.def flow/picture_final.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PICTURE) flow/picture_final.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
 	@grep -E '^FLOW' $(BUILD)/$*/logs/picture_final.log
 
-.PHONY: bsr_partition-cts bsr_partition-route_global bsr_partition-route_detail bsr_partition-final
+.PHONY: bsr_partition-cts bsr_partition-route_global bsr_partition-route_detail bsr_partition-eco bsr_partition-final
 bsr_partition-cts: $(BUILD)/bsr_partition/cts.odb
 bsr_partition-route_global: $(BUILD)/bsr_partition/route_global.odb
 bsr_partition-route_detail: $(BUILD)/bsr_partition/route_detail.odb
+bsr_partition-eco: $(BUILD)/bsr_partition/eco.odb
 bsr_partition-final: $(BUILD)/bsr_partition/final/final.gds $(BUILD)/bsr_partition/final/final.png
+
+# Repair after routing, on short scan paths planted in a copy of the routed
+# partition. The copy must fail hold before the repair and pass after it.
+ECO_PLANTED := $(BUILD)/eco-planted
+PLANT_COUNT ?= 4
+
+.PHONY: eco-planted
+eco-planted: $(BUILD)/bsr_partition/route_detail.odb tests/cases/eco/plant_hold.tcl scripts/check_eco.py
+	rm -rf $(ECO_PLANTED)/bsr_partition
+	mkdir -p $(ECO_PLANTED)/bsr_partition/logs
+	cp $(BUILD)/bsr_partition/route_detail.odb $(ECO_PLANTED)/bsr_partition/
+	LEVEL=bsr_partition BUILD_DIR=$(ECO_PLANTED)/bsr_partition PLANT_COUNT=$(PLANT_COUNT) $(PNR) tests/cases/eco/plant_hold.tcl \
+	  > $(ECO_PLANTED)/bsr_partition/logs/plant_hold.log 2>&1; \
+	status=$$?; grep -E '^(FLOW|\[ERROR|Error)' $(ECO_PLANTED)/bsr_partition/logs/plant_hold.log; exit $$status
+	$(MAKE) --no-print-directory BUILD=$(ECO_PLANTED) -o $(ECO_PLANTED)/bsr_partition/route_detail.odb \
+	  $(ECO_PLANTED)/bsr_partition/eco.odb
+	python3 scripts/check_eco.py $(ECO_PLANTED)/bsr_partition/reports/eco.metrics
 
 # Partition views from the routed layout, one corner a session
 ROUTED_VIEWS := $(BUILD)/bsr_partition/views_routed
@@ -242,14 +263,17 @@ $(ROUTED_VIEWS)/bsr_partition_fast.lib: $(ROUTED_VIEWS)/bsr_partition.lef
 bsr_partition-views-routed: $(ROUTED_VIEWS)/bsr_partition.lef \
   $(ROUTED_VIEWS)/bsr_partition_typical.lib $(ROUTED_VIEWS)/bsr_partition_fast.lib
 
-# The top reads the routed partition's views
+# The top reads the routed partition's views, from the clock tree on at each corner
 $(BUILD)/bsr_top/floorplan.odb: $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition.lef
+$(BUILD)/bsr_top/cts.odb: $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition_typical.lib \
+  $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition_fast.lib
 
 # Clock tree, routing and final views of the top
-.PHONY: bsr_top-cts bsr_top-route_global bsr_top-route_detail bsr_top-final
+.PHONY: bsr_top-cts bsr_top-route_global bsr_top-route_detail bsr_top-eco bsr_top-final
 bsr_top-cts: $(BUILD)/bsr_top/cts.odb
 bsr_top-route_global: $(BUILD)/bsr_top/route_global.odb
 bsr_top-route_detail: $(BUILD)/bsr_top/route_detail.odb
+bsr_top-eco: $(BUILD)/bsr_top/eco.odb
 bsr_top-final: $(BUILD)/bsr_top/final/final.gds $(BUILD)/bsr_top/final/final.png
 
 # The top's GDS takes in the partition's own

@@ -6,12 +6,19 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${flow
 # Libraries by corner
 # Repair sees setup at SS and hold at FF in one session. The SRAMs have one
 # view, which serves both corners under the constraints' own derates.
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
+# A stage that sets load_typical before sourcing this file gets TT as well.
+# A hardened partition's view is written for each corner, and each corner
+# reads its own.
+set load_codes [expr {[info exists load_typical] ? {slow SS typical TT fast FF} : {slow SS fast FF}}]
+proc libraries_at {load_corner code} {
+  global slow_libs macro_libs
+  return [concat [string map [list _SS_ _${code}_] $slow_libs] [string map [list _slow.lib _$load_corner.lib] $macro_libs]]
 }
-foreach lib [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs] {
-  read_liberty -corner fast $lib
+define_corners {*}[dict keys $load_codes]
+dict for {load_corner code} $load_codes {
+  foreach lib [libraries_at $load_corner $code] {
+    read_liberty -corner $load_corner $lib
+  }
 }
 read_db $flow_build/$stage_input.odb
 
@@ -35,13 +42,14 @@ proc read_constraints {mode sdc_file} {
 }
 
 proc read_modes {} {
-  global sdc_file test_modes flow_level slow_libs macro_libs
+  global sdc_file test_modes flow_level load_codes
   read_constraints func $sdc_file
   foreach mode $test_modes {
     set_mode $mode
     if {[lsearch [lmap scene [sta::scenes] {$scene name}] ${mode}_slow] < 0} {
-      define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
-      define_scene ${mode}_fast -mode $mode -liberty [concat [string map {_SS_ _FF_} $slow_libs] $macro_libs]
+      dict for {load_corner code} $load_codes {
+        define_scene ${mode}_$load_corner -mode $mode -liberty [libraries_at $load_corner $code]
+      }
     }
     read_constraints $mode constraints/${flow_level}_$mode.sdc
   }
@@ -62,6 +70,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Apply the tool's own settings, where the build names them
+set hold_repair_options {}
 if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
   source $::env(FLOW_TOOL_HOOKS)
 }
@@ -70,8 +79,8 @@ if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
 # Other repairs would take the hold buffers as small buffers, so they are
 # free only here, and every hold buffer in the layout is a hold fix.
 proc repair_hold {} {
-  global hold_cells hold_margin
+  global hold_cells hold_margin hold_repair_options
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 {*}$hold_repair_options
   set_dont_use $hold_cells
 }
