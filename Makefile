@@ -165,15 +165,20 @@ ci-equiv: ci-flow bsr_partition-equiv-layout
 
 # Constraints of both levels, the partition on its placed layout and the top
 # on its netlist. The top is synthesized against the placed partition's
-# views, which are ready long before the routed ones.
+# views, which are ready long before the routed ones. That netlist goes to a
+# build folder of its own, so that the top's layout never starts from it.
 ci-early: ci-early-partition ci-early-top
 
 ci-early-partition: ci-flow
 	$(call ci_signoff,partition-early,signoff/bsr_partition.toml --early $(BUILD)/bsr_partition/place_global.def)
 
+CI_TOP_BUILD := $(CI_OUT)/placed-views
+
 ci-early-top: bsr_partition-abstract
-	$(MAKE) --no-print-directory PARTITION_VIEWS=views $(BUILD)/bsr_top/synth/synth.v
-	$(call ci_signoff,top-early,signoff/bsr_top.toml -D partition_views=views --early $(BUILD)/bsr_top/synth/synth.v)
+	@test -f $(BUILD)/bsr_partition/views/bsr_partition_slow.lib || { echo "ci: no slow view of the placed partition"; exit 1; }
+	$(MAKE) --no-print-directory BUILD=$(CI_TOP_BUILD) PARTITION_SLOW_VIEW=$(BUILD)/bsr_partition/views/bsr_partition_slow.lib \
+	  $(CI_TOP_BUILD)/bsr_top/synth/synth.v
+	$(call ci_signoff,top-early,signoff/bsr_top.toml -D partition_views=views --early $(CI_TOP_BUILD)/bsr_top/synth/synth.v)
 
 # Small copies of the placed layouts for the documents
 CONVERT ?= /usr/bin/convert
