@@ -74,10 +74,14 @@ scan netlist to the routed partition (route-partition-1):
 
 The core is 1.10 times taller than wide (``core_aspect``), rounded up to
 whole sites and rows, with 1.08 um between core and die on every side. The
-outline is frozen with the RTL: ``core_size`` in the settings holds the core
-below, which the rule gave for the frozen netlist.
+outline was frozen with the RTL at the core that the rule gave for the frozen
+netlist, 87.372 x 96.120 um. That growth of 9% held hold buffers that repair
+no longer adds, once hold is repaired only where it misses (hold-repair-1),
+and the routed partition then came to 52.5% in that core. The core is
+therefore narrowed to 54% of the routed cells, and its height, which sets the
+top die, stays. ``core_size`` in the settings holds it.
 
-.. list-table:: Frozen outline (runs route-partition-2 and route-partition-3)
+.. list-table:: Outline
    :header-rows: 1
 
    * - Item
@@ -86,18 +90,18 @@ below, which the rule gave for the frozen netlist.
      - 3,310.9 um2 (5,130 flops)
    * - Macro area
      - 922.9 um2
-   * - Core needed
-     - 8,392 um2
+   * - Cells and macros, routed in the frozen core
+     - 4,405.3 um2 (trial e4 of hold-repair-1, 52.5%)
    * - Core
-     - 87.372 x 96.120 um (8,398 um2)
+     - 84.834 x 96.120 um (8,154 um2)
    * - Die
-     - 89.532 x 98.280 um
+     - 86.994 x 98.280 um
    * - Routed utilization, without fill
-     - 53.6% (route-partition-3)
+     - 54.1% (trial e5)
 
 A square partition of the same area makes the row of four too wide for the
 2:1 top, whose height the partition sets, and an aspect of 1.12 made the row
-too narrow, with 12.3 um at its ends.
+too narrow, with 12.3 um at its ends, at the channels of 8 um then used.
 
 Macros
 ~~~~~~
@@ -240,7 +244,7 @@ Outline
 ~~~~~~~
 
 The die is a 2:1 rectangle. The four partitions hang in a row 5 um below the
-north die edge with 8 um channels between them, and the 84 um queue and
+north die edge with 11 um channels between them, and the 84 um queue and
 power RAMs stand on the south core edge. The die height is therefore
 
    height = 5 + partition height + 11.5 + 84 + 2.16
@@ -253,19 +257,21 @@ change. A 7 um channel above the tall RAMs overflowed in global routing
 (route-top-1), because every horizontal wire to the partitions' south pins
 above those RAMs runs in it.
 
-.. list-table:: Outline from the frozen partition (run route-top-3)
+.. list-table:: Outline from the narrowed partition (trial e5)
    :header-rows: 1
 
    * - Item
      - Value
    * - Partition
-     - 89.532 x 98.280 um
+     - 86.994 x 98.280 um
    * - Die
      - 402.300 x 201.150 um
    * - Core
      - 397.980 x 196.830 um
+   * - Channels between the partitions
+     - 11.00 um
    * - Gap at the ends of the row
-     - 10.09 um
+     - 10.66 um
    * - Gap above the queue and power RAMs
      - 11.71 um
 

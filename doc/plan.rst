@@ -262,10 +262,14 @@ clock is ``core_clk`` at 10 ns and the reset synchronizers are bypassed.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8728dcc, the last change under ``rtl/``, with the
-outline below, which the 54% utilization rule gave for the measured
-partition (route-partition-2). From here an RTL change needs a reason from a
-report, a review or a failing test, and a run record.
+The RTL is frozen at commit 8728dcc, the last change under ``rtl/``. From
+here an RTL change needs a reason from a report, a review or a failing test,
+and a run record. The outline frozen with it (partition core 87.372 x
+96.120 um) came from a growth that held hold buffers that repair no longer
+adds, so the partition's core was narrowed to the outline below to keep the
+routed partition at 54% utilization. The top die is unchanged, and the
+partitions stand 11 um apart in it. Both dies lie within the specification's
+goals of 8,800 um2 and 80,923 um2.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +278,8 @@ report, a review or a failing test, and a run record.
      - Core
      - Die
    * - ``bsr_partition``
-     - 87.372 x 96.120 um
-     - 89.532 x 98.280 um
+     - 84.834 x 96.120 um
+     - 86.994 x 98.280 um
    * - ``bsr_top``
      - 397.980 x 196.830 um
      - 402.300 x 201.150 um
