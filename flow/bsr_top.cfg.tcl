@@ -94,6 +94,8 @@ set scan_chains {
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+# Largest fanout that placement's repair leaves on a net
+set max_fanout 32
 set sync_first_stage {*.stage1*}
 set test_clock core_clk
 set scan_band 5.0
