@@ -291,6 +291,9 @@ $(BUILD)/bsr_top/final/final.def: $(BUILD)/bsr_partition/final/final.gds
 # report, so the partition goes first. The own checks then cover what the
 # sign-off command does not measure. Every step runs, and any failure fails
 # the target at the end.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the recorded figures
+SIGNOFF_ARGS ?=
 OWN_CHECKS ?= check-final hold-fix-area flat-timing clock-latency scan-flush scan-flush-top \
   reset-check reset-check-netlist
 # Reports for the run's record, which fail only on an input they can't read
@@ -301,8 +304,8 @@ signoff-layout: bsr_partition-final bsr_partition-views-routed bsr_top-final
 
 signoff: signoff-layout
 	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_partition.toml || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bsr_top.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_partition.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_top.toml || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_REPORTS); do \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    echo "signoff: own check $$check passed"; \

@@ -17,16 +17,16 @@ From a clean checkout, run::
    make signoff
 
 This builds both levels to GDS (synthesis, floorplan, scan, placement, clock
-tree, routing, fill and the partition's routed views), runs the sign-off
-command on the partition and then on the top, whose level check reads the
-partition's report, and then runs every own check below. Every step runs
-even when one before it fails, and the target fails at the end if any did.
-On 15 shared cores the layout takes about 35 minutes, the partition's
-sign-off about 40 and the top's about an hour.
+tree, routing, the post-route repair, fill and the partition's routed
+views), runs the sign-off command on the partition and then on the top,
+whose level check reads the partition's report, and then runs every own
+check below and the reports that the run record quotes (``hold-paths``,
+``cell-classes``, ``cells-by-unit``, ``clock-pins`` and ``worst-paths``).
+Every step runs even when one before it fails, and the target fails at the
+end if any did.
 
-The results below come from its parts run one by one on the same build
-(the layout targets, the two sign-off runs and each own check). The target
-itself has not yet been run from a clean checkout in one go.
+The results below come from one run of the target on a clean clone with an
+empty build folder (signoff-clean-1).
 
 A single level or check can be run alone, for example
 ``signoff run signoff/bsr_top.toml --only slack --out build/signoff-slack``.
@@ -72,7 +72,8 @@ the parasitics, two scan inputs swapped, a reset pin tied off, and an
 unreadable line in the estimated hold slacks.
 
 The hold-fix area counts every instance named ``hold<N>`` and every ``HB``
-cell, because repair also sizes port and rebuffer cells to ``HB``. A cell is
+cell. The layout takes the hold buffers for hold repair alone, so both name
+the same cells but for the few port buffers that hold repair sized. A cell is
 needed in a mode and corner when the worst hold slack through it is below
 its own delay there, or below the summed delay of the hold cells on that
 path. Both figures overcount, because the driver takes up part of the delay
@@ -137,6 +138,8 @@ What the checks leave out
   together in the reset checks.
 * The per-mode hold-fix figures are estimates, and only the total is held to
   the limit.
-* The top's FF scenes in the layout flow time the partitions on their slow
-  view. ``HOLD_PATHS_VIEW=fast`` times them on their fast view in the
-  hold-path report.
+* The layout's own extraction reads nets into the partitions up to 1.1 fF
+  heavier than sign-off's (hold-repair-1). Only the post-route stage times
+  the wires as sign-off extracts them, so the figures that the other stages,
+  the hold-fix area and the hold-path report print can differ from
+  sign-off's by a few picoseconds.
