@@ -17,9 +17,11 @@ set core_margin 1.08
 set core_size {84.834 96.120}
 
 # The placed layout already holds the taps and the placement buffers, so
-# only the clock tree, repair and hold fixing are still to come.
-set placed_growth_min 0.04
-set placed_growth_max 0.12
+# only the clock tree, repair and hold fixing are still to come. With hold
+# repaired only where it misses, the partition grew 3.2% from placement to
+# routing (52.6% to 54.3%), against 4 to 12% before.
+set placed_growth_min 0.01
+set placed_growth_max 0.06
 
 # Views
 set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeram7_128x64.lef]
