@@ -133,3 +133,20 @@ hold-paths-broken: $(HOLD_PATHS_DIR)/bsr_partition_estimate.tsv
 	@grep -q '^CHECK FAIL estimate_parse: 1 lines' $(HOLD_PATHS_BROKEN_DIR)/bsr_partition.log
 	@grep -q '^CHECK FAIL estimate_match: 1 of' $(HOLD_PATHS_BROKEN_DIR)/bsr_partition.log
 	@echo "hold-paths-broken: the unreadable estimate failed the run, as it must"
+
+# A routed partition with one scan enable pin behind a single inverter must
+# fail the scan enable item of the layout check
+$(BROKEN_DIR)/inverted_enable/bsr_partition/final/final.odb: $(BUILD)/bsr_partition/final/final.odb tests/cases/scan/invert_enable.tcl
+	@mkdir -p $(@D)
+	LAYOUT_INPUT=$< LAYOUT_OUTPUT=$@ $(PNR) tests/cases/scan/invert_enable.tcl > $(BROKEN_DIR)/invert_enable.log 2>&1
+	@grep -E '^CASE' $(BROKEN_DIR)/invert_enable.log
+
+.PHONY: scan-enable-broken
+scan-enable-broken: export STAGE = final
+scan-enable-broken: $(BROKEN_DIR)/inverted_enable/bsr_partition/final/final.odb
+	@cp $(BUILD)/bsr_partition/scan_chains.txt $(BROKEN_DIR)/inverted_enable/bsr_partition/
+	@! LEVEL=bsr_partition BUILD_DIR=$(BROKEN_DIR)/inverted_enable/bsr_partition $(PNR) scripts/check_layout.tcl \
+	  > $(BROKEN_DIR)/check_inverted_enable.log 2>&1
+	@grep -E '^CHECK (FAIL|PASS) scan_enable' $(BROKEN_DIR)/check_inverted_enable.log
+	@grep -q '^CHECK FAIL scan_enable:.* 1 driven through an odd count of inverters' $(BROKEN_DIR)/check_inverted_enable.log
+	@echo "scan-enable-broken: the check failed on the inverted enable, as it must"

@@ -154,23 +154,33 @@ if {$tie_net ne "NULL"} {
   set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
   result scan_chains [expr {$unchained == 0}] "[dict size $visited] flops in [llength $scan_chains] chains, $unchained outside every chain"
 
-  # Scan enable reaches every SE pin
+  # Scan enable reaches every SE pin unchanged
+  # Repair builds the enable tree from buffers, hold buffers (HB) and pairs
+  # of inverters, so an even count of inverters passes the enable unchanged.
   set enable_net [[$block findBTerm $scan_enable_port] getNet]
   set off_enable 0
+  set inverted 0
   foreach name $scan_flops {
     set net [[[$block findInst $name] findITerm SE] getNet]
+    set inversions 0
     while {$net ne "NULL" && $net ne $enable_net} {
       set driver [scan_driver $net]
-      # Repair may leave a hold buffer (HB) on the enable tree, which passes it unchanged
-      if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+      if {![regexp {^(BUF|HB|INV)} $master]} {
         set net "NULL"
         break
+      }
+      if {[string match INV* $master]} {
+        incr inversions
       }
       set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$net eq "NULL"} {
       incr off_enable
+    } elseif {$inversions % 2} {
+      incr inverted
     }
   }
-  result scan_enable [expr {$off_enable == 0}] "$off_enable SE pins not driven from $scan_enable_port"
+  result scan_enable [expr {$off_enable == 0 && $inverted == 0}] \
+    "$off_enable SE pins not driven from $scan_enable_port, $inverted driven through an odd count of inverters"
 }
