@@ -122,10 +122,11 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t
 # Hold repair aims at the constraints' own uncertainty, as in the partition.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 0
-# The stage after detailed routing times the wires as sign-off extracts them,
-# and repairs hold under half a picosecond, which covers the rounding of the
-# parasitics file.
-set eco_hold_margin 0.5
+# The stage after detailed routing times the wires as sign-off extracts them.
+# It repairs hold under 1.5 ps here, because flat timing read an SRAM input
+# of the top 0.7 ps worse than the top's own run did, where the partitions'
+# clock pins load the top's tree a little more than their views state.
+set eco_hold_margin 1.5
 set setup_margin 10
 set hold_area_limit_pct 10.0
 set test_modes {shift capture}
