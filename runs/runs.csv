@@ -34,3 +34,4 @@ hold-paths-1,2026-12-21,bsr_top,final,3949d21,,,8.4,,,47421,6594.1,"hold-fix cel
 hold-repair-1,2026-12-21,bsr_partition,route_detail,46b59e6,30.1,0.0,0.2,0,0,20727,3445.7,"hold repaired once on global routes at 0 ps for missing ends only, hold buffers for hold alone, no crosstalk buffering: hold cells 2155 -> 221 (0.54%); utilization 52.4%; sign-off slack then failed hold at FF by 0.9 fs, mended by the post-route stage at 2 ps (+1.1 ps)"
 hold-repair-1,2026-12-21,bsr_top,final,46b59e6,,0.0,,27,0,33906,5476.8,"same settings on the trial partition: 47421 -> 33906 cells, hold-fix cells 6125 -> 885 (1.40%), 822 needed; post-route stage mended 41 hold misses at FF; flat timing passes, setup +30.0 ps SS, hold +0.2 ps FF; partition timed with its slow view at FF"
 eco-planted-2,2026-12-21,bsr_partition,eco,596b268,,0.0,,,0,20726,3478.9,"4 scan inputs stripped of 5 hold buffers in a copy of signoff-clean-1 routed partition: hold -3.7 ps at FF and 4 nets unrouted before; one round, 4 hold buffers, 8 nets routed, no other wire changed"
+signoff-clean-1,2026-12-21,both,signoff,2e92091,48.7,0.0,0.6,,0,116665,,"make signoff from a clean clone in 94 min: partition failed electrical (scan enable slew 369 ps against 320) and record; top failed levels and record; check-final failed on inverter pairs in the enable tree, flat-timing by 0.1 ps hold at FF; the rest passed; recorded"
