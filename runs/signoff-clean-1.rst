@@ -3,8 +3,8 @@ signoff-clean-1
 
 The first run of ``make signoff`` from a clean clone of commit 2e92091, with
 an empty build folder, 8 layout threads and 8 sign-off jobs. It took 94
-minutes: 17 for the layout of both levels, 26 for the partition's sign-off,
-about 46 for the top's and the rest for the own checks. It failed, and was
+minutes: 17 for the layout of both levels, 19 for the partition's sign-off,
+54 for the top's and the rest for the own checks. It failed, and was
 followed by signoff-clean-2.
 
 What failed
