@@ -288,12 +288,13 @@ goals of 8,800 um2 and 80,923 um2.
 Cell count
 ----------
 
-The specification counts about 108,000 placed cells. The last full pass holds
-137,125, that is 22,426 in each partition (route-partition-3) and 47,421 at
-the top (route-top-4), counting every placed standard cell but taps, end
-caps, fill and decap cells. The logic and registers that carry the function
-come to 106,847 of them, and the other 30,278 are hold cells, repair buffers,
-clock buffers and ties.
+The specification counts about 108,000 placed cells. The clean sign-off run
+(signoff-clean-2) holds 119,059, that is 21,081 in each partition and 34,735
+at the top, counting every placed standard cell but taps, end caps, fill and
+decap cells. The logic and registers that carry the function come to 107,541
+of them, and the other 11,518 are repair buffers, hold cells, clock buffers
+and ties. The last pass before the hold and repair fixes held 137,125
+(cell-count-1, on route-partition-3 and route-top-4).
 
 You can count a level's cells by class with ``make cell-classes``, which reads
 the routed database of each level in the build folder (``CELLS_STAGE`` names
@@ -323,85 +324,106 @@ and on a cell that fits no class, and ``make cell-classes-broken`` shows both.
    * - Taps and ties
      - Tap and end cap cells, tie cells
 
-Fill and decap cells and the macros are counted apart. The figures below come
-from run cell-count-1 on the routed databases of route-partition-3 and
-route-top-4.
+Fill and decap cells and the macros are counted apart.
 
-.. list-table:: Placed cells by class (cell-count-1)
+.. list-table:: Placed cells by class, before (cell-count-1) and after (signoff-clean-2)
    :header-rows: 1
 
    * - Class
-     - Partition
-     - Partition um2
-     - Top
-     - Top um2
-     - Four partitions and top
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
+     - Four partitions and top, before
+     - Four partitions and top, after
    * - Logic
      - 14,130
-     - 1,427.9
+     - 14,188
      - 21,627
-     - 2,163.7
+     - 22,089
      - 78,147
+     - 78,841
    * - Registers
      - 5,142
-     - 1,874.8
+     - 5,142
      - 8,132
-     - 2,964.5
+     - 8,132
+     - 28,700
      - 28,700
    * - Clock tree
      - 295
-     - 49.0
+     - 240
      - 444
-     - 73.7
+     - 325
      - 1,624
+     - 1,285
    * - Hold cells
      - 2,155
-     - 131.7
+     - 342
      - 6,125
-     - 387.1
+     - 555
      - 14,745
+     - 1,923
    * - Repair buffers
      - 573
-     - 51.9
+     - 1,038
      - 11,069
-     - 1,004.0
+     - 3,610
      - 13,361
+     - 7,762
    * - Ties
      - 131
-     - 5.7
+     - 131
      - 24
-     - 1.0
+     - 24
+     - 548
      - 548
    * - Total
      - 22,426
-     - 3,541.1
+     - 21,081
      - 47,421
-     - 6,594.1
+     - 34,735
      - 137,125
+     - 119,059
    * - Taps and end caps
      - 1,208
-     - 35.2
+     - 1,122
      - 8,421
-     - 245.6
+     - 8,421
      - 13,253
+     - 12,909
 
 Cells without a function
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Most cells beyond the function come from repair at the top and from hold
-repair on both levels (cell-count-1).
+Three causes took most of the cells beyond the function in cell-count-1, and
+the layout no longer has them (hold-repair-1):
 
-* The top holds 9,741 buffers named ``load_slew``. Of these, 7,427 count as
-  repair buffers and 2,314 are hold buffers, so they count as hold cells. Most of them buffer the nets into and over the partitions
-  against crosstalk, which no limit of the specification asks for, and the
-  layout no longer adds these.
-* Hold repair inserted 1,865 cells in each partition and 2,897 at the top.
-  Another 290 hold buffers in each partition and 3,228 at the top are port
-  buffers and repair buffers that were made as or sized down to hold buffers.
-  The layout now repairs hold once, after global routing, with no margin over
-  the constraints' uncertainty, and takes the hold buffers for hold repair
-  alone.
-* The clock tree takes 295 cells in each partition and 444 at the top.
+* The router's crosstalk buffering put about 9,400 buffers on the top's nets
+  into and over the partitions, 2,314 of them sized to hold buffers. No limit
+  of the specification asks for it, and it is turned off.
+* Hold was repaired twice, on placement estimates and on global routes, each
+  time 10 ps beyond the constraints' own hold uncertainty, and ends that met
+  hold were padded. Hold is now repaired once on global routes for the ends
+  that miss, and after detailed routing on sign-off's extraction. The hold
+  cells fell from 2,155 to 342 in each partition and from 6,125 to 555 at
+  the top.
+* Other repairs took the hold buffers as small buffers (3,228 at the top).
+  They are now free for hold repair alone.
+
+The remaining repair buffers are mostly setup repair's (``rebuffer``, 2,403
+at the top in hold-repair-1) and the port buffers. Placement's repair now
+holds nets to a fanout of 32, which added about 350 buffers to each
+partition and 1,000 at the top against signoff-clean-1, so that no scan
+enable net breaks the slew limit at sign-off.
+
+The inverters behind the flops' QN outputs stay. The library's scan flops
+have only QN, and synthesis already reads QN directly where the logic wants
+the complement. Of the 3,670 inverters behind a QN in the partition's
+netlist, 2,674 feed a register or an SRAM, which needs the true value. Of
+four synthesis settings tried on the partition, two added cells, one changed
+nothing, and inferred clock gates saved cells but left the equivalence proof
+undecided and would need a change to the scan flow (cell-count-1).
 
 Cells by unit
 ~~~~~~~~~~~~~
