@@ -73,9 +73,12 @@ proc count_failures {label} {
       puts "FLOW eco: $label $kind at $scene worst [tcl::mathfunc::min {*}$values] ps, $fails endpoints under $limit ps"
     }
   }
+  lift_cases
   dict set counts slew_fails [sta::max_slew_violation_count]
   dict set counts capacitance_fails [sta::max_capacitance_violation_count]
   dict set counts fanout_fails [sta::max_fanout_violation_count]
+  report_check_types -violators -format end -max_slew -max_capacitance -max_fanout -digits 1 >> $violators_file
+  restore_cases
   dict set counts unrouted_nets [llength [unrouted_nets]]
   foreach key {slew_fails capacitance_fails fanout_fails unrouted_nets} {
     puts "FLOW eco: $label [string map {_ " "} $key] [dict get $counts $key]"
@@ -85,8 +88,45 @@ proc count_failures {label} {
   set report [open $violators_file a]
   puts $report "== $label"
   close $report
-  report_check_types -violators -format end -max_delay -min_delay -max_slew -max_capacitance -max_fanout -digits 1 >> $violators_file
+  report_check_types -violators -format end -max_delay -min_delay -digits 1 >> $violators_file
   return $counts
+}
+
+# Free the inputs that a mode holds constant, and hold them again
+# This tool's timer gives a net under case analysis no real slew, where
+# sign-off's does: the top's test_mode net read 45 ps here and 351 ps at
+# sign-off. Slew, load and fanout are judged and repaired with these inputs
+# free, and timing with them held.
+proc lift_cases {} {
+  global case_values test_modes
+  set case_values {}
+  foreach mode [concat func $test_modes] {
+    set_mode $mode
+    foreach port [get_ports -filter "direction == input" *] {
+      set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        lappend case_values [list $mode $port $value]
+      }
+    }
+    foreach entry $case_values {
+      lassign $entry entry_mode port value
+      if {$entry_mode eq $mode} {
+        unset_case_analysis $port
+      }
+    }
+  }
+  set_mode func
+  puts "FLOW eco: [llength $case_values] inputs held constant in some mode are freed for slew, load and fanout"
+}
+
+proc restore_cases {} {
+  global case_values
+  foreach entry $case_values {
+    lassign $entry mode port value
+    set_mode $mode
+    set_case_analysis $value $port
+  }
+  set_mode func
 }
 
 proc count_kind {counts kind} {
@@ -215,7 +255,9 @@ for {set round 1} {$round <= $eco_rounds && $failing > 0} {incr round} {
   global_route -start_incremental
   if {[dict get $counts slew_fails] + [dict get $counts capacitance_fails] + [dict get $counts fanout_fails] > 0} {
     puts "FLOW eco: round $round repairs slew, capacitance and fanout"
+    lift_cases
     repair_design
+    restore_cases
   }
   if {[count_kind $counts setup_fails.*] > 0} {
     puts "FLOW eco: round $round repairs setup"
