@@ -90,7 +90,7 @@ Each copy of ``bsr_partition`` is a hardened macro inside the block, and its
 timing views give the delay from each clock pin to the partition's registers
 as a min and a max clock tree path. The top's clock tree keeps the partition
 pins on its trees and balances them against these paths. At SS the longest
-path on a rising edge is 164.1 ps from ``core_clk`` and 158.4 ps from
+path on a rising edge is 148.9 ps from ``core_clk`` and 159.4 ps from
 ``port_clk``.
 
 .. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps
@@ -104,47 +104,50 @@ path on a rising edge is 164.1 ps from ``core_clk`` and 158.4 ps from
      - Max fall
    * - ``core_clk``
      - SS
-     - 100.4
-     - 101.5
-     - 164.1
-     - 173.9
+     - 108.3
+     - 105.3
+     - 148.9
+     - 153.6
    * - ``core_clk``
      - TT
-     - 72.3
+     - 74.6
      - 72.1
-     - 118.7
-     - 122.2
+     - 107.1
+     - 108.4
    * - ``core_clk``
      - FF
-     - 55.8
-     - 55.7
-     - 92.9
-     - 94.0
+     - 54.7
+     - 53.8
+     - 84.0
+     - 84.3
    * - ``port_clk``
      - SS
-     - 133.5
-     - 133.6
-     - 158.4
-     - 172.9
+     - 134.3
+     - 134.2
+     - 159.4
+     - 177.2
    * - ``port_clk``
      - TT
-     - 95.1
-     - 94.1
-     - 113.0
-     - 119.8
+     - 96.1
+     - 95.0
+     - 115.0
+     - 122.6
    * - ``port_clk``
      - FF
-     - 73.2
-     - 72.3
-     - 87.4
-     - 91.2
+     - 74.0
+     - 73.1
+     - 89.6
+     - 93.5
 
 The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
-the routed views of run route-partition-3. It reads the views at an input
+the routed views of run signoff-clean-2. It reads the views at an input
 transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
-top gives the partitions' ``port_clk`` pins at SS (route-top-4), and writes
+top gives the partitions' ``port_clk`` pins at SS, and writes
 ``checks/clock_pins.rst`` in the build folder, so you can replace the table
-after a new build. Note that these paths are shorter than the partition's own
-flow figure for ``core_clk`` at SS, a mean register arrival of 205.1 ps with a
-buffer driving the pin (route-partition-3). The flat clock latency check
-measures the total over both levels.
+after a new build. Note that these paths are shorter than what the
+partition's registers see behind a driven pin: in the same run the latest
+``core_clk`` register is reached 200.6 ps after the pin at SS, with a buffer
+driving it, and flat timing finds the partitions' registers about 50 ps
+after the top's. The flat clock latency check measures the total over both
+levels: 383.2 ps for ``core_clk`` and 207.4 ps for the port clocks at SS,
+against the specification's 595 ps and 350 ps.
