@@ -233,17 +233,17 @@ registers are reached 366 to 384 ps after the corner pin and the top's own
 registers after 203 to 209 ps (run flat-timing-1).
 
 The top's tree balances its registers as one group against each partition
-pin plus the insertion that the partition's timing view states, 164.1 ps at
-SS for ``core_clk``. Flat timing finds the partitions' registers about 200 ps
-behind their pins, so the top's registers clock about 30 ps ahead of the
-partitions'. The boundary registers stay in that group rather than on the
-trunk beside each partition pin, because the boundary paths gain nothing
-from the move. Into the partitions, hold keeps at least +53 ps at FF and
-+125 ps at SS with no hold cell needed. Out of the partitions, the views
-give +13.0 ps of hold at FF and flat timing +41.9 ps. Clocking the top's
-registers 30 ps later at SS (19 ps at FF) frees no hold cell and, by the
-partition's fast view, needs about 32 more (runs hold-paths-1 and
-flat-timing-2).
+pin plus the insertion that the partition's timing view states, 148.9 ps at
+SS for ``core_clk``. Behind a driven pin the partition's latest register is
+reached after 200.6 ps, so the top's registers clock ahead of the
+partitions': at SS the top's arrive between 306.0 and 329.3 ps and the
+partitions' between 354.1 and 383.2 ps. The boundary registers stay in the
+top's group rather than on the trunk beside each partition pin, because the
+boundary paths gain nothing from the move. Into the partitions, hold keeps
++40.6 ps at FF and +109.0 ps at SS with no hold cell. Out of the
+partitions, hold keeps +5.9 ps at FF with 49 hold cells. Clocking the top's
+registers 30 ps later at SS (19 ps at FF) would free none of them and need
+85 more at FF (signoff-clean-2, hold path report).
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) sit behind a wrapper and
 gate the MAC array, the ingress datapath and the top's datapath stages while
