@@ -255,8 +255,10 @@ for {set round 1} {$round <= $eco_rounds && $failing > 0} {incr round} {
   global_route -start_incremental
   if {[dict get $counts slew_fails] + [dict get $counts capacitance_fails] + [dict get $counts fanout_fails] > 0} {
     puts "FLOW eco: round $round repairs slew, capacitance and fanout"
+    # Aim a tenth under each limit, since sign-off read 0.2 ps over the
+    # limit on a net that this timer had just under it
     lift_cases
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     restore_cases
   }
   if {[count_kind $counts setup_fails.*] > 0} {
