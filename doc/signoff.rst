@@ -6,8 +6,11 @@ hesdin-bsr is signed off by the sign-off command ``signoff``, run on
 ``func``, ``shift`` and ``capture`` modes at every corner. Only its verdict
 ``SIGNOFF PASS`` counts as signed off. The project's own checks cover the
 targets that the command does not measure. Items that fail stand in
-``signoff/pending``, one row each, with their figure and cause. Both levels
-pass (signoff-partition-4, signoff-top-4), so the list is empty.
+``signoff/pending``, one row each, with their figure and cause. The
+partition passes in the clean run of ``make signoff`` (signoff-clean-2). The
+top failed there on one net's slew, and passes on that run's layout once the
+post-route stage, as now committed, has repaired it (eco-slew-1), so the
+list is empty.
 
 Running it
 ----------
@@ -97,32 +100,35 @@ Results
      - Result
      - Run
    * - ``signoff`` on ``bsr_partition``
-     - SIGNOFF PASS, 27 checks; mutants 28 of 30 and 19 of 20
-     - signoff-partition-4
+     - SIGNOFF PASS, 28 checks; setup +39.9 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
+     - signoff-clean-2
    * - ``signoff`` on ``bsr_top``
-     - SIGNOFF PASS, 29 checks; setup +57.1 ps, hold +5.6 ps, IR drop 1.70%
-     - signoff-top-4
+     - SIGNOFF FAIL on electrical alone (7 pins of the ``test_mode`` net); setup +93.5 ps, hold +0.7 ps
+     - signoff-clean-2
+   * - ``signoff`` on ``bsr_top``, its post-route stage run again
+     - SIGNOFF PASS, 28 checks; setup +92.4 ps, hold +1.2 ps
+     - eco-slew-1
    * - ``check-final``
-     - pass: partition 53.57%, top 26 channels within 12 um, SLVT 4.7% and 5.3%
-     - route-partition-3, route-top-4
+     - pass: partition 54.27%, top 26 channels within 12 um, SLVT 2.1% and 3.0%, scan enable through buffers and inverter pairs
+     - signoff-clean-2 (check as committed), eco-slew-1
    * - ``hold-fix-area``
-     - pass: partition 3.72%, top 5.87%
-     - route-partition-3, route-top-4
+     - pass: partition 0.75% (342 cells), top 0.83% (555 cells)
+     - signoff-clean-2
    * - ``hold-paths``
-     - 438 of the partition's 2,155 hold-fix cells and 1,504 of the top's 6,125 are needed with their chain
-     - hold-paths-1
+     - 341 of the partition's 342 hold-fix cells and 508 of the top's 555 are needed with their chain
+     - signoff-clean-2
    * - ``flat-timing``
-     - pass in every mode and corner, setup +25.5 ps at SS, hold +5.1 ps at FF
-     - flat-timing-2
+     - pass in every mode and corner, setup +39.9 ps at SS, hold +0.6 ps at FF
+     - signoff-clean-2, eco-slew-1
    * - ``clock-latency``
-     - pass: core_clk 387.2 ps and 50.2 ps at SS, 10.4 ps in a partition; port clocks 208.8 ps and 9.2 ps
-     - flat-timing-2
+     - pass: core_clk 383.2 ps and 77.2 ps at SS, 12.9 ps in a partition; port clocks 207.4 ps and 7.1 ps
+     - signoff-clean-2, eco-slew-1
    * - ``scan-flush``, ``scan-flush-top``
      - pass on 4 and 20 chains
-     - scan-flush-2
+     - signoff-clean-2
    * - ``reset-check``, ``reset-check-netlist``
      - pass on the RTL and on four netlists
-     - scan-flush-2
+     - signoff-clean-2
 
 What the checks leave out
 -------------------------
