@@ -202,6 +202,13 @@ def def_points(tokens, start, count, where):
 
 def read_def_pin(tokens, where):
     """One pin statement of the PINS section, with its shapes placed"""
+    try:
+        return place_def_pin(tokens, where)
+    except IndexError:
+        raise PinMapError("%s: pin statement '%s' ends early" % (where, " ".join(tokens[:8])))
+
+
+def place_def_pin(tokens, where):
     if len(tokens) < 2 or tokens[0] != "-":
         raise PinMapError("%s: cannot read '%s'" % (where, " ".join(tokens[:8])))
     pin = Pin(tokens[1].replace("\\", ""), where)
