@@ -6,20 +6,289 @@ copies of the hardened partition ``bsr_partition``. You place it with the four
 fronthaul ports against the MACs on its north edge, the egress and the air-time
 count on its east edge, the register port on its west edge and ``core_clk`` at
 its southwest corner. The ports and registers are specified in the interface
-page.
+page, and the floorplan page describes how both levels are laid out. The
+figures on this page come from the signed-off build: run eco-slew-1 for the
+top and signoff-clean-2 for the partition.
 
-Clocks and resets
+Placing the block
 -----------------
+
+``bsr_top`` is 402.300 x 201.150 um. The four partitions hang in a row 5 um
+below its north edge, and its six SRAMs stand on its south core edge. Every
+signal pin lies on the die edge, on M5 along the north and south edges and on
+M4 along the east and west edges. The pin map page lists every pin and bus
+with its position.
+
+.. list-table:: Pins of bsr_top by interface (run eco-slew-1)
+   :header-rows: 1
+   :widths: 22 34 12 8 24
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - Fronthaul port N
+     - ``port_clkN``, ``rst_portN_n``, ``rxN_*``
+     - north, over partition N
+     - M5
+     - 25.6 to 39.4, 123.6 to 137.4, 221.5 to 235.4, 319.5 to 333.4 for N = 0 to 3
+   * - Egress and air time
+     - ``tx_*``, ``air_time``
+     - east
+     - M4
+     - 2.2 to 93.7 (``tx_*`` from 70.1)
+   * - Register port
+     - ``cfg_clk``, ``rst_cfg_n``, ``reg_*``
+     - west
+     - M4
+     - 72.9 to 86.3
+   * - Core clock
+     - ``core_clk``
+     - south
+     - M5
+     - 9.9
+   * - Core reset, test and scan
+     - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 0.7 to 390.8
+   * - Supply
+     - ``VDD``, ``VSS``
+     - straps across the die
+     - M7
+     - see Power
+
+Positions run from the west end of the north and south edges and from the
+south end of the east and west edges. After a new build, ``make pin-map
+PIN_MAP_TOP_RUN=RUN PIN_MAP_PARTITION_RUN=RUN`` writes the pin map page
+again and names the runs that made the views.
+
+Halos, channels and routing layers
+----------------------------------
+
+.. list-table:: Physical rules of each level, with the channels of run eco-slew-1
+   :header-rows: 1
+
+   * - Item
+     - ``bsr_partition``
+     - ``bsr_top``
+   * - Signal routing
+     - M2 to M6
+     - M2 to M7
+   * - Clock routing
+     - M4 to M6
+     - M4 to M7
+   * - Supply pins
+     - M6
+     - M7
+   * - Halo around every macro
+     - 2 um, no rows or cells
+     - 2 um, no rows or cells
+   * - Core to die edge
+     - 1.08 um
+     - 2.16 um
+   * - Channels
+     -
+     - 11.0 um between the partitions, 10.66 um at the ends of the row,
+       11.71 um above the queue and power RAMs
+
+The halos are the only keep-outs, and the flow sets no placement or routing
+blockage. The channels hold cells and the top's wires. The partition's
+abstract obstructs M1 to M6 over its whole area, so the top crosses a
+partition on M7 alone. ``bsr_top`` uses
+every layer up to M7 across its die, so you must treat M1 to M7 as blocked
+and route over the block on M8 and M9. Every gap narrower than 24 um between
+the partitions, the SRAMs and the die edge counts as a channel and is at most
+12 um wide, and the 26 channels of the top pass (``check-final``,
+eco-slew-1).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. The top's supply
+pins are its M7 straps, which the partitions' M6 supply pins join through
+V6 cuts at a pitch of 78 nm.
+
+.. list-table:: Supply pins (runs eco-slew-1 and signoff-clean-2)
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps of each net
+     - Width, pitch (um)
+     - Extent (um)
+   * - ``bsr_top``
+     - M7, vertical
+     - 39, of which 37 span the core's height and 2 the partition row
+     - 0.544, 10.8
+     - x 2.888 to 397.536, y 2.151 to 198.999
+   * - ``bsr_partition``
+     - M6, horizontal
+     - 18
+     - 0.288, 5.4
+     - x 1.080 to 85.914, across the core
+
+.. list-table:: Power grid of each level
+   :header-rows: 1
+
+   * - Layer
+     - ``bsr_partition``
+     - ``bsr_top``
+   * - M1, M2
+     - rails along the rows, 0.018 um at 0.54 um
+     - the same in its own area
+   * - M5
+     - 0.120 um at 5.4 um
+     - the same, and 0.120 um at 1.08 um over the list RAM
+   * - M6
+     - 0.288 um at 5.4 um
+     - the same in its own area
+   * - M7
+     -
+     - 0.544 um at 10.8 um over the whole die
+   * - SRAM supply pins
+     - M4, joined to M5
+     - M4, joined to M5
+
+The specification allows a static IR drop of 3% on each rail. The partition
+holds 1% of it and the top the remaining 2%, each measured by sign-off with
+ideal supplies at every one of its own supply pin shapes.
+
+.. list-table:: Static IR drop against each level's share
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Worst place
+     - Run
+   * - ``bsr_partition``
+     - 1%
+     - 0.649%
+     - 0.655% (4.58 mV)
+     - the grid banks and the codebook
+     - signoff-clean-2
+   * - ``bsr_top``
+     - 2%
+     - 1.698% (11.9 mV)
+     - 1.540%
+     - the list RAM
+     - eco-slew-1
+
+The two add up to 2.35% at worst. The top was measured with all 39 straps of
+each net held at the supply, so your grid must feed every one of them, and
+its own drop comes on top of these figures.
+
+Clocks
+------
 
 Drive ``core_clk`` from the chip PLL at 1.125 GHz, each ``port_clkN`` from its
 MAC at 390.625 MHz and ``cfg_clk`` from the management fabric at 200 MHz. The
 clocks are asynchronous to each other, and every crossing is inside the block.
 
+Each clock pin reaches its registers through the block's own trees. The
+table gives the insertion from the edge at the pin to every register of
+that clock, in the functional mode and with the constraints' driver at the
+pin, as the flat clock latency check measures it over both levels.
+
+.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run eco-slew-1)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Pin
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 26,647 (8,035 in the top, 4,653 in each partition)
+     - 306.0 to 383.2 (353.4)
+     - 228.9 to 290.6 (264.5)
+     - 185.2 to 239.1 (214.9)
+   * - ``port_clk0``
+     - 482 in ``u_part0``
+     - 200.3 to 207.4 (204.1)
+     - 140.4 to 149.7 (145.6)
+     - 107.3 to 117.4 (113.1)
+   * - ``port_clk1``
+     - 482 in ``u_part1``
+     - 198.3 to 205.4 (202.1)
+     - 139.2 to 148.5 (144.4)
+     - 106.6 to 116.7 (112.4)
+   * - ``port_clk2``
+     - 482 in ``u_part2``
+     - 199.7 to 206.8 (203.5)
+     - 140.0 to 149.3 (145.2)
+     - 107.0 to 117.1 (112.8)
+   * - ``port_clk3``
+     - 482 in ``u_part3``
+     - 199.2 to 206.3 (203.0)
+     - 139.6 to 148.9 (144.8)
+     - 106.7 to 116.9 (112.6)
+   * - ``cfg_clk``
+     - 93 in the top
+     - 157.1 to 171.6 (170.3)
+     - 113.8 to 125.9 (124.7)
+     - 89.4 to 100.4 (99.3)
+
+Each arrival is taken midway between its early and late value. The top's own
+``core_clk`` registers are reached between 306.0 and 329.3 ps at SS and the
+partitions' between 354.1 and 383.2 ps, within the specification's limits that
+the sign-off page lists. In the test modes every domain runs on ``core_clk``
+through the test muxes, and those paths are not in the table.
+
+Resets
+------
+
 Each domain has its own reset. You can assert any reset at any time, alone or
-with others, with the clocks running. Hold a reset low for at least 20 cycles of
-its own clock, and for at least 20 core cycles in the case of ``rst_core_n``, so
-that the delayed core reset takes effect. The block needs ``core_clk`` running
-while any reset is released.
+with others, with the clocks running. Hold a reset low for at least 20 cycles
+of its own clock, and for at least 20 core cycles in the case of
+``rst_core_n``, so that the delayed core reset takes effect. The block needs
+``core_clk`` running while any reset is released. Assertion reaches every
+clear of the top and the partitions' reset pins within one core period, and
+the clears inside a partition within one more. Release goes through a two-flop
+synchronizer in each clock that the reset serves, and the interface page gives
+the behaviour of each reset alone.
+
+.. list-table:: Reset domains
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Pin
+     - Logic
+     - Synchronizers (clock)
+     - After release
+   * - ``rst_core_n``
+     - core logic of the top and of each partition
+     - ``u_core_reset`` of the top and of each partition (``core_clk``),
+       ``u_core_reset_port`` of each partition (port clock),
+       ``u_reg_port.u_cfg_sync`` (``cfg_clk``)
+     - The core logic of both levels leaves reset 18 core cycles later, 2 in
+       the synchronizer and 16 in a delay line. The register port's core
+       side comes up 16 core cycles after that, and the ports raise
+       ``rx_tready`` within about ten port cycles.
+   * - ``rst_portN_n``
+     - port side of partition N, and ``rxN_tready``, which it clears at once
+     - ``u_partN/u_port_reset`` (``port_clkN``)
+     - The port side leaves reset 2 port cycles later, waits until the core
+       has returned every bank it held, and then raises ``port_up``
+       (``STATUS`` bit N). Partition N then takes part in the alignment.
+   * - ``rst_cfg_n``
+     - register port, ``cfg_clk`` side
+     - ``u_cfg_reset`` (``cfg_clk``)
+     - The register port leaves reset 2 cycles later and accepts a request
+       7 cycles after that, once it also sees the core out of reset.
+
+The block needs no order of release, because each side waits for the other
+to come up. To bring the block up, release ``rst_core_n`` first, or with the
+others, so that the register port and the ports are ready as soon as their
+own resets rise. Note that the top and each partition synchronize
+``rst_core_n`` on their own, so their core logic can leave reset a cycle
+apart when the release falls near a ``core_clk`` edge. The project's reset
+checks release every reset together at a clock edge and simulate no delays,
+so they do not show this case.
 
 Bring-up
 --------
@@ -46,52 +315,174 @@ latency from the last beat of the last packet of an RB to the section's entry
 into the queue is about two RB times (3,100 core cycles), because an RB is
 processed while the next one is received.
 
-Test
-----
-
-``test_mode`` must be static: 0 in functional mode and 1 in scan shift and
-capture. In both scan modes every clock of the block is taken from
-``core_clk`` at up to 100 MHz. ``scan_en`` selects shift. Scan chains 4N to
-4N + 3 run through partition N and chains 16 to 19 through the top.
-
 Timing budgets
 --------------
 
-.. list-table::
+Every port was closed to the budgets below, with a minimum delay of 0 ps on
+every input and output. The outside logic may use the input delay from the
+clock edge until the data reaches the pin, and must capture an output that
+is valid the output delay ahead of the next edge.
+
+.. list-table:: Port budgets in the functional mode
    :header-rows: 1
+   :widths: 18 34 20 14 14
 
    * - Interface
+     - Ports
      - Clock
      - Input delay
      - Output delay
    * - Fronthaul ingress N
+     - ``rxN_tdata``, ``rxN_tvalid``, ``rxN_tlast``; ``rxN_tready``
      - ``port_clkN``
      - 1,150 ps
      - 1,150 ps
    * - Egress
+     - ``tx_tready``; ``tx_tdata``, ``tx_tvalid``, ``tx_tlast``
      - ``core_clk``
      - 400 ps
      - 400 ps
    * - Air-time count
+     - ``air_time``
      - ``core_clk``
      - 490 ps
      -
    * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``; ``reg_rdata``,
+       ``reg_ack``
      - ``cfg_clk``
      - 2.0 ns
      - 2.0 ns
+   * - Scan chains
+     - ``scan_in``; ``scan_out``
+     - ``port_clkN`` for chain 4N, ``cfg_clk`` for chain 16, ``core_clk``
+       for the others
+     - 355.6 ps
+     - 355.6 ps
+   * - Resets
+     - ``rst_core_n``, ``rst_portN_n``, ``rst_cfg_n``
+     - none
+     - at most 888.9 ps to each clear of the top and each partition pin
+     -
+   * - Test controls
+     - ``test_mode``, ``scan_en``
+     - none, held constant
+     -
+     -
 
-Delays count from the mean clock arrival at the block's port registers.
+The ``core_clk`` and ``cfg_clk`` budgets count from the mean arrival of the
+clock at the top's own registers of that clock, so add the insertion of the
+clocks table to refer them to the edge at the pin. The port clocks reach no
+register of the top, so the top's sign-off counts the fronthaul and chain 4N
+budgets from the edge at the pin, and flat timing counts them from the mean
+arrival at the partitions' port registers, 202 to 204 ps later at SS. Both
+pass (eco-slew-1), so you can read these budgets against the edge at the
+pin. Flat timing also counts the ``core_clk`` budgets from the mean over the
+registers of both levels, which lies later than the top's own, and passes
+with them as well.
 
-Partition clock pins
---------------------
+In ``shift`` and ``capture`` every port keeps its delay of the table against
+``core_clk`` at 10 ns, and the resets get an input delay of 1,150 ps, since
+the tester drives them in step with the clock.
 
-Each copy of ``bsr_partition`` is a hardened macro inside the block, and its
-timing views give the delay from each clock pin to the partition's registers
-as a min and a max clock tree path. The top's clock tree keeps the partition
-pins on its trees and balances them against these paths. At SS the longest
-path on a rising edge is 148.9 ps from ``core_clk`` and 159.4 ps from
-``port_clk``.
+Every input, the clocks included, is timed with a ``BUFx4_ASAP7_75t_R``
+driving it, and every output with a load of 4 fF. A weaker driver or a
+heavier load takes its extra delay out of the budget. The constraints page
+gives the reasons for the split and the exceptions.
+
+Test
+----
+
+``test_mode`` must be static: 0 in functional mode and 1 in scan shift and
+capture. With ``test_mode`` high, the test muxes take every clock of the
+block from ``core_clk`` at up to 100 MHz, and the reset synchronizers are
+bypassed, so each reset pin acts directly. ``scan_en`` selects shift.
+
+To enter scan test:
+
+1. Hold ``core_clk``, ``cfg_clk`` and every ``port_clkN`` low, and set
+   ``test_mode`` to 1. Keep the port clocks low throughout, as the
+   constraints of the test modes assume, and ``cfg_clk`` too, although its
+   mux shuts it out.
+2. Hold every reset high, and set ``scan_en`` to 1.
+3. Clock ``core_clk`` with a period of 10 ns or more, and shift 2,678
+   cycles to load the longest chain. Each ``scan_in`` bit may arrive up to
+   355.6 ps after the ``core_clk`` edge, and each ``scan_out`` bit is valid
+   from 355.6 ps before the next, both counted from the mean arrival at the
+   top's registers as in the timing budgets.
+4. For capture, set ``scan_en`` to 0 between 308 ps and 8,462 ps after a
+   rising edge of ``core_clk`` at its pin, give the capture edges, and set
+   ``scan_en`` back to 1 in the same window before the next shift. The
+   falling edge of the test clock lies in that window at every corner. The
+   resets are ordinary inputs in capture, with an input delay of 1,150 ps.
+5. To leave scan test, stop the clocks, set ``test_mode`` to 0, and reset
+   the block, because scan leaves every register in an arbitrary state.
+
+``scan_en`` reaches the 28,644 scan flops and 32 clock gates of both levels
+after 23.7 to 1,403.5 ps at SS. A switch at the clock edge itself misses
+hold by up to 308 ps, which gives the window of step 4 (run scan-enable-1).
+``make scan-enable-delay`` measures the window again on a new build.
+
+.. list-table:: Scan chains of bsr_top (run eco-slew-1)
+   :header-rows: 1
+
+   * - Chain
+     - Through
+     - Domain in ``func``
+     - Flops
+     - ``scan_out`` gives
+   * - 4N
+     - partition N
+     - ``port_clkN``
+     - 479
+     - the complement
+   * - 4N + 1, 4N + 2
+     - partition N
+     - ``core_clk``
+     - 1,551 each
+     - the complement
+   * - 4N + 3
+     - partition N
+     - ``core_clk``
+     - 1,549
+     - the complement
+   * - 16
+     - top
+     - ``cfg_clk``
+     - 91
+     - the complement
+   * - 17, 18
+     - top
+     - ``core_clk``
+     - 2,678 each
+     - the bit shifted in
+   * - 19
+     - top
+     - ``core_clk``
+     - 2,677
+     - the complement
+
+Every scan flop has only an inverted output, so a chain of odd length gives
+out the complement of what was shifted in. The scan flush check shifted a
+pattern through all 20 chains of the routed netlists and found every bit
+(eco-slew-1). The order of the flops in each chain is in the scan description
+of each level (``bsr_top_scan_chains.txt`` and
+``bsr_partition_scan_chains.txt``).
+
+Partitions
+----------
+
+Each copy of ``bsr_partition`` is a hardened macro of 86.994 x 98.280 um
+inside the block. Its fronthaul port (69 pins) lies on the north edge and its
+core interface, reset, test and scan pins (223 pins) on the south edge, all on
+M5, and its supply pins are M6 straps (run signoff-clean-2). The constraints
+page gives the partition's own budgets, and the pin map page its pins.
+
+The partition's timing views give the delay from each clock pin to the
+partition's registers as a min and a max clock tree path. The top's clock
+tree keeps the partition pins on its trees and balances them against these
+paths. At SS the longest path on a rising edge is 148.9 ps from ``core_clk``
+and 159.4 ps from ``port_clk``.
 
 .. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps
    :header-rows: 1
@@ -149,5 +540,4 @@ partition's registers see behind a driven pin: in the same run the latest
 ``core_clk`` register is reached 200.6 ps after the pin at SS, with a buffer
 driving it, and flat timing finds the partitions' registers about 50 ps
 after the top's. The flat clock latency check measures the total over both
-levels: 383.2 ps for ``core_clk`` and 207.4 ps for the port clocks at SS,
-against the specification's 595 ps and 350 ps.
+levels, as the clocks table gives it.
