@@ -63,7 +63,10 @@ the partitions' timing views are written in the functional mode.
 
 Port budgets count from the mean clock arrival at the registers of their clock
 (``at_mean_arrival`` of the sign-off helper), so a budget does not move with
-the insertion delay of the tree. Every minimum delay is 0 ps.
+the insertion delay of the tree. A clock that reaches no register of the
+level has no such arrival, and its budgets count from the edge at the pin.
+This is the case of the port clocks at the top, whose registers are all
+inside the partitions. Every minimum delay is 0 ps.
 
 Partition budgets
 -----------------
