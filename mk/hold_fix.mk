@@ -25,6 +25,9 @@ $(HOLD_DIR)/%.txt: $(BUILD)/%/$(HOLD_STAGE).odb scripts/hold_fix_area.tcl flow/l
 
 hold-fix-area: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt
 
+# The top is timed on the partition's view of each corner
+$(HOLD_DIR)/bsr_top.txt: $(addprefix $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition_,slow.lib typical.lib fast.lib)
+
 # Check the routed layouts against the floorplan and scan targets
 # The partition's report must judge its utilization and the top's its channels.
 CHECK_FINAL_NEEDS_bsr_partition = utilization

@@ -22,13 +22,14 @@ if {![file exists $database]} {
 }
 puts "HOLD: $flow_level from $database"
 
-# Load every mode at both corners with the built clock tree
+# Load every mode at SS, TT and FF with the built clock tree
 set clock_tree_built 1
+set load_typical 1
 source [file dirname [info script]]/../flow/load_corners.tcl
 set block [ord::get_db_block]
 
 # Time on wires extracted from the routed database
-# The rules file holds one process corner, so the slow and fast scenes see the
+# The rules file holds one process corner, so the scenes of every corner see the
 # same resistance and capacitance and differ in their cell libraries only. A
 # database from before detailed routing is timed on placement estimates.
 set routed 0
@@ -99,7 +100,7 @@ puts [format "HOLD: other buffers sized to hold buffers %d cells, %.1f um2, %.2f
 # removal moves onto the driver, which gives back part of the cell's delay,
 # so both can count a cell whose path would still meet hold without it.
 set modes {func shift capture}
-set corners {slow SS fast FF}
+set corners {slow SS typical TT fast FF}
 set scene_names [lmap scene [sta::scenes] {$scene name}]
 foreach mode $modes {
   foreach {corner code} $corners {
