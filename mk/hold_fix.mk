@@ -153,3 +153,24 @@ scan-enable-broken: $(BROKEN_DIR)/inverted_enable/bsr_partition/final/final.odb
 	@grep -E '^CHECK (FAIL|PASS) scan_enable' $(BROKEN_DIR)/check_inverted_enable.log
 	@grep -q '^CHECK FAIL scan_enable:.* 1 driven through an odd count of inverters' $(BROKEN_DIR)/check_inverted_enable.log
 	@echo "scan-enable-broken: the check failed on the inverted enable, as it must"
+
+# Hold-fix area page from both levels' reports, for the run named RUN_NAME
+RUN_NAME ?=
+
+.PHONY: hold-fix-report
+hold-fix-report: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt scripts/hold_fix_doc.py
+	@[ -n "$(RUN_NAME)" ] || { echo "hold-fix-report: name the run with RUN_NAME=<run>"; exit 1; }
+	python3 scripts/hold_fix_doc.py --run $(RUN_NAME) --output doc/hold_fix.rst \
+	  --report bsr_partition=$(HOLD_DIR)/bsr_partition.txt --report bsr_top=$(HOLD_DIR)/bsr_top.txt
+
+# The page must refuse a partition report that lacks the shift row at TT
+.PHONY: hold-fix-report-broken
+hold-fix-report-broken: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt scripts/hold_fix_doc.py
+	@mkdir -p $(BROKEN_DIR)
+	@grep -v -E '^HOLD: shift +TT ' $(HOLD_DIR)/bsr_partition.txt > $(BROKEN_DIR)/hold_report_partition.txt
+	@! python3 scripts/hold_fix_doc.py --run broken --output $(BROKEN_DIR)/hold_fix.rst \
+	  --report bsr_partition=$(BROKEN_DIR)/hold_report_partition.txt --report bsr_top=$(HOLD_DIR)/bsr_top.txt \
+	  > $(BROKEN_DIR)/hold_fix_doc.log 2>&1
+	@grep -E '^HOLD REPORT FAIL' $(BROKEN_DIR)/hold_fix_doc.log
+	@grep -q '^HOLD REPORT FAIL: .*no row for shift at TT' $(BROKEN_DIR)/hold_fix_doc.log
+	@echo "hold-fix-report-broken: the page was refused on the report without its shift row at TT, as it must"
