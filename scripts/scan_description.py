@@ -287,10 +287,11 @@ def write_text(path, description):
     out.append("# Names are the netlist's instance names without escapes.")
     if len(description["databases"]) > 1:
         out.append("# A partition's flops are named through its instance, as in u_part0/NAME.")
-    out.append("# Position 1 is next to scan_in. After shifting, a flop holds the bit")
-    out.append("# applied at scan_in either direct or inverted. Each flop gives only QN,")
-    out.append("# so scan_out carries the applied bit inverted where the count of flops")
-    out.append("# and inverters on the chain is odd.")
+    out.append("# Position 1 is next to scan_in. After shifting, each flop holds the bit")
+    out.append("# applied at scan_in, direct or inverted, as the value of its D input.")
+    out.append("# Each flop gives the complement on QN, its only output, so scan_out")
+    out.append("# carries the applied bit inverted where the count of flops and")
+    out.append("# inverters on the chain is odd.")
     out.append("")
     test = description["test"]
     out.append("%-16s %s" % ("level", description["level"]))
