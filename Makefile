@@ -250,10 +250,24 @@ eco-planted: $(BUILD)/bsr_partition/route_detail.odb tests/cases/eco/plant_hold.
 	  $(ECO_PLANTED)/bsr_partition/eco.odb
 	python3 scripts/check_eco.py $(ECO_PLANTED)/bsr_partition/reports/eco.metrics
 
+# Wires of the routed layout, extracted as sign-off extracts them
+# The kit's extraction rules hold one process corner, so the one SPEF serves
+# SS, TT and FF.
+$(BUILD)/%/final/final.spef: $(BUILD)/%/final/final.def flow/extract.tcl
+	@echo "== $*: extraction, log in $(BUILD)/$*/logs/extract_final.log"
+	@LEVEL=$* BUILD_DIR=$(BUILD)/$* EXTRACT_DEF=$< EXTRACT_SPEF=$@.part \
+	  $(EXTRACT_EXE) -no_init -exit flow/extract.tcl > $(BUILD)/$*/logs/extract_final.log 2>&1; \
+	status=$$?; grep -E '^FLOW' $(BUILD)/$*/logs/extract_final.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^FLOW extract: wrote' $(BUILD)/$*/logs/extract_final.log; then \
+	  echo "== $*: extraction failed with status $$status"; rm -f $@.part; exit 1; \
+	fi
+	@mv $@.part $@
+
 # Partition views from the routed layout, one corner a session
 ROUTED_VIEWS := $(BUILD)/bsr_partition/views_routed
 
-$(ROUTED_VIEWS)/bsr_partition.lef: $(BUILD)/bsr_partition/final/final.def flow/abstract_routed.tcl
+$(ROUTED_VIEWS)/bsr_partition.lef: $(BUILD)/bsr_partition/final/final.def $(BUILD)/bsr_partition/final/final.spef \
+    flow/abstract_routed.tcl
 	$(call run_stage,bsr_partition,abstract_routed)
 
 $(ROUTED_VIEWS)/bsr_partition_slow.lib: $(ROUTED_VIEWS)/bsr_partition.lef ;

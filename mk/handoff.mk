@@ -22,16 +22,9 @@ define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
 	$$(copy_view)
 
-# Parasitics, extracted as sign-off extracts them
-# The kit's extraction rules hold one process corner, so the one SPEF serves
-# SS, TT and FF.
-$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final/final.def flow/extract.tcl
-	@mkdir -p $$(@D) $(HANDOFF)/logs
-	@echo "== $(1): extraction for the hand-off, log in $(HANDOFF)/logs/$(1)_extract.log"
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) EXTRACT_DEF=$$< EXTRACT_SPEF=$$@.part \
-	  $$(EXTRACT_EXE) -no_init -exit flow/extract.tcl > $(HANDOFF)/logs/$(1)_extract.log 2>&1
-	@grep -q '^FLOW extract: wrote' $(HANDOFF)/logs/$(1)_extract.log
-	@mv $$@.part $$@
+# Parasitics of the routed layout
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final/final.spef
+	$$(copy_view)
 
 # Netlists: scan-inserted, and routed with and without the physical cells
 $(HANDOFF)/$(1)/$(1)_scan.v: $(BUILD)/$(1)/stitch.odb flow/handoff_netlists.tcl
@@ -68,27 +61,24 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 handoff-views: $(addprefix handoff-views-,$(LEVELS))
 
-# Top abstract and timing views, one corner a session, on the hand-off parasitics
+# Top abstract and timing views, one corner a session
 # The partition's are the routed views that the top was built with.
 TOP_VIEWS := $(BUILD)/bsr_top/views_routed
-TOP_VIEW_INPUTS := $(BUILD)/bsr_top/final/final.odb $(HANDOFF)/bsr_top/bsr_top.spef flow/abstract_top.tcl \
+TOP_VIEW_INPUTS := $(BUILD)/bsr_top/final/final.def $(BUILD)/bsr_top/final/final.spef flow/abstract_routed.tcl \
   $(foreach corner,slow typical fast,$(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition_$(corner).lib)
 
-$(TOP_VIEWS)/bsr_top.lef: export HANDOFF_SPEF = $(HANDOFF)/bsr_top/bsr_top.spef
 $(TOP_VIEWS)/bsr_top.lef: $(TOP_VIEW_INPUTS)
-	$(call run_stage,bsr_top,abstract_top)
+	$(call run_stage,bsr_top,abstract_routed)
 
 $(TOP_VIEWS)/bsr_top_slow.lib: $(TOP_VIEWS)/bsr_top.lef ;
 
 $(TOP_VIEWS)/bsr_top_typical.lib: export CORNER = typical
-$(TOP_VIEWS)/bsr_top_typical.lib: export HANDOFF_SPEF = $(HANDOFF)/bsr_top/bsr_top.spef
 $(TOP_VIEWS)/bsr_top_typical.lib: $(TOP_VIEW_INPUTS)
-	$(call run_stage,bsr_top,abstract_top_typical,flow/abstract_top.tcl)
+	$(call run_stage,bsr_top,abstract_routed_typical,flow/abstract_routed.tcl)
 
 $(TOP_VIEWS)/bsr_top_fast.lib: export CORNER = fast
-$(TOP_VIEWS)/bsr_top_fast.lib: export HANDOFF_SPEF = $(HANDOFF)/bsr_top/bsr_top.spef
 $(TOP_VIEWS)/bsr_top_fast.lib: $(TOP_VIEW_INPUTS)
-	$(call run_stage,bsr_top,abstract_top_fast,flow/abstract_top.tcl)
+	$(call run_stage,bsr_top,abstract_routed_fast,flow/abstract_routed.tcl)
 
 # Views rebuilt from a clean checkout against an earlier build's
 # HANDOFF_REFERENCE names the earlier hand-off folder.
@@ -111,3 +101,17 @@ handoff-compare-broken: handoff-views-bsr_partition
 	@grep -q '^COMPARE FAIL bsr_partition.v:' $(HANDOFF_BROKEN)/compare.log
 	@grep -q '^COMPARE: 9 views, 2 failed' $(HANDOFF_BROKEN)/compare.log
 	@echo "handoff-compare-broken: the comparison failed on both planted faults, as it must"
+
+# The partition's slow view written on a SPEF with no nets must stop, since
+# its clock tree paths would then lack their wires
+VIEWS_BROKEN := $(BUILD)/checks/broken/bare_spef/bsr_partition
+
+.PHONY: views-spef-broken
+views-spef-broken: $(BUILD)/bsr_partition/final/final.spef $(BUILD)/bsr_partition/final/final.odb
+	@rm -rf $(VIEWS_BROKEN) && mkdir -p $(VIEWS_BROKEN)/final $(VIEWS_BROKEN)/logs
+	cp $(BUILD)/bsr_partition/final/final.odb $(VIEWS_BROKEN)/final/
+	sed '/^\*NAME_MAP/,$$d' $(BUILD)/bsr_partition/final/final.spef > $(VIEWS_BROKEN)/final/final.spef
+	@! LEVEL=bsr_partition BUILD_DIR=$(VIEWS_BROKEN) $(PNR) flow/abstract_routed.tcl > $(VIEWS_BROKEN)/logs/abstract_routed.log 2>&1
+	@grep -E '^FLOW' $(VIEWS_BROKEN)/logs/abstract_routed.log
+	@grep -q '^FLOW-ERROR abstract_routed: more than 1% of the drivers have no parasitics' $(VIEWS_BROKEN)/logs/abstract_routed.log
+	@echo "views-spef-broken: the view stopped on parasitics without nets, as it must"
