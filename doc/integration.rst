@@ -541,3 +541,73 @@ partition's registers see behind a driven pin: in the same run the latest
 driving it, and flat timing finds the partitions' registers about 50 ps
 after the top's. The flat clock latency check measures the total over both
 levels, as the clocks table gives it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from the final databases
+into ``handoff/bsr_partition/`` and ``handoff/bsr_top/`` in the build folder.
+None of them is committed; every one is rebuilt from the committed sources,
+and ``make handoff-compare HANDOFF_REFERENCE=DIR`` compares a rebuild with an
+earlier hand-off folder (Liberty figures within 1% or 0.5 ps, text views
+equal but for their dates, GDS by layout comparison). Each level's folder
+holds the files below; ``LEVEL`` stands for the level's name.
+
+.. list-table:: Hand-off views, each with the stage and script that writes it
+   :header-rows: 1
+
+   * - File
+     - What it is
+     - Written by
+   * - ``LEVEL.gds``
+     - Layout with the filler cells, merged with the standard cells' layouts
+       and, at the top, with the partition's merged layout
+     - The finish stage: ``flow/finish.tcl`` places the fillers and writes
+       ``final/final.def``, and ``flow/merge_gds.py`` streams it out with
+       KLayout. The SRAMs have no layout in the kit, so their cells stay
+       empty and the finish log lists them.
+   * - ``LEVEL.lef``
+     - Abstract: outline, signal pins with their layers, supply pins, and
+       obstructions over the whole area on every routing layer that the level
+       uses (M1 to M6 for the partition, M1 to M7 for the top)
+     - ``flow/abstract_routed.tcl`` on ``final/final.odb``, in the session of
+       the SS view. The top's abstract also obstructs the implant layers of
+       its cells, which the router ignores.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing models with the clock tree in the arcs, one corner each
+     - ``flow/abstract_routed.tcl``, one corner a session, on
+       ``final/final.odb`` with ``final/final.spef`` and the functional
+       constraints without input drivers. The partition's are the views that
+       the top was built and signed off with.
+   * - ``LEVEL.spef``
+     - Parasitics of the routed layout
+     - ``flow/extract.tcl`` on ``final/final.def``, with the kit's extraction
+       rules and the cut resistances that sign-off uses. The kit's rules hold
+       one process corner, so the one file serves SS, TT and FF.
+   * - ``LEVEL_scan.v``
+     - Netlist after scan insertion and stitching, before clock tree
+       synthesis
+     - ``flow/handoff_netlists.tcl`` on ``stitch.odb``
+   * - ``LEVEL.v``, ``LEVEL_physical.v``
+     - Routed netlist without and with the physical cells (fillers, decaps
+       and taps)
+     - ``flow/handoff_netlists.tcl`` on ``final/final.odb``
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - Stand-alone constraints for ``func``, ``shift`` and ``capture`` at SS,
+       TT and FF: the mean-arrival port delays are resolved to numbers for
+       this layout and corner, and nothing is sourced
+     - ``scripts/handoff_sdc.tcl`` (``make handoff-sdc``) on
+       ``final/final.def`` and the level's parasitics; ``make
+       handoff-sdc-check`` reads each back into the open timer on ``LEVEL.v``
+       with ``LEVEL.spef`` and compares its slack with sign-off's
+   * - ``LEVEL_scan_chains.txt``, ``LEVEL_scan_chains.json``
+     - Scan description for ATPG: each chain's scan_in and scan_out ports,
+       clock domain and test clock, length, flop order and lockup latches
+     - ``scripts/scan_trace.tcl`` on ``final/final.odb`` and
+       ``scripts/scan_description.py`` (``make handoff-scan``), checked
+       against the stitch lists and the scan flush simulation
+
+Read the partition's port delays in its stand-alone constraints as numbers
+for this layout only: sign-off places each budget at the mean clock arrival
+of the level's own registers, and a new layout moves that arrival. At the top, read them
+with the partition's timing view of the same corner.

@@ -28,7 +28,7 @@ set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib
   $platform_dir/lib/NLDM/fakeram_32x46.lib $partition_views/bsr_partition_slow.lib]
 
 # Macro plan
-# The partitions hang 5 um below the die's north edge with 8 um channels. The
+# The partitions hang 5 um below the die's north edge with 11 um channels. The
 # SRAMs stand on the south core edge with their pins towards their logic: the
 # beam banks face beam_sum between them, the power and list RAMs face
 # power_avg and beam_select to their west, and the queue RAMs face the
