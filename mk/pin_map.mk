@@ -1,15 +1,15 @@
 # Pin map of both levels
 
-PIN_MAP_TOP_VIEW ?= $(BUILD)/bsr_top/final/final.def
+PIN_MAP_TOP_VIEW ?= $(BUILD)/bsr_top/views_routed/bsr_top.lef
 PIN_MAP_PARTITION_VIEW ?= $(BUILD)/bsr_partition/views_routed/bsr_partition.lef
 PIN_MAP_OUTPUT ?= doc/pin_map.rst
 PIN_MAP = python3 scripts/pin_map.py
 
 .PHONY: pin-map pin-map-broken
 
-# Write the page from the top's final DEF, until the top has an abstract of
-# its own, and from the partition's abstract. The page names the run of each
-# level, so both must be given, for example PIN_MAP_TOP_RUN=eco-slew-1.
+# Write the page from the abstracts of both levels, as the hand-off gives
+# them. The page names the run of each level, so both must be given, for
+# example PIN_MAP_TOP_RUN=eco-slew-1.
 pin-map: $(PIN_MAP_TOP_VIEW) $(PIN_MAP_PARTITION_VIEW) scripts/pin_map.py
 	@test -n "$(PIN_MAP_TOP_RUN)" -a -n "$(PIN_MAP_PARTITION_RUN)" \
 	  || { echo "PIN MAP FAIL: give PIN_MAP_TOP_RUN and PIN_MAP_PARTITION_RUN, the runs that made the views"; exit 1; }
