@@ -102,16 +102,16 @@ handoff-compare-broken: handoff-views-bsr_partition
 	@grep -q '^COMPARE: 9 views, 2 failed' $(HANDOFF_BROKEN)/compare.log
 	@echo "handoff-compare-broken: the comparison failed on both planted faults, as it must"
 
-# The partition's slow view written on a SPEF with no nets must stop, since
-# its clock tree paths would then lack their wires
+# The partition's slow view written on a SPEF cut after its first net must
+# stop, since its clock tree paths would then lack their wires
 VIEWS_BROKEN := $(BUILD)/checks/broken/bare_spef/bsr_partition
 
 .PHONY: views-spef-broken
 views-spef-broken: $(BUILD)/bsr_partition/final/final.spef $(BUILD)/bsr_partition/final/final.odb
 	@rm -rf $(VIEWS_BROKEN) && mkdir -p $(VIEWS_BROKEN)/final $(VIEWS_BROKEN)/logs
 	cp $(BUILD)/bsr_partition/final/final.odb $(VIEWS_BROKEN)/final/
-	sed '/^\*NAME_MAP/,$$d' $(BUILD)/bsr_partition/final/final.spef > $(VIEWS_BROKEN)/final/final.spef
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(BUILD)/bsr_partition/final/final.spef > $(VIEWS_BROKEN)/final/final.spef
 	@! LEVEL=bsr_partition BUILD_DIR=$(VIEWS_BROKEN) $(PNR) flow/abstract_routed.tcl > $(VIEWS_BROKEN)/logs/abstract_routed.log 2>&1
 	@grep -E '^FLOW' $(VIEWS_BROKEN)/logs/abstract_routed.log
 	@grep -q '^FLOW-ERROR abstract_routed: more than 1% of the drivers have no parasitics' $(VIEWS_BROKEN)/logs/abstract_routed.log
-	@echo "views-spef-broken: the view stopped on parasitics without nets, as it must"
+	@echo "views-spef-broken: the view stopped on the parasitics of one net, as it must"
