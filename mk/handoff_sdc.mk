@@ -23,7 +23,18 @@ sdc_check_netlist = $(HANDOFF)/$(1)/$(1).v
 sdc_check_spef = $(HANDOFF)/$(1)/$(1).spef
 sdc_partition_lib = $(HANDOFF)/bsr_partition/bsr_partition_$(1).lib
 
-SDC_COMMON := scripts/handoff_sdc.tcl flow/settings.tcl
+# The kit's sequential libraries, with the clock gates' arcs from CLK to GCLK
+# free of their enable condition, as sign-off times them: under a test mode's
+# case analysis on the scan enable the condition would change which clock
+# paths the timer takes through the gates
+UNGATED_LIBS := $(BUILD)/ungated_libs
+UNGATED_NAMES := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(SDC_CORNERS),asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(UNGATED_LIBS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/ungated_liberty.py
+	@mkdir -p $(@D)
+	@python3 scripts/ungated_liberty.py $< $@.part && mv $@.part $@
+
+SDC_COMMON := scripts/handoff_sdc.tcl flow/settings.tcl $(addprefix $(UNGATED_LIBS)/,$(UNGATED_NAMES))
 SDC_TOP_VIEWS := $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition.lef
 
 # Write one level, mode and corner
@@ -32,7 +43,7 @@ define sdc_write
 	@mkdir -p $(dir $(4)) $(dir $(5))
 	@echo "handoff-sdc: $(1) $(2) $(3), log in $(5)"
 	@start=$$SECONDS; \
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(2) CORNER=$(call sdc_corner_name,$(3)) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(2) CORNER=$(call sdc_corner_name,$(3)) UNGATED_LIBS=$(UNGATED_LIBS) \
 	  SDC_DEF=$(BUILD)/$(1)/final/final.def SDC_SPEF=$(BUILD)/$(1)/final/final.spef SDC_OUT=$(4).part \
 	  $(SDC_WRITER) scripts/handoff_sdc.tcl > $(5) 2>&1; \
 	status=$$?; \
@@ -47,7 +58,7 @@ define sdc_readback
 	@mkdir -p $(dir $(5)) $(dir $(6))
 	@echo "handoff-sdc-check: $(1) $(2) $(3), log in $(6)"
 	@start=$$SECONDS; \
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(2) CORNER=$(call sdc_corner_name,$(3)) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(2) CORNER=$(call sdc_corner_name,$(3)) UNGATED_LIBS=$(UNGATED_LIBS) \
 	  CHECK_SDC=$(4) CHECK_NETLIST=$(call sdc_check_netlist,$(1)) CHECK_SPEF=$(call sdc_check_spef,$(1),$(3)) \
 	  CHECK_PARTITION_LIB=$(if $(filter bsr_top,$(1)),$(call sdc_partition_lib,$(3))) CHECK_RESULT=$(5) \
 	  $(SDC_READER) scripts/sdc_readback.tcl > $(6) 2>&1; \
@@ -66,6 +77,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/
 	$$(call sdc_write,$(1),$(2),$(3),$$@,$(SDC_LOGS)/sdc_$(1)_$(2)_$(3).log)
 
 $(SDC_CHECK_DIR)/$(1)_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/sdc_readback.tcl \
+    $(addprefix $(UNGATED_LIBS)/,$(UNGATED_NAMES)) \
     flow/settings.tcl flow/$(1).cfg.tcl $(call sdc_check_netlist,$(1)) $(call sdc_check_spef,$(1),$(3)) \
     $(if $(filter bsr_top,$(1)),$(call sdc_partition_lib,$(3)))
 	$$(call sdc_readback,$(1),$(2),$(3),$$<,$$@,$(SDC_LOGS)/readback_$(1)_$(2)_$(3).log)
@@ -92,9 +104,10 @@ handoff-sdc-check:
 	exit $$status
 
 # Broken inputs, each of which must fail the check
-# The top's tx_tready, which starts the worst setup path of the functional
-# mode at SS, is given 5 ps more input delay in a copy of its constraints.
-# A copy of the partition's sign-off report gets a hold figure 1 ps better.
+# The output that ends the top's worst output path of the functional mode at
+# SS, as sign-off names it, is given 5 ps more output delay in a copy of its
+# constraints. A copy of the partition's sign-off report gets a hold figure
+# 1 ps better.
 SDC_BROKEN_DIR := $(HANDOFF)/checks/broken/sdc
 SDC_BROKEN_RUN := bsr_top_func_SS
 SDC_BROKEN_SDC := $(SDC_BROKEN_DIR)/$(SDC_BROKEN_RUN).sdc
@@ -103,13 +116,13 @@ handoff-sdc-broken: $(HANDOFF)/bsr_top/$(SDC_BROKEN_RUN).sdc $(SDC_CHECK_DIR)/bs
     tests/cases/handoff_sdc/break_inputs.py scripts/sdc_readback.tcl scripts/sdc_readback.py
 	@rm -rf $(SDC_BROKEN_DIR) && mkdir -p $(SDC_BROKEN_DIR)/shifted $(SDC_BROKEN_DIR)/figure/signoff/bsr_partition
 	@python3 tests/cases/handoff_sdc/break_inputs.py --input $< --output $(SDC_BROKEN_SDC) \
-	  --port tx_tready --side max --shift 5
+	  --report $(BUILD)/signoff/bsr_top/report.json --item output_setup/func/SS --side max --shift 5
 	$(call sdc_readback,bsr_top,func,SS,$(SDC_BROKEN_SDC),$(SDC_BROKEN_DIR)/shifted/$(SDC_BROKEN_RUN).tsv,$(SDC_BROKEN_DIR)/shifted.log)
 	@! $(SDC_COMPARE) --levels bsr_top --modes func --corners SS --results $(SDC_BROKEN_DIR)/shifted \
 	  --signoff $(BUILD)/signoff --output $(SDC_BROKEN_DIR)/shifted.tsv > $(SDC_BROKEN_DIR)/shifted.txt
 	@cat $(SDC_BROKEN_DIR)/shifted.txt
-	@grep -q "^SDC READBACK bsr_top func SS setup: .* FAIL (WNS differs by -5" $(SDC_BROKEN_DIR)/shifted.txt
-	@echo "handoff-sdc-broken: the shifted port delay failed the check, as it must"
+	@grep -q "^SDC READBACK bsr_top func SS setup: .* FAIL (.*output WNS differs by -5" $(SDC_BROKEN_DIR)/shifted.txt
+	@echo "handoff-sdc-broken: the shifted output delay failed the check, as it must"
 	@python3 tests/cases/handoff_sdc/break_inputs.py --input $(BUILD)/signoff/bsr_partition/report.json \
 	  --output $(SDC_BROKEN_DIR)/figure/signoff/bsr_partition/report.json --figure hold_slack_func_FF_ns --shift 1
 	@! $(SDC_COMPARE) --levels bsr_partition --modes func --corners FF --results $(SDC_CHECK_DIR) \
@@ -124,3 +137,14 @@ RUN_NAME ?=
 timing-summary:
 	@test -n "$(RUN_NAME)" || { echo "timing-summary: give RUN_NAME, the run that built the layout"; exit 1; }
 	python3 scripts/timing_summary.py --table $(SDC_CHECK_TABLE) --run $(RUN_NAME) --output doc/timing_summary.rst
+
+# A library without clock gates must stop the copy, so that a renamed or
+# changed kit file can't pass with its conditions still in
+.PHONY: ungated-liberty-broken
+ungated-liberty-broken: scripts/ungated_liberty.py
+	@mkdir -p $(BUILD)/checks/broken/ungated
+	@! python3 scripts/ungated_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
+	  $(BUILD)/checks/broken/ungated/fakeram7_128x64.lib > $(BUILD)/checks/broken/ungated/copy.log 2>&1
+	@cat $(BUILD)/checks/broken/ungated/copy.log
+	@grep -q '^UNGATED LIBERTY FAIL: .* holds no clock gate condition' $(BUILD)/checks/broken/ungated/copy.log
+	@echo "ungated-liberty-broken: the copy stopped on a library without clock gates, as it must"

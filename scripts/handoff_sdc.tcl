@@ -13,13 +13,39 @@ proc fail {text} {
   exit 1
 }
 
+# Take the clock gates' views as sign-off times them
+# UNGATED_LIBS names the folder of copies of the kit's sequential libraries
+# whose clock gate arcs hold no enable condition (scripts/ungated_liberty.py).
+proc ungated {libraries} {
+  if {![info exists ::env(UNGATED_LIBS)] || $::env(UNGATED_LIBS) eq ""} {
+    fail "UNGATED_LIBS is not set"
+  }
+  set found 0
+  set result [lmap lib $libraries {
+    if {![string match asap7sc7p5t_SEQ_* [file tail $lib]]} {
+      set lib
+    } else {
+      set copy $::env(UNGATED_LIBS)/[file tail $lib]
+      if {![file readable $copy]} {
+        fail "$copy is missing"
+      }
+      incr found
+      set copy
+    }
+  }]
+  if {$found == 0} {
+    fail "no sequential library among the views"
+  }
+  return $result
+}
+
 # Read the routed layout with the views of one corner
 puts "sdc: $flow_level $mode at $corner_code from $def_file"
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $corner_libs [string map [list _slow.lib _$corner.lib] $macro_libs]] {
+foreach lib [ungated [concat $corner_libs [string map [list _slow.lib _$corner.lib] $macro_libs]]] {
   read_liberty $lib
 }
 read_def $def_file

@@ -20,6 +20,32 @@ foreach path [list $netlist $spef_file $sdc_file] {
   }
 }
 
+# Take the clock gates' views as sign-off times them
+# UNGATED_LIBS names the folder of copies of the kit's sequential libraries
+# whose clock gate arcs hold no enable condition (scripts/ungated_liberty.py).
+proc ungated {libraries} {
+  if {![info exists ::env(UNGATED_LIBS)] || $::env(UNGATED_LIBS) eq ""} {
+    fail "UNGATED_LIBS is not set"
+  }
+  set found 0
+  set result [lmap lib $libraries {
+    if {![string match asap7sc7p5t_SEQ_* [file tail $lib]]} {
+      set lib
+    } else {
+      set copy $::env(UNGATED_LIBS)/[file tail $lib]
+      if {![file readable $copy]} {
+        fail "$copy is missing"
+      }
+      incr found
+      set copy
+    }
+  }]
+  if {$found == 0} {
+    fail "no sequential library among the views"
+  }
+  return $result
+}
+
 # Read the views of one corner
 # At the top the partition's view of the corner stands for each partition.
 puts "sdc readback: $run, $sdc_file on $netlist"
@@ -30,7 +56,7 @@ if {[info exists ::env(CHECK_PARTITION_LIB)] && $::env(CHECK_PARTITION_LIB) ne "
     expr {[string match *bsr_partition_*.lib $lib] ? $::env(CHECK_PARTITION_LIB) : $lib}
   }]
 }
-foreach lib $libraries {
+foreach lib [ungated $libraries] {
   if {![file readable $lib]} {
     fail "$lib is missing"
   }
