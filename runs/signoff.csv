@@ -14,16 +14,16 @@ bsr_partition,synth_cells,19398
 bsr_partition,timed_endpoints,31950
 bsr_partition,wire_length_um,103529
 bsr_top,bench_rb_cycles,1344
-bsr_top,cell_area_um2,5520.45
+bsr_top,cell_area_um2,5584.17
 bsr_top,core_area_um2,78334.4
 bsr_top,die_area_um2,80922.6
 bsr_top,excepted_endpoints,188
 bsr_top,exceptions,16
-bsr_top,hold_slack_ns,0.001217
+bsr_top,hold_slack_ns,0.002227
 bsr_top,max_delays_ns,0.8889
 bsr_top,period_ns,0.8889
-bsr_top,power_mw,174.72
-bsr_top,setup_slack_ns,0.092396
-bsr_top,synth_cells,30403
+bsr_top,power_mw,174.954
+bsr_top,setup_slack_ns,0.030652
+bsr_top,synth_cells,30660
 bsr_top,timed_endpoints,52120
-bsr_top,wire_length_um,328822
+bsr_top,wire_length_um,349028
