@@ -135,6 +135,22 @@ foreach line $lines {
   }
 }
 
+# Sort each run of derates on library cells
+# The timer writes them in the order of its own tables, which changes from one
+# session to the next; their order has no meaning.
+set sorted [list]
+set run [list]
+foreach line [concat $body [list ""]] {
+  if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+    lappend run $line
+    continue
+  }
+  lappend sorted {*}[lsort $run]
+  set run [list]
+  lappend sorted $line
+}
+set body [lrange $sorted 0 end-1]
+
 # Write the file with its header
 set output [open $sdc_out w]
 puts $output "# $flow_level constraints, $mode mode, $corner_code corner"

@@ -17,6 +17,13 @@ class TraceError(Exception):
     pass
 
 
+
+def built_name(path):
+    """Return a database's path from its level's folder on, so that the
+    description does not depend on where the build folder lies"""
+    parts = path.split("/")
+    return "/".join(parts[-3:]) if len(parts) >= 3 else path
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -481,7 +488,7 @@ def main():
     test_clocks = sorted({chain["test_clock"] for chain in chains})
     result = {
         "level": args.level,
-        "databases": [trace["database"]] + ([block_trace["database"]] if block_trace else []),
+        "databases": [built_name(trace["database"])] + ([built_name(block_trace["database"])] if block_trace else []),
         "test": {"clock": ",".join(test_clocks), "edge": ",".join(edges),
                  "scan_enable": {"port": enable_port, "values": {mode: cases[mode][enable_port] for mode in MODES}},
                  "test_mode": {"port": test_mode_port, "values": {mode: cases[mode][test_mode_port] for mode in MODES}},
