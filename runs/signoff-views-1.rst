@@ -57,8 +57,8 @@ Against signoff-clean-2 and eco-slew-1, the partition is unchanged. The top,
 built against the corrected views, holds a ``core_clk`` skew over both
 levels of 31.9 ps at SS instead of 77.2 ps, and its latest register is
 reached at 374.1 ps instead of 383.2 ps. Its sign-off setup slack fell from
-+92.4 to +30.7 ps, on a reset path into ``u_part3`` under its 888.9 ps
-bound, and flat setup from +39.9 to +28.3 ps; hold rose from +1.2 to
++92.4 to +30.7 ps, on the path from the ``tx_tready`` input to the egress
+data registers, and flat setup from +39.9 to +28.3 ps; hold rose from +1.2 to
 +2.2 ps at the top. The top synthesized to 30,660 cells (30,403), with 628
 hold cells (555) and 6% more wire (349,028 um).
 
