@@ -7,8 +7,8 @@ fronthaul ports against the MACs on its north edge, the egress and the air-time
 count on its east edge, the register port on its west edge and ``core_clk`` at
 its southwest corner. The ports and registers are specified in the interface
 page, and the floorplan page describes how both levels are laid out. The
-figures on this page come from the signed-off build: run eco-slew-1 for the
-top and signoff-clean-2 for the partition.
+figures on this page come from the signed-off build, run signoff-views-1, in
+which both levels were built and signed off together.
 
 Placing the block
 -----------------
@@ -19,7 +19,7 @@ signal pin lies on the die edge, on M5 along the north and south edges and on
 M4 along the east and west edges. The pin map page lists every pin and bus
 with its position.
 
-.. list-table:: Pins of bsr_top by interface (run eco-slew-1)
+.. list-table:: Pins of bsr_top by interface (run signoff-views-1)
    :header-rows: 1
    :widths: 22 34 12 8 24
 
@@ -37,12 +37,12 @@ with its position.
      - ``tx_*``, ``air_time``
      - east
      - M4
-     - 2.2 to 93.7 (``tx_*`` from 70.1)
+     - 0.7 to 89.0 (``tx_*`` from 6.1 to 19.2)
    * - Register port
      - ``cfg_clk``, ``rst_cfg_n``, ``reg_*``
      - west
      - M4
-     - 72.9 to 86.3
+     - 2.1 to 74.9
    * - Core clock
      - ``core_clk``
      - south
@@ -67,7 +67,7 @@ again and names the runs that made the views.
 Halos, channels and routing layers
 ----------------------------------
 
-.. list-table:: Physical rules of each level, with the channels of run eco-slew-1
+.. list-table:: Physical rules of each level, with the channels of run signoff-views-1
    :header-rows: 1
 
    * - Item
@@ -90,8 +90,8 @@ Halos, channels and routing layers
      - 2.16 um
    * - Channels
      -
-     - 11.0 um between the partitions, 10.66 um at the ends of the row,
-       11.71 um above the queue and power RAMs
+     - 11.0 um between the partitions, 10.65 and 10.66 um at the ends of
+       the row, 11.71 um above the queue and power RAMs
 
 The halos are the only keep-outs, and the flow sets no placement or routing
 blockage. The channels hold cells and the top's wires. The partition's
@@ -101,7 +101,7 @@ every layer up to M7 across its die, so you must treat M1 to M7 as blocked
 and route over the block on M8 and M9. Every gap narrower than 24 um between
 the partitions, the SRAMs and the die edge counts as a channel and is at most
 12 um wide, and the 26 channels of the top pass (``check-final``,
-eco-slew-1).
+signoff-views-1).
 
 Power
 -----
@@ -110,7 +110,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. The top's supply
 pins are its M7 straps, which the partitions' M6 supply pins join through
 V6 cuts at a pitch of 78 nm.
 
-.. list-table:: Supply pins (runs eco-slew-1 and signoff-clean-2)
+.. list-table:: Supply pins (run signoff-views-1)
    :header-rows: 1
 
    * - Level
@@ -169,17 +169,17 @@ ideal supplies at every one of its own supply pin shapes.
      - 0.649%
      - 0.655% (4.58 mV)
      - the grid banks and the codebook
-     - signoff-clean-2
+     - signoff-views-1
    * - ``bsr_top``
      - 2%
-     - 1.698% (11.9 mV)
-     - 1.540%
+     - 1.700% (11.9 mV)
+     - 1.543%
      - the list RAM
-     - eco-slew-1
+     - signoff-views-1
 
-The two add up to 2.35% at worst. The top was measured with all 39 straps of
-each net held at the supply, so your grid must feed every one of them, and
-its own drop comes on top of these figures.
+The two add up to 2.35% on ``VDD`` and 2.20% on ``VSS``. The top was
+measured with all 39 straps of each net held at the supply, so your grid
+must feed every one of them, and its own drop comes on top of these figures.
 
 Clocks
 ------
