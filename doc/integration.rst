@@ -193,7 +193,7 @@ table gives the insertion from the edge at the pin to every register of
 that clock, in the functional mode and with the constraints' driver at the
 pin, as the flat clock latency check measures it over both levels.
 
-.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run eco-slew-1)
+.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run signoff-views-1)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -204,38 +204,38 @@ pin, as the flat clock latency check measures it over both levels.
      - FF
    * - ``core_clk``
      - 26,647 (8,035 in the top, 4,653 in each partition)
-     - 306.0 to 383.2 (353.4)
-     - 228.9 to 290.6 (264.5)
-     - 185.2 to 239.1 (214.9)
+     - 342.2 to 374.1 (356.5)
+     - 252.0 to 282.2 (267.7)
+     - 201.5 to 233.1 (218.1)
    * - ``port_clk0``
      - 482 in ``u_part0``
-     - 200.3 to 207.4 (204.1)
-     - 140.4 to 149.7 (145.6)
-     - 107.3 to 117.4 (113.1)
+     - 198.4 to 205.5 (202.2)
+     - 139.1 to 148.5 (144.3)
+     - 106.4 to 116.6 (112.3)
    * - ``port_clk1``
      - 482 in ``u_part1``
-     - 198.3 to 205.4 (202.1)
-     - 139.2 to 148.5 (144.4)
-     - 106.6 to 116.7 (112.4)
+     - 199.4 to 206.5 (203.2)
+     - 139.8 to 149.1 (145.0)
+     - 107.0 to 117.1 (112.8)
    * - ``port_clk2``
      - 482 in ``u_part2``
-     - 199.7 to 206.8 (203.5)
-     - 140.0 to 149.3 (145.2)
-     - 107.0 to 117.1 (112.8)
-   * - ``port_clk3``
-     - 482 in ``u_part3``
      - 199.2 to 206.3 (203.0)
      - 139.6 to 148.9 (144.8)
-     - 106.7 to 116.9 (112.6)
+     - 106.7 to 116.8 (112.5)
+   * - ``port_clk3``
+     - 482 in ``u_part3``
+     - 198.6 to 205.7 (202.4)
+     - 139.2 to 148.5 (144.4)
+     - 106.5 to 116.6 (112.3)
    * - ``cfg_clk``
      - 93 in the top
-     - 157.1 to 171.6 (170.3)
-     - 113.8 to 125.9 (124.7)
-     - 89.4 to 100.4 (99.3)
+     - 168.1 to 184.6 (182.7)
+     - 122.6 to 136.8 (135.0)
+     - 97.0 to 110.2 (108.4)
 
 Each arrival is taken midway between its early and late value. The top's own
-``core_clk`` registers are reached between 306.0 and 329.3 ps at SS and the
-partitions' between 354.1 and 383.2 ps, within the specification's limits that
+``core_clk`` registers are reached between 350.1 and 356.7 ps at SS and the
+partitions' between 342.2 and 374.1 ps, within the specification's limits that
 the sign-off page lists. In the test modes every domain runs on ``core_clk``
 through the test muxes, and those paths are not in the table.
 
@@ -375,11 +375,11 @@ clock at the top's own registers of that clock, so add the insertion of the
 clocks table to refer them to the edge at the pin. The port clocks reach no
 register of the top, so the top's sign-off counts the fronthaul and chain 4N
 budgets from the edge at the pin, and flat timing counts them from the mean
-arrival at the partitions' port registers, 202 to 204 ps later at SS. Both
-pass (eco-slew-1), so you can read these budgets against the edge at the
-pin. Flat timing also counts the ``core_clk`` budgets from the mean over the
-registers of both levels, which lies later than the top's own, and passes
-with them as well.
+arrival at the partitions' port registers, 202 to 203 ps later at SS. Both
+pass (signoff-views-1), so you can read these budgets against the edge at
+the pin. Flat timing also counts the ``core_clk`` budgets from the mean over
+the registers of both levels, which lies 3 ps later than the top's own at
+SS, and passes with them as well.
 
 In ``shift`` and ``capture`` every port keeps its delay of the table against
 ``core_clk`` at 10 ns, and the resets get an input delay of 1,150 ps, since
@@ -475,14 +475,15 @@ Partitions
 Each copy of ``bsr_partition`` is a hardened macro of 86.994 x 98.280 um
 inside the block. Its fronthaul port (69 pins) lies on the north edge and its
 core interface, reset, test and scan pins (223 pins) on the south edge, all on
-M5, and its supply pins are M6 straps (run signoff-clean-2). The constraints
+M5, and its supply pins are M6 straps (run signoff-views-1). The constraints
 page gives the partition's own budgets, and the pin map page its pins.
 
 The partition's timing views give the delay from each clock pin to the
-partition's registers as a min and a max clock tree path. The top's clock
-tree keeps the partition pins on its trees and balances them against these
-paths. At SS the longest path on a rising edge is 148.9 ps from ``core_clk``
-and 159.4 ps from ``port_clk``.
+partition's registers as a min and a max clock tree path, timed on the
+extracted wires of the routed partition. The top's clock tree keeps the
+partition pins on its trees and balances them against these paths. At SS the
+longest path on a rising edge is 193.1 ps from ``core_clk`` and 178.2 ps from
+``port_clk``.
 
 .. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps
    :header-rows: 1
@@ -495,52 +496,59 @@ and 159.4 ps from ``port_clk``.
      - Max fall
    * - ``core_clk``
      - SS
-     - 108.3
-     - 105.3
-     - 148.9
-     - 153.6
+     - 142.3
+     - 134.8
+     - 193.1
+     - 195.6
    * - ``core_clk``
      - TT
-     - 74.6
-     - 72.1
-     - 107.1
-     - 108.4
+     - 99.1
+     - 96.4
+     - 143.6
+     - 146.2
    * - ``core_clk``
      - FF
-     - 54.7
-     - 53.8
-     - 84.0
-     - 84.3
+     - 74.6
+     - 74.4
+     - 116.1
+     - 118.9
    * - ``port_clk``
      - SS
-     - 134.3
-     - 134.2
-     - 159.4
-     - 177.2
+     - 155.3
+     - 152.7
+     - 178.2
+     - 194.5
    * - ``port_clk``
      - TT
-     - 96.1
-     - 95.0
-     - 115.0
-     - 122.6
+     - 109.7
+     - 108.4
+     - 129.3
+     - 136.6
    * - ``port_clk``
      - FF
-     - 74.0
-     - 73.1
-     - 89.6
-     - 93.5
+     - 84.5
+     - 83.6
+     - 101.4
+     - 105.5
 
 The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
-the routed views of run signoff-clean-2. It reads the views at an input
+the routed views of run signoff-views-1. It reads the views at an input
 transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
 top gives the partitions' ``port_clk`` pins at SS, and writes
 ``checks/clock_pins.rst`` in the build folder, so you can replace the table
-after a new build. Note that these paths are shorter than what the
-partition's registers see behind a driven pin: in the same run the latest
-``core_clk`` register is reached 200.6 ps after the pin at SS, with a buffer
-driving it, and flat timing finds the partitions' registers about 50 ps
-after the top's. The flat clock latency check measures the total over both
-levels, as the clocks table gives it.
+after a new build.
+
+These paths agree with what the partition's registers see behind a driven
+pin. In the same run the partition's own sign-off, with a buffer driving the
+pin, reaches its ``core_clk`` registers 198.8 ps after the pin on average at
+SS, within 6 ps of the longest path of the view. The top's tree therefore
+places its own registers among the partitions' (see Clocks). At SS the
+latest partition register, in ``u_part2``, is reached 374.1 ps after the
+corner pin and the latest of the top 17.4 ps before it. Most of the 31.9 ps
+of skew over both levels lies between the partitions, because ``u_part2`` and
+``u_part3`` are clocked 14 to 19 ps after ``u_part0`` and ``u_part1``. The
+flat clock latency check measures the total over both levels, as the clocks
+table gives it.
 
 Hand-off views
 --------------
