@@ -410,7 +410,7 @@ To enter scan test:
    355.6 ps after the ``core_clk`` edge, and each ``scan_out`` bit is valid
    from 355.6 ps before the next, both counted from the mean arrival at the
    top's registers as in the timing budgets.
-4. For capture, set ``scan_en`` to 0 between 308 ps and 8,462 ps after a
+4. For capture, set ``scan_en`` to 0 between 345 ps and 8,285 ps after a
    rising edge of ``core_clk`` at its pin, give the capture edges, and set
    ``scan_en`` back to 1 in the same window before the next shift. The
    falling edge of the test clock lies in that window at every corner. The
@@ -419,11 +419,15 @@ To enter scan test:
    the block, because scan leaves every register in an arbitrary state.
 
 ``scan_en`` reaches the 28,644 scan flops and 32 clock gates of both levels
-after 23.7 to 1,403.5 ps at SS. A switch at the clock edge itself misses
-hold by up to 308 ps, which gives the window of step 4 (run scan-enable-1).
-``make scan-enable-delay`` measures the window again on a new build.
+after 16.1 to 1,569.0 ps at SS. A switch at the clock edge itself misses
+hold by up to 344.5 ps at SS, and a switch 8,285.1 ps after the edge only
+just meets setup there, which gives the window of step 4. TT and FF give
+wider windows (260.3 to 8,788.4 ps and 215.8 to 9,059.7 ps). These figures
+were measured on the routed netlists of run signoff-views-1 with the
+parasitics of its sign-off, and ``make scan-enable-delay`` measures them
+again on a new build.
 
-.. list-table:: Scan chains of bsr_top (run eco-slew-1)
+.. list-table:: Scan chains of bsr_top (run signoff-views-1)
    :header-rows: 1
 
    * - Chain
@@ -465,7 +469,7 @@ hold by up to 308 ps, which gives the window of step 4 (run scan-enable-1).
 Every scan flop has only an inverted output, so a chain of odd length gives
 out the complement of what was shifted in. The scan flush check shifted a
 pattern through all 20 chains of the routed netlists and found every bit
-(eco-slew-1). The order of the flops in each chain is in the scan description
+(signoff-views-1). The order of the flops in each chain is in the scan description
 of each level (``bsr_top_scan_chains.txt`` and
 ``bsr_partition_scan_chains.txt``).
 
