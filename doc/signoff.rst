@@ -6,11 +6,9 @@ hesdin-bsr is signed off by the sign-off command ``signoff``, run on
 ``func``, ``shift`` and ``capture`` modes at every corner. Only its verdict
 ``SIGNOFF PASS`` counts as signed off. The project's own checks cover the
 targets that the command does not measure. Items that fail stand in
-``signoff/pending``, one row each, with their figure and cause. The
-partition passes in the clean run of ``make signoff`` (signoff-clean-2). The
-top failed there on one net's slew, and passes on that run's layout once the
-post-route stage, as now committed, has repaired it (eco-slew-1), so the
-list is empty.
+``signoff/pending``, one row each, with their figure and cause. Both levels
+pass in one run of ``make signoff`` from an empty build folder
+(signoff-views-1), so the list is empty.
 
 Running it
 ----------
@@ -28,8 +26,8 @@ check below and the reports that the run record quotes (``hold-paths``,
 Every step runs even when one before it fails, and the target fails at the
 end if any did.
 
-The results below come from one run of the target on a clean clone with an
-empty build folder (signoff-clean-1).
+The results below come from one run of the target at commit b2105e0 with an
+empty build folder (signoff-views-1).
 
 A single level or check can be run alone, for example
 ``signoff run signoff/bsr_top.toml --only slack --out build/signoff-slack``.
@@ -101,34 +99,31 @@ Results
      - Run
    * - ``signoff`` on ``bsr_partition``
      - SIGNOFF PASS, 28 checks; setup +39.9 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
-     - signoff-clean-2
+     - signoff-views-1
    * - ``signoff`` on ``bsr_top``
-     - SIGNOFF FAIL on electrical alone (7 pins of the ``test_mode`` net); setup +93.5 ps, hold +0.7 ps
-     - signoff-clean-2
-   * - ``signoff`` on ``bsr_top``, its post-route stage run again
-     - SIGNOFF PASS, 28 checks; setup +92.4 ps, hold +1.2 ps
-     - eco-slew-1
+     - SIGNOFF PASS, 29 checks; setup +30.7 ps, hold +2.2 ps; mutants 27 of 30 and 18 of 20
+     - signoff-views-1
    * - ``check-final``
-     - pass: partition 54.27%, top 26 channels within 12 um, SLVT 2.1% and 3.0%, scan enable through buffers and inverter pairs
-     - signoff-clean-2 (check as committed), eco-slew-1
+     - pass: partition 54.27%, top 26 channels within 12 um, SLVT 2.1% and 3.8%, scan enable through buffers and inverter pairs
+     - signoff-views-1
    * - ``hold-fix-area``
-     - pass: partition 0.75% (342 cells), top 0.83% (555 cells)
-     - signoff-clean-2
+     - pass: partition 0.75% (342 cells, 341 needed with their chain in some mode and corner), top 0.93% (628 cells, 584 needed)
+     - signoff-views-1
    * - ``hold-paths``
-     - 341 of the partition's 342 hold-fix cells and 508 of the top's 555 are needed with their chain
-     - signoff-clean-2
+     - in the mode and corner of their worst path, 339 of the partition's 342 hold-fix cells and 576 of the top's 628 are needed with their chain; 477 of the top's lie on paths from its ports to the partitions' pins
+     - signoff-views-1
    * - ``flat-timing``
-     - pass in every mode and corner, setup +39.9 ps at SS, hold +0.6 ps at FF
-     - signoff-clean-2, eco-slew-1
+     - pass in every mode and corner, setup +28.3 ps at SS, hold +0.6 ps at FF
+     - signoff-views-1
    * - ``clock-latency``
-     - pass: core_clk 383.2 ps and 77.2 ps at SS, 12.9 ps in a partition; port clocks 207.4 ps and 7.1 ps
-     - signoff-clean-2, eco-slew-1
+     - pass: core_clk 374.1 ps and 31.9 ps at SS, 12.8 ps in a partition; port clocks 206.5 ps and 7.1 ps
+     - signoff-views-1
    * - ``scan-flush``, ``scan-flush-top``
      - pass on 4 and 20 chains
-     - signoff-clean-2
+     - signoff-views-1
    * - ``reset-check``, ``reset-check-netlist``
      - pass on the RTL and on four netlists
-     - signoff-clean-2
+     - signoff-views-1
 
 What the checks leave out
 -------------------------
@@ -145,7 +140,7 @@ What the checks leave out
 * The per-mode hold-fix figures are estimates, and only the total is held to
   the limit.
 * The layout's own extraction reads nets into the partitions up to 1.1 fF
-  heavier than sign-off's (hold-repair-1). Only the post-route stage times
-  the wires as sign-off extracts them, so the figures that the other stages,
-  the hold-fix area and the hold-path report print can differ from
-  sign-off's by a few picoseconds.
+  heavier than sign-off's (hold-repair-1). Only the post-route stage and the
+  routed views time the wires as sign-off extracts them, so the figures that
+  the other stages, the hold-fix area and the hold-path report print can
+  differ from sign-off's by a few picoseconds.
