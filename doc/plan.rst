@@ -223,27 +223,32 @@ balanced to the partition's core registers.
 
 SRAM clock pins are taken off the tree before clock tree synthesis and fed
 afterwards from the register tree of their domain through a buffer of their
-own, about 40 ps ahead of their input registers at SS. At FF the lead is 17 to
-42 ps, less than the SRAM views' 55 ps input hold, so hold cells remain on the
-SRAM inputs.
+own, 34 to 42 ps ahead of their input registers at SS. At FF the lead is 18 to
+34 ps, less than the SRAM views' 55 ps input hold, yet the SRAM inputs meet
+hold at FF by 7.7 ps in the top and 7.8 ps in the partition, and no hold cell
+has its worst path there (signoff-views-1, clock latency check and hold path
+report).
 
 The built trees are shorter than this budget. At SS the partitions' core
-registers are reached 366 to 384 ps after the corner pin and the top's own
-330 to 345 ps after it, 54 ps of skew over both levels, and the port
-registers after 203 to 209 ps (run flat-timing-1).
+registers are reached 342.2 to 374.1 ps after the corner pin and the top's
+own 350.1 to 356.7 ps after it, 31.9 ps of skew over both levels, and the
+port registers after 198.4 to 206.5 ps (run signoff-views-1). The registers
+of ``u_part2`` and ``u_part3`` are clocked 14 to 19 ps after those of
+``u_part0`` and ``u_part1``, which gives most of that skew.
 
 The top's tree balances its registers as one group against each partition
-pin plus the insertion that the partition's timing view states, 148.9 ps at
-SS for ``core_clk``. Behind a driven pin the partition's latest register is
-reached after 200.6 ps, so the top's registers clock ahead of the
-partitions': at SS the top's arrive between 306.0 and 329.3 ps and the
-partitions' between 354.1 and 383.2 ps. The boundary registers stay in the
-top's group rather than on the trunk beside each partition pin, because the
-boundary paths gain nothing from the move. Into the partitions, hold keeps
-+40.6 ps at FF and +109.0 ps at SS with no hold cell. Out of the
-partitions, hold keeps +5.9 ps at FF with 49 hold cells. Clocking the top's
-registers 30 ps later at SS (19 ps at FF) would free none of them and need
-85 more at FF (signoff-clean-2, hold path report).
+pin plus the insertion that the partition's timing view states, 193.1 ps at
+SS for ``core_clk``. The views are timed on the routed partition's extracted
+wires, and that path lies within 6 ps of the 198.8 ps at which the
+partition's own sign-off reaches its registers on average behind a driven
+pin, so the top's registers clock among the partitions'. The boundary
+registers stay in the top's group rather than on the trunk beside each
+partition pin, because the boundary paths gain nothing from the move. Into
+the partitions, hold keeps +55.5 ps at FF and +140.0 ps at SS with no hold
+cell. Out of the partitions, hold keeps +12.7 ps at FF, also with no hold
+cell. Clocking the top's registers 30 ps later at SS (19 ps at FF) would
+free no hold cell and need about 43 more at FF (signoff-views-1, hold path
+report).
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) sit behind a wrapper and
 gate the MAC array, the ingress datapath and the top's datapath stages while
@@ -288,11 +293,11 @@ goals of 8,800 um2 and 80,923 um2.
 Cell count
 ----------
 
-The specification counts about 108,000 placed cells. The clean sign-off run
-(signoff-clean-2) holds 119,059, that is 21,081 in each partition and 34,735
+The specification counts about 108,000 placed cells. The signed-off run
+(signoff-views-1) holds 119,720, that is 21,081 in each partition and 35,396
 at the top, counting every placed standard cell but taps, end caps, fill and
-decap cells. The logic and registers that carry the function come to 107,541
-of them, and the other 11,518 are repair buffers, hold cells, clock buffers
+decap cells. The logic and registers that carry the function come to 107,809
+of them, and the other 11,911 are repair buffers, hold cells, clock buffers
 and ties. The last pass before the hold and repair fixes held 137,125
 (cell-count-1, on route-partition-3 and route-top-4).
 
@@ -326,7 +331,7 @@ and on a cell that fits no class, and ``make cell-classes-broken`` shows both.
 
 Fill and decap cells and the macros are counted apart.
 
-.. list-table:: Placed cells by class, before (cell-count-1) and after (signoff-clean-2)
+.. list-table:: Placed cells by class, before (cell-count-1) and after (signoff-views-1)
    :header-rows: 1
 
    * - Class
@@ -340,9 +345,9 @@ Fill and decap cells and the macros are counted apart.
      - 14,130
      - 14,188
      - 21,627
-     - 22,089
+     - 22,357
      - 78,147
-     - 78,841
+     - 79,109
    * - Registers
      - 5,142
      - 5,142
@@ -354,23 +359,23 @@ Fill and decap cells and the macros are counted apart.
      - 295
      - 240
      - 444
-     - 325
+     - 318
      - 1,624
-     - 1,285
+     - 1,278
    * - Hold cells
      - 2,155
      - 342
      - 6,125
-     - 555
+     - 628
      - 14,745
-     - 1,923
+     - 1,996
    * - Repair buffers
      - 573
      - 1,038
      - 11,069
-     - 3,610
+     - 3,937
      - 13,361
-     - 7,762
+     - 8,089
    * - Ties
      - 131
      - 131
@@ -382,9 +387,9 @@ Fill and decap cells and the macros are counted apart.
      - 22,426
      - 21,081
      - 47,421
-     - 34,735
+     - 35,396
      - 137,125
-     - 119,059
+     - 119,720
    * - Taps and end caps
      - 1,208
      - 1,122
@@ -407,7 +412,7 @@ the layout no longer has them (hold-repair-1):
   hold were padded. Hold is now repaired once on global routes for the ends
   that miss, and after detailed routing on sign-off's extraction. The hold
   cells fell from 2,155 to 342 in each partition and from 6,125 to 555 at
-  the top.
+  the top (628 in signoff-views-1).
 * Other repairs took the hold buffers as small buffers (3,228 at the top).
   They are now free for hold repair alone.
 
