@@ -619,6 +619,16 @@ holds the files below; ``LEVEL`` stands for the level's name.
        ``scripts/scan_description.py`` (``make handoff-scan``), checked
        against the stitch lists and the scan flush simulation
 
+Time the stand-alone constraints with the kit's libraries as sign-off reads
+them. The kit's clock gates (``ICG*``) make their timing arc from ``CLK`` to
+``GCLK`` conditional on ``(ENA) + (!ENA * SE)``, and sign-off times that arc
+without the condition. With the condition in, the partition's ``shift``
+constraints gave 2 to 3 ps less setup slack and up to 13 ps more hold slack
+than sign-off, while ``func`` and ``capture`` agreed exactly.
+``scripts/ungated_liberty.py`` writes copies of the kit's sequential
+libraries without the condition, which ``make handoff-sdc`` and the
+read-back use.
+
 Read the partition's port delays in its stand-alone constraints as numbers
 for this layout only: sign-off places each budget at the mean clock arrival
 of the level's own registers, and a new layout moves that arrival. At the top, read them
