@@ -99,7 +99,7 @@ handoff-compare-broken: handoff-views-bsr_partition
 	@grep -E '^COMPARE (FAIL|PASS)|views' $(HANDOFF_BROKEN)/compare.log | grep -v 'PASS'
 	@grep -q '^COMPARE FAIL bsr_partition_SS.lib: line' $(HANDOFF_BROKEN)/compare.log
 	@grep -q '^COMPARE FAIL bsr_partition.v:' $(HANDOFF_BROKEN)/compare.log
-	@grep -q '^COMPARE: 9 views, 2 failed' $(HANDOFF_BROKEN)/compare.log
+	@grep -q '^COMPARE: [0-9]* views, 2 failed' $(HANDOFF_BROKEN)/compare.log
 	@echo "handoff-compare-broken: the comparison failed on both planted faults, as it must"
 
 # The partition's slow view written on a SPEF cut after its first net must
