@@ -559,6 +559,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from the final databases
 into ``handoff/bsr_partition/`` and ``handoff/bsr_top/`` in the build folder.
+Run it after ``make signoff``, because the read-back of the constraints
+compares them with the sign-off reports.
 None of them is committed; every one is rebuilt from the committed sources,
 and ``make handoff-compare HANDOFF_REFERENCE=DIR`` compares a rebuild with an
 earlier hand-off folder (Liberty figures within 1% or 0.5 ps, text views
