@@ -97,7 +97,10 @@ handoff-sdc: $(SDC_FILES)
 
 # Every session runs, and the comparison reports each one, so that a
 # missing or failed session shows as a failed line
-handoff-sdc-check:
+# The sessions run in a make of their own, which must start only once the
+# files that it shares with the views and constraints are built: two makes
+# that build the same SPEF at once spoil it.
+handoff-sdc-check: handoff-views handoff-sdc
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(SDC_RESULTS) || status=1; \
 	$(SDC_COMPARE) --results $(SDC_CHECK_DIR) --signoff $(BUILD)/signoff --output $(SDC_CHECK_TABLE) || status=1; \
