@@ -585,8 +585,9 @@ holds the files below; ``LEVEL`` stands for the level's name.
        obstructions over the whole area on every routing layer that the level
        uses (M1 to M6 for the partition, M1 to M7 for the top)
      - ``flow/abstract_routed.tcl`` on ``final/final.odb``, in the session of
-       the SS view. The top's abstract also obstructs the implant layers of
-       its cells, which the router ignores.
+       the SS view. Both abstracts also obstruct the threshold-voltage
+       implant layers of their cells over the whole area, which a router
+       ignores.
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - Timing models with the clock tree in the arcs, one corner each
      - ``flow/abstract_routed.tcl``, one corner a session, on
