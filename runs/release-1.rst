@@ -61,6 +61,17 @@ even within tolerance)::
 
    COMPARE: 40 views, 0 failed
 
+A third clean clone, of commit 8fa95f0, ran ``make signoff PNR_THREADS=8
+SIGNOFF_JOBS=6`` and then ``make -j 4 handoff PNR_THREADS=8`` in 121 minutes
+in all. Both levels ended in ``SIGNOFF PASS`` with every own check passing,
+the read-back passed all 36 comparisons, and its 40 views were equal to
+this run's::
+
+   SIGNOFF PASS bsr_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bsr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SDC READBACK PASS: 36 comparisons within 0.5 ps of sign-off; table in build/handoff/checks/sdc_readback.tsv
+   COMPARE: 40 views, 0 failed
+
 The hold-fix area page and the timing summary were written from this run
 (``make hold-fix-report RUN_NAME=release-1``, ``make timing-summary
 RUN_NAME=release-1``).
