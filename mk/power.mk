@@ -1,0 +1,69 @@
+# Power breakdown of each level
+
+# The reports go to POWER_OUT, so that a build folder that must stay as it
+# is (BUILD=<another build>) is only read
+POWER_OUT ?= $(BUILD)/reports
+POWER_RUN ?=
+POWER_TRANSITION ?= 20
+POWER_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(POWER_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+POWER_LIBS_bsr_partition = $(POWER_SEQ_LIBS) $(POWER_LIB_DIR)/fakeregfile_128x64.lib $(POWER_LIB_DIR)/fakeram7_128x64.lib
+POWER_LIBS_bsr_top = $(POWER_SEQ_LIBS) $(POWER_LIB_DIR)/fakeram_256x64.lib $(POWER_LIB_DIR)/fakeram_256x128.lib \
+  $(POWER_LIB_DIR)/fakeram_32x46.lib
+POWER_BLOCKS_bsr_top = --block bsr_partition=$(BUILD)/signoff/bsr_partition/report.json
+
+# $(1): level, $(2): sign-off folder, $(3): text report, $(4): JSON report
+power_breakdown = python3 scripts/power_breakdown.py --level $(1) --signoff $(2) \
+  --limits signoff/$(1).limits.toml --netlist $(BUILD)/$(1)/final/final.v $(POWER_BLOCKS_$(1)) \
+  $(addprefix --liberty ,$(POWER_LIBS_$(1))) --clock-transition $(POWER_TRANSITION) \
+  $(if $(POWER_RUN),--run $(POWER_RUN)) --text $(3) --json $(4)
+
+.PHONY: power-breakdown bsr_partition-power-breakdown bsr_top-power-breakdown power-breakdown-broken
+
+# Split one level's sign-off power into its parts
+# A run passes only on status 0 and its passing line.
+# $(1): level
+define power_run
+	@mkdir -p $(POWER_OUT)
+	@echo "== $(1): power breakdown from $(BUILD)/signoff/$(1), log in $(POWER_OUT)/power_$(1).log"
+	@$(call power_breakdown,$(1),$(BUILD)/signoff/$(1),$(POWER_OUT)/power_$(1).txt,$(POWER_OUT)/power_$(1).json) 2>&1 \
+	  | tee $(POWER_OUT)/power_$(1).log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || ! grep -q '^POWER BREAKDOWN PASS' $(POWER_OUT)/power_$(1).log; then \
+	  echo "== $(1): power breakdown failed with status $$status"; exit 1; \
+	fi
+endef
+
+bsr_partition-power-breakdown: scripts/power_breakdown.py
+	$(call power_run,bsr_partition)
+
+bsr_top-power-breakdown: scripts/power_breakdown.py
+	$(call power_run,bsr_top)
+
+power-breakdown: bsr_partition-power-breakdown bsr_top-power-breakdown
+
+# Broken copies of the partition's sign-off folder, each of which must fail
+# Only the damaged file is copied; the others are linked.
+POWER_BROKEN_DIR = $(POWER_OUT)/broken
+POWER_BREAK = python3 tests/cases/power/break_signoff.py --input $(BUILD)/signoff/bsr_partition
+POWER_CASES = no_activity cut unknown_cell no_figure sum
+
+power-breakdown-broken: scripts/power_breakdown.py tests/cases/power/break_signoff.py
+	@rm -rf $(POWER_BROKEN_DIR) && mkdir -p $(POWER_BROKEN_DIR)
+	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/no_activity --remove activity/activity.tcl
+	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/cut --cut-table 1000000
+	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/unknown_cell --swap-cell 'u_mac_array.u_datapath_gate.u_icg=MYSTERYx1_ASAP7_75t_R'
+	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/no_figure --drop-figure clock_power_mw
+	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/sum --add-figure power_mw=0.5
+	@for case in $(POWER_CASES); do \
+	  echo "power-breakdown-broken: $$case"; \
+	  ! $(call power_breakdown,bsr_partition,$(POWER_BROKEN_DIR)/$$case,$(POWER_BROKEN_DIR)/$$case.txt,$(POWER_BROKEN_DIR)/$$case.json) \
+	    > $(POWER_BROKEN_DIR)/$$case.log 2>&1 || { echo "power-breakdown-broken: the $$case copy passed"; exit 1; }; \
+	  grep "^POWER BREAKDOWN FAIL" $(POWER_BROKEN_DIR)/$$case.log; \
+	done
+	@grep -q "^POWER BREAKDOWN FAIL: .*activity file .* is missing" $(POWER_BROKEN_DIR)/no_activity.log
+	@grep -q "^POWER BREAKDOWN FAIL: .*instances.tsv:[0-9]*: unparsed row" $(POWER_BROKEN_DIR)/cut.log
+	@grep -q "^POWER BREAKDOWN FAIL: .*MYSTERYx1_ASAP7_75t_R, a cell of an unknown kind" $(POWER_BROKEN_DIR)/unknown_cell.log
+	@grep -q "^POWER BREAKDOWN FAIL: .*has no figure clock_power_mw" $(POWER_BROKEN_DIR)/no_figure.log
+	@grep -q "^POWER BREAKDOWN FAIL: .*total: the parts give" $(POWER_BROKEN_DIR)/sum.log
+	@echo "power-breakdown-broken: every broken copy failed the breakdown, as it must"
