@@ -67,3 +67,28 @@ power-breakdown-broken: scripts/power_breakdown.py tests/cases/power/break_signo
 	@grep -q "^POWER BREAKDOWN FAIL: .*has no figure clock_power_mw" $(POWER_BROKEN_DIR)/no_figure.log
 	@grep -q "^POWER BREAKDOWN FAIL: .*total: the parts give" $(POWER_BROKEN_DIR)/sum.log
 	@echo "power-breakdown-broken: every broken copy failed the breakdown, as it must"
+
+# Power of the whole block from both breakdowns
+# POWER_BEFORE=<earlier summary> adds a before-and-after table.
+POWER_COMMIT ?=
+POWER_BEFORE ?=
+POWER_SUMMARY ?= $(POWER_OUT)/power_summary.json
+power_summary = python3 scripts/power_summary.py --partition $(1) --top $(2) \
+  $(if $(POWER_RUN),--run $(POWER_RUN)) $(if $(POWER_COMMIT),--commit $(POWER_COMMIT)) \
+  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) --json $(3) --text $(4)
+
+.PHONY: power-summary power-summary-broken
+
+power-summary: power-breakdown scripts/power_summary.py
+	@echo "== power of the block from $(POWER_OUT)/power_bsr_partition.json and $(POWER_OUT)/power_bsr_top.json"
+	@$(call power_summary,$(POWER_OUT)/power_bsr_partition.json,$(POWER_OUT)/power_bsr_top.json,$(POWER_SUMMARY),$(POWER_OUT)/power_summary.txt)
+
+# The top's breakdown beside a partition breakdown of another run must fail
+power-summary-broken: bsr_top-power-breakdown scripts/power_summary.py tests/cases/power/partition_other_run.json
+	@mkdir -p $(POWER_BROKEN_DIR)
+	@echo "power-summary-broken: partition breakdown of another run"
+	@! $(call power_summary,tests/cases/power/partition_other_run.json,$(POWER_OUT)/power_bsr_top.json,$(POWER_BROKEN_DIR)/summary.json,$(POWER_BROKEN_DIR)/summary.txt) \
+	  > $(POWER_BROKEN_DIR)/summary.log 2>&1 || { echo "power-summary-broken: the summary passed"; exit 1; }
+	@grep "^POWER SUMMARY FAIL" $(POWER_BROKEN_DIR)/summary.log
+	@grep -q "^POWER SUMMARY FAIL: the top counted bsr_partition at .* different runs" $(POWER_BROKEN_DIR)/summary.log
+	@echo "power-summary-broken: the summary failed on the partition of another run, as it must"

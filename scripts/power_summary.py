@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Power of the whole block from both levels' breakdowns"""
+
+import argparse
+import json
+import os
+import sys
+
+TOLERANCE_MW = 0.01
+PARTS = ("sram_pins", "sram_leakage", "registers", "clock_gates", "clock_tree", "other_logic", "cell_leakage")
+LABELS = {
+    "power_mw": "Total",
+    "sram_fixed_mw": "SRAM figures of the specification",
+    "design_set_mw": "Design-set power",
+    "sram_pins": "SRAM pins, internal and switching",
+    "sram_clock_pins": "SRAM clock pins",
+    "sram_leakage": "SRAM leakage",
+    "registers": "Registers, internal and switching",
+    "registers_clock_pins": "Register clock pins, estimate",
+    "clock_gates": "Clock gates",
+    "clock_tree": "Clock tree",
+    "other_logic": "Other logic",
+    "cell_leakage": "Standard-cell leakage",
+}
+
+
+class SummaryError(Exception):
+    pass
+
+
+def rounded(value):
+    if isinstance(value, float):
+        return round(value, 6)
+    if isinstance(value, dict):
+        return {key: rounded(item) for key, item in value.items()}
+    if isinstance(value, list):
+        return [rounded(item) for item in value]
+    return value
+
+
+def read_breakdown(path, level):
+    if not os.path.isfile(path):
+        raise SummaryError(f"breakdown {path} is missing")
+    try:
+        with open(path) as handle:
+            breakdown = json.load(handle)
+    except json.JSONDecodeError as error:
+        raise SummaryError(f"{path} is not JSON: {error}")
+    if breakdown.get("level") != level:
+        raise SummaryError(f"{path} is the breakdown of {breakdown.get('level')}, not of {level}")
+    try:
+        figures = {
+            "power_mw": float(breakdown["power_mw"]),
+            "sram_fixed_mw": float(breakdown["rows_mw"]["sram_fixed"]),
+            "partitions_mw": float(breakdown["rows_mw"]["partitions"]),
+            "design_set_mw": float(breakdown["rows_mw"]["design_set"]),
+            "sram_clock_pins": sum(float(pin["power_mw"]) for pin in breakdown["sram_clock_pins"]),
+            "registers_clock_pins": float(breakdown["registers_clock_pins_mw"]),
+            "partitions": int(breakdown["counts"]["partitions"]),
+        }
+        for part in PARTS:
+            figures[part] = float(breakdown["design_set_mw"][part])
+    except (KeyError, TypeError, ValueError) as error:
+        raise SummaryError(f"{path} lacks a figure: {error}")
+    return breakdown, figures
+
+
+def summarize(args):
+    partition, partition_figures = read_breakdown(args.partition, "bsr_partition")
+    top, top_figures = read_breakdown(args.top, "bsr_top")
+    print(f"POWER SUMMARY: {args.partition} and {args.top}", flush=True)
+
+    # Check that the top counted this partition's run
+    counted = top.get("partition_power_mw", {}).get("bsr_partition")
+    if not isinstance(counted, (int, float)):
+        raise SummaryError(f"{args.top} names no power of bsr_partition")
+    if abs(counted - partition_figures["power_mw"]) > 1e-6:
+        raise SummaryError(f"the top counted bsr_partition at {counted:.4f} mW and the partition's breakdown "
+                           f"gives {partition_figures['power_mw']:.4f} mW, so they come from different runs")
+    copies = top_figures["partitions"]
+    if copies < 1 or abs(top_figures["partitions_mw"] - copies * partition_figures["power_mw"]) > TOLERANCE_MW:
+        raise SummaryError(f"the top's partitions give {top_figures['partitions_mw']:.4f} mW for {copies} copies "
+                           f"of {partition_figures['power_mw']:.4f} mW")
+
+    # Add the copies of the partition to the top's own power
+    block = {}
+    for key in ("sram_fixed_mw", "design_set_mw", "sram_clock_pins", "registers_clock_pins") + PARTS:
+        block[key] = copies * partition_figures[key] + top_figures[key]
+    block["power_mw"] = block["sram_fixed_mw"] + block["design_set_mw"]
+    if abs(block["power_mw"] - top_figures["power_mw"]) > TOLERANCE_MW:
+        raise SummaryError(f"the levels add up to {block['power_mw']:.4f} mW and the top's power is "
+                           f"{top_figures['power_mw']:.4f} mW")
+    if abs(sum(block[part] for part in PARTS) - block["design_set_mw"]) > TOLERANCE_MW:
+        raise SummaryError("the parts of the block's design-set power do not add up")
+
+    return {
+        "generator": "scripts/power_summary.py (make power-summary), from the reports of scripts/power_breakdown.py",
+        "run": args.run,
+        "commit": args.commit,
+        "partitions": copies,
+        "block_mw": {key: round(block[key], 6) for key in ("power_mw", "sram_fixed_mw", "design_set_mw") + PARTS
+                     + ("sram_clock_pins", "registers_clock_pins")},
+        "levels": {level: rounded({key: value for key, value in breakdown.items() if key != "inputs"})
+                   for level, breakdown in (("bsr_partition", partition), ("bsr_top", top))},
+    }
+
+
+def rows_of(summary):
+    rows = []
+    for key in ("power_mw", "sram_fixed_mw", "design_set_mw"):
+        rows.append((f"Block: {LABELS[key]}", summary["block_mw"][key]))
+    for key in PARTS + ("sram_clock_pins", "registers_clock_pins"):
+        rows.append((f"Block: {LABELS[key]}", summary["block_mw"][key]))
+    for level in ("bsr_partition", "bsr_top"):
+        breakdown = summary["levels"][level]
+        rows.append((f"{level}: {LABELS['design_set_mw']}", breakdown["rows_mw"]["design_set"]))
+        for part in PARTS:
+            rows.append((f"{level}: {LABELS[part]}", breakdown["design_set_mw"][part]))
+    return rows
+
+
+def text_table(summary, before):
+    lines = [f"Power of the block, {summary['partitions']} partitions and the top"
+             + (f", run {summary['run']}" if summary["run"] else ""), ""]
+    if before is None:
+        lines.append(f"{'Item':52s} {'mW':>9s}")
+        for label, value in rows_of(summary):
+            lines.append(f"{label:52s} {value:9.3f}")
+    else:
+        old = dict(rows_of(before))
+        lines.append(f"{'Item':52s} {'Before':>9s} {'After':>9s} {'Change':>9s}")
+        for label, value in rows_of(summary):
+            if label not in old:
+                raise SummaryError(f"the earlier summary has no row '{label}'")
+            lines.append(f"{label:52s} {old[label]:9.3f} {value:9.3f} {value - old[label]:+9.3f}")
+        lines.insert(1, f"Before: run {before.get('run') or 'unnamed'}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--partition", required=True, help="breakdown JSON of bsr_partition")
+    parser.add_argument("--top", required=True, help="breakdown JSON of bsr_top")
+    parser.add_argument("--run", default="")
+    parser.add_argument("--commit", default="")
+    parser.add_argument("--before", help="an earlier summary to compare with")
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--text", required=True)
+    args = parser.parse_args()
+
+    try:
+        summary = summarize(args)
+        before = None
+        if args.before:
+            if not os.path.isfile(args.before):
+                raise SummaryError(f"earlier summary {args.before} is missing")
+            with open(args.before) as handle:
+                before = json.load(handle)
+        table = text_table(summary, before)
+    except (SummaryError, json.JSONDecodeError) as error:
+        print(f"POWER SUMMARY FAIL: {error}", flush=True)
+        sys.exit(1)
+
+    # Write both forms
+    for path, content in ((args.json, json.dumps(summary, indent=1) + "\n"), (args.text, table)):
+        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+        with open(path + ".part", "w") as handle:
+            handle.write(content)
+        os.replace(path + ".part", path)
+    sys.stdout.write(table)
+    print(f"POWER SUMMARY PASS: {summary['block_mw']['power_mw']:.3f} mW for the block, of which design-set "
+          f"{summary['block_mw']['design_set_mw']:.3f} mW; written to {args.json} and {args.text}")
+
+
+if __name__ == "__main__":
+    main()
