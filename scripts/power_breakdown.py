@@ -587,7 +587,7 @@ def breakdown(args):
         "design_set_mw": {key: milliwatts(value) for key, value in parts.items()},
         "counts": {"partitions": block_count, "srams": counts["sram"], "registers": counts["register"],
                    "clock_gates": counts["clock_gate"], "clock_tree": len(tree),
-                   "other_cells": counts["buffer"] + counts["logic"] + counts["physical"] - len(tree)},
+                   "other_cells": counts["buffer"] + counts["logic"] - len(tree), "physical_cells": counts["physical"]},
         "partition_power_mw": {name: value for name, value in sorted(blocks.items())},
         "sram_fixed_mw": {name: value for name, value in sorted(srams.items())},
         "sram_clock_pins": sram_pins,
