@@ -84,7 +84,9 @@ power-summary: power-breakdown scripts/power_summary.py
 	@$(call power_summary,$(POWER_OUT)/power_bsr_partition.json,$(POWER_OUT)/power_bsr_top.json,$(POWER_SUMMARY),$(POWER_OUT)/power_summary.txt)
 
 # The top's breakdown beside a partition breakdown of another run must fail
-power-summary-broken: bsr_top-power-breakdown scripts/power_summary.py tests/cases/power/partition_other_run.json
+# It reads the top's breakdown that power-breakdown left in POWER_OUT.
+power-summary-broken: scripts/power_summary.py tests/cases/power/partition_other_run.json
+	@test -f $(POWER_OUT)/power_bsr_top.json || { echo "power-summary-broken: run make power-breakdown first"; exit 1; }
 	@mkdir -p $(POWER_BROKEN_DIR)
 	@echo "power-summary-broken: partition breakdown of another run"
 	@! $(call power_summary,tests/cases/power/partition_other_run.json,$(POWER_OUT)/power_bsr_top.json,$(POWER_BROKEN_DIR)/summary.json,$(POWER_BROKEN_DIR)/summary.txt) \
