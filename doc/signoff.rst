@@ -144,3 +144,83 @@ What the checks leave out
   routed views time the wires as sign-off extracts them, so the figures that
   the other stages, the hold-fix area and the hold-path report print can
   differ from sign-off's by a few picoseconds.
+
+Power breakdown
+---------------
+
+The sign-off power check gives one total for each level. ``make
+power-breakdown`` splits it, so that you can see where a change to the
+design saves power. For each level it reads sign-off's report, its power
+table of every instance and the workload's activity, the routed netlist and
+the SRAM figures of the level's limits file, and writes
+``reports/power_<level>.txt`` and ``.json`` in the build folder. To read
+another build without writing into it, give it as ``BUILD`` and set
+``POWER_OUT`` to a folder of your own. ``make power-summary`` then adds four
+partitions to the top and writes ``power_summary.json``, and with
+``POWER_BEFORE`` set to an earlier summary it prints each row before and
+after.
+
+A level's total is the sum of the partitions (at the top, each at the total
+of its own run), the specification's SRAM figures, which sign-off adds to
+each SRAM, and the design-set power that the level's own cells draw by
+Liberty and the workload's activity. Only the last changes with the design,
+and it is split as follows.
+
+.. list-table:: Rows of the design-set power
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Power
+   * - SRAM pins
+     - SRAM instances
+     - internal and switching, with the clock pins also given alone
+   * - SRAM leakage
+     - SRAM instances
+     - leakage
+   * - Registers
+     - flops and latches
+     - internal and switching, with an estimate for the clock pins
+   * - Clock gates
+     - ``ICG`` cells
+     - internal and switching
+   * - Clock tree
+     - every other cell whose output carries a clock
+     - internal and switching
+   * - Other logic
+     - all other cells, ties and fill among them
+     - internal and switching
+   * - Standard-cell leakage
+     - every standard cell
+     - leakage
+
+A net carries a clock when a walk from the clock ports of the limits file
+reaches it through any combinational cell, or through a clock gate from its
+clock pin. The walk finds the test clock muxes and the buffers in front of
+them, which a walk back through buffers from the clock pins misses. The
+clock gates and clock tree must give sign-off's ``clock_power_mw``, the
+registers its ``sequential_power_mw``, the other logic its
+``combinational_power_mw``, and the SRAMs and partitions its
+``macro_power_mw``. The breakdown fails when one of these, the internal,
+switching and leakage sums or the total is more than 0.01 mW from sign-off's
+figure. It also fails on a missing file or figure, a row that it can't read,
+a cell of an unknown kind, and a table and netlist that differ in their
+instances. ``make power-breakdown-broken`` and ``make power-summary-broken``
+show these failures on damaged copies.
+
+Each clock pin of an SRAM draws the Liberty energy of an edge at the toggle
+rate of the workload. A register's clock pin energy depends on its input
+transition and on the state of its other pins, so its estimate takes the
+Liberty tables at 20 ps (``POWER_TRANSITION``) and weights each state by the
+duty of the pins in the workload, taken as independent.
+
+A cell with a hierarchical name belongs to the first level of its instance
+path, or to the first two where the first, such as ``u_beam_path``, holds no
+cell of its own. The registers outside every unit belong to the level
+itself. A cell whose name synthesis or the layout made up is shared in equal
+parts among the units whose named cells and outputs it feeds. At the top, a
+partition's unit holds only the top's cells that drive it.
+
+The figures rest on the kit's abstract SRAM views and on activity without
+glitches, so they are estimates. Run power-baseline-1 gives them for
+release-1 and keeps them in ``runs/power-baseline-1.json``.
