@@ -168,6 +168,7 @@ module bsr_partition
   logic        release_bank;
 
   grid_banks u_grid_banks (
+    .test_mode         (test_mode),
     .port_clk          (clk_port),
     .port_rst_n        (port_rst_n),
     .core_rst_port_n   (core_rst_port_n),
@@ -205,6 +206,7 @@ module bsr_partition
   mac_array u_mac_array (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .start             (start),
     .start_bank        (start_bank),

@@ -2,6 +2,8 @@
 module grid_banks
   import bsr_pkg::*;
 (
+  input  logic                 test_mode,
+
   // port side
   input  logic                 port_clk,
   input  logic                 port_rst_n,
@@ -136,19 +138,21 @@ module grid_banks
   );
 
   // Register files, written by the port and read by the core
-  // Both banks are read together, so that every macro pin is driven straight
-  // from a register and every macro output goes straight into one.
+  // Every macro pin but the read enable is driven straight from a register,
+  // and every macro output goes straight into one. The read enable also
+  // gates the bank's read clock, so only the bank asked for is clocked.
   logic [1:0][63:0] read_data;
   logic [1:0][63:0] read_data_q;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     bsr_regfile_128x64 u_regfile (
+      .test_mode     (test_mode),
       .write_clk     (port_clk),
       .write         (write_enable[bank]),
       .write_address (write_address),
       .write_data    (write_data),
       .read_clk      (core_clk),
-      .read          (grid_read),
+      .read          (grid_read && grid_read_bank == 1'(bank)),
       .read_address  (grid_read_address),
       .read_data     (read_data[bank])
     );

@@ -4,6 +4,7 @@ module mac_array
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   // resource block start
@@ -118,6 +119,7 @@ module mac_array
 
   bsr_ram_128x64 u_codebook (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (codebook_enable),
     .write      (codebook_write),
     .address    (codebook_address),

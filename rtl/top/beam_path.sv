@@ -4,6 +4,7 @@ module beam_path
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic                        scan_en,
 
   // settings
@@ -61,6 +62,7 @@ module beam_path
   beam_sum u_beam_sum (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scale           (scale),
     .rb_start        (rb_start),
@@ -90,6 +92,7 @@ module beam_path
   power_avg u_power_avg (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .average_weight  (average_weight),
     .average_reset   (average_reset),
@@ -112,6 +115,7 @@ module beam_path
   beam_select u_beam_select (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .average_reset   (average_reset),
     .rb_done         (rb_done),
     .rb_bank         (rb_bank),

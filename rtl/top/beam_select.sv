@@ -4,6 +4,7 @@ module beam_select
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic                       average_reset,
 
   // resource block written
@@ -232,6 +233,7 @@ module beam_select
 
   bsr_ram_32x46 u_ram (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

@@ -4,6 +4,7 @@ module beam_sum
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic                       scan_en,
   input  logic [3:0]                 scale,
 
@@ -315,6 +316,7 @@ module beam_sum
   for (genvar b = 0; b < 2; b++) begin : g_bank
     bsr_ram_256x64 u_ram (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (ram_enable[b]),
       .write      (ram_write[b]),
       .address    (ram_address[b]),

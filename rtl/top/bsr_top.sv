@@ -454,6 +454,7 @@ module bsr_top (
   beam_path u_beam_path (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scale          (scale),
     .average_weight (average_weight),
@@ -479,6 +480,7 @@ module bsr_top (
   section_queue u_section_queue (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .air_time          (air_time_q),
     .guard             (guard),
     .section_valid     (section_valid),

@@ -4,6 +4,7 @@ module power_avg
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               scan_en,
   input  logic [3:0]         average_weight,
   input  logic               average_reset,
@@ -404,6 +405,7 @@ module power_avg
 
   bsr_ram_256x128 u_ram (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

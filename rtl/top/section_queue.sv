@@ -2,6 +2,7 @@
 module section_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [63:0]  air_time,
   input  logic [15:0]  guard,
 
@@ -242,6 +243,7 @@ module section_queue (
 
     bsr_ram_256x128 u_ram (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (ram_enable[b]),
       .write      (ram_write[b]),
       .address    (ram_address[b]),
