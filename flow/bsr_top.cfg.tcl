@@ -118,6 +118,12 @@ set macro_clock_reach 120.0
 set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
+# Clock gate of each SRAM clock pin
+# The synthesized gate is the weakest, about 160 ps at SS into an SRAM clock
+# pin's 25 fF. The strongest takes about 45 ps, which a tap nearer the root
+# makes up, so the lead is kept.
+set macro_clock_gate_cell ICGx8DC_ASAP7_75t_L
+
 # Timing repair
 # Hold repair aims at the constraints' own uncertainty, as in the partition.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

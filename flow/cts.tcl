@@ -5,20 +5,44 @@ source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/clock_report.tcl
 set block [ord::get_db_block]
 
+# Return the clock input of the clock gate that drives a net, if one does
+proc gate_clock_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[[$input getMTerm] getName] eq "CLK"} {
+        return $input
+      }
+    }
+  }
+  return ""
+}
+
 # Take the SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, far
 # ahead of their registers, so they are hung on the register tree afterwards.
+# An SRAM clock behind its own clock gate is hung at the gate's clock input,
+# and its lead is still measured at the SRAM pin.
 # A hardened partition stays on the tree, which balances its clock tree paths.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[info exists block_master] && [[$inst getMaster] getName] eq $block_master} continue
-  foreach iterm [$inst getITerms] {
+  foreach macro_iterm [$inst getITerms] {
+    set net [$macro_iterm getNet]
+    if {$net eq "NULL" || ![$macro_iterm isInputSignal]} continue
+    if {![sta::is_clock [sta::find_pin [$macro_iterm getName]]]} continue
+    set iterm [gate_clock_input $net]
+    if {$iterm eq ""} {
+      set iterm $macro_iterm
+    }
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    if {![sta::is_clock [sta::find_pin [$iterm getName]]]} continue
-    lappend macro_clock_pins [list $iterm [$net getName]]
+    lappend macro_clock_pins [list $iterm [$net getName] $macro_iterm]
     puts "FLOW cts: [$iterm getName] off [$net getName]"
+    if {$iterm ne $macro_iterm} {
+      [$iterm getInst] setDoNotTouch 0
+      replace_cell [[$iterm getInst] getName] $macro_clock_gate_cell
+    }
     $iterm disconnect
   }
 }
@@ -100,9 +124,9 @@ proc buffer_input {inst} {
 # Feed an SRAM's clock buffer from the candidate and cell nearest the lead
 # The cells run from fastest to slowest, so a net that the slowest cell
 # reaches too early, or the fastest too late, needs no more tries.
-proc hang_macro_clock {iterm clock tap buffer candidates} {
+proc hang_macro_clock {iterm macro_iterm clock tap buffer candidates} {
   global macro_clock_buffers macro_clock_lead
-  set pin [sta::find_pin [$iterm getName]]
+  set pin [sta::find_pin [$macro_iterm getName]]
   set fastest [lindex $macro_clock_buffers 0]
   set slowest [lindex $macro_clock_buffers end]
   set best_error 1e9
@@ -114,8 +138,8 @@ proc hang_macro_clock {iterm clock tap buffer candidates} {
     foreach cell [concat $slowest $fastest [lrange $macro_clock_buffers 1 end-1]] {
       replace_cell [$buffer getName] $cell
       estimate_parasitics -placement
-      set lead [expr {[macro_launch $iterm $clock] - [clock_arrival $pin $clock slow]}]
-      puts [format "cts: %s from %s through %s leads by %.1f ps" [$iterm getName] [$net getName] $cell $lead]
+      set lead [expr {[macro_launch $macro_iterm $clock] - [clock_arrival $pin $clock slow]}]
+      puts [format "cts: %s from %s through %s leads by %.1f ps" [$macro_iterm getName] [$net getName] $cell $lead]
       if {abs($lead - $macro_clock_lead) < $best_error} {
         set best [list $candidate $cell]
         set best_error [expr {abs($lead - $macro_clock_lead)}]
@@ -140,22 +164,23 @@ proc hang_macro_clock {iterm clock tap buffer candidates} {
 # would delay against the core tree in the test modes.
 set macro_clocks {}
 foreach entry $macro_clock_pins {
-  lassign $entry iterm root_name
+  lassign $entry iterm root_name macro_iterm
   set root [$block findNet $root_name]
   set pin [sta::find_pin [$iterm getName]]
+  set macro_pin [sta::find_pin [$macro_iterm getName]]
   $iterm connect $root
   set clock ""
   foreach candidate [all_clocks] {
-    if {$clock eq "" && [clock_arrival $pin [get_name $candidate] slow] ne ""} {
+    if {$clock eq "" && [clock_arrival $macro_pin [get_name $candidate] slow] ne ""} {
       set clock [get_name $candidate]
     }
   }
-  lappend macro_clocks $iterm $clock
+  lappend macro_clocks $macro_iterm $clock
 
   # List the tree nets within reach ahead of the target, timed with the pin off
   $iterm disconnect
   estimate_parasitics -placement
-  set target [expr {[macro_launch $iterm $clock] - $macro_clock_lead}]
+  set target [expr {[macro_launch $macro_iterm $clock] - $macro_clock_lead}]
   set pin_box [$iterm getBBox]
   set candidates {}
   foreach net [tree_nets $root] {
@@ -173,26 +198,38 @@ foreach entry $macro_clock_pins {
   }
   if {[llength $candidates] == 0} {
     puts [format "FLOW-ERROR cts: no tree net within %.0f um of %s arrives ahead of %.1f ps" \
-      $macro_clock_reach [$iterm getName] $target]
+      $macro_clock_reach [$macro_iterm getName] $target]
     exit 1
   }
 
   # Buffer the pin, and tap the first candidate with the tree's smallest buffer
+  # A clock gate in front of the SRAM is its last stage already, so a gated
+  # pin gets the tap alone, which is sized as the buffer would be.
   lassign [lindex $candidates 0] net x y
   $iterm connect $net
-  insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins $pin \
-    -buffer_name macro_clock_buffer -net_name macro_clock_net
-  set buffer [[net_driver [$iterm getNet]] getInst]
-  insert_buffer -buffer_cell [lindex $clock_tree_buffers end] -load_pins [sta::find_pin [[buffer_input $buffer] getName]] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name macro_clock_tap -net_name macro_clock_net
-  set tap [[net_driver [[buffer_input $buffer] getNet]] getInst]
+  if {$iterm eq $macro_iterm} {
+    insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins $pin \
+      -buffer_name macro_clock_buffer -net_name macro_clock_net
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    insert_buffer -buffer_cell [lindex $clock_tree_buffers end] -load_pins [sta::find_pin [[buffer_input $buffer] getName]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name macro_clock_tap -net_name macro_clock_net
+    set tap [[net_driver [[buffer_input $buffer] getNet]] getInst]
+  } else {
+    insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name macro_clock_tap -net_name macro_clock_net
+    set tap [[net_driver [$iterm getNet]] getInst]
+    set buffer $tap
+  }
 
   # Choose the net and the cell, then keep both buffers as they are
-  lassign [hang_macro_clock $iterm $clock $tap $buffer $candidates] source cell
+  lassign [hang_macro_clock $iterm $macro_iterm $clock $tap $buffer $candidates] source cell
   $tap setDoNotTouch 1
   $buffer setDoNotTouch 1
-  puts [format "FLOW cts: %s on %s through %s, arrival %.1f ps, input registers %.1f ps" [$iterm getName] \
-    $source $cell [clock_arrival $pin $clock slow] [macro_launch $iterm $clock]]
+  if {$iterm ne $macro_iterm} {
+    [$iterm getInst] setDoNotTouch 1
+  }
+  puts [format "FLOW cts: %s on %s through %s, arrival %.1f ps, input registers %.1f ps" [$macro_iterm getName] \
+    $source $cell [clock_arrival $macro_pin $clock slow] [macro_launch $macro_iterm $clock]]
 }
 
 estimate_parasitics -placement
