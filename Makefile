@@ -311,7 +311,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS ?= check-final hold-fix-area flat-timing clock-latency scan-flush scan-flush-top \
   reset-check reset-check-netlist
 # Reports for the run's record, which fail only on an input they can't read
-OWN_REPORTS ?= hold-paths cell-classes cells-by-unit clock-pins worst-paths
+OWN_REPORTS ?= hold-paths cell-classes cells-by-unit clock-pins worst-paths power-summary
 
 .PHONY: signoff signoff-layout
 signoff-layout: bsr_partition-final bsr_partition-views-routed bsr_top-final
