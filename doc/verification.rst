@@ -334,8 +334,9 @@ of commit 8c845a2 with the testbench described here.
      - 18 of 20
      - 17.5 s
 
-The bars are 26 of 30 and 14 of 20. These mutants survive, and no check that
-follows the interface page can see them:
+The bars are 26 of 30 and 14 of 20. These mutants survive sign-off's check.
+One of them is caught by a bench beside the testbench, and no check that
+follows the interface page can see the others:
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +344,7 @@ follows the interface page can see them:
 
    * - Level
      - Mutant
-     - Why no run sees it
+     - Why the testbench misses it
    * - Partition
      - ``bank_control_core``: ``bank_tag`` not cleared by the core reset
      - The tag is loaded in the cycle in which ``bank_ready`` rises, and the
@@ -378,13 +379,15 @@ follows the interface page can see them:
    * - Top
      - Grid regfile write clock inverted
      - Address, data and enable are registered on the rising edge, so the
-       write lands half a cycle later with the same values. The core reads a
-       bank only several cycles after the handshake, so zero-delay simulation
-       cannot tell.
+       macro takes the same values on the falling edge, half a port cycle
+       before it would. A bank is handed to the core side only after its
+       last write, so no read can see the earlier write, with or without
+       delays. Only timing sees it, as a half-cycle path into the write pins.
    * - Top
      - Test-mode bypass of a port reset synchronizer stuck off
-     - In test mode the port reset is then released two cycles later, which
-       nothing specifies.
+     - In test mode the port reset is then released two cycles later. The
+       slice testbench does not measure that release. ``test_reset_tb``
+       catches it (see below), but sign-off's check does not run that bench.
    * - Top
      - ``power_avg``: start of a new update held back
      - Only visible when the next SRS RB's powers arrive while an update is
@@ -392,9 +395,188 @@ follows the interface page can see them:
        140 cycles, so this needs an update held back by resets, and the
        restart rule no longer allows that.
    * - Top
-     - ``bank_control_port``: the four-cycle wait before the port side loads
-       its toggles stuck at done
-     - The wait covers synchronizers that settle in different cycles.
-       Zero-delay simulation settles them together, so the wait makes no
-       difference there. This is a weakness of the testbench: only a check
-       with random synchronizer delays could show it.
+     - ``bank_control_port``: the end of the four-cycle wait stuck at done
+       where it gates the load of the port toggles, so that the port side
+       loads the core toggles in every cycle of the wait
+     - The last load of the wait is the same as without the mutant, so the
+       port side ends the wait with the same toggles. While the wait lasts,
+       ``port_up`` is low and the core side takes no bank, whatever toggles
+       it sees. A core reset during the wait loads the port toggles into the
+       core side, and the port side then copies them back, so both sides
+       agree on every bank with or without the mutant. No output differs,
+       whatever the synchronizers do, so no test can see it.
+
+Benches beside the testbench
+----------------------------
+
+Three more benches in ``tests/`` check what the slice testbench cannot
+reach: synchronizers that settle in different cycles, the reset release in
+test mode, and the two levels leaving the core reset in different cycles.
+You run them with::
+
+   make tests-extra
+   make tests-extra-mutants
+
+The first builds each bench and runs it in Verilator and in the team's
+four-state simulator, and prints a PASS or FAIL line for every run. A run
+passes on exit code 0 and a ``BENCH PASS`` line with no ``BENCH FAIL``,
+error or failed assertion. The second applies each mutant of the table
+below to a copy of the RTL with ``tests/cases/mutants/apply_mutant.py``,
+runs the bench in Verilator and expects the bench to fail on its
+``BENCH FAIL`` line, or, for a survivor that stays listed, to pass. Each
+target exits non-zero on any failure, and ``tests-extra-broken`` is the
+second under another name. The rules are in ``mk/tests_extra.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Bench
+     - What it checks
+     - Runs
+   * - ``settle_tb``
+     - The slice testbench with a model of ``bsr_sync`` in place of the RTL
+       one (``tests/cdc/bsr_sync_settle.sv``). A bit whose input changed less
+       than one core period (888.9 ps, the crossing bound of the constraints
+       page) before an edge is taken at that edge or at the next, chosen at
+       random from the run's seed and the instance, so that the bits of the
+       bank handshake, the error event toggles and the register port settle
+       in different cycles. The pin inputs (``rst_core_n`` seen in the port
+       clock and at the register port) and the top's second synchronizer of
+       ``port_up``, which stays in one clock, settle as in the RTL. The bench
+       adds one check: after a port reset, ``rxN_tready`` must not rise while
+       the core side of that partition still holds a bank (``core_busy``),
+       because the port stays idle until the core has returned every bank it
+       held.
+     - The eight runs with seeds 1 and 2
+   * - ``test_reset_tb``
+     - Every clock pin is driven from one 10 ns waveform, so that a pass with
+       ``test_mode`` low and one with it high see the same edges. Each pass
+       pulses every port reset, the core reset and the register port reset,
+       and counts the cycles from the release to ``rxN_tready``, or to
+       ``reg_ack`` of an ``ID`` read requested at the release. Because test
+       mode bypasses the reset synchronizers, it must take out exactly the
+       cycles that they add: 2 for a port and for the register port, and 18
+       for the core logic (2 in the synchronizer and 16 in the delay line).
+       It also checks that ``rxN_tready`` falls at once on its port reset.
+     - One run
+   * - ``reset_order_tb``
+     - The slice testbench with the first flop of some core reset
+       synchronizers held at 0 through the first core edge after each release
+       of ``rst_core_n``, as a flop that settles a cycle late would.
+       ``+order=partitions_first`` holds back the top's synchronizer,
+       ``top_first`` those of every partition and ``split`` those of
+       partitions 0 and 2. The bench checks that each level's core logic left
+       reset in the cycle that the order gives, and the slice testbench checks
+       the rest. The test-mode bring-up of ``reset_port`` bypasses the
+       synchronizers and is left alone.
+     - ``workload``, ``reset_core``, ``reset_port``, ``review_align`` and
+       ``mixed`` in each order
+
+Results
+~~~~~~~
+
+The figures below are from run tests-extra-1, ``make tests-extra`` and
+``make tests-extra-mutants`` from an empty ``build/tests-extra`` at commit
+d6534e5 with four threads. Every run passed. The Verilator builds took 70 s
+for each slice bench and 16 s for ``test_reset_tb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - Verilator
+     - Four-state
+   * - ``settle_tb``
+     - 16
+     - 38.7 s
+     - 41.0 s
+   * - ``test_reset_tb``
+     - 1
+     - below 0.1 s
+     - 0.7 s
+   * - ``reset_order_tb``
+     - 15
+     - 31.8 s
+     - 32.9 s
+
+Over the 16 Verilator runs of ``settle_tb``, the model took 575 of 1,122
+changes of the port toggles an edge late, 206 of 1,122 of the core toggles
+and 424 of 2,244 of the ``core_busy`` levels. In both runs of
+``reset_port``, port 2 was reset while the core held one of its banks, so
+the added check had a bank return to wait for.
+
+In test mode a port comes up 8 cycles after its reset against 10 in
+functional mode, every port 4 cycles after the core reset against 22, and
+``reg_ack`` answers 16 cycles after the register port reset against 18.
+
+Every order of ``reset_order_tb`` passes: the levels left reset one core
+cycle apart at every release, 3 in ``reset_core`` and 1 in the other runs,
+and every section, counter and check of the slice testbench held. The slice
+takes either order, as the RTL reads, because a partition raises
+``bank_ready`` only some cycles after its core side is up and has taken a
+bank, and the top waits for the synchronized ``port_up`` before a partition
+takes part, so a level that leaves reset a cycle early meets only idle
+inputs. The run record tests-extra-1 gives the log lines.
+
+Mutants
+~~~~~~~
+
+The survivors are those that sign-off's mutant check of the top drew at
+commit 9c93567 (``signoff run signoff/bsr_top.toml --only mutants``, 27 of
+30 and 18 of 20 caught, the same five survivors as release 1.0). Each is
+applied at the instance that sign-off named. Two faults that sign-off did
+not draw show that the new checks act.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Mutant
+     - Bench
+     - Result in run tests-extra-1
+   * - Port reset bypass stuck off, ``u_part1.u_port_reset``
+       (sign-off's survivor 22)
+     - ``test_reset_tb``
+     - Caught: ``rx1_tready`` comes up 0 cycles earlier in test mode,
+       expected 2
+   * - End of the port wait stuck at done where it loads the toggles,
+       ``u_part3`` (survivor 112)
+     - ``settle_tb``
+     - Survives all 9 runs (``reset_port``, ``reset_core`` and ``workload``,
+       seeds 1 to 3), and so it does in ``u_part2``, the partition that
+       ``reset_port`` resets while the core holds a bank
+   * - Grid regfile write clock inverted, bank 1 of ``u_part0``
+       (survivor 19)
+     - ``settle_tb``
+     - Survives all 9 runs
+   * - End of the port wait stuck at done where it raises ``port_up``,
+       ``u_part2``, not drawn by sign-off
+     - ``settle_tb``
+     - Caught by the added check in the 3 ``reset_port`` runs:
+       ``rx2_tready`` rises while the core still holds a bank
+   * - Core reset delay of 15 cycles in ``u_part0``, not drawn by sign-off
+     - ``reset_order_tb``
+     - Caught by the order check: partition 0 leaves reset 0 cycles after
+       the top in ``top_first``, expected 1
+
+The regfile write clock and the port wait that loads the toggles stay
+listed in the table of the section above, because no test can see them.
+With the inverted clock, a probe of the mutated copy showed the word at
+address 5 of bank 1 changing 1.28 ns after a rising port edge, where the
+RTL changes it at the next rising edge, so the write lands half a port
+cycle early and never late. The two remaining survivors, the ingress ready
+and the ``power_avg`` start, were not tried on the new benches.
+
+Not checked by these benches:
+
+* The random settling covers ``bsr_sync`` alone. The reset synchronizers
+  settle late only as ``reset_order_tb`` holds them, one core cycle and at
+  the core reset.
+* A core reset during a port's wait after its reset is not simulated. That
+  the port wait survivor changes no output there rests on reading the RTL.
+* ``reset_order_tb`` does not skew the core reset as the port clocks and
+  the register port see it, which their own synchronizers already take at
+  any phase.
+* ``test_reset_tb`` runs no traffic and no scan shift in test mode.
