@@ -8,7 +8,8 @@ import shutil
 import sys
 
 # Sign-off's survivors of release 1.0 at the top, each at the instance where
-# sign-off placed it: (file, text, mutated text, instance under bsr_top)
+# sign-off placed it: (file, text, mutated text, instance under bsr_top).
+# A bench of the partition alone gives its own instance under bsr_partition.
 MUTANTS = {
     "port_wait_done": (
         "rtl/partition/bank_control_port.sv",
@@ -52,7 +53,6 @@ FAULTS = {
 
 MUTANTS.update(FAULTS)
 
-TOP = "bsr_top"
 SUFFIX = "_mutant"
 
 
@@ -85,7 +85,8 @@ def main() -> int:
     parser.add_argument("--mutant", required=True, choices=sorted(MUTANTS))
     parser.add_argument("--files", required=True, help="file list of the unmutated bench")
     parser.add_argument("--output", required=True, help="folder for the mutated copy")
-    parser.add_argument("--instance", help="instance under bsr_top instead of sign-off's")
+    parser.add_argument("--top", default="bsr_top", help="module that the instance path starts from")
+    parser.add_argument("--instance", help="instance path instead of the listed one")
     args = parser.parse_args()
 
     source_file, old, new, instance = MUTANTS[args.mutant]
@@ -100,8 +101,8 @@ def main() -> int:
 
     # Clone each module along the instance path, so that only that
     # instance takes the mutant
-    parent = module_file(output / "rtl", TOP)
-    parent_module = TOP
+    parent = module_file(output / "rtl", args.top)
+    parent_module = args.top
     added = []
     for level, name in enumerate(instance.split(".")):
         text = parent.read_text()
