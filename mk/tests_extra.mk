@@ -12,6 +12,12 @@ SETTLE_TOP := settle_tb
 SETTLE_BENCH := tests/cdc/bsr_sync_settle.sv tests/cdc/bank_return_check.sv tests/cdc/settle_tb.sv
 SETTLE_RUNS := $(foreach seed,$(EXTRA_SEEDS),$(foreach test,$(SIM_TESTS),test=$(test):seed=$(seed)))
 
+# Partition alone with synchronizers that settle at random, under port and
+# core resets at chosen and random times
+PARTITION_SETTLE_TOP := partition_settle_tb
+PARTITION_SETTLE_BENCH := tests/cdc/bsr_sync_settle.sv tests/cdc/bank_return_check.sv tests/cdc/partition_settle_tb.sv
+PARTITION_SETTLE_RUNS := $(foreach seed,1 2 3 4 5 6 7 8,seed=$(seed))
+
 # Reset release in test mode against functional mode
 TEST_RESET_TOP := test_reset_tb
 TEST_RESET_BENCH := tests/test_mode/test_reset_tb.sv
@@ -25,16 +31,21 @@ RESET_ORDER_TESTS ?= workload reset_core reset_port review_align mixed
 RESET_ORDER_RUNS := $(foreach order,partitions_first top_first split,\
   $(foreach test,$(RESET_ORDER_TESTS),test=$(test):order=$(order):seed=1))
 
-EXTRA_BENCHES := settle test_reset reset_order
+EXTRA_BENCHES := settle partition_settle test_reset reset_order
 EXTRA_SOURCES := $(shell sed -e 's/\#.*//' tb/sim.f)
 
 # File lists from the testbench's own
-# settle swaps the RTL synchronizer for the settling one, and test_reset
-# takes the RTL and cells alone.
+# The settle benches swap the RTL synchronizer for the settling one, and
+# test_reset takes the RTL and cells alone.
 $(EXTRA_DIR)/settle/files.f: tb/sim.f mk/tests_extra.mk
 	@mkdir -p $(@D)
 	@grep -vx 'rtl/common/bsr_sync.sv' tb/sim.f > $@
 	@printf '%s\n' $(SETTLE_BENCH) >> $@
+
+$(EXTRA_DIR)/partition_settle/files.f: tb/sim.f mk/tests_extra.mk
+	@mkdir -p $(@D)
+	@grep -vx -e 'rtl/common/bsr_sync.sv' -e 'tb/bsr_tb.sv' tb/sim.f > $@
+	@printf '%s\n' $(PARTITION_SETTLE_BENCH) >> $@
 
 $(EXTRA_DIR)/test_reset/files.f: tb/sim.f mk/tests_extra.mk
 	@mkdir -p $(@D)
@@ -77,7 +88,7 @@ define extra_runs
 	    elif grep -q 'BENCH FAIL' $$log; then reason="(FAIL line)"; \
 	    else reason="(no FAIL line, exit $$rc)"; fi; \
 	  fi; \
-	  printf "tests-extra: %-10s %-11s %-44s %s %5.1f s %s\n" $(1) $(2) $$run $$result \
+	  printf "tests-extra: %-10s %-16s %-44s %s %5.1f s %s\n" $(1) $(2) $$run $$result \
 	    $$(echo "$$end - $$start" | bc) "$$reason"; \
 	  [ $$result = PASS ] || grep -h -m 5 -e 'ERROR' -e 'BENCH FAIL' $$log | sed 's/^/  /'; \
 	done; \
@@ -102,6 +113,7 @@ tests-extra-$(1): tests-extra-$(1)-verilator tests-extra-$(1)-four-state
 endef
 
 $(eval $(call extra_bench_rules,settle,$(SETTLE_TOP),$(SETTLE_RUNS),$(SETTLE_BENCH)))
+$(eval $(call extra_bench_rules,partition_settle,$(PARTITION_SETTLE_TOP),$(PARTITION_SETTLE_RUNS),$(PARTITION_SETTLE_BENCH)))
 $(eval $(call extra_bench_rules,test_reset,$(TEST_RESET_TOP),$(TEST_RESET_RUNS),$(TEST_RESET_BENCH)))
 $(eval $(call extra_bench_rules,reset_order,$(RESET_ORDER_TOP),$(RESET_ORDER_RUNS),$(RESET_ORDER_BENCH)))
 
@@ -122,11 +134,15 @@ EXTRA_MUTANTS ?= \
   port_reset_bypass_off:test_reset::caught \
   port_wait_skipped:settle::caught \
   partition_reset_early:reset_order::caught \
+  port_wait_skipped:partition_settle:u_grid_banks.u_port_control:caught \
   port_wait_done:settle::listed \
   port_wait_done:settle:u_part2.u_grid_banks.u_port_control:listed \
-  grid_write_clock_inverted:settle::listed
+  port_wait_done:partition_settle:u_grid_banks.u_port_control:listed \
+  grid_write_clock_inverted:settle::listed \
+  grid_write_clock_inverted:partition_settle:u_grid_banks:listed
 
 MUTANT_RUNS_settle := $(foreach seed,1 2 3,$(foreach test,reset_port reset_core workload,test=$(test):seed=$(seed)))
+MUTANT_RUNS_partition_settle := $(PARTITION_SETTLE_RUNS)
 MUTANT_RUNS_test_reset := $(TEST_RESET_RUNS)
 MUTANT_RUNS_reset_order := test=workload:order=top_first:seed=1
 MUTANT_SCRIPT := tests/cases/mutants/apply_mutant.py
@@ -143,13 +159,15 @@ tests-extra-mutants: $(foreach bench,$(EXTRA_BENCHES),$(EXTRA_DIR)/$(bench)/file
 
 tests-extra-broken: tests-extra-mutants
 
-# One mutant on one bench
+# One mutant on one bench, whose design is the slice unless the bench
+# holds the partition alone
 MUTANT_TOP = $($(shell echo $(MUTANT_BENCH) | tr a-z A-Z)_TOP)
-MUTANT_DIR = $(EXTRA_DIR)/mutants/$(MUTANT)$(if $(MUTANT_INSTANCE),-$(firstword $(subst ., ,$(MUTANT_INSTANCE))))
+MUTANT_DESIGN = $(if $(filter partition_settle,$(MUTANT_BENCH)),bsr_partition,bsr_top)
+MUTANT_DIR = $(EXTRA_DIR)/mutants/$(MUTANT_BENCH)-$(MUTANT)$(if $(MUTANT_INSTANCE),-$(firstword $(subst ., ,$(MUTANT_INSTANCE))))
 
 .PHONY: tests-extra-mutant
 tests-extra-mutant: $(EXTRA_DIR)/$(MUTANT_BENCH)/files.f $(MUTANT_SCRIPT)
-	@python3 $(MUTANT_SCRIPT) --mutant $(MUTANT) --files $< --output $(MUTANT_DIR) \
+	@python3 $(MUTANT_SCRIPT) --mutant $(MUTANT) --files $< --output $(MUTANT_DIR) --top $(MUTANT_DESIGN) \
 	  $(if $(MUTANT_INSTANCE),--instance $(MUTANT_INSTANCE))
 	$(call extra_verilate,$(MUTANT_DIR)/verilator,$(MUTANT_DIR)/files.f,$(MUTANT_TOP))
 	@$(MAKE) --no-print-directory tests-extra-mutant-runs > $(MUTANT_DIR)/runs.txt 2>&1; \
