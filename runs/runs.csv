@@ -41,3 +41,4 @@ scan-enable-1,2026-12-21,both,flat,d7f086f,,,,,,,,"scan_en freed in capture on t
 signoff-views-1,2026-12-21,both,signoff,b2105e0,30.7,0.0,0.6,,0,,,"make signoff --record from an empty build folder in 83 min with the partition's views timed on extracted wires: both levels SIGNOFF PASS (28 and 29 checks); every own check passes; top core_clk skew over both levels 31.9 ps at SS (77.2); flat setup +28.3 ps; recorded"
 release-1,2026-12-21,both,signoff,bc12e7b,30.7,0.0,0.6,,0,119720,,"make signoff --release from a clean clone in 78 min: both levels SIGNOFF PASS with the release bars and nothing open (29 and 30 checks, record passes); every own check passes; figures equal to signoff-views-1; hand-off: 36 of 36 constraint read-backs within 0.5 ps; a second clean clone rebuilt all 40 views equal"
 tests-extra-1,2026-12-21,bsr_top,rtl,d6534e5,,,,,,,,"benches beside the testbench in Verilator and four-state: random synchronizer settling, test-mode reset release, core reset order both ways; 64 runs pass; port reset bypass survivor caught; port wait and regfile write clock survivors pass every run and stay listed; reset order breaks nothing"
+tests-extra-2,2026-12-21,bsr_partition,rtl,8a71594,,,,,,,,"benches beside the testbench with the partition bench added: 80 runs pass in Verilator and four-state; port wait and regfile write clock survivors pass all 8 partition runs, including a core reset during the port wait; port wait fault caught in all 8"
