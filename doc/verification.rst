@@ -404,15 +404,16 @@ follows the interface page can see the others:
        it sees. A core reset during the wait loads the port toggles into the
        core side, and the port side then copies them back, so both sides
        agree on every bank with or without the mutant. No output differs,
-       whatever the synchronizers do, so no test can see it.
+       whatever the synchronizers do, so no test can see it. The settle
+       benches below pass on it, with a core reset during the wait too.
 
 Benches beside the testbench
 ----------------------------
 
-Three more benches in ``tests/`` check what the slice testbench cannot
-reach: synchronizers that settle in different cycles, the reset release in
-test mode, and the two levels leaving the core reset in different cycles.
-You run them with::
+Four more benches in ``tests/`` check what the slice testbench cannot
+reach: synchronizers that settle in different cycles, resets of the
+partition at any time, the reset release in test mode, and the two levels
+leaving the core reset in different cycles. You run them with::
 
    make tests-extra
    make tests-extra-mutants
@@ -427,28 +428,43 @@ runs the bench in Verilator and expects the bench to fail on its
 target exits non-zero on any failure, and ``tests-extra-broken`` is the
 second under another name. The rules are in ``mk/tests_extra.mk``.
 
+Both settle benches use a model of ``bsr_sync`` in place of the RTL one
+(``tests/cdc/bsr_sync_settle.sv``). A bit whose input changed less than one
+core period (888.9 ps, the crossing bound of the constraints page) before
+an edge is taken at that edge or at the next, chosen at random from the
+run's seed and the instance, so that the bits of the bank handshake, the
+error event toggles and the register port settle in different cycles. The
+pin inputs (``rst_core_n`` seen in the port clock and at the register port)
+and the top's second synchronizer of ``port_up``, which stays in one clock,
+settle as in the RTL. Both benches also check that after a port reset
+``rx_tready`` does not rise while the core side of that partition still
+holds a bank (``core_busy``), because the port stays idle until the core
+has returned every bank it held.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 24
+   :widths: 18 58 24
 
    * - Bench
      - What it checks
      - Runs
    * - ``settle_tb``
-     - The slice testbench with a model of ``bsr_sync`` in place of the RTL
-       one (``tests/cdc/bsr_sync_settle.sv``). A bit whose input changed less
-       than one core period (888.9 ps, the crossing bound of the constraints
-       page) before an edge is taken at that edge or at the next, chosen at
-       random from the run's seed and the instance, so that the bits of the
-       bank handshake, the error event toggles and the register port settle
-       in different cycles. The pin inputs (``rst_core_n`` seen in the port
-       clock and at the register port) and the top's second synchronizer of
-       ``port_up``, which stays in one clock, settle as in the RTL. The bench
-       adds one check: after a port reset, ``rxN_tready`` must not rise while
-       the core side of that partition still holds a bank (``core_busy``),
-       because the port stays idle until the core has returned every bank it
-       held.
+     - The slice testbench with settling synchronizers and the bank return
+       check.
      - The eight runs with seeds 1 and 2
+   * - ``partition_settle_tb``
+     - ``bsr_partition`` alone with settling synchronizers, a stand-in for
+       the aligner that starts or drops each offered bank within the rules of
+       the partition ports, and the DFT codebook. 34 packets of random samples
+       arrive back to back. A port reset falls while the core reads a bank, a
+       core reset falls during the port's wait after its own reset, a core
+       reset falls in mid-traffic, and six more resets of either side fall at
+       random. Every partial sum of a started RB must equal the model's, in
+       the order of the partition ports with ``psum_last`` on the 384th, every
+       offered tag must be that of a packet sent and be offered once, every
+       packet that no reset touched must be started or dropped, and
+       ``port_up`` must fall within 8 core cycles of a port reset.
+     - Seeds 1 to 8
    * - ``test_reset_tb``
      - Every clock pin is driven from one 10 ns waveform, so that a pass with
        ``test_mode`` low and one with it high see the same edges. Each pass
@@ -476,10 +492,12 @@ second under another name. The rules are in ``mk/tests_extra.mk``.
 Results
 ~~~~~~~
 
-The figures below are from run tests-extra-1, ``make tests-extra`` and
+The figures below are from run tests-extra-2, ``make tests-extra`` and
 ``make tests-extra-mutants`` from an empty ``build/tests-extra`` at commit
-d6534e5 with four threads. Every run passed. The Verilator builds took 70 s
-for each slice bench and 16 s for ``test_reset_tb``.
+8a71594 with four threads. Every run passed. The first target took 274 s
+and the second 628 s, Verilator builds included (69 s for ``settle_tb``,
+41 s and 43 s for the other two slice and partition benches, 11 s for
+``test_reset_tb``).
 
 .. list-table::
    :header-rows: 1
@@ -490,22 +508,29 @@ for each slice bench and 16 s for ``test_reset_tb``.
      - Four-state
    * - ``settle_tb``
      - 16
-     - 38.7 s
-     - 41.0 s
+     - 39.1 s
+     - 26.2 s
+   * - ``partition_settle_tb``
+     - 8
+     - 1.0 s
+     - 3.5 s
    * - ``test_reset_tb``
      - 1
      - below 0.1 s
-     - 0.7 s
+     - 0.1 s
    * - ``reset_order_tb``
      - 15
-     - 31.8 s
-     - 32.9 s
+     - 20.2 s
+     - 15.7 s
 
 Over the 16 Verilator runs of ``settle_tb``, the model took 575 of 1,122
 changes of the port toggles an edge late, 206 of 1,122 of the core toggles
-and 424 of 2,244 of the ``core_busy`` levels. In both runs of
-``reset_port``, port 2 was reset while the core held one of its banks, so
-the added check had a bank return to wait for.
+and 424 of 2,244 of the ``core_busy`` levels. In
+both runs of ``reset_port``, port 2 was reset while the core held one of
+its banks, so the bank return check had a return to wait for. Each run of
+``partition_settle_tb`` started 20 to 27 RBs and compared 6,385 to 9,230
+partial sums with the model. 10 to 16 of its 34 packets were in flight at
+some reset and could be lost.
 
 In test mode a port comes up 8 cycles after its reset against 10 in
 functional mode, every port 4 cycles after the core reset against 22, and
@@ -525,17 +550,18 @@ Mutants
 
 The survivors are those that sign-off's mutant check of the top drew at
 commit 9c93567 (``signoff run signoff/bsr_top.toml --only mutants``, 27 of
-30 and 18 of 20 caught, the same five survivors as release 1.0). Each is
-applied at the instance that sign-off named. Two faults that sign-off did
+30 and 18 of 20 caught, the same five survivors as release 1.0). On the
+slice benches each is applied at the instance that sign-off named, and on
+the partition bench in the partition itself. Two faults that sign-off did
 not draw show that the new checks act.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 48
+   :widths: 36 18 46
 
    * - Mutant
      - Bench
-     - Result in run tests-extra-1
+     - Result in run tests-extra-2
    * - Port reset bypass stuck off, ``u_part1.u_port_reset``
        (sign-off's survivor 22)
      - ``test_reset_tb``
@@ -543,19 +569,22 @@ not draw show that the new checks act.
        expected 2
    * - End of the port wait stuck at done where it loads the toggles,
        ``u_part3`` (survivor 112)
-     - ``settle_tb``
-     - Survives all 9 runs (``reset_port``, ``reset_core`` and ``workload``,
-       seeds 1 to 3), and so it does in ``u_part2``, the partition that
-       ``reset_port`` resets while the core holds a bank
+     - ``settle_tb``, ``partition_settle_tb``
+     - Survives all 9 runs of ``settle_tb`` (``reset_port``, ``reset_core``
+       and ``workload``, seeds 1 to 3), also in ``u_part2``, the partition
+       that ``reset_port`` resets while the core holds a bank, and all 8
+       runs of ``partition_settle_tb``, with its core reset during the
+       port's wait
    * - Grid regfile write clock inverted, bank 1 of ``u_part0``
        (survivor 19)
-     - ``settle_tb``
-     - Survives all 9 runs
-   * - End of the port wait stuck at done where it raises ``port_up``,
-       ``u_part2``, not drawn by sign-off
-     - ``settle_tb``
-     - Caught by the added check in the 3 ``reset_port`` runs:
-       ``rx2_tready`` rises while the core still holds a bank
+     - ``settle_tb``, ``partition_settle_tb``
+     - Survives all 9 and all 8 runs
+   * - End of the port wait stuck at done where it raises ``port_up``, not
+       drawn by sign-off, ``u_part2`` on the slice
+     - ``settle_tb``, ``partition_settle_tb``
+     - Caught by the bank return check in the 3 ``reset_port`` runs of
+       ``settle_tb`` and in all 8 runs of ``partition_settle_tb``:
+       ``rx_tready`` rises while the core still holds a bank
    * - Core reset delay of 15 cycles in ``u_part0``, not drawn by sign-off
      - ``reset_order_tb``
      - Caught by the order check: partition 0 leaves reset 0 cycles after
@@ -574,9 +603,9 @@ Not checked by these benches:
 * The random settling covers ``bsr_sync`` alone. The reset synchronizers
   settle late only as ``reset_order_tb`` holds them, one core cycle and at
   the core reset.
-* A core reset during a port's wait after its reset is not simulated. That
-  the port wait survivor changes no output there rests on reading the RTL.
 * ``reset_order_tb`` does not skew the core reset as the port clocks and
   the register port see it, which their own synchronizers already take at
   any phase.
+* ``partition_settle_tb`` sends no malformed packet and does not check the
+  error events, which the slice testbench covers.
 * ``test_reset_tb`` runs no traffic and no scan shift in test mode.
