@@ -287,9 +287,9 @@ others, so that the register port and the ports are ready as soon as their
 own resets rise. Note that the top and each partition synchronize
 ``rst_core_n`` on their own, so their core logic can leave reset a cycle
 apart when the release falls near a ``core_clk`` edge. The block works in
-either order: a bench that releases the two levels a cycle apart, each way
-round, passes every check of the slice testbench (verification page,
-section Benches beside the testbench).
+either order: with the two levels released a cycle apart, each way round,
+every check of the slice testbench passes (verification page, section
+Benches beside the testbench).
 
 Bring-up
 --------
