@@ -720,18 +720,18 @@ module top_control_tb;
 
     $display("aligner: partition not taking part, codebook write holds the start");
     clear_alignment_counts();
-    enable_tb = 4'b1110;
-    codebook_pending_tb = 1'b1;
+    enable_tb <= 4'b1110;
+    codebook_pending_tb <= 1'b1;
     wait_spacing();
     for (int n = 1; n < 4; n++) offer_list[n].push_back(make_tag(64'd8000, 5'd6));
     offer_list[0].push_back(make_tag(64'd8000, 5'd6));
     wait_core(200);
     check(count_start == 0, "no start while a codebook write is pending");
     check(dropped[0] == 1 && count_stale[0] == 0 && count_ahead[0] == 0, "bank of a partition not taking part returned uncounted");
-    codebook_pending_tb = 1'b0;
+    codebook_pending_tb <= 1'b0;
     wait_core(20);
     check(count_start == 1 && start_missing == 4'b0001 && count_missing[0] == 0, "start without partition 0, not counted missing");
-    enable_tb = 4'hF;
+    enable_tb <= 4'hF;
     wait_core(bsr_pkg::RB_CYCLES + 40);
     check(codebook_window === 1'b1, "codebook window open after the RB");
   endtask
