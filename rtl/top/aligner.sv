@@ -2,6 +2,7 @@
 module aligner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // settings and state
   input  logic [63:0] air_time,
@@ -169,13 +170,21 @@ module aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (can_start) begin
-      last_key <= key[first_index];
-      start_tag <= bank_tag[first_index];
-      start_missing <= ~oldest;
-      start_air_time <= air_time;
-    end
+  // Gate the start record between starts
+  logic start_clk;
+
+  bsr_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (can_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    last_key <= key[first_index];
+    start_tag <= bank_tag[first_index];
+    start_missing <= ~oldest;
+    start_air_time <= air_time;
   end
 
   // Command spacing per partition

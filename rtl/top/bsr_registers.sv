@@ -2,6 +2,7 @@
 module bsr_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // access from the register port
   input  logic        access_valid,
@@ -71,25 +72,77 @@ module bsr_registers (
   assign write_strobe = access_valid && access_write;
   assign codebook_select = (access_addr[11:10] == 2'b01);
 
+  // Gate each group of settings outside reset and its own writes
+  logic mode_clk;
+  logic timeout_clk;
+  logic guard_clk;
+  logic horizon_clk;
+
+  bsr_clock_gate u_mode_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_strobe && access_addr >= 12'h001 && access_addr <= 12'h003)),
+    .test_enable (scan_en),
+    .gated_clk   (mode_clk)
+  );
+
+  bsr_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_strobe && access_addr == 12'h004)),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  bsr_clock_gate u_guard_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_strobe && access_addr == 12'h005)),
+    .test_enable (scan_en),
+    .gated_clk   (guard_clk)
+  );
+
+  bsr_clock_gate u_horizon_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write_strobe && access_addr == 12'h006)),
+    .test_enable (scan_en),
+    .gated_clk   (horizon_clk)
+  );
+
   // Settings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mode_clk) begin
     if (!rst_n) begin
       enable <= 4'hF;
       scale <= '0;
       average_weight <= '0;
-      timeout <= 16'h0800;
-      guard <= 16'h0040;
-      horizon <= 32'h0010_0000;
-    end else if (write_strobe) begin
+    end else begin
       case (access_addr)
         12'h001: enable <= access_wdata[3:0];
         12'h002: scale <= access_wdata[3:0];
         12'h003: average_weight <= access_wdata[3:0];
-        12'h004: timeout <= access_wdata[15:0];
-        12'h005: guard <= access_wdata[15:0];
-        12'h006: horizon <= access_wdata;
         default: ;
       endcase
+    end
+  end
+
+  always_ff @(posedge timeout_clk) begin
+    if (!rst_n) begin
+      timeout <= 16'h0800;
+    end else begin
+      timeout <= access_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge guard_clk) begin
+    if (!rst_n) begin
+      guard <= 16'h0040;
+    end else begin
+      guard <= access_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge horizon_clk) begin
+    if (!rst_n) begin
+      horizon <= 32'h0010_0000;
+    end else begin
+      horizon <= access_wdata;
     end
   end
 
@@ -104,19 +157,32 @@ module bsr_registers (
     end
   end
 
-  // Codebook staging
-  always_ff @(posedge clk) begin
-    if (write_strobe && codebook_select && !access_addr[0]) begin
-      codebook_low <= access_wdata;
-    end
+  // Stage the codebook word, each half behind its own gate
+  logic codebook_low_clk;
+  logic codebook_high_clk;
+
+  bsr_clock_gate u_codebook_low_gate (
+    .clk         (clk),
+    .enable      (write_strobe && codebook_select && !access_addr[0]),
+    .test_enable (scan_en),
+    .gated_clk   (codebook_low_clk)
+  );
+
+  bsr_clock_gate u_codebook_high_gate (
+    .clk         (clk),
+    .enable      (write_strobe && codebook_select && access_addr[0]),
+    .test_enable (scan_en),
+    .gated_clk   (codebook_high_clk)
+  );
+
+  always_ff @(posedge codebook_low_clk) begin
+    codebook_low <= access_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_strobe && codebook_select && access_addr[0]) begin
-      codebook_partition <= access_addr[9:8];
-      cb_addr <= access_addr[7:1];
-      cb_wdata <= {access_wdata, codebook_low};
-    end
+  always_ff @(posedge codebook_high_clk) begin
+    codebook_partition <= access_addr[9:8];
+    cb_addr <= access_addr[7:1];
+    cb_wdata <= {access_wdata, codebook_low};
   end
 
   // Issue the codebook write between resource blocks
@@ -146,6 +212,7 @@ module bsr_registers (
   ) u_rb_started (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (counter_clear),
     .increment (rb_started),
     .count     (rb_started_count)
@@ -157,22 +224,50 @@ module bsr_registers (
   ) u_sections_sent (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (counter_clear),
     .increment (section_sent),
     .count     (sections_sent_count)
   );
 
   // Start times
+  logic first_start_clk;
+  logic last_start_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear) begin
       first_start_pending <= 1'b1;
-      first_start <= '0;
-      last_start <= '0;
     end else if (rb_started) begin
       first_start_pending <= 1'b0;
-      if (first_start_pending) begin
-        first_start <= start_air_time;
-      end
+    end
+  end
+
+  bsr_clock_gate u_first_start_gate (
+    .clk         (clk),
+    .enable      (!rst_n || counter_clear || (rb_started && first_start_pending)),
+    .test_enable (scan_en),
+    .gated_clk   (first_start_clk)
+  );
+
+  bsr_clock_gate u_last_start_gate (
+    .clk         (clk),
+    .enable      (!rst_n || counter_clear || rb_started),
+    .test_enable (scan_en),
+    .gated_clk   (last_start_clk)
+  );
+
+  always_ff @(posedge first_start_clk) begin
+    if (!rst_n || counter_clear) begin
+      first_start <= '0;
+    end else begin
+      first_start <= start_air_time;
+    end
+  end
+
+  always_ff @(posedge last_start_clk) begin
+    if (!rst_n || counter_clear) begin
+      last_start <= '0;
+    end else begin
       last_start <= start_air_time;
     end
   end
@@ -182,6 +277,7 @@ module bsr_registers (
     event_counter u_malformed (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (counter_clear),
       .increment (malformed[n]),
       .count     (malformed_count[n])
@@ -190,6 +286,7 @@ module bsr_registers (
     event_counter u_saturated (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (counter_clear),
       .increment (saturated[n]),
       .count     (saturated_count[n])
@@ -198,6 +295,7 @@ module bsr_registers (
     event_counter u_missing (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (counter_clear),
       .increment (missing[n]),
       .count     (missing_count[n])
@@ -206,6 +304,7 @@ module bsr_registers (
     event_counter u_stale (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (counter_clear),
       .increment (stale_dropped[n]),
       .count     (stale_count[n])
@@ -214,6 +313,7 @@ module bsr_registers (
     event_counter u_ahead (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (counter_clear),
       .increment (ahead_dropped[n]),
       .count     (ahead_count[n])
@@ -224,6 +324,7 @@ module bsr_registers (
   event_counter u_queue_late (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (counter_clear),
     .increment (queue_late),
     .count     (queue_late_count)
@@ -232,6 +333,7 @@ module bsr_registers (
   event_counter u_queue_order (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (counter_clear),
     .increment (queue_order),
     .count     (queue_order_count)
@@ -240,6 +342,7 @@ module bsr_registers (
   event_counter u_queue_overflow (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (counter_clear),
     .increment (queue_overflow),
     .count     (queue_overflow_count)
@@ -248,6 +351,7 @@ module bsr_registers (
   event_counter u_egress_late (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (counter_clear),
     .increment (egress_late),
     .count     (egress_late_count)
@@ -298,10 +402,17 @@ module bsr_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_rdata <= access_write ? 32'd0 : read_value;
-    end
+  logic rdata_clk;
+
+  bsr_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    access_rdata <= access_write ? 32'd0 : read_value;
   end
 
 endmodule

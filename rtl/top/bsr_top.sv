@@ -372,6 +372,7 @@ module bsr_top (
   bsr_registers u_registers (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -412,6 +413,7 @@ module bsr_top (
   aligner u_aligner (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .air_time         (air_time_q),
     .enable           (enable),
     .port_up          (port_up),
@@ -441,11 +443,18 @@ module bsr_top (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (align_start) begin
-      path_rb_tag <= align_tag;
-      path_rb_missing <= align_missing_mask;
-    end
+  logic path_tag_clk;
+
+  bsr_clock_gate u_path_tag_gate (
+    .clk         (core_clk),
+    .enable      (align_start),
+    .test_enable (scan_en),
+    .gated_clk   (path_tag_clk)
+  );
+
+  always_ff @(posedge path_tag_clk) begin
+    path_rb_tag <= align_tag;
+    path_rb_missing <= align_missing_mask;
   end
 
   // ---------------------------------------------------------------------
@@ -479,6 +488,7 @@ module bsr_top (
   section_queue u_section_queue (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .air_time          (air_time_q),
     .guard             (guard),
     .section_valid     (section_valid),
@@ -502,6 +512,7 @@ module bsr_top (
   egress u_egress (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .air_time          (air_time_q),
     .section_committed (section_committed),
     .section_release   (section_release),

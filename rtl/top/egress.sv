@@ -2,6 +2,7 @@
 module egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [63:0]  air_time,
 
   // section queue
@@ -104,14 +105,30 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the head pointer between takes
+  logic head_base_clk;
+
+  bsr_clock_gate u_head_base_gate (
+    .clk         (clk),
+    .enable      (!rst_n || take),
+    .test_enable (scan_en),
+    .gated_clk   (head_base_clk)
+  );
+
+  always_ff @(posedge head_base_clk) begin
     if (!rst_n) begin
       head_base <= '0;
+    end else begin
+      head_base <= (head_base + SECTION_SIZE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       head_requested <= '0;
       head_loaded <= '0;
       flags_valid <= 1'b0;
     end else if (take) begin
-      head_base <= (head_base + SECTION_SIZE);
       head_requested <= '0;
       head_loaded <= '0;
       flags_valid <= 1'b0;
@@ -129,13 +146,23 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid && read_valid_tag == TAG_HEAD_0) begin
-      head_word[0] <= read_data;
+  // Gate each head word outside its own read return
+  for (genvar index = 0; index < 2; index++) begin : g_head_word
+    logic         word_clk;
+    logic [127:0] word;
+
+    bsr_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (read_valid && read_valid_tag == (index == 0 ? TAG_HEAD_0 : TAG_HEAD_1)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= read_data;
     end
-    if (read_valid && read_valid_tag == TAG_HEAD_1) begin
-      head_word[1] <= read_data;
-    end
+
+    assign head_word[index] = word;
   end
 
   // Compare the air time with T and T + 3 in the cycle before the launch,
@@ -208,10 +235,23 @@ module egress (
   assign word_out = (fifo_count != 3'd0) ? fifo[fifo_read] : read_data;
   assign push = launch || (stream_return && !(pop && fifo_count == 3'd0));
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[fifo_write] <= launch ? head_word[1] : read_data;
+  // Gate each buffer entry outside its own pushes
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic         entry_clk;
+    logic [127:0] word;
+
+    bsr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && fifo_write == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= launch ? head_word[1] : read_data;
     end
+
+    assign fifo[entry] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -269,10 +309,19 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic high_half_clk;
+
+  bsr_clock_gate u_high_half_gate (
+    .clk         (clk),
+    .enable      (launch || load_even),
+    .test_enable (scan_en),
+    .gated_clk   (high_half_clk)
+  );
+
+  always_ff @(posedge high_half_clk) begin
     if (launch) begin
       high_half <= head_word[0][127:64];
-    end else if (load_even) begin
+    end else begin
       high_half <= word_out[127:64];
     end
   end
@@ -310,10 +359,23 @@ module egress (
     end
   end
 
+  // Gate the data registers while no beat waits. The output gate opens for
+  // any waiting beat and leaves tx_tready to the load enables, so that
+  // tx_tready stays off the gate's enable.
+  logic output_clk;
+  logic skid_clk;
+
+  bsr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (skid_valid || beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   for (genvar part = 0; part < 4; part++) begin : g_output
     assign load_part[part] = (!valid_copy[part] || tx_tready) && (skid_valid || beat_valid);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clk) begin
       if (load_part[part]) begin
         tx_tdata[16*part +: 16] <= skid_valid ? skid_data[16*part +: 16] : beat_data[16*part +: 16];
       end
@@ -321,11 +383,16 @@ module egress (
   end
 
   // Catch each new beat while the skid register is empty
-  always_ff @(posedge clk) begin
-    if (!skid_valid && beat_valid) begin
-      skid_data <= beat_data;
-      skid_last <= beat_last;
-    end
+  bsr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid && beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_last <= beat_last;
   end
 
   always_ff @(posedge clk) begin
@@ -338,10 +405,17 @@ module egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      send_base <= head_base;
-    end
+  logic send_base_clk;
+
+  bsr_clock_gate u_send_base_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (send_base_clk)
+  );
+
+  always_ff @(posedge send_base_clk) begin
+    send_base <= head_base;
   end
 
   // ---------------------------------------------------------------------

@@ -2,6 +2,7 @@
 module section_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [63:0]  air_time,
   input  logic [15:0]  guard,
 
@@ -110,11 +111,19 @@ module section_queue (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (section_valid && section_ready && state == S_HEADER) begin
-      header <= section_data;
-      header_last <= section_last;
-    end
+  // Gate the header register outside header words
+  logic header_clk;
+
+  bsr_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (section_valid && section_ready && state == S_HEADER),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= section_data;
+    header_last <= section_last;
   end
 
   always_ff @(posedge clk) begin
@@ -162,10 +171,17 @@ module section_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      last_time <= header[63:0];
-    end
+  logic last_time_clk;
+
+  bsr_clock_gate u_last_time_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (last_time_clk)
+  );
+
+  always_ff @(posedge last_time_clk) begin
+    last_time <= header[63:0];
   end
 
   always_ff @(posedge clk) begin
@@ -179,7 +195,25 @@ module section_queue (
   assign push_data = accept ? header : section_data;
   assign push_last = accept ? header_last : (section_last || write_index == LAST_WORD);
 
-  always_ff @(posedge clk) begin
+  // Gate the write pointer and the staging between pushes
+  logic pointer_clk;
+  logic stage_clk;
+
+  bsr_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (!rst_n || push),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  bsr_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       write_base <= '0;
       write_index <= '0;
@@ -188,7 +222,7 @@ module section_queue (
         write_base <= write_base + 9'(bsr_pkg::SECTION_WORDS);
       end
       write_index <= 4'd1;
-    end else if (push) begin
+    end else begin
       if (push_last) begin
         write_base <= write_base + 9'(bsr_pkg::SECTION_WORDS);
       end
@@ -206,12 +240,10 @@ module section_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      stage_address <= write_base + 9'(accept ? 4'd0 : write_index);
-      stage_data <= push_data;
-      stage_last <= push_last;
-    end
+  always_ff @(posedge stage_clk) begin
+    stage_address <= write_base + 9'(accept ? 4'd0 : write_index);
+    stage_data <= push_data;
+    stage_last <= push_last;
   end
 
   // ---------------------------------------------------------------------

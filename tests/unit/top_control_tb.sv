@@ -124,6 +124,7 @@ module top_control_tb;
   bsr_registers u_registers (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (1'b0),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -223,6 +224,7 @@ module top_control_tb;
   aligner u_aligner (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (1'b0),
     .air_time         (air_time_q),
     .enable           (enable_tb),
     .port_up          (port_up_tb),
@@ -372,6 +374,7 @@ module top_control_tb;
   section_queue u_section_queue (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (1'b0),
     .air_time          (air_time_q),
     .guard             (guard_tb),
     .section_valid     (section_valid),
@@ -395,6 +398,7 @@ module top_control_tb;
   egress u_egress (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (1'b0),
     .air_time          (air_time_q),
     .section_committed (section_committed),
     .section_release   (section_release),
