@@ -112,6 +112,7 @@ module beam_path
   beam_select u_beam_select (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .average_reset   (average_reset),
     .rb_done         (rb_done),
     .rb_bank         (rb_bank),

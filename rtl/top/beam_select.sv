@@ -4,6 +4,7 @@ module beam_select
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       average_reset,
 
   // resource block written
@@ -107,17 +108,30 @@ module beam_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_valid) begin
-      for (int i = 0; i < SELECTED_BEAMS; i++) begin
-        if (beats[i]) begin
-          if (i > 0 && beats[i - 1]) begin
-            entry_value[i] <= entry_value[i - 1];
-            entry_beam[i] <= entry_beam[i - 1];
-          end else begin
-            entry_value[i] <= insert_value;
-            entry_beam[i] <= insert_beam;
-          end
+  // Gate each entry outside its own inserts
+  for (genvar i = 0; i < SELECTED_BEAMS; i++) begin : g_entry
+    logic entry_clk;
+
+    bsr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (insert_valid && beats[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i == 0) begin : g_first
+      always_ff @(posedge entry_clk) begin
+        entry_value[i] <= insert_value;
+        entry_beam[i] <= insert_beam;
+      end
+    end else begin : g_other
+      always_ff @(posedge entry_clk) begin
+        if (beats[i - 1]) begin
+          entry_value[i] <= entry_value[i - 1];
+          entry_beam[i] <= entry_beam[i - 1];
+        end else begin
+          entry_value[i] <= insert_value;
+          entry_beam[i] <= insert_beam;
         end
       end
     end
@@ -196,10 +210,6 @@ module beam_select
 
       // Start on the last bank write of the resource block
       if (rb_done) begin
-        job_tag <= rb_tag;
-        job_missing <= rb_missing;
-        job_bank <= rb_bank;
-        rb_index <= rb_tag[4:0];
         if (srs) begin
           state <= COLLECT;
         end else if (stored_list) begin
@@ -221,6 +231,23 @@ module beam_select
         job_list_valid <= ram_read_data[SELECTED_BEAMS*5];
       end
     end
+  end
+
+  // Gate the job fields between resource blocks. They hold through reset.
+  logic job_clk;
+
+  bsr_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (rst_n && rb_done),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_tag <= rb_tag;
+    job_missing <= rb_missing;
+    job_bank <= rb_bank;
+    rb_index <= rb_tag[4:0];
   end
 
   always_ff @(posedge clk) begin

@@ -238,21 +238,47 @@ module beam_sum
   end
 
   // Move the tag along with the first beam value
-  always_ff @(posedge clk) begin
-    if (rb_start) begin
-      pending_tag <= rb_tag;
-      pending_missing <= rb_missing;
-    end
-    if (s3_valid && s3_first) begin
-      current_tag <= pending_tag;
-      current_missing <= pending_missing;
-    end
+  logic pending_clk;
+  logic current_clk;
+
+  bsr_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (rb_start),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  bsr_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (s3_valid && s3_first),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_tag <= rb_tag;
+    pending_missing <= rb_missing;
   end
 
-  // Hold the even subcarrier of each beam in the group until the odd one
-  always_ff @(posedge data_clk) begin
-    if (sample_valid && !sample_sc[0]) begin
-      even_value[sample_lane] <= {sample_imag, sample_real};
+  always_ff @(posedge current_clk) begin
+    current_tag <= pending_tag;
+    current_missing <= pending_missing;
+  end
+
+  // Hold the even subcarrier of each beam in the group until the odd one,
+  // each lane behind its own gate
+  for (genvar lane = 0; lane < MAC_COLUMNS; lane++) begin : g_even
+    logic even_clk;
+
+    bsr_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      (sample_valid && !sample_sc[0] && sample_lane == LANE_BITS'(lane)),
+      .test_enable (scan_en),
+      .gated_clk   (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_value[lane] <= {sample_imag, sample_real};
     end
   end
 
@@ -322,10 +348,18 @@ module beam_sum
       .read_data  (ram_read_data[b])
     );
 
-    always_ff @(posedge clk) begin
-      if (read_capture[b]) begin
-        bank_data[b] <= ram_read_data[b];
-      end
+    // Gate each bank's read register outside its reads
+    logic capture_clk;
+
+    bsr_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_capture[b]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      bank_data[b] <= ram_read_data[b];
     end
   end
 

@@ -41,7 +41,6 @@ module power_avg
   localparam logic [7:0] SCRATCH_BASE = 8'(RBS_PER_SYMBOL * WORDS);
 
   logic stream_clk;
-  logic pass_clk;
 
   // magnitudes
   logic               m_valid;
@@ -155,14 +154,6 @@ module power_avg
     .gated_clk   (stream_clk)
   );
 
-  // Gate the update pass while idle
-  bsr_clock_gate u_pass_gate (
-    .clk         (clk),
-    .enable      (pass_running || capture_raw || capture_average),
-    .test_enable (scan_en),
-    .gated_clk   (pass_clk)
-  );
-
   // Stage valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,14 +232,26 @@ module power_avg
     end
   end
 
-  // Accumulate twelve subcarriers
+  // Accumulate twelve subcarriers, each lane behind its own gate
   always_ff @(posedge stream_clk) begin
     q3_lane <= q2_lane;
     q3_beam <= q2_beam;
     q3_final <= q2_final;
     q3_rb <= q2_rb;
-    if (q2_valid) begin
-      accumulator[q2_lane] <= (q2_first ? 35'd0 : running_sum) + 35'(q2_power);
+  end
+
+  for (genvar lane = 0; lane < MAC_COLUMNS; lane++) begin : g_accumulator
+    logic sum_clk;
+
+    bsr_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (q2_valid && q2_lane == LANE_BITS'(lane)),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      accumulator[lane] <= (q2_first ? 35'd0 : running_sum) + 35'(q2_power);
     end
   end
 
@@ -266,22 +269,39 @@ module power_avg
   // Beams finish in order, so a word is complete with its last lane
   assign word_done = final_valid && final_beam[1:0] == 2'(POWER_LANES - 1);
 
-  // Collect the powers of one memory word
-  always_ff @(posedge stream_clk) begin
-    if (final_valid && !word_done) begin
-      word_power[final_beam[1:0]] <= final_power;
+  // Collect the powers of one memory word, each lane behind its own gate
+  for (genvar lane = 0; lane < POWER_LANES - 1; lane++) begin : g_word_power
+    logic power_clk;
+
+    bsr_clock_gate u_power_gate (
+      .clk         (clk),
+      .enable      (final_valid && !word_done && final_beam[1:0] == 2'(lane)),
+      .test_enable (scan_en),
+      .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+      word_power[lane] <= final_power;
     end
   end
+
+  // Gate the last lane of a word outside its own power
+  logic word_clk;
+
+  bsr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_done),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
 
   if (POWER_LANES % MAC_COLUMNS == 0) begin : g_word_direct
     logic [31:0] last_power;
 
     // Groups end on word boundaries, so the collection holds still until the
     // scratch write
-    always_ff @(posedge stream_clk) begin
-      if (word_done) begin
-        last_power <= final_power;
-      end
+    always_ff @(posedge word_clk) begin
+      last_power <= final_power;
     end
 
     assign scratch_word = {last_power, word_power};
@@ -289,10 +309,8 @@ module power_avg
     // Hold the complete word apart. The next group's powers overwrite the
     // collection in the next cycle, and the scratch write can wait up to
     // three cycles for the update pass.
-    always_ff @(posedge stream_clk) begin
-      if (word_done) begin
-        scratch_word <= {final_power, word_power};
-      end
+    always_ff @(posedge word_clk) begin
+      scratch_word <= {final_power, word_power};
     end
   end
 
@@ -411,16 +429,36 @@ module power_avg
     .read_data  (ram_read_data)
   );
 
-  // Capture raw powers and old averages
-  always_ff @(posedge pass_clk) begin
+  // Capture raw powers and old averages, and shift them a lane a step
+  logic raw_clk;
+  logic average_clk;
+
+  bsr_clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (capture_raw || lane_step),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  bsr_clock_gate u_average_gate (
+    .clk         (clk),
+    .enable      (capture_average || lane_step),
+    .test_enable (scan_en),
+    .gated_clk   (average_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
     if (capture_raw) begin
       raw_word <= ram_read_data;
-    end else if (lane_step) begin
+    end else begin
       raw_word <= raw_word >> 32;
     end
+  end
+
+  always_ff @(posedge average_clk) begin
     if (capture_average) begin
       average_word <= ram_read_data;
-    end else if (lane_step) begin
+    end else begin
       average_word <= average_word >> 32;
     end
   end
@@ -435,25 +473,48 @@ module power_avg
   assign shift_step = pass_running && pass_step >= 4'd5 && pass_step <= 4'd11 && pass_step[0];
   assign result_step = pass_running && pass_step >= 4'd6 && pass_step <= 4'd12 && !pass_step[0];
 
-  always_ff @(posedge pass_clk) begin
-    if (lane_step) begin
-      difference <= $signed({1'b0, raw_word[0]}) - $signed({1'b0, average_word[0]});
-      lane_power <= raw_word[0];
-      lane_average <= average_word[0];
-    end
-    if (shift_step) begin
-      shifted <= 32'(difference >>> weight_held);
-    end
+  // Gate each step of the blend
+  logic blend_clk;
+  logic shift_clk;
+  logic result_clk;
+
+  bsr_clock_gate u_blend_gate (
+    .clk         (clk),
+    .enable      (lane_step),
+    .test_enable (scan_en),
+    .gated_clk   (blend_clk)
+  );
+
+  bsr_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_step),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  bsr_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_step),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge blend_clk) begin
+    difference <= $signed({1'b0, raw_word[0]}) - $signed({1'b0, average_word[0]});
+    lane_power <= raw_word[0];
+    lane_average <= average_word[0];
+  end
+
+  always_ff @(posedge shift_clk) begin
+    shifted <= 32'(difference >>> weight_held);
   end
 
   // The blend lies between the old average and the new power, so 32 bits hold it
   assign blended = lane_average + shifted;
   assign result = use_average ? blended : lane_power;
 
-  always_ff @(posedge pass_clk) begin
-    if (result_step) begin
-      result_word <= {result, result_word[3:1]};
-    end
+  always_ff @(posedge result_clk) begin
+    result_word <= {result, result_word[3:1]};
   end
 
   // Offer each new average to the beam selection
@@ -463,11 +524,12 @@ module power_avg
     end else begin
       candidate_valid <= result_step && !restart;
     end
-    if (result_step) begin
-      candidate_value <= result;
-      candidate_beam <= {pass_word, 2'(pass_step[3:1] - 3'd3)};
-      candidate_last <= pass_word == WORD_BITS'(WORDS - 1) && pass_step == 4'd12;
-    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    candidate_value <= result;
+    candidate_beam <= {pass_word, 2'(pass_step[3:1] - 3'd3)};
+    candidate_last <= pass_word == WORD_BITS'(WORDS - 1) && pass_step == 4'd12;
   end
 
 endmodule

@@ -42,6 +42,7 @@ module recompress
 
   phase_t phase;
 
+  logic                        work_enable;
   logic                        work_clk;
   logic                        busy;
   logic                        start;
@@ -59,19 +60,23 @@ module recompress
   logic                        emit;
 
   // exponent search and bit stream
+  logic                        pack_arrival;
   logic [6:0]                  magnitude_bits;
   logic [6:0]                  word_bits;
   logic [2:0]                  exponent;
   logic [RECORD_BITS-1:0]      record;
+  logic [RECORD_BITS-1:0]      record_shifted;
   logic [35:0]                 segment;
   logic [31:0]                 chunk;
   logic [95:0]                 assembly;
   logic [63:0]                 header_beat;
 
   // Gate the packing datapath between sections
+  assign work_enable = busy || job_valid;
+
   bsr_clock_gate u_work_gate (
     .clk         (clk),
-    .enable      (busy || job_valid),
+    .enable      (work_enable),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );
@@ -84,6 +89,7 @@ module recompress
   assign last_arrival = arrival && arrival_count == 3'(WORDS_PER_BEAM - 1);
   assign out_free = !section_valid || section_ready;
   assign emit = phase == EMIT && (lane != 2'd3 || out_free);
+  assign pack_arrival = phase == PACK && arrival;
 
   // Mark the magnitude bits that a mantissa can't hold
   function automatic logic [6:0] fit_bits(logic [63:0] word);
@@ -212,11 +218,22 @@ module recompress
     end
   end
 
+  // Take the beam list at the start
+  logic list_clk;
+
+  bsr_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    beam_list <= job_list;
+  end
+
   // Search the exponent over the six words of a beam
   always_ff @(posedge work_clk) begin
-    if (start) begin
-      beam_list <= job_list;
-    end
     if (phase == SCAN && arrival) begin
       magnitude_bits <= (arrival_count == 3'd0) ? word_bits : magnitude_bits | word_bits;
       if (last_arrival) begin
@@ -225,37 +242,85 @@ module recompress
     end
   end
 
-  // Build the beam record, exponent byte then 24 mantissas
-  always_ff @(posedge work_clk) begin
-    if (phase == PACK && arrival) begin
-      if (arrival_count == 3'd0) begin
-        record[RECORD_BITS-1 -: 8] <= {5'd0, exponent};
-      end
-      // Select the slot by comparison. A variable part-select here is rewritten
-      // into a shifted select at a negative offset, which Verilator mis-simulates.
-      for (int slot = 0; slot < WORDS_PER_BEAM; slot++) begin
-        if (arrival_count == 3'(slot)) begin
-          record[RECORD_BITS-9 - 36*slot -: 36] <= segment;
-        end
-      end
-    end else if (emit) begin
-      record <= record << 32;
+  // Build the beam record, exponent byte then 24 mantissas. The byte and
+  // each slot have their own gate, which opens for their own load and for
+  // every shift.
+  assign record_shifted = record << 32;
+
+  logic head_clk;
+
+  bsr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (work_enable && ((pack_arrival && arrival_count == 3'd0) || emit)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (pack_arrival) begin
+      record[RECORD_BITS-1 -: 8] <= {5'd0, exponent};
+    end else begin
+      record[RECORD_BITS-1 -: 8] <= record_shifted[RECORD_BITS-1 -: 8];
     end
   end
 
-  // Collect four chunks a word
+  for (genvar slot = 0; slot < WORDS_PER_BEAM; slot++) begin : g_slot
+    logic slot_clk;
+
+    bsr_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (work_enable && ((pack_arrival && arrival_count == 3'(slot)) || emit)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (pack_arrival) begin
+        record[RECORD_BITS-9 - 36*slot -: 36] <= segment;
+      end else begin
+        record[RECORD_BITS-9 - 36*slot -: 36] <= record_shifted[RECORD_BITS-9 - 36*slot -: 36];
+      end
+    end
+  end
+
+  // Collect four chunks a word, each chunk and the word behind its own gate
   always_ff @(posedge work_clk) begin
     if (start) begin
-      section_data <= {header_beat, job_tag[TAG_WIDTH-1:10]};
       lane <= '0;
     end else if (emit) begin
       lane <= lane + 2'd1;
-      case (lane)
-        2'd0: assembly[31:0] <= chunk;
-        2'd1: assembly[63:32] <= chunk;
-        2'd2: assembly[95:64] <= chunk;
-        default: section_data <= {chunk, assembly};
-      endcase
+    end
+  end
+
+  for (genvar part = 0; part < 3; part++) begin : g_assembly
+    logic part_clk;
+
+    bsr_clock_gate u_part_gate (
+      .clk         (clk),
+      .enable      (work_enable && !start && emit && lane == 2'(part)),
+      .test_enable (scan_en),
+      .gated_clk   (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      assembly[32*part +: 32] <= chunk;
+    end
+  end
+
+  logic word_clk;
+
+  bsr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (start || (work_enable && emit && lane == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (start) begin
+      section_data <= {header_beat, job_tag[TAG_WIDTH-1:10]};
+    end else begin
+      section_data <= {chunk, assembly};
     end
   end
 
