@@ -30,8 +30,9 @@ module psum_out
   logic                   final_held;
   logic                   short_group;
   logic                   data_clk;
+  logic                   last_clk;
 
-  logic [SUM_WIDTH-1:0] held [MAC_COLUMNS-1];
+  logic [MAC_COLUMNS-2:0][SUM_WIDTH-1:0] held;
 
   // Send fewer beams from a short last group. Its idle columns are never sent.
   assign short_group = group == $bits(group)'(BEAM_GROUPS - 1);
@@ -78,7 +79,7 @@ module psum_out
   always_ff @(posedge data_clk) begin
     if (load) begin
       psum_data <= column_sum[0];
-      for (int index = 0; index < MAC_COLUMNS - 1; index++) begin
+      for (int index = 0; index < MAC_COLUMNS - 2; index++) begin
         held[index] <= column_sum[index + 1];
       end
     end else begin
@@ -87,6 +88,18 @@ module psum_out
         held[index] <= held[index + 1];
       end
     end
+  end
+
+  // Gate the last column's sum, which only loads
+  bsr_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    held[MAC_COLUMNS-2] <= column_sum[MAC_COLUMNS-1];
   end
 
 endmodule
