@@ -38,7 +38,7 @@ module egress (
   logic [8:0]   head_base;
   logic [1:0]   head_requested;
   logic [1:0]   head_loaded;
-  logic [127:0] head_word [2];
+  logic [1:0][127:0] head_word;
   logic [63:0]  head_time_plus_3;
   logic         flags_valid;
   logic [3:0]   due_above;
@@ -55,7 +55,7 @@ module egress (
   logic [4:0]   next_beat;
   logic [63:0]  high_half;
 
-  logic [127:0] fifo [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][127:0] fifo;
   logic [1:0]   fifo_write;
   logic [1:0]   fifo_read;
   logic [2:0]   fifo_count;
@@ -148,8 +148,7 @@ module egress (
 
   // Gate each head word outside its own read return
   for (genvar index = 0; index < 2; index++) begin : g_head_word
-    logic         word_clk;
-    logic [127:0] word;
+    logic word_clk;
 
     bsr_clock_gate u_word_gate (
       .clk         (clk),
@@ -159,10 +158,8 @@ module egress (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= read_data;
+      head_word[index] <= read_data;
     end
-
-    assign head_word[index] = word;
   end
 
   // Compare the air time with T and T + 3 in the cycle before the launch,
@@ -237,8 +234,7 @@ module egress (
 
   // Gate each buffer entry outside its own pushes
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
-    logic         entry_clk;
-    logic [127:0] word;
+    logic entry_clk;
 
     bsr_clock_gate u_entry_gate (
       .clk         (clk),
@@ -248,10 +244,8 @@ module egress (
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= launch ? head_word[1] : read_data;
+      fifo[entry] <= launch ? head_word[1] : read_data;
     end
-
-    assign fifo[entry] = word;
   end
 
   always_ff @(posedge clk) begin
