@@ -252,7 +252,285 @@ report).
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) sit behind a wrapper and
 gate the MAC array, the ingress datapath and the top's datapath stages while
-they are idle.
+they are idle, and every register bank that holds its value behind an enable
+(section Clock gating).
+
+Clock gating
+------------
+
+A register bank that holds its value behind an enable is clocked through a
+gate of its own (``bsr_clock_gate``), whose enable is the condition under
+which the bank loads. The bank then needs no hold mux in front of its flops,
+and its clock pins stay quiet while it holds. Each register loads in exactly
+the cycles in which it loaded in release 1.0:
+
+* A synchronous reset needs a clock edge, so a bank with one has the reset in
+  its enable (``!rst_n || write_strobe && access_addr == 12'h006`` for
+  ``horizon``).
+* A bank that keeps its value through reset has the reset in its enable the
+  other way round (``rst_n && rb_done`` for the job fields of
+  ``beam_select``).
+* A bank that stood behind the gate of its unit has that gate's enable in its
+  own wherever its load condition does not already imply it.
+
+Every gate takes the unit's clock, never the output of another gate. In
+``shift`` every gate is open, and in ``capture`` the gates follow their
+functional enables.
+
+Minimum bank
+~~~~~~~~~~~~
+
+The kit's Liberty at TT (RVT, 0.7 V) gives these energies, read at an input
+slew of 20 ps on the VDD side. The switching energy of a clock pin is its
+capacitance times the square of the supply, once a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell and event
+     - Energy
+   * - ``SDFHx1`` (or ``DFFHQNx1``) clock pin with D equal to Q, one cycle
+     - 0.62 fJ (0.60 fJ)
+   * - Flop clock pin capacitance, 0.48 fF
+     - 0.23 fJ a cycle
+   * - ``ICGx1`` clock pin, gate closed, one cycle
+     - 0.17 fJ
+   * - ``ICGx1`` clock pin and ``GCLK`` arc, gate open, one cycle
+     - 1.19 fJ
+   * - ``ICGx1`` clock pin capacitance, 2.19 fF
+     - 1.07 fJ a cycle
+   * - ``ICGx1`` ``ENA`` rising and falling while the clock is low
+     - 0.82 fJ
+   * - ``AO32x1`` or ``AO22x1`` hold mux output rising and falling
+     - 0.32 to 0.44 fJ
+
+A held scan flop therefore draws 0.85 fJ a cycle from its clock. A gate draws
+1.24 fJ a cycle while closed and 2.26 fJ while open. For a bank of N flops that
+loads in a share d of the cycles, and whose enable rises in a share p of them,
+the gate saves 0.85 N (1 - d) - 1.24 - 1.02 d - 0.82 p fJ a cycle. The enable
+logic costs a little more, and the hold muxes that go and the data toggles
+they no longer pass add to the saving. A bank that loads every other cycle
+(d = p = 0.5) gains from 6 flops, and one that loads in one cycle of ten gains
+from 2. The gate's area of 0.262 um2 is a little more than that of two
+``AO32x1`` muxes (0.117 um2 each), and its clock pin loads the tree as 4.6
+flops do.
+
+The minimum bank is 8 flops. A bank of 8 gains while it loads in up to about
+65% of the cycles, which leaves room for the enable logic, the wire of the
+gated net and a buffer that the clock tree may place behind the gate. The
+narrower banks of this design are state registers and short counters, and
+several have an enable for each bit, so they keep their hold muxes.
+
+Gated banks
+~~~~~~~~~~~
+
+.. list-table:: Gates of release 1.1 (flops from the synthesized netlists of run reg-gating-1)
+   :header-rows: 1
+   :widths: 22 38 10 30
+
+   * - Unit
+     - Registers
+     - Flops
+     - Enable
+   * - ``bsr_top``
+     - ``path_rb_tag``, ``path_rb_missing``
+     - 78
+     - ``align_start``
+   * - ``u_registers``
+     - ``enable``, ``scale``, ``average_weight``
+     - 12
+     - reset, or a write to 0x001 to 0x003
+   * - ``u_registers``
+     - ``timeout``, ``guard``, ``horizon``, one gate each
+     - 16, 16, 32
+     - reset, or a write to its address
+   * - ``u_registers``
+     - ``codebook_low``
+     - 32
+     - a write to a low codebook word
+   * - ``u_registers``
+     - ``codebook_partition``, ``cb_addr``, ``cb_wdata``
+     - 73
+     - a write to a high codebook word
+   * - ``u_registers``
+     - ``first_start``, ``last_start``, one gate each
+     - 64, 64
+     - reset, a counter clear or a start (the first start for ``first_start``)
+   * - ``u_registers``
+     - ``access_rdata``
+     - 32
+     - ``access_valid``
+   * - ``u_registers``
+     - each of the 26 event counters, with its limit flag
+     - 17 or 33
+     - reset, a clear, or an increment below the limit
+   * - ``u_aligner``
+     - ``last_key``, ``start_tag``, ``start_missing``, ``start_air_time``
+     - 211
+     - ``can_start``
+   * - ``u_section_queue``
+     - ``header``, ``header_last``
+     - 129
+     - a header word taken
+   * - ``u_section_queue``
+     - ``last_time``
+     - 64
+     - ``accept``
+   * - ``u_section_queue``
+     - ``write_base``, ``write_index``
+     - 13
+     - reset or ``push``
+   * - ``u_section_queue``
+     - ``stage_address``, ``stage_data``, ``stage_last``
+     - 138
+     - ``push``
+   * - ``u_egress``
+     - ``head_word[0]``, ``head_word[1]``, one gate each
+     - 128 each
+     - a read return with its tag
+   * - ``u_egress``
+     - ``fifo[0]`` to ``fifo[3]``, one gate each
+     - 128 each
+     - a push into the entry
+   * - ``u_egress``
+     - ``high_half``
+     - 64
+     - ``launch`` or ``load_even``
+   * - ``u_egress``
+     - ``skid_data``, ``skid_last``
+     - 65
+     - a beat while the skid register is empty
+   * - ``u_egress``
+     - ``tx_tdata``
+     - 64
+     - a beat waiting, with the four load enables kept behind the gate
+   * - ``u_egress``
+     - ``head_base``, ``send_base``, one gate each
+     - 9, 9
+     - reset or ``take``, and ``launch``
+   * - ``u_beam_sum``
+     - ``pending_tag``, ``pending_missing``, and ``current_tag``,
+       ``current_missing``, one gate each
+     - 78, 78
+     - ``rb_start``, and the first beam value
+   * - ``u_beam_sum``
+     - ``even_value``, one gate a lane
+     - 5 x 32
+     - an even subcarrier of the lane
+   * - ``u_beam_sum``
+     - ``bank_data``, one gate a bank
+     - 2 x 64
+     - ``read_capture`` of the bank
+   * - ``u_power_avg``
+     - ``accumulator``, one gate a lane
+     - 5 x 35
+     - ``q2_valid`` for the lane
+   * - ``u_power_avg``
+     - ``word_power``, one gate a lane, and ``scratch_word``
+     - 3 x 32, 128
+     - the lane's final power, and ``word_done``
+   * - ``u_power_avg``
+     - ``raw_word``, ``average_word``, one gate each
+     - 128, 128
+     - its capture, or ``lane_step``
+   * - ``u_power_avg``
+     - ``difference``, ``lane_power``, ``lane_average``, and ``shifted``
+     - 97, 32
+     - ``lane_step``, and ``shift_step``
+   * - ``u_power_avg``
+     - ``result_word`` and the candidate
+     - 166
+     - ``result_step``
+   * - ``u_beam_select``
+     - ``entry_value``, ``entry_beam``, one gate an entry
+     - 8 x 37
+     - ``insert_valid`` and the entry's ``beats``
+   * - ``u_beam_select``
+     - ``job_tag``, ``job_missing``, ``job_bank``, ``rb_index``
+     - 84
+     - ``rst_n && rb_done``
+   * - ``u_recompress``
+     - ``beam_list``
+     - 40
+     - ``start``
+   * - ``u_recompress``
+     - ``record``, one gate for the exponent byte and one a slot
+     - 8, 6 x 36
+     - its load in ``PACK``, or a shift
+   * - ``u_recompress``
+     - ``assembly``, one gate a chunk, and ``section_data``
+     - 3 x 32, 128
+     - ``emit`` into the chunk, and ``start`` or the fourth chunk
+   * - ``u_psum_out`` (partition)
+     - the last column's held sum
+     - 48
+     - ``load``
+
+The top has 96 new gates in front of 4,689 flops, and the partition one in
+front of 48. The single gate of the update pass in ``power_avg`` has gone,
+because each register behind it now has a gate of its own.
+
+The four load enables of ``tx_tdata`` stay in front of its flops, because
+they hold ``tx_tready``, which arrives 400 ps into the cycle and must reach
+no gate. Its gate opens whenever a beat waits and leaves the choice to them.
+
+Banks left as they were
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Registers
+     - Flops
+     - Reason
+   * - ``u_reg_port``: ``held_we``, ``held_addr``, ``held_wdata``,
+       ``access_write``, ``access_addr``, ``access_wdata``, ``rdata_hold``,
+       ``reg_rdata``
+     - 154
+     - Source and destination registers of the register port's crossings,
+       which keep their structure.
+   * - ``u_grid_banks``: ``tag_time``, ``tag_srs``, ``tag_symbol``, ``tag_rb``,
+       and ``bank_tag`` of the core side
+     - 148, 74
+     - The bank tag crosses from the port clock as held data, so its registers
+       on both sides keep their structure.
+   * - SRAM input registers: ``ram_write_data`` of ``beam_sum``,
+       ``power_avg`` and ``section_queue``, and ``ram_address`` of
+       ``power_avg``, ``section_queue`` and ``beam_select``
+     - 349
+     - They drive macro pins straight and keep their structure, as do the
+       SRAM enables.
+   * - ``beam_select``: ``job_list``, ``job_list_valid``
+     - 41
+     - Loaded from the list SRAM in the process that drives that SRAM's
+       enable and write, which stays as it is.
+   * - ``aligner``: ``since_start``
+     - 11
+     - Counts in every cycle until 2,047 cycles after a start, and starts come
+       every 1,344 cycles in the workload, so its enable is always high there.
+   * - ``aligner``: ``wait_count``
+     - 16
+     - Loads, if only a zero, in every cycle but those at its limit.
+   * - ``list_valid``, ``average_valid``, ``entry_valid``, and the state
+       registers and short counters of every unit
+     - under 8 each
+     - Below the minimum bank, or with an enable for each bit.
+
+Results
+~~~~~~~
+
+Run reg-gating-1 synthesized both levels before and after the change. The
+top's own cells fell from 30,670 to 24,390 and their area from 4,597 to
+3,989 um2, while its 8,128 flops stayed. The ``AO`` cells of the top fell
+from 6,309 to 3,639. The partition fell from 19,401 to 19,215 cells, most of
+it from a different result of synthesis in the unchanged MAC columns. In the
+workload, no new gate is open in more than 2% of the cycles. You can measure
+each gate's share of open cycles with ``make gate-duty``, which runs the
+workload with a probe in every gate. By the figures
+above, the new gates save about 4.3 mW at the top and 0.04 mW in each
+partition at TT from the clock pins alone. This is an estimate, which the
+sign-off power check of a new layout has not yet confirmed.
 
 Scan
 ----

@@ -398,3 +398,13 @@ follows the interface page can see them:
        Zero-delay simulation settles them together, so the wait makes no
        difference there. This is a weakness of the testbench: only a check
        with random synchronizer delays could show it.
+
+Run reg-gating-1 repeated the top's check on the RTL with the register clock
+gates of release 1.1. It gave 26 of 30 and 19 of 20, from a draw that moved
+where the gates changed the text of the RTL. The ``ingress``, write clock,
+test-mode bypass and ``power_avg`` mutants above survive again, and the
+``bank_control_port`` one was not drawn. One new mutant survives: bit 14 of
+the increment of partition 0's ``AHEAD_DROPPED`` counter stuck at 1. The
+testbench drops ahead banks only on ports 1 and 2, so that counter never
+moves. This is a weakness of the testbench, and none of its eight runs can
+show the mutant.

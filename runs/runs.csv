@@ -40,3 +40,5 @@ eco-slew-1,2026-12-21,bsr_top,signoff,3fe46c5,92.4,0.0,1.2,,0,34747,5520.5,"post
 scan-enable-1,2026-12-21,both,flat,d7f086f,,,,,,,,"scan_en freed in capture on the routed netlists of eco-slew-1 and signoff-clean-2 with their sign-off parasitics: 28,676 enable pins reached after 23.7 to 1,403.5 ps at SS; may switch 308.0 to 8,462.4 ps after a core_clk edge at SS, wider at TT and FF; broken copy with one enable tied low failed"
 signoff-views-1,2026-12-21,both,signoff,b2105e0,30.7,0.0,0.6,,0,,,"make signoff --record from an empty build folder in 83 min with the partition's views timed on extracted wires: both levels SIGNOFF PASS (28 and 29 checks); every own check passes; top core_clk skew over both levels 31.9 ps at SS (77.2); flat setup +28.3 ps; recorded"
 release-1,2026-12-21,both,signoff,bc12e7b,30.7,0.0,0.6,,0,119720,,"make signoff --release from a clean clone in 78 min: both levels SIGNOFF PASS with the release bars and nothing open (29 and 30 checks, record passes); every own check passes; figures equal to signoff-views-1; hand-off: 36 of 36 constraint read-backs within 0.5 ps; a second clean clone rebuilt all 40 views equal"
+reg-gating-1,2026-12-21,bsr_partition,synth,d39d145,-44.8,-2279.9,,,,19215,2925.3,"register clock gates of 1.1: one new gate before 48 flops; 19401 cells and 2936.9 um2 at 9c93567; against core_clk tightened by 120 ps; area of standard cells; equivalent to RTL and to the RTL of release 1.0"
+reg-gating-1,2026-12-21,bsr_top,synth,d39d145,-51.3,-3162.3,,,,24390,3988.7,"register clock gates of 1.1: 96 new gates before 4689 flops, AO cells 6309 to 3639; 30670 cells and 4596.6 um2 at 9c93567; against core_clk tightened by 120 ps; own standard cells; equivalent to RTL; bench passes in both simulators"
