@@ -353,9 +353,8 @@ module egress (
     end
   end
 
-  // Gate the data registers while no beat waits. The output gate opens for
-  // any waiting beat and leaves tx_tready to the load enables, so that
-  // tx_tready stays off the gate's enable.
+  // Gate the data registers while no beat waits. The load enables stay
+  // behind the output gate, so that the late tx_tready reaches no gate.
   logic output_clk;
   logic skid_clk;
 

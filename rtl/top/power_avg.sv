@@ -285,7 +285,7 @@ module power_avg
     end
   end
 
-  // Gate the last lane of a word outside its own power
+  // Gate the complete word between words
   logic word_clk;
 
   bsr_clock_gate u_word_gate (
