@@ -43,3 +43,5 @@ release-1,2026-12-21,both,signoff,bc12e7b,30.7,0.0,0.6,,0,119720,,"make signoff 
 power-baseline-1,2026-12-21,both,signoff,bc12e7b,,,,,,,,"power breakdown of release-1 sign-off at TT by the scripts of 187db31: design-set 16.343 mW a partition and 30.581 mW at the top, 95.954 mW for the block of 174.954 mW; SRAM clock pins 62.9 mW of it, register clock pins 14.6 mW (estimate), clock tree 7.4 mW; every sum within 0.01 mW of sign-off; broken copies failed as they must"
 tests-extra-1,2026-12-21,bsr_top,rtl,d6534e5,,,,,,,,"benches beside the testbench in Verilator and four-state: random synchronizer settling, test-mode reset release, core reset order both ways; 64 runs pass; port reset bypass survivor caught; port wait and regfile write clock survivors pass every run and stay listed; reset order breaks nothing"
 tests-extra-2,2026-12-21,bsr_partition,rtl,8a71594,,,,,,,,"benches beside the testbench with the partition bench added: 80 runs pass in Verilator and four-state; port wait and regfile write clock survivors pass all 8 partition runs, including a core reset during the port wait; port wait fault caught in all 8"
+reg-gating-1,2026-12-21,bsr_partition,synth,d39d145,-44.8,-2279.9,,,,19215,2925.3,"register clock gates of 1.1: one new gate before 48 flops; 19401 cells and 2936.9 um2 at 9c93567; against core_clk tightened by 120 ps; area of standard cells; equivalent to RTL and to the RTL of release 1.0"
+reg-gating-1,2026-12-21,bsr_top,synth,d39d145,-51.3,-3162.3,,,,24390,3988.7,"register clock gates of 1.1: 96 new gates before 4689 flops, AO cells 6309 to 3639; 30670 cells and 4596.6 um2 at 9c93567; against core_clk tightened by 120 ps; own standard cells; equivalent to RTL; bench passes in both simulators"

@@ -116,6 +116,7 @@ module beam_path
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .average_reset   (average_reset),
     .rb_done         (rb_done),
     .rb_bank         (rb_bank),
