@@ -221,8 +221,22 @@ Each port clock reaches its registers 350 ps after its north-edge pin, with
 partition, and its test input is a branch from the partition's ``core_clk`` pin
 balanced to the partition's core registers.
 
-SRAM clock pins are taken off the tree before clock tree synthesis and fed
-afterwards from the register tree of their domain through a buffer of their
+Each SRAM clock pin, and each port of a grid register file, has a clock
+gate in front of it, enabled by that port's registered enable and held open by
+``test_mode``, so that the macro is clocked only in the cycles in which it is
+accessed. The kit's SRAM views draw 1.345 pJ on every edge of a clock pin,
+accessed or not, and these pins drew 62.9 mW of the block's 95.95 mW of
+design-set power before the gates (run power-baseline-1). The grid banks read
+only the bank asked for. In the workload the grid read clocks run at 155 MHz
+on average, the write clocks at 11 MHz and the codebook at 51 MHz (run
+sram-gating-1).
+
+The gates' clock inputs are taken off the tree before clock tree synthesis
+and fed afterwards from the register tree of their domain through a tap of
+their own, 37 to 41 ps ahead of their input registers at SS, measured at the
+SRAM pin. The flow swaps each of these gates for ``ICGx8DC``, which drives
+the pin's 25 fF in about 45 ps at SS, where ``ICGx1`` takes about 160 ps.
+Before the gates, the pins were fed the same way through a buffer of their
 own, 34 to 42 ps ahead of their input registers at SS. At FF the lead is 18 to
 34 ps, less than the SRAM views' 55 ps input hold, yet the SRAM inputs meet
 hold at FF by 7.7 ps in the top and 7.8 ps in the partition, and no hold cell
