@@ -31,12 +31,18 @@ RESET_ORDER_TESTS ?= workload reset_core reset_port review_align mixed
 RESET_ORDER_RUNS := $(foreach order,partitions_first top_first split,\
   $(foreach test,$(RESET_ORDER_TESTS),test=$(test):order=$(order):seed=1))
 
-EXTRA_BENCHES := settle partition_settle test_reset reset_order
+# Slice with ahead banks dropped on every port and counted through the
+# register port
+AHEAD_DROP_TOP := ahead_drop_tb
+AHEAD_DROP_BENCH := tests/registers/ahead_drop_tb.sv
+AHEAD_DROP_RUNS := seed=1
+
+EXTRA_BENCHES := settle partition_settle test_reset reset_order ahead_drop
 EXTRA_SOURCES := $(shell sed -e 's/\#.*//' tb/sim.f)
 
 # File lists from the testbench's own
 # The settle benches swap the RTL synchronizer for the settling one, and
-# test_reset takes the RTL and cells alone.
+# test_reset and ahead_drop take the RTL and cells alone.
 $(EXTRA_DIR)/settle/files.f: tb/sim.f mk/tests_extra.mk
 	@mkdir -p $(@D)
 	@grep -vx 'rtl/common/bsr_sync.sv' tb/sim.f > $@
@@ -56,6 +62,11 @@ $(EXTRA_DIR)/reset_order/files.f: tb/sim.f mk/tests_extra.mk
 	@mkdir -p $(@D)
 	@cp tb/sim.f $@
 	@printf '%s\n' $(RESET_ORDER_BENCH) >> $@
+
+$(EXTRA_DIR)/ahead_drop/files.f: tb/sim.f mk/tests_extra.mk
+	@mkdir -p $(@D)
+	@grep -E '^(rtl|tb/cells)/' tb/sim.f > $@
+	@printf '%s\n' $(AHEAD_DROP_BENCH) >> $@
 
 # Build a bench with Verilator
 # $(1): folder, $(2): file list, $(3): top
@@ -116,6 +127,7 @@ $(eval $(call extra_bench_rules,settle,$(SETTLE_TOP),$(SETTLE_RUNS),$(SETTLE_BEN
 $(eval $(call extra_bench_rules,partition_settle,$(PARTITION_SETTLE_TOP),$(PARTITION_SETTLE_RUNS),$(PARTITION_SETTLE_BENCH)))
 $(eval $(call extra_bench_rules,test_reset,$(TEST_RESET_TOP),$(TEST_RESET_RUNS),$(TEST_RESET_BENCH)))
 $(eval $(call extra_bench_rules,reset_order,$(RESET_ORDER_TOP),$(RESET_ORDER_RUNS),$(RESET_ORDER_BENCH)))
+$(eval $(call extra_bench_rules,ahead_drop,$(AHEAD_DROP_TOP),$(AHEAD_DROP_RUNS),$(AHEAD_DROP_BENCH)))
 
 # Every bench in both simulators; every bench runs even after a failure
 .PHONY: tests-extra
@@ -145,6 +157,7 @@ MUTANT_RUNS_settle := $(foreach seed,1 2 3,$(foreach test,reset_port reset_core 
 MUTANT_RUNS_partition_settle := $(PARTITION_SETTLE_RUNS)
 MUTANT_RUNS_test_reset := $(TEST_RESET_RUNS)
 MUTANT_RUNS_reset_order := test=workload:order=top_first:seed=1
+MUTANT_RUNS_ahead_drop := $(AHEAD_DROP_RUNS)
 MUTANT_SCRIPT := tests/cases/mutants/apply_mutant.py
 
 .PHONY: tests-extra-mutants tests-extra-broken
