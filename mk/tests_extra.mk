@@ -18,10 +18,11 @@ PARTITION_SETTLE_TOP := partition_settle_tb
 PARTITION_SETTLE_BENCH := tests/cdc/bsr_sync_settle.sv tests/cdc/bank_return_check.sv tests/cdc/partition_settle_tb.sv
 PARTITION_SETTLE_RUNS := $(foreach seed,1 2 3 4 5 6 7 8,seed=$(seed))
 
-# Reset release in test mode against functional mode
+# Reset release in test mode against functional mode, with the idle clock
+# pins held low and then high in test mode
 TEST_RESET_TOP := test_reset_tb
 TEST_RESET_BENCH := tests/test_mode/test_reset_tb.sv
-TEST_RESET_RUNS := seed=1
+TEST_RESET_RUNS := seed=1 seed=1:idle_clocks=high
 
 # Slice testbench with the top and the partitions leaving the core reset a
 # cycle apart

@@ -15,6 +15,7 @@ module test_reset_tb;
 
   logic clock;
   logic functional_clocks;
+  logic idle_level;
   logic core_clk;
   logic cfg_clk;
   logic [PORTS-1:0] port_clk;
@@ -35,14 +36,16 @@ module test_reset_tb;
   // Run every clock pin from one waveform. Test mode takes the core clock
   // through the test muxes and holds the others low, so that both runs see
   // the same edges and differ only in test_mode.
+  // With +idle_clocks=high the others are held high in test mode instead,
+  // which the muxes must shut out as well.
   initial begin
     clock = 1'b0;
     forever #(PERIOD / 2.0) clock = ~clock;
   end
 
   assign core_clk = clock;
-  assign cfg_clk = functional_clocks & clock;
-  assign port_clk = {PORTS{functional_clocks & clock}};
+  assign cfg_clk = functional_clocks ? clock : idle_level;
+  assign port_clk = {PORTS{functional_clocks ? clock : idle_level}};
 
   always @(posedge core_clk) air_time <= air_time + 64'd1;
 
@@ -203,10 +206,15 @@ module test_reset_tb;
   int cfg_cycles[2];
 
   initial begin
+    string idle_clocks;
+
     errors = 0;
     air_time = 64'h1000;
     test_mode = 1'b0;
     functional_clocks = 1'b1;
+    if (!$value$plusargs("idle_clocks=%s", idle_clocks)) idle_clocks = "low";
+    idle_level = (idle_clocks == "high");
+    $display("test reset: cfg_clk and port clocks held %s in test mode", idle_level ? "high" : "low");
 
     // Measure each release in functional mode, then in test mode
     for (int mode = 0; mode < 2; mode++) begin
