@@ -152,7 +152,15 @@ EXTRA_MUTANTS ?= \
   port_wait_done:settle:u_part2.u_grid_banks.u_port_control:listed \
   port_wait_done:partition_settle:u_grid_banks.u_port_control:listed \
   grid_write_clock_inverted:settle::listed \
-  grid_write_clock_inverted:partition_settle:u_grid_banks:listed
+  grid_write_clock_inverted:partition_settle:u_grid_banks:listed \
+  ahead_increment_bit14:ahead_drop::caught \
+  ahead_gate_no_increment:ahead_drop::caught \
+  cfg_mux_select_high:test_reset::caught \
+  port_mux_select_high:test_reset::caught \
+  grid_read_gate_open:settle::listed \
+  grid_read_gate_open:partition_settle:u_grid_banks.g_bank[1].u_regfile.u_read_gate:listed \
+  grid_read_gate_closed:partition_settle:u_grid_banks.g_bank[1].u_regfile.u_read_gate:caught \
+  queue_enable_reset_lost:settle::listed
 
 MUTANT_RUNS_settle := $(foreach seed,1 2 3,$(foreach test,reset_port reset_core workload,test=$(test):seed=$(seed)))
 MUTANT_RUNS_partition_settle := $(PARTITION_SETTLE_RUNS)
@@ -167,7 +175,7 @@ tests-extra-mutants: $(foreach bench,$(EXTRA_BENCHES),$(EXTRA_DIR)/$(bench)/file
 	for entry in $(EXTRA_MUTANTS); do \
 	  IFS=: read -r mutant bench instance expected <<< "$$entry"; \
 	  $(MAKE) --no-print-directory tests-extra-mutant MUTANT=$$mutant MUTANT_BENCH=$$bench \
-	    MUTANT_INSTANCE=$$instance MUTANT_EXPECTED=$$expected || failed="$$failed $$mutant@$${instance:-sign-off}"; \
+	    MUTANT_INSTANCE="$$instance" MUTANT_EXPECTED=$$expected || failed="$$failed $$mutant@$${instance:-sign-off}"; \
 	done; \
 	[ -z "$$failed" ] && echo "tests-extra-mutants: PASS" || { echo "tests-extra-mutants: FAIL:$$failed"; exit 1; }
 
@@ -182,7 +190,7 @@ MUTANT_DIR = $(EXTRA_DIR)/mutants/$(MUTANT_BENCH)-$(MUTANT)$(if $(MUTANT_INSTANC
 .PHONY: tests-extra-mutant
 tests-extra-mutant: $(EXTRA_DIR)/$(MUTANT_BENCH)/files.f $(MUTANT_SCRIPT)
 	@python3 $(MUTANT_SCRIPT) --mutant $(MUTANT) --files $< --output $(MUTANT_DIR) --top $(MUTANT_DESIGN) \
-	  $(if $(MUTANT_INSTANCE),--instance $(MUTANT_INSTANCE))
+	  $(if $(MUTANT_INSTANCE),--instance '$(MUTANT_INSTANCE)')
 	$(call extra_verilate,$(MUTANT_DIR)/verilator,$(MUTANT_DIR)/files.f,$(MUTANT_TOP))
 	@$(MAKE) --no-print-directory tests-extra-mutant-runs > $(MUTANT_DIR)/runs.txt 2>&1; \
 	grep -e '^tests-extra:' -e '^  ' $(MUTANT_DIR)/runs.txt | sed 's/^/  /'; \

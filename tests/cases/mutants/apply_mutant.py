@@ -7,9 +7,10 @@ import re
 import shutil
 import sys
 
-# Sign-off's survivors of release 1.0 at the top, each at the instance where
-# sign-off placed it: (file, text, mutated text, instance under bsr_top).
-# A bench of the partition alone gives its own instance under bsr_partition.
+# Sign-off's survivors at the top, of release 1.0 and then 1.1, each at the
+# instance where sign-off placed it: (file, text, mutated text, instance
+# under bsr_top). A bench of the partition alone gives its own instance
+# under bsr_partition.
 MUTANTS = {
     "port_wait_done": (
         "rtl/partition/bank_control_port.sv",
@@ -28,6 +29,32 @@ MUTANTS = {
         "      .write_clk     (port_clk),",
         "      .write_clk     ((bank == 1) ? ~port_clk : port_clk),",
         "u_part0.u_grid_banks",
+    ),
+    # Release 1.1
+    "ahead_increment_bit14": (
+        "rtl/top/event_counter.sv",
+        "      count <= count + 1'b1;",
+        "      count <= (count + 1'b1) | (WIDTH'(1) << 14);",
+        "u_registers.g_partition[0].u_ahead",
+    ),
+    "cfg_mux_select_high": (
+        "rtl/common/bsr_clock_mux.sv",
+        "    .A2 (func_select),",
+        "    .A2 (1'b1),",
+        "u_cfg_clock_mux",
+    ),
+    "grid_read_gate_open": (
+        "rtl/common/bsr_clock_gate.sv",
+        "    .ENA  (enable),",
+        "    .ENA  (1'b1),",
+        "u_part0.u_grid_banks.g_bank[1].u_regfile.u_read_gate",
+    ),
+    "queue_enable_reset_lost": (
+        "rtl/top/section_queue.sv",
+        "        ram_enable[b] <= 1'b0;",
+        "        ram_enable[b] <= (read_request && read_address[8] == 1'(b))"
+        " || (stage_issue && stage_address[8] == 1'(b));",
+        "u_section_queue",
     ),
 }
 
@@ -48,6 +75,27 @@ FAULTS = {
         "bsr_reset_sync #(.DELAY(16)) u_core_reset (",
         "bsr_reset_sync #(.DELAY(15)) u_core_reset (",
         "u_part0",
+    ),
+    # Gate enables stuck closed, which a functional test must see: the read
+    # gate of sign-off's survivor and the count gate of AHEAD_DROPPED 0
+    "grid_read_gate_closed": (
+        "rtl/common/bsr_clock_gate.sv",
+        "    .ENA  (enable),",
+        "    .ENA  (1'b0),",
+        "u_part0.u_grid_banks.g_bank[1].u_regfile.u_read_gate",
+    ),
+    "ahead_gate_no_increment": (
+        "rtl/top/event_counter.sv",
+        "    .enable      (!rst_n || clear || (increment && !at_limit)),",
+        "    .enable      (!rst_n || clear),",
+        "u_registers.g_partition[0].u_ahead",
+    ),
+    # The test clock mux of a port with its functional select stuck high
+    "port_mux_select_high": (
+        "rtl/common/bsr_clock_mux.sv",
+        "    .A2 (func_select),",
+        "    .A2 (1'b1),",
+        "u_part0.u_port_clock_mux",
     ),
 }
 
@@ -71,6 +119,38 @@ def instance_module(text: str, instance: str) -> str:
     if len(found) != 1:
         sys.exit(f"apply_mutant: instance {instance} found {len(found)} times")
     return found[0]
+
+
+def instance_span(text: str, module: str, instance: str) -> tuple[int, int]:
+    """Find an instance from its module name to the semicolon that ends it."""
+    pattern = r"\b" + re.escape(module) + r"\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?" + re.escape(instance) + r"\s*\("
+    found = list(re.finditer(pattern, text))
+    if len(found) != 1:
+        sys.exit(f"apply_mutant: instance {instance} found {len(found)} times")
+    depth = 1
+    position = found[0].end()
+    while depth > 0:
+        if position >= len(text):
+            sys.exit(f"apply_mutant: instance {instance} has no end")
+        depth += {"(": 1, ")": -1}.get(text[position], 0)
+        position += 1
+    end = text.index(";", position) + 1
+    return found[0].start(), end
+
+
+def split_generate(text: str, label: str, index: int, module: str, instance: str) -> str:
+    """Give one pass of a generate loop the clone and keep the original in the others."""
+    loop = re.search(r"for\s*\(\s*genvar\s+(\w+)\b[^)]*\)\s*begin\s*:\s*" + re.escape(label) + r"\b", text)
+    if not loop:
+        sys.exit(f"apply_mutant: no generate loop {label}")
+    start, end = instance_span(text, module, instance)
+    if start < loop.end():
+        sys.exit(f"apply_mutant: instance {instance} is not inside {label}")
+    original = text[start:end]
+    clone = re.sub(r"^" + re.escape(module) + r"\b", module + SUFFIX, original)
+    branch = (f"if ({loop.group(1)} == {index}) begin : g_mutant\n{clone}\nend else begin : g_original\n"
+              f"{original}\nend")
+    return text[:start] + branch + text[end:]
 
 
 def replace_once(text: str, old: str, new: str, where: str) -> str:
@@ -101,10 +181,17 @@ def main() -> int:
 
     # Clone each module along the instance path, so that only that
     # instance takes the mutant
+    # A step such as g_bank[1] names one pass of a generate loop, whose
+    # instance below it is split into the clone and the original.
     parent = module_file(output / "rtl", args.top)
     parent_module = args.top
     added = []
-    for level, name in enumerate(instance.split(".")):
+    generate = None
+    for name in instance.split("."):
+        loop_pass = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        if loop_pass:
+            generate = (loop_pass.group(1), int(loop_pass.group(2)))
+            continue
         text = parent.read_text()
         child_module = instance_module(text, name)
         child_source = module_file(rtl, child_module)
@@ -113,8 +200,13 @@ def main() -> int:
         clone_text = re.sub(r"^(\s*module\s+)" + re.escape(child_module) + r"\b",
                             r"\g<1>" + child_module + SUFFIX, child_source.read_text(), count=1, flags=re.M)
         clone.write_text(clone_text)
-        text = re.sub(r"\b" + re.escape(child_module) + r"(\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?"
-                      + re.escape(name) + r"\s*\()", child_module + SUFFIX + r"\1", text, count=1)
+        if generate:
+            text = split_generate(text, generate[0], generate[1], child_module, name)
+            name = f"{generate[0]}[{generate[1]}].{name}"
+            generate = None
+        else:
+            text = re.sub(r"\b" + re.escape(child_module) + r"(\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?"
+                          + re.escape(name) + r"\s*\()", child_module + SUFFIX + r"\1", text, count=1)
         parent.write_text(text)
         added.append(clone)
         print(f"apply_mutant: {parent_module}.{name} now instantiates {child_module}{SUFFIX}")
