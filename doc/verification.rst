@@ -313,109 +313,145 @@ Mutants
 Sign-off's mutant check of the top runs in CI, and the partition's runs in
 its full sign-off. The partition's check builds the slice testbench with
 every instance of the partition mutated and takes the same eight runs as the
-top's. The figures below come from
-``signoff run signoff/bsr_partition.toml --only bench,mutants`` and
-``signoff run signoff/bsr_top.toml --only bench,coverage,mutants`` on the RTL
-of commit 8c845a2 with the testbench described here.
+top's. The check runs the slice testbench alone, so the benches beside it
+(next section) catch mutants without raising its figures. The release 1.1
+figures come from run tests-extra-3, which ran
+``signoff run signoff/bsr_top.toml --only bench,coverage,mutants`` and
+``signoff run signoff/bsr_partition.toml --only bench,mutants`` on the RTL
+of commit 835399f. The release 1.0 figures are from commit 8c845a2.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
      - Over all modules
      - In control logic
      - Eight runs together
    * - Partition
+     - 1.0
      - 28 of 30
      - 19 of 20
      - 16.9 s
+   * - Partition
+     - 1.1
+     - 28 of 30
+     - 19 of 20
+     - 18.8 s
    * - Top
+     - 1.0
      - 27 of 30
      - 18 of 20
      - 17.5 s
+   * - Top
+     - 1.1
+     - 24 of 30
+     - 19 of 20
+     - 23.5 s
 
-The bars are 26 of 30 and 14 of 20. These mutants survive sign-off's check.
-One of them is caught by a bench beside the testbench, and no check that
-follows the interface page can see the others:
+The bars are 26 of 30 and 14 of 20. On the RTL of release 1.1 the top
+misses the first bar, at 24 of 30, and its mutant check fails. The draw
+follows the text of the RTL, so the clock gates of 1.1 moved it. Run
+reg-gating-1 had drawn from an earlier text and gave 26 of 30 and 19 of 20.
+
+The table below lists every survivor of run tests-extra-3 under sign-off's
+number. Four of them are caught by a bench beside the testbench, which
+counts nowhere in sign-off's figure. For the others, the reason is given
+why no test that follows the interface page can see them.
+``bank_control_core``, ``ingress`` and ``mac_sequencer`` are unchanged
+since release 1.0, so the reasons for the partition's three survivors were
+worked out on that RTL and still apply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 33 55
+   :widths: 10 30 60
 
-   * - Level
+   * - Level, number
      - Mutant
-     - Why the testbench misses it
-   * - Partition
+     - Bench that catches it, or why no test sees it
+   * - Partition, 5
      - ``bank_control_core``: ``bank_tag`` not cleared by the core reset
-     - The tag is loaded in the cycle in which ``bank_ready`` rises, and the
-       aligner reads it only while ``bank_ready`` is high. The mutant changes
-       ``bank_tag`` only while ``bank_ready`` is low, where the interface
-       page gives it no value.
-   * - Partition
+     - No test sees it. The tag is loaded in the cycle in which
+       ``bank_ready`` rises, and the aligner reads it only while
+       ``bank_ready`` is high. The mutant changes ``bank_tag`` only while
+       ``bank_ready`` is low, where the interface page gives it no value.
+   * - Partition, 18
      - ``ingress``: datapath clock gate enabled out of reset instead of in
        reset
-     - The gate then also opens while the port is idle, which costs only
-       power. In reset it stays closed unless a beat or a fill is pending,
-       but the staging is zero whenever its fill is zero, so there is nothing
-       to clear. Only a start with a nonzero staging, a zero fill and no beat
-       could show it. The testbench cannot set such a state, and sign-off
-       starts every run from all ones, where the first reset edge clears the
-       staging.
-   * - Partition
+     - No test sees it. The gate then also opens while the port is idle,
+       which costs only power. In reset it stays closed unless a beat or a
+       fill is pending, but the staging is zero whenever its fill is zero,
+       so there is nothing to clear. Only a start with a nonzero staging, a
+       zero fill and no beat could show it. The testbench cannot set such a
+       state, and sign-off starts every run from all ones, where the first
+       reset edge clears the staging.
+   * - Partition, 97
      - ``mac_sequencer``: start-of-group mark not cleared by the core reset
-     - The mark can differ only in the first two cycles of a reset, while the
-       weight buffer that takes it is held in reset too. A stray mark gets
-       through only when the internal reset lasts exactly two cycles, from an
-       ``rst_core_n`` pulse shorter than a core cycle, and falls on the first
-       word of a beam group. It then swaps the two weight rings and starts a
-       load while the array is idle, and the next RB start reloads the rings
-       from the codebook. This follows from reading the RTL. No run tries
-       such a pulse.
-   * - Top
-     - ``ingress``: ``~packet_open_next`` stuck at 1 in the next ready
-     - After a one-beat packet the port takes the next beat a cycle early and
-       still processes it correctly. Only the timing of ``rxN_tready``
-       changes, which the interface page leaves open.
-   * - Top
-     - Grid regfile write clock inverted
-     - Address, data and enable are registered on the rising edge, so the
-       macro takes the same values on the falling edge, half a port cycle
-       before it would. A bank is handed to the core side only after its
-       last write, so no read can see the earlier write, with or without
-       delays. Only timing sees it, as a half-cycle path into the write pins.
-   * - Top
-     - Test-mode bypass of a port reset synchronizer stuck off
-     - In test mode the port reset is then released two cycles later. The
-       slice testbench does not measure that release. ``test_reset_tb``
-       catches it (see below), but sign-off's check does not run that bench.
-   * - Top
-     - ``power_avg``: start of a new update held back
-     - Only visible when the next SRS RB's powers arrive while an update is
-       still busy. RB starts are 1,344 cycles apart and an update takes about
-       140 cycles, so this needs an update held back by resets, and the
-       restart rule no longer allows that.
-   * - Top
-     - ``bank_control_port``: the end of the four-cycle wait stuck at done
-       where it gates the load of the port toggles, so that the port side
-       loads the core toggles in every cycle of the wait
-     - The last load of the wait is the same as without the mutant, so the
-       port side ends the wait with the same toggles. While the wait lasts,
-       ``port_up`` is low and the core side takes no bank, whatever toggles
-       it sees. A core reset during the wait loads the port toggles into the
-       core side, and the port side then copies them back, so both sides
-       agree on every bank with or without the mutant. No output differs,
-       whatever the synchronizers do, so no test can see it. The settle
-       benches below pass on it, with a core reset during the wait too.
+     - No test sees it. The mark can differ only in the first two cycles of
+       a reset, while the weight buffer that takes it is held in reset too.
+       A stray mark gets through only when the internal reset lasts exactly
+       two cycles, from an ``rst_core_n`` pulse shorter than a core cycle,
+       and falls on the first word of a beam group. It then swaps the two
+       weight rings and starts a load while the array is idle, and the next
+       RB start reloads the rings from the codebook. This follows from
+       reading the RTL. No run tries such a pulse.
+   * - Top, 3
+     - ``ingress`` of partition 2: ``~packet_open_next`` stuck at 1 in the
+       next ready
+     - No test sees it. After a one-beat packet the port takes the next beat
+       a cycle early and still processes it correctly. Only the timing of
+       ``rxN_tready`` changes, which the interface page leaves open.
+   * - Top, 16
+     - ``section_queue``: ``ram_enable`` keeps no reset
+     - No test sees it. At the first edge of a core reset, ``ram_enable``
+       takes its functional value once more and can enable one queue SRAM
+       for a read, because ``ram_write`` still clears. The read returns
+       through ``read_valid``, which the reset has cleared, so no output
+       uses the word. The mutant costs one SRAM clock edge in reset. The
+       nine mutant runs of ``settle_tb`` pass on it.
+   * - Top, 20
+     - ``event_counter``: bit 14 of the increment of ``AHEAD_DROPPED`` 0
+       stuck at 1
+     - ``ahead_drop_tb``: ``AHEAD_DROPPED`` 0 reads 0x4001 after one drop.
+       The testbench drops ahead banks only on ports 1 and 2, so this
+       counter never moves there.
+   * - Top, 22
+     - Test-mode bypass of partition 1's port reset synchronizer stuck off
+     - ``test_reset_tb``, both runs: ``rx1_tready`` comes up 0 cycles
+       earlier in test mode, expected 2.
+   * - Top, 24
+     - Read clock gate of grid bank 1 in partition 0, enable stuck at 1
+     - No test sees it, because it costs only power. The macro does nothing
+       on a read clock edge while its read enable is low, and every read
+       still gets its edge, so the mutant only adds idle edges at the read
+       clock pin. ``settle_tb`` passes all 9 mutant runs on it and
+       ``partition_settle_tb`` all 8. The same gate stuck at 0 fails all 8
+       runs of ``partition_settle_tb``.
+   * - Top, 28
+     - Test clock mux of the register port, functional select stuck at 1
+     - ``test_reset_tb`` with ``+idle_clocks=high``: with ``cfg_clk`` held
+       high in test mode, the register clock stays high and ``reg_ack``
+       never comes. The integration notes ask for ``cfg_clk`` low in test
+       mode, as the testbench and the other run hold it, and the mutant
+       then gives the same clock.
+   * - Top, 94
+     - ``power_avg``: the start condition of an update pass inverted where
+       it loads ``pass_rb``
+     - No test sees it. ``pass_rb`` is then loaded from ``pending_rb`` in
+       every cycle but the start of a pass, so it takes the new RB one
+       cycle late. In that cycle the pass addresses the raw powers by their
+       scratch region, and the first access that uses ``pass_rb`` comes a
+       cycle later. The pass therefore sees the right RB unless
+       ``pending_rb`` changes while the pass is busy. A new RB's powers come
+       at most once an RB time (1,344 cycles), and a probe of the eight
+       testbench runs found passes of at most 129 cycles and no change of
+       ``pending_rb`` during one.
 
-Run reg-gating-1 repeated the top's check on the RTL with the register clock
-gates of release 1.1. It gave 26 of 30 and 19 of 20, from a draw that moved
-where the gates changed the text of the RTL. The ``ingress``, write clock,
-test-mode bypass and ``power_avg`` mutants above survive again, and the
-``bank_control_port`` one was not drawn. One new mutant survives: bit 14 of
-the increment of partition 0's ``AHEAD_DROPPED`` counter stuck at 1. The
-testbench drops ahead banks only on ports 1 and 2, so that counter never
-moves. This is a weakness of the testbench, and none of its eight runs can
-show the mutant.
+The release 1.0 survivors that the 1.1 draw did not hold again, the port
+wait that loads the toggles (112) and the grid regfile write clock inverted
+in front of its gate (19), stay in the table of the benches below. The 1.1
+draw inverts that clock behind the gate instead (its number 18), and the
+testbench catches it.
 
 Benches beside the testbench
 ----------------------------

@@ -214,7 +214,7 @@ module test_reset_tb;
     functional_clocks = 1'b1;
     if (!$value$plusargs("idle_clocks=%s", idle_clocks)) idle_clocks = "low";
     idle_level = (idle_clocks == "high");
-    $display("test reset: cfg_clk and port clocks held %s in test mode", idle_level ? "high" : "low");
+    $display("test reset: cfg_clk and port clocks held %0s in test mode", idle_level ? "high" : "low");
 
     // Measure each release in functional mode, then in test mode
     for (int mode = 0; mode < 2; mode++) begin
