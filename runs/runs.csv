@@ -45,3 +45,4 @@ tests-extra-1,2026-12-21,bsr_top,rtl,d6534e5,,,,,,,,"benches beside the testbenc
 tests-extra-2,2026-12-21,bsr_partition,rtl,8a71594,,,,,,,,"benches beside the testbench with the partition bench added: 80 runs pass in Verilator and four-state; port wait and regfile write clock survivors pass all 8 partition runs, including a core reset during the port wait; port wait fault caught in all 8"
 reg-gating-1,2026-12-21,bsr_partition,synth,d39d145,-44.8,-2279.9,,,,19215,2925.3,"register clock gates of 1.1: one new gate before 48 flops; 19401 cells and 2936.9 um2 at 9c93567; against core_clk tightened by 120 ps; area of standard cells; equivalent to RTL and to the RTL of release 1.0"
 reg-gating-1,2026-12-21,bsr_top,synth,d39d145,-51.3,-3162.3,,,,24390,3988.7,"register clock gates of 1.1: 96 new gates before 4689 flops, AO cells 6309 to 3639; 30670 cells and 4596.6 um2 at 9c93567; against core_clk tightened by 120 ps; own standard cells; equivalent to RTL; bench passes in both simulators"
+tests-extra-3,2026-12-21,both,rtl,86fb713,,,,,,,,"sign-off mutants on the RTL of 1.1 (835399f): top 24 of 30 and 19 of 20, below the bar of 26; partition 28 of 30 and 19 of 20; ahead bench and test-mode run with idle clocks high catch survivors 20 and 28; read gate open, queue enable reset and power_avg survivors listed; 84 bench runs and 17 mutant checks pass"
