@@ -355,12 +355,12 @@ follows the text of the RTL, so the clock gates of 1.1 moved it. Run
 reg-gating-1 had drawn from an earlier text and gave 26 of 30 and 19 of 20.
 
 The table below lists every survivor of run tests-extra-3 under sign-off's
-number. Four of them are caught by a bench beside the testbench, which
+number. Three of them are caught by a bench beside the testbench, which
 counts nowhere in sign-off's figure. For the others, the reason is given
-why no test that follows the interface page can see them.
-``bank_control_core``, ``ingress`` and ``mac_sequencer`` are unchanged
-since release 1.0, so the reasons for the partition's three survivors were
-worked out on that RTL and still apply.
+why no test that follows the interface page can see them. The partition's
+three survivors are those of release 1.0, in ``bank_control_core``,
+``ingress`` and ``mac_sequencer``, which 1.1 left unchanged, and their
+reasons were worked out on the RTL of 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +431,7 @@ worked out on that RTL and still apply.
      - Test clock mux of the register port, functional select stuck at 1
      - ``test_reset_tb`` with ``+idle_clocks=high``: with ``cfg_clk`` held
        high in test mode, the register clock stays high and ``reg_ack``
-       never comes. The integration notes ask for ``cfg_clk`` low in test
+       never comes. The integration notes (section Test) ask for ``cfg_clk`` low in test
        mode, as the testbench and the other run hold it, and the mutant
        then gives the same clock.
    * - Top, 94
@@ -456,10 +456,11 @@ testbench catches it.
 Benches beside the testbench
 ----------------------------
 
-Four more benches in ``tests/`` check what the slice testbench cannot
+Five more benches in ``tests/`` check what the slice testbench cannot
 reach: synchronizers that settle in different cycles, resets of the
-partition at any time, the reset release in test mode, and the two levels
-leaving the core reset in different cycles. You run them with::
+partition at any time, the reset release and the clock muxes in test mode,
+the two levels leaving the core reset in different cycles, and the ahead
+drops of every port. You run them with::
 
    make tests-extra
    make tests-extra-mutants
@@ -521,7 +522,10 @@ has returned every bank it held.
        cycles that they add: 2 for a port and for the register port, and 18
        for the core logic (2 in the synchronizer and 16 in the delay line).
        It also checks that ``rxN_tready`` falls at once on its port reset.
-     - One run
+       In test mode, ``cfg_clk`` and the port clocks are held low, or with
+       ``+idle_clocks=high`` held high, which the test clock muxes must
+       shut out just the same.
+     - Idle clocks low, and idle clocks high
    * - ``reset_order_tb``
      - The slice testbench with the first flop of some core reset
        synchronizers held at 0 through the first core edge after each release
@@ -534,16 +538,25 @@ has returned every bank it held.
        synchronizers and is left alone.
      - ``workload``, ``reset_core``, ``reset_port``, ``review_align`` and
        ``mixed`` in each order
+   * - ``ahead_drop_tb``
+     - ``bsr_top`` alone with all ports up and ``HORIZON`` at its reset
+       value. Port N gets N + 1 packets of zero samples in turn, port 0
+       first, with timestamps 2^50 and ``HORIZON`` plus 16,385 cycles ahead
+       of the air time. Each bank must be dropped as ahead and counted in
+       its own ``AHEAD_DROPPED``. The bench then checks every
+       ``AHEAD_DROPPED``, ``MALFORMED``, ``STALE_DROPPED`` and ``MISSING``
+       and ``RB_STARTED`` through the register port, clears the counters
+       with ``COMMAND``, checks them again and drops one more bank on
+       port 0.
+     - One run
 
 Results
 ~~~~~~~
 
-The figures below are from run tests-extra-2, ``make tests-extra`` and
+The figures below are from run tests-extra-3, ``make tests-extra`` and
 ``make tests-extra-mutants`` from an empty ``build/tests-extra`` at commit
-8a71594 with four threads. Every run passed. The first target took 274 s
-and the second 628 s, Verilator builds included (69 s for ``settle_tb``,
-41 s and 43 s for the other two slice and partition benches, 11 s for
-``test_reset_tb``).
+86fb713 with three threads. Every run passed. The first target took 383 s
+and the second 1,034 s, Verilator builds included.
 
 .. list-table::
    :header-rows: 1
@@ -554,33 +567,44 @@ and the second 628 s, Verilator builds included (69 s for ``settle_tb``,
      - Four-state
    * - ``settle_tb``
      - 16
-     - 39.1 s
-     - 26.2 s
+     - 41.6 s
+     - 23.5 s
    * - ``partition_settle_tb``
      - 8
-     - 1.0 s
-     - 3.5 s
+     - 1.2 s
+     - 2.8 s
    * - ``test_reset_tb``
-     - 1
+     - 2
      - below 0.1 s
-     - 0.1 s
+     - 0.6 s
    * - ``reset_order_tb``
      - 15
-     - 20.2 s
-     - 15.7 s
+     - 42.2 s
+     - 25.6 s
+   * - ``ahead_drop_tb``
+     - 1
+     - 0.1 s
+     - 0.7 s
 
-Over the 16 Verilator runs of ``settle_tb``, the model took 575 of 1,122
+In run tests-extra-2, over the 16 Verilator runs of ``settle_tb``, the
+model took 575 of 1,122
 changes of the port toggles an edge late, 206 of 1,122 of the core toggles
 and 424 of 2,244 of the ``core_busy`` levels. In
 both runs of ``reset_port``, port 2 was reset while the core held one of
 its banks, so the bank return check had a return to wait for. Each run of
 ``partition_settle_tb`` started 20 to 27 RBs and compared 6,385 to 9,230
 partial sums with the model. 10 to 16 of its 34 packets were in flight at
-some reset and could be lost.
+some reset and could be lost. Run tests-extra-3 gave the same figures for
+``partition_settle_tb``.
 
 In test mode a port comes up 8 cycles after its reset against 10 in
 functional mode, every port 4 cycles after the core reset against 22, and
 ``reg_ack`` answers 16 cycles after the register port reset against 18.
+The run with the idle clocks held high gives the same counts.
+
+``ahead_drop_tb`` reads 1, 2, 3 and 4 in ``AHEAD_DROPPED`` 0 to 3, 0 in
+every other counter that it checks, 0 everywhere after the clear and 1 in
+``AHEAD_DROPPED`` 0 after the last drop.
 
 Every order of ``reset_order_tb`` passes: the levels left reset one core
 cycle apart at every release, 3 in ``reset_core`` and 1 in the other runs,
@@ -594,12 +618,14 @@ inputs. The run record tests-extra-1 gives the log lines.
 Mutants
 ~~~~~~~
 
-The survivors are those that sign-off's mutant check of the top drew at
-commit 9c93567 (``signoff run signoff/bsr_top.toml --only mutants``, 27 of
-30 and 18 of 20 caught, the same five survivors as release 1.0). On the
-slice benches each is applied at the instance that sign-off named, and on
-the partition bench in the partition itself. Two faults that sign-off did
-not draw show that the new checks act.
+Each survivor of sign-off's check of the top is applied at the instance that
+sign-off named on the slice benches, and in the partition itself on the
+partition bench. The first three rows are survivors of the draw of release
+1.0 (commit 9c93567), and the next five those of release 1.1 (run
+tests-extra-3). Five faults that sign-off did not draw show that the checks
+act: the port wait and the core reset delay of release 1.0, the two gate
+enables of release 1.1 stuck closed, and the test clock mux of a port stuck
+like the register port's.
 
 .. list-table::
    :header-rows: 1
@@ -607,24 +633,49 @@ not draw show that the new checks act.
 
    * - Mutant
      - Bench
-     - Result in run tests-extra-2
+     - Result in run tests-extra-3
    * - Port reset bypass stuck off, ``u_part1.u_port_reset``
-       (sign-off's survivor 22)
+       (survivor 22 in both releases)
      - ``test_reset_tb``
-     - Caught: ``rx1_tready`` comes up 0 cycles earlier in test mode,
-       expected 2
+     - Caught by both runs: ``rx1_tready`` comes up 0 cycles earlier in
+       test mode, expected 2
    * - End of the port wait stuck at done where it loads the toggles,
-       ``u_part3`` (survivor 112)
+       ``u_part3`` (survivor 112 of 1.0)
      - ``settle_tb``, ``partition_settle_tb``
      - Survives all 9 runs of ``settle_tb`` (``reset_port``, ``reset_core``
        and ``workload``, seeds 1 to 3), also in ``u_part2``, the partition
        that ``reset_port`` resets while the core holds a bank, and all 8
        runs of ``partition_settle_tb``, with its core reset during the
        port's wait
-   * - Grid regfile write clock inverted, bank 1 of ``u_part0``
-       (survivor 19)
+   * - Grid regfile write clock inverted in front of its gate, bank 1 of
+       ``u_part0`` (survivor 19 of 1.0)
      - ``settle_tb``, ``partition_settle_tb``
      - Survives all 9 and all 8 runs
+   * - Bit 14 of the increment of ``AHEAD_DROPPED`` 0 stuck at 1
+       (survivor 20 of 1.1)
+     - ``ahead_drop_tb``
+     - Caught: ``AHEAD_DROPPED 0 after the drops reads 0x00004001, expected
+       0x00000001``
+   * - Test clock mux of the register port, functional select stuck at 1
+       (survivor 28 of 1.1)
+     - ``test_reset_tb``
+     - Caught by the run with the idle clocks high: ``reg_ack`` never comes
+       after the register port reset in test mode. The run with them low
+       passes, as the slice testbench does.
+   * - Read clock gate of grid bank 1 in ``u_part0``, enable stuck at 1
+       (survivor 24 of 1.1)
+     - ``settle_tb``, ``partition_settle_tb``
+     - Survives all 9 and all 8 runs
+   * - ``ram_enable`` of the section queue without its reset (survivor 16
+       of 1.1)
+     - ``settle_tb``
+     - Survives all 9 runs
+   * - The start condition of a ``power_avg`` pass inverted where it loads
+       ``pass_rb`` (survivor 94 of 1.1)
+     - None
+     - Not applied, because its change is split over two places of the
+       RTL, which the script does not do. The reason why no test sees it is
+       given above.
    * - End of the port wait stuck at done where it raises ``port_up``, not
        drawn by sign-off, ``u_part2`` on the slice
      - ``settle_tb``, ``partition_settle_tb``
@@ -635,14 +686,40 @@ not draw show that the new checks act.
      - ``reset_order_tb``
      - Caught by the order check: partition 0 leaves reset 0 cycles after
        the top in ``top_first``, expected 1
+   * - Read clock gate of grid bank 1 in ``u_part0``, enable stuck at 0,
+       not drawn by sign-off
+     - ``partition_settle_tb``
+     - Caught by all 8 runs: every partial sum from bank 1 is 0
+   * - Count gate of ``AHEAD_DROPPED`` 0 closed for increments, not drawn
+       by sign-off
+     - ``ahead_drop_tb``
+     - Caught: ``AHEAD_DROPPED 0 stays at 0, waiting for 1``
+   * - Test clock mux of ``u_part0``'s port, functional select stuck at 1,
+       not drawn by sign-off
+     - ``test_reset_tb``
+     - Caught by the run with the idle clocks high: no port comes up in
+       test mode
 
-The regfile write clock and the port wait that loads the toggles stay
-listed in the table of the section above, because no test can see them.
-With the inverted clock, a probe of the mutated copy showed the word at
-address 5 of bank 1 changing 1.28 ns after a rising port edge, where the
-RTL changes it at the next rising edge, so the write lands half a port
-cycle early and never late. The two remaining survivors, the ingress ready
-and the ``power_avg`` start, were not tried on the new benches.
+No test can see the two survivors of release 1.0 that pass every run.
+Where the port wait loads the toggles in every cycle of the wait, its last
+load is the same as without the mutant, so the port side ends the wait with
+the same toggles. While the wait lasts, ``port_up`` is low and the core side
+takes no bank, whatever toggles it sees. A core reset during the wait loads
+the port toggles into the core side, and the port side then copies them
+back, so both sides agree on every bank with or without the mutant. With
+the write clock inverted, address, data and enable are registered on the
+rising edge, so the macro takes the same values on the falling edge, half a
+port cycle before it would. A bank is handed to the core side only after
+its last write, so no read can see the earlier write, with or without
+delays. A probe of the mutated copy on the RTL of release 1.0 showed the
+word at address 5 of bank 1 changing 1.28 ns after a rising port edge,
+where the RTL changes it at the next rising edge. Only timing sees this
+mutant, as a half-cycle path into the write pins.
+
+The read gate held open (``partition_settle_tb``, seeds 1 to 8) and the
+queue enable without its reset (``settle_tb``, the 9 runs above) were also
+run by hand in the four-state simulator, and every run passed. The ingress
+ready of both releases (survivor 3) was not tried on these benches.
 
 Not checked by these benches:
 
@@ -654,4 +731,8 @@ Not checked by these benches:
   any phase.
 * ``partition_settle_tb`` sends no malformed packet and does not check the
   error events, which the slice testbench covers.
-* ``test_reset_tb`` runs no traffic and no scan shift in test mode.
+* ``test_reset_tb`` runs no traffic and no scan shift in test mode. It
+  holds the idle clock pins at a level, and does not run them on a clock
+  of their own in test mode.
+* ``ahead_drop_tb`` drops banks only far above the horizon, and does not
+  try a timestamp just at or just above it.
