@@ -18,10 +18,11 @@ PARTITION_SETTLE_TOP := partition_settle_tb
 PARTITION_SETTLE_BENCH := tests/cdc/bsr_sync_settle.sv tests/cdc/bank_return_check.sv tests/cdc/partition_settle_tb.sv
 PARTITION_SETTLE_RUNS := $(foreach seed,1 2 3 4 5 6 7 8,seed=$(seed))
 
-# Reset release in test mode against functional mode
+# Reset release in test mode against functional mode, with the idle clock
+# pins held low and then high in test mode
 TEST_RESET_TOP := test_reset_tb
 TEST_RESET_BENCH := tests/test_mode/test_reset_tb.sv
-TEST_RESET_RUNS := seed=1
+TEST_RESET_RUNS := seed=1 seed=1:idle_clocks=high
 
 # Slice testbench with the top and the partitions leaving the core reset a
 # cycle apart
@@ -31,12 +32,18 @@ RESET_ORDER_TESTS ?= workload reset_core reset_port review_align mixed
 RESET_ORDER_RUNS := $(foreach order,partitions_first top_first split,\
   $(foreach test,$(RESET_ORDER_TESTS),test=$(test):order=$(order):seed=1))
 
-EXTRA_BENCHES := settle partition_settle test_reset reset_order
+# Slice with ahead banks dropped on every port and counted through the
+# register port
+AHEAD_DROP_TOP := ahead_drop_tb
+AHEAD_DROP_BENCH := tests/registers/ahead_drop_tb.sv
+AHEAD_DROP_RUNS := seed=1
+
+EXTRA_BENCHES := settle partition_settle test_reset reset_order ahead_drop
 EXTRA_SOURCES := $(shell sed -e 's/\#.*//' tb/sim.f)
 
 # File lists from the testbench's own
 # The settle benches swap the RTL synchronizer for the settling one, and
-# test_reset takes the RTL and cells alone.
+# test_reset and ahead_drop take the RTL and cells alone.
 $(EXTRA_DIR)/settle/files.f: tb/sim.f mk/tests_extra.mk
 	@mkdir -p $(@D)
 	@grep -vx 'rtl/common/bsr_sync.sv' tb/sim.f > $@
@@ -56,6 +63,11 @@ $(EXTRA_DIR)/reset_order/files.f: tb/sim.f mk/tests_extra.mk
 	@mkdir -p $(@D)
 	@cp tb/sim.f $@
 	@printf '%s\n' $(RESET_ORDER_BENCH) >> $@
+
+$(EXTRA_DIR)/ahead_drop/files.f: tb/sim.f mk/tests_extra.mk
+	@mkdir -p $(@D)
+	@grep -E '^(rtl|tb/cells)/' tb/sim.f > $@
+	@printf '%s\n' $(AHEAD_DROP_BENCH) >> $@
 
 # Build a bench with Verilator
 # $(1): folder, $(2): file list, $(3): top
@@ -116,6 +128,7 @@ $(eval $(call extra_bench_rules,settle,$(SETTLE_TOP),$(SETTLE_RUNS),$(SETTLE_BEN
 $(eval $(call extra_bench_rules,partition_settle,$(PARTITION_SETTLE_TOP),$(PARTITION_SETTLE_RUNS),$(PARTITION_SETTLE_BENCH)))
 $(eval $(call extra_bench_rules,test_reset,$(TEST_RESET_TOP),$(TEST_RESET_RUNS),$(TEST_RESET_BENCH)))
 $(eval $(call extra_bench_rules,reset_order,$(RESET_ORDER_TOP),$(RESET_ORDER_RUNS),$(RESET_ORDER_BENCH)))
+$(eval $(call extra_bench_rules,ahead_drop,$(AHEAD_DROP_TOP),$(AHEAD_DROP_RUNS),$(AHEAD_DROP_BENCH)))
 
 # Every bench in both simulators; every bench runs even after a failure
 .PHONY: tests-extra
@@ -139,12 +152,21 @@ EXTRA_MUTANTS ?= \
   port_wait_done:settle:u_part2.u_grid_banks.u_port_control:listed \
   port_wait_done:partition_settle:u_grid_banks.u_port_control:listed \
   grid_write_clock_inverted:settle::listed \
-  grid_write_clock_inverted:partition_settle:u_grid_banks:listed
+  grid_write_clock_inverted:partition_settle:u_grid_banks:listed \
+  ahead_increment_bit14:ahead_drop::caught \
+  ahead_gate_no_increment:ahead_drop::caught \
+  cfg_mux_select_high:test_reset::caught \
+  port_mux_select_high:test_reset::caught \
+  grid_read_gate_open:settle::listed \
+  grid_read_gate_open:partition_settle:u_grid_banks.g_bank[1].u_regfile.u_read_gate:listed \
+  grid_read_gate_closed:partition_settle:u_grid_banks.g_bank[1].u_regfile.u_read_gate:caught \
+  queue_enable_reset_lost:settle::listed
 
 MUTANT_RUNS_settle := $(foreach seed,1 2 3,$(foreach test,reset_port reset_core workload,test=$(test):seed=$(seed)))
 MUTANT_RUNS_partition_settle := $(PARTITION_SETTLE_RUNS)
 MUTANT_RUNS_test_reset := $(TEST_RESET_RUNS)
 MUTANT_RUNS_reset_order := test=workload:order=top_first:seed=1
+MUTANT_RUNS_ahead_drop := $(AHEAD_DROP_RUNS)
 MUTANT_SCRIPT := tests/cases/mutants/apply_mutant.py
 
 .PHONY: tests-extra-mutants tests-extra-broken
@@ -153,7 +175,7 @@ tests-extra-mutants: $(foreach bench,$(EXTRA_BENCHES),$(EXTRA_DIR)/$(bench)/file
 	for entry in $(EXTRA_MUTANTS); do \
 	  IFS=: read -r mutant bench instance expected <<< "$$entry"; \
 	  $(MAKE) --no-print-directory tests-extra-mutant MUTANT=$$mutant MUTANT_BENCH=$$bench \
-	    MUTANT_INSTANCE=$$instance MUTANT_EXPECTED=$$expected || failed="$$failed $$mutant@$${instance:-sign-off}"; \
+	    MUTANT_INSTANCE="$$instance" MUTANT_EXPECTED=$$expected || failed="$$failed $$mutant@$${instance:-sign-off}"; \
 	done; \
 	[ -z "$$failed" ] && echo "tests-extra-mutants: PASS" || { echo "tests-extra-mutants: FAIL:$$failed"; exit 1; }
 
@@ -168,7 +190,7 @@ MUTANT_DIR = $(EXTRA_DIR)/mutants/$(MUTANT_BENCH)-$(MUTANT)$(if $(MUTANT_INSTANC
 .PHONY: tests-extra-mutant
 tests-extra-mutant: $(EXTRA_DIR)/$(MUTANT_BENCH)/files.f $(MUTANT_SCRIPT)
 	@python3 $(MUTANT_SCRIPT) --mutant $(MUTANT) --files $< --output $(MUTANT_DIR) --top $(MUTANT_DESIGN) \
-	  $(if $(MUTANT_INSTANCE),--instance $(MUTANT_INSTANCE))
+	  $(if $(MUTANT_INSTANCE),--instance '$(MUTANT_INSTANCE)')
 	$(call extra_verilate,$(MUTANT_DIR)/verilator,$(MUTANT_DIR)/files.f,$(MUTANT_TOP))
 	@$(MAKE) --no-print-directory tests-extra-mutant-runs > $(MUTANT_DIR)/runs.txt 2>&1; \
 	grep -e '^tests-extra:' -e '^  ' $(MUTANT_DIR)/runs.txt | sed 's/^/  /'; \
