@@ -47,3 +47,4 @@ reg-gating-1,2026-12-21,bsr_partition,synth,d39d145,-44.8,-2279.9,,,,19215,2925.
 reg-gating-1,2026-12-21,bsr_top,synth,d39d145,-51.3,-3162.3,,,,24390,3988.7,"register clock gates of 1.1: 96 new gates before 4689 flops, AO cells 6309 to 3639; 30670 cells and 4596.6 um2 at 9c93567; against core_clk tightened by 120 ps; own standard cells; equivalent to RTL; bench passes in both simulators"
 sram-gating-1,2026-12-21,both,signoff-only,0fc7793,52.7,0.0,0.7,0,,"20827/34326",,"SRAM clock gates: partition 18.143 mW (design-set 6.143, SRAM clock pins 1.032), top design-set 12.695 mW; SRAM leads 36.9-41.2 ps at SS; slack, clocks, electrical, power pass at both levels"
 tests-extra-3,2026-12-21,both,rtl,86fb713,,,,,,,,"sign-off mutants on the RTL of 1.1 (835399f): top 24 of 30 and 19 of 20, below the bar of 26; partition 28 of 30 and 19 of 20; ahead bench and test-mode run with idle clocks high catch survivors 20 and 28; read gate open, queue enable reset and power_avg survivors listed; 84 bench runs and 17 mutant checks pass"
+signoff-power-1,2026-12-21,both,signoff,a56a935,41.8,0.0,0.6,0,0,112622,,"make signoff --record with SRAM and register clock gates: partition SIGNOFF PASS, top FAIL on mutants only (24 of 30, bar 26); design-set power 31.346 mW (release-1 95.954); every own check passes; runs/signoff.csv renewed"

@@ -1,29 +1,29 @@
 name,figure,value
 bsr_partition,bench_rb_cycles,1344
-bsr_partition,cell_area_um2,3469.52
+bsr_partition,cell_area_um2,3458.24
 bsr_partition,core_area_um2,8154.24
 bsr_partition,die_area_um2,8549.77
 bsr_partition,excepted_endpoints,180
 bsr_partition,exceptions,13
-bsr_partition,hold_slack_ns,0.000569
+bsr_partition,hold_slack_ns,0.000613
 bsr_partition,max_delays_ns,0.8889
 bsr_partition,period_ns,0.8889
-bsr_partition,power_mw,28.3432
-bsr_partition,setup_slack_ns,0.039883
-bsr_partition,synth_cells,19398
-bsr_partition,timed_endpoints,31950
-bsr_partition,wire_length_um,103529
+bsr_partition,power_mw,18.1047
+bsr_partition,setup_slack_ns,0.041845
+bsr_partition,synth_cells,19494
+bsr_partition,timed_endpoints,31968
+bsr_partition,wire_length_um,100979
 bsr_top,bench_rb_cycles,1344
-bsr_top,cell_area_um2,5584.17
+bsr_top,cell_area_um2,5014.62
 bsr_top,core_area_um2,78334.4
 bsr_top,die_area_um2,80922.6
 bsr_top,excepted_endpoints,188
 bsr_top,exceptions,16
-bsr_top,hold_slack_ns,0.002227
+bsr_top,hold_slack_ns,0.001587
 bsr_top,max_delays_ns,0.8889
 bsr_top,period_ns,0.8889
-bsr_top,power_mw,174.954
-bsr_top,setup_slack_ns,0.030652
-bsr_top,synth_cells,30660
-bsr_top,timed_endpoints,52120
-bsr_top,wire_length_um,349028
+bsr_top,power_mw,110.346
+bsr_top,setup_slack_ns,0.077863
+bsr_top,synth_cells,24411
+bsr_top,timed_endpoints,52417
+bsr_top,wire_length_um,313474
