@@ -151,11 +151,70 @@ V6 cuts at a pitch of 78 nm.
      - M4, joined to M5
      - M4, joined to M5
 
+The block's power in the bench workload at TT, as sign-off's power check
+measures it on the final netlists, splits as below. The SRAM figures of the
+specification are added to each SRAM by the limits and are not set by the
+design. Every SRAM clock pin and every register bank that holds its value
+behind an enable has a clock gate, so the SRAMs and most registers are
+clocked only in the cycles in which they are accessed or loaded (plan,
+sections Clocks and Clock gating).
+
+.. list-table:: Power at TT in the workload, in mW (run signoff-power-1)
+   :header-rows: 1
+
+   * - Component
+     - ``bsr_partition``
+     - ``bsr_top``, its own
+     - Four partitions and the top
+   * - SRAM figures of the specification
+     - 12.000
+     - 31.000
+     - 79.000
+   * - SRAM pins, internal and switching
+     - 1.040
+     - 0.177
+     - 4.337
+   * - SRAM leakage
+     - 0.387
+     - 0.773
+     - 2.320
+   * - Registers, internal and switching
+     - 2.601
+     - 3.453
+     - 13.859
+   * - Clock gates
+     - 0.015
+     - 0.047
+     - 0.108
+   * - Clock tree
+     - 0.876
+     - 2.180
+     - 5.683
+   * - Other logic
+     - 1.168
+     - 0.276
+     - 4.950
+   * - Standard-cell leakage
+     - 0.017
+     - 0.020
+     - 0.090
+   * - Design-set power
+     - 6.105
+     - 6.928
+     - 31.346
+   * - Total
+     - 18.105
+     - 110.346, with the partitions
+     - 110.346
+
+``make power-summary`` splits a run's sign-off power this way after every
+``make signoff``, into ``build/reports/``.
+
 The specification allows a static IR drop of 3% on each rail. The partition
 holds 1% of it and the top the remaining 2%, each measured by sign-off with
-ideal supplies at every one of its own supply pin shapes.
+ideal supplies at every one of its own supply pin shapes, at the power above.
 
-.. list-table:: Static IR drop against each level's share
+.. list-table:: Static IR drop against each level's share (run signoff-power-1)
    :header-rows: 1
 
    * - Level
@@ -163,21 +222,18 @@ ideal supplies at every one of its own supply pin shapes.
      - VDD
      - VSS
      - Worst place
-     - Run
    * - ``bsr_partition``
      - 1%
-     - 0.649%
-     - 0.655% (4.58 mV)
-     - the grid banks and the codebook
-     - signoff-views-1
+     - 0.374%
+     - 0.390% (2.73 mV)
+     - the codebook
    * - ``bsr_top``
      - 2%
-     - 1.700% (11.9 mV)
-     - 1.543%
-     - the list RAM
-     - signoff-views-1
+     - 0.729% (5.10 mV)
+     - 0.714%
+     - a ``core_clk`` leaf buffer east of the queue RAMs
 
-The two add up to 2.35% on ``VDD`` and 2.20% on ``VSS``. The top was
+The two add up to 1.10% on ``VDD`` and 1.10% on ``VSS``. The top was
 measured with all 39 straps of each net held at the supply, so your grid
 must feed every one of them, and its own drop comes on top of these figures.
 
