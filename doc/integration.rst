@@ -467,7 +467,7 @@ To enter scan test:
    355.6 ps after the ``core_clk`` edge, and each ``scan_out`` bit is valid
    from 355.6 ps before the next, both counted from the mean arrival at the
    top's registers as in the timing budgets.
-4. For capture, set ``scan_en`` to 0 between 345 ps and 8,285 ps after a
+4. For capture, set ``scan_en`` to 0 between 354 ps and 8,396 ps after a
    rising edge of ``core_clk`` at its pin, give the capture edges, and set
    ``scan_en`` back to 1 in the same window before the next shift. The
    falling edge of the test clock lies in that window at every corner. The
@@ -475,14 +475,15 @@ To enter scan test:
 5. To leave scan test, stop the clocks, set ``test_mode`` to 0, and reset
    the block, because scan leaves every register in an arbitrary state.
 
-``scan_en`` reaches the 28,644 scan flops and 32 clock gates of both levels
-after 16.1 to 1,569.0 ps at SS. A switch at the clock edge itself misses
-hold by up to 344.5 ps at SS, and a switch 8,285.1 ps after the edge only
-just meets setup there, which gives the window of step 4. TT and FF give
-wider windows (260.3 to 8,788.4 ps and 215.8 to 9,059.7 ps). These figures
-were measured on the routed netlists of run signoff-views-1 with the
-parasitics of its sign-off, and ``make scan-enable-delay`` measures them
-again on a new build.
+``scan_en`` reaches the 28,644 scan flops and 131 register clock gates of
+both levels after 62.2 to 1,597.9 ps at SS. The 26 SRAM clock gates take
+``test_mode`` as their test enable and stay open through scan test. A
+switch at the clock edge itself misses hold by up to 353.6 ps at SS, and a
+switch 8,396.4 ps after the edge only just meets setup there, which gives
+the window of step 4. TT and FF give wider windows (271.2 to 8,864.3 ps and
+227.8 to 9,116.5 ps). These figures were measured on the routed netlists of
+run signoff-power-1 with the parasitics of its sign-off, and
+``make scan-enable-delay`` measures them again on a new build.
 
 .. list-table:: Scan chains of bsr_top (run signoff-views-1)
    :header-rows: 1

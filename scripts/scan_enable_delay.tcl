@@ -24,17 +24,34 @@ set flop_count [llength $enable_pins]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   lappend enable_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
 }
-set gate_count [expr {[llength $enable_pins] - $flop_count}]
-puts "flat: $flop_count scan flop and $gate_count clock gate enable pins"
 if {$flop_count == 0} {
   fault "no scan flop found"
 }
 
-# Take the earliest and latest arrival at each pin
+# Set aside the SRAM clock gates, which test_mode holds open
+# Their test enable is test_mode, constant through scan test, so scan_en
+# need not reach them. The mode's case analysis stops the timer's fan-in at
+# such a pin, which then has no start point but itself.
 set reached_names [dict create]
 foreach pin [get_fanout -from [get_ports scan_en] -flat] {
   dict set reached_names [get_full_name $pin] 1
 }
+set held_open 0
+set scan_pins [lrange $enable_pins 0 [expr {$flop_count - 1}]]
+foreach pin [lrange $enable_pins $flop_count end] {
+  set name [get_full_name $pin]
+  set sources [lmap source [get_fanin -to $pin -flat -startpoints_only] {get_full_name $source}]
+  if {![dict exists $reached_names $name] && $sources eq [list $name]} {
+    incr held_open
+  } else {
+    lappend scan_pins $pin
+  }
+}
+set enable_pins $scan_pins
+set gate_count [expr {[llength $enable_pins] - $flop_count}]
+puts "flat: $flop_count scan flop and $gate_count clock gate enable pins, $held_open clock gates held open by test_mode"
+
+# Take the earliest and latest arrival at each pin
 set latest {0.0 ""}
 set earliest {1e9 ""}
 set missed [list]
