@@ -90,8 +90,20 @@ The die areas are those of release-1: the partition's cells hardly changed
 (21,081 to 20,887), so its outline stays at 54% utilization, and the top's
 outline follows from it.
 
+Hand-off
+--------
+
+``make -j 4 handoff`` then built the views of both levels from this run in
+8 minutes. All 36 read-backs of the stand-alone constraints lay within
+0.5 ps of sign-off's slack::
+
+   SDC READBACK PASS: 36 comparisons within 0.5 ps of sign-off; table in build/handoff/checks/sdc_readback.tsv
+
+The timing summary, the hold-fix page, the pin map and the pictures were
+written again from this run, and the scan enable window was measured again
+(353.6 to 8,396.4 ps at SS) once its script set aside the SRAM clock gates.
+
 Not run
 -------
 
-The hand-off views were not built from this run, and no release run was
-made, because the top's mutant check fails.
+No release run was made, because the top's mutant check fails.
