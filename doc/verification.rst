@@ -447,6 +447,32 @@ reasons were worked out on the RTL of 1.0.
        testbench runs found passes of at most 129 cycles and no change of
        ``pending_rb`` during one.
 
+Run signoff-power-1, the whole sign-off of the 1.1 RTL and layout, drew
+the same 30 mutants and gave the same 24 of 30 and 19 of 20. Three ways to
+meet the bar of 26 at a release were tried, and none can:
+
+* Checks bound into the design from a new bench file beside the testbench,
+  which caught survivors 24 and 28 on mutated copies (a macro clock edge
+  without an access, a register port answer between ``core_clk`` edges in
+  test mode). Sign-off's design check refuses any ``bind`` in the bench,
+  into the design or into the testbench (``bench/inside``), so the file was
+  dropped.
+* More time for the proofs. Survivors 16 and 24 change only an SRAM's pins
+  while it is idle, which sign-off sets aside once its proof shows that no
+  output changes. Both proofs stop at a limit of 20 s of CPU with no
+  answer, in run signoff-power-1 and again with ``patience = 12`` in a
+  copy of the configuration (mutant check alone, into a folder of its own),
+  so the limit does not follow the patience.
+* The benches beside the testbench that catch survivors 20, 22 and 28
+  (``ahead_drop_tb`` and both runs of ``test_reset_tb``) are listed as extra
+  benches of the top's sign-off configuration. Sign-off then counts them
+  outside a release run, where the top catches 27 of 30, but not in a
+  release run, which counts the locked testbench alone.
+
+The best figure at a release is therefore 24 of 30, set by the locked
+testbench, which cannot reach survivors 20, 22 and 28, and by the proof
+limit on survivors 16 and 24.
+
 The release 1.0 survivors that the 1.1 draw did not hold again, the port
 wait that loads the toggles (112) and the grid regfile write clock inverted
 in front of its gate (19), stay in the table of the benches below. The 1.1

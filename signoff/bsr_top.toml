@@ -39,6 +39,21 @@ gds = "build/bsr_partition/final/final.gds"
 lib = { slow = "build/bsr_partition/$partition_views/bsr_partition_slow.lib", typical = "build/bsr_partition/$partition_views/bsr_partition_typical.lib", fast = "build/bsr_partition/$partition_views/bsr_partition_fast.lib" }
 report = "build/signoff/bsr_partition/report.json"
 
+# Benches beside the testbench
+# Each catches a mutant that the slice testbench's runs cannot reach: an
+# event counter of port 0, whose ahead banks the slice never drops, and the
+# register port's and port resets' clocking in test mode with the idle clocks
+# held high. They count outside a release run only.
+[[extra_bench]]
+top = "ahead_drop_tb"
+files = ["tests/registers/ahead_drop_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "test_reset_tb"
+files = ["tests/test_mode/test_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=1 +idle_clocks=high"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bsr_top_func.sdc"]
