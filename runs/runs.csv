@@ -48,3 +48,4 @@ reg-gating-1,2026-12-21,bsr_top,synth,d39d145,-51.3,-3162.3,,,,24390,3988.7,"reg
 sram-gating-1,2026-12-21,both,signoff-only,0fc7793,52.7,0.0,0.7,0,,"20827/34326",,"SRAM clock gates: partition 18.143 mW (design-set 6.143, SRAM clock pins 1.032), top design-set 12.695 mW; SRAM leads 36.9-41.2 ps at SS; slack, clocks, electrical, power pass at both levels"
 tests-extra-3,2026-12-21,both,rtl,86fb713,,,,,,,,"sign-off mutants on the RTL of 1.1 (835399f): top 24 of 30 and 19 of 20, below the bar of 26; partition 28 of 30 and 19 of 20; ahead bench and test-mode run with idle clocks high catch survivors 20 and 28; read gate open, queue enable reset and power_avg survivors listed; 84 bench runs and 17 mutant checks pass"
 signoff-power-1,2026-12-21,both,signoff,a56a935,41.8,0.0,0.6,0,0,112622,,"make signoff --record with SRAM and register clock gates: partition SIGNOFF PASS, top FAIL on mutants only (24 of 30, bar 26); design-set power 31.346 mW (release-1 95.954); every own check passes; runs/signoff.csv renewed"
+recover-trial-1,2026-12-21,bsr_partition,eco-trial,9fee304,20.2,,,,,,,"repair_timing -recover_power 100 -setup_margin 20 on the routed partition of signoff-power-1, not routed: 1,836 cells changed, power -1.7% with the timer default activity, leakage of the logic 10.7 to 5.4 uW, setup +41.8 to +20.2 ps; not added to the flow"
