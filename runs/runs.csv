@@ -49,3 +49,4 @@ sram-gating-1,2026-12-21,both,signoff-only,0fc7793,52.7,0.0,0.7,0,,"20827/34326"
 tests-extra-3,2026-12-21,both,rtl,86fb713,,,,,,,,"sign-off mutants on the RTL of 1.1 (835399f): top 24 of 30 and 19 of 20, below the bar of 26; partition 28 of 30 and 19 of 20; ahead bench and test-mode run with idle clocks high catch survivors 20 and 28; read gate open, queue enable reset and power_avg survivors listed; 84 bench runs and 17 mutant checks pass"
 signoff-power-1,2026-12-21,both,signoff,a56a935,41.8,0.0,0.6,0,0,112622,,"make signoff --record with SRAM and register clock gates: partition SIGNOFF PASS, top FAIL on mutants only (24 of 30, bar 26); design-set power 31.346 mW (release-1 95.954); every own check passes; runs/signoff.csv renewed"
 recover-trial-1,2026-12-21,bsr_partition,eco-trial,9fee304,20.2,,,,,,,"repair_timing -recover_power 100 -setup_margin 20 on the routed partition of signoff-power-1, not routed: 1,836 cells changed, power -1.7% with the timer default activity, leakage of the logic 10.7 to 5.4 uW, setup +41.8 to +20.2 ps; not added to the flow"
+release-check-1,2026-12-21,both,signoff,4749b2a,41.8,0.0,0.6,0,0,112622,,"make signoff --release on a clean clone (layout built at a56a935, nothing rebuilt at 4749b2a): partition SIGNOFF PASS 29; top SIGNOFF FAIL on mutants only (24 of 30 by the locked testbench, bar 26); record checks and every own check pass; 1.1 not released"
