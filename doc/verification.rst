@@ -448,7 +448,8 @@ reasons were worked out on the RTL of 1.0.
        ``pending_rb`` during one.
 
 Run signoff-power-1, the whole sign-off of the 1.1 RTL and layout, drew
-the same 30 mutants and gave the same 24 of 30 and 19 of 20. Three ways to
+the same 30 mutants and gave the same 24 of 30 and 19 of 20, and so did the
+release run release-check-1. Three ways to
 meet the bar of 26 at a release were tried, and none can:
 
 * Checks bound into the design from a new bench file beside the testbench,
