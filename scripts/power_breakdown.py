@@ -458,6 +458,7 @@ def breakdown(args):
     parts = collections.OrderedDict((key, 0.0) for key in (
         "sram_pins", "sram_leakage", "registers", "clock_gates", "clock_tree", "other_logic", "cell_leakage"))
     groups = collections.Counter()
+    other_logic = set()
     blocks_liberty = 0.0
     block_count = 0
     sram_fixed = 0.0
@@ -488,6 +489,7 @@ def breakdown(args):
         else:
             parts["other_logic"] += dynamic
             groups["combinational"] += row["total"]
+            other_logic.add(name)
     blocks_power = sum(blocks[row["cell"]] for row in rows.values() if row["kind"] == "block") * 1e-3
     partitions = blocks_power + blocks_liberty
     design_set = sum(parts.values())
@@ -547,28 +549,40 @@ def breakdown(args):
     # Give every instance its unit
     units, wrappers = own_units(cells, rows, args.level)
     by_unit = collections.defaultdict(lambda: {"power": 0.0, "by_fanout": 0.0, "cells": 0.0})
+    other_by_unit = collections.defaultdict(lambda: {"power": 0.0, "by_fanout": 0.0, "cells": 0.0})
     reached = {}
     for name, row in rows.items():
         if row["kind"] == "block" or (row["kind"] == "physical" and row["total"] == 0):
             continue
-        if units[name] is not None:
-            entry = by_unit[units[name]]
-            entry["power"] += row["total"]
-            entry["cells"] += 1
-            continue
-        found = fanout_units(name, units, readers, outputs_of, reached)
-        if not found:
-            found = {"(feeds nothing)"}
-        for unit in found:
-            entry = by_unit[unit]
-            entry["power"] += row["total"] / len(found)
-            entry["by_fanout"] += row["total"] / len(found)
-            entry["cells"] += 1.0 / len(found)
+        by_fanout = units[name] is None
+        if by_fanout:
+            found = fanout_units(name, units, readers, outputs_of, reached) or {"(feeds nothing)"}
+        else:
+            found = {units[name]}
+        shares = [(by_unit, row["total"])]
+        if name in other_logic:
+            shares.append((other_by_unit, row["internal"] + row["switching"]))
+        for table, power in shares:
+            for unit in found:
+                entry = table[unit]
+                entry["power"] += power / len(found)
+                if by_fanout:
+                    entry["by_fanout"] += power / len(found)
+                entry["cells"] += 1.0 / len(found)
     units_total = sum(entry["power"] for entry in by_unit.values())
     if abs(milliwatts(units_total - design_set)) > TOLERANCE_MW:
         raise BreakdownError(f"the units give {milliwatts(units_total):.4f} mW and the design-set power is "
                              f"{milliwatts(design_set):.4f} mW")
     checks.append(("units", milliwatts(units_total), milliwatts(design_set)))
+
+    # Check the other logic by unit against its row
+    # Fill, tap and tie cells of zero total power are left out of the units, so a
+    # table row whose internal and switching power cancel its leakage fails here.
+    other_total = sum(entry["power"] for entry in other_by_unit.values())
+    if abs(milliwatts(other_total - parts["other_logic"])) > TOLERANCE_MW:
+        raise BreakdownError(f"other logic by unit: the units give {milliwatts(other_total):.4f} mW and the "
+                             f"other logic {milliwatts(parts['other_logic']):.4f} mW")
+    checks.append(("other logic by unit", milliwatts(other_total), milliwatts(parts["other_logic"])))
 
     return {
         "level": args.level,
@@ -600,6 +614,9 @@ def breakdown(args):
         "units": [{"unit": unit, "power_mw": milliwatts(entry["power"]),
                    "by_fanout_mw": milliwatts(entry["by_fanout"]), "cells": round(entry["cells"])}
                   for unit, entry in sorted(by_unit.items(), key=lambda item: -item[1]["power"])],
+        "other_logic_units": [{"unit": unit, "power_mw": milliwatts(entry["power"]),
+                               "by_fanout_mw": milliwatts(entry["by_fanout"]), "cells": round(entry["cells"])}
+                              for unit, entry in sorted(other_by_unit.items(), key=lambda item: -item[1]["power"])],
         "checks": [{"what": what, "parts_mw": ours, "signoff_mw": theirs} for what, ours, theirs in checks],
     }
 
@@ -653,6 +670,14 @@ def text_table(result, top_units):
         lines.append(f"{f'{len(rest)} other units':40s} {sum(entry['power_mw'] for entry in rest):9.3f}")
     if result["wrappers"]:
         lines.append(f"Split into their own units: {', '.join(result['wrappers'])}")
+
+    other = parts["other_logic"]
+    lines += ["", f"Other logic by unit, {len(result['other_logic_units'])} units", "",
+              f"{'Unit':40s} {'mW':>9s} {'Share':>7s} {'By fan-out':>11s} {'Cells':>7s}"]
+    for entry in result["other_logic_units"]:
+        percent = f"{100.0 * entry['power_mw'] / other:6.1f}%" if other > 0 else ""
+        lines.append(f"{entry['unit']:40s} {entry['power_mw']:9.3f} {percent:>7s} "
+                     f"{entry['by_fanout_mw']:11.3f} {entry['cells']:7d}")
 
     lines += ["", f"{'Sum':32s} {'Parts mW':>10s} {'Sign-off mW':>12s}"]
     for entry in result["checks"]:
