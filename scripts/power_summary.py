@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 
@@ -60,8 +61,21 @@ def read_breakdown(path, level):
         }
         for part in PARTS:
             figures[part] = float(breakdown["design_set_mw"][part])
+        units = breakdown["other_logic_units"]
     except (KeyError, TypeError, ValueError) as error:
         raise SummaryError(f"{path} lacks a figure: {error}")
+
+    # Read the other logic by unit
+    if not isinstance(units, list) or not units:
+        raise SummaryError(f"{path} gives no other logic by unit")
+    figures["other_logic_units"] = []
+    for number, entry in enumerate(units, start=1):
+        unit = entry.get("unit") if isinstance(entry, dict) else None
+        power = entry.get("power_mw") if isinstance(entry, dict) else None
+        if not isinstance(unit, str) or not isinstance(power, (int, float)) or isinstance(power, bool) \
+                or not math.isfinite(power):
+            raise SummaryError(f"{path}: unparsed row {number} of the other logic by unit: {json.dumps(entry)[:80]}")
+        figures["other_logic_units"].append((unit, float(power)))
     return breakdown, figures
 
 
@@ -93,6 +107,18 @@ def summarize(args):
     if abs(sum(block[part] for part in PARTS) - block["design_set_mw"]) > TOLERANCE_MW:
         raise SummaryError("the parts of the block's design-set power do not add up")
 
+    # Take each partition unit once for every copy, and the top's units once
+    other_logic = []
+    for level, figures, count in (("bsr_partition", partition_figures, copies), ("bsr_top", top_figures, 1)):
+        for unit, power in figures["other_logic_units"]:
+            other_logic.append({"level": level, "unit": unit, "copies": count, "unit_mw": power,
+                                "block_mw": count * power})
+    other_logic.sort(key=lambda entry: -entry["block_mw"])
+    other_total = sum(entry["block_mw"] for entry in other_logic)
+    if abs(other_total - block["other_logic"]) > TOLERANCE_MW:
+        raise SummaryError(f"the block's other logic by unit adds up to {other_total:.4f} mW and its other logic "
+                           f"is {block['other_logic']:.4f} mW")
+
     return {
         "generator": "scripts/power_summary.py (make power-summary), from the reports of scripts/power_breakdown.py",
         "run": args.run,
@@ -100,6 +126,7 @@ def summarize(args):
         "partitions": copies,
         "block_mw": {key: round(block[key], 6) for key in ("power_mw", "sram_fixed_mw", "design_set_mw") + PARTS
                      + ("sram_clock_pins", "registers_clock_pins")},
+        "other_logic_units": rounded(other_logic),
         "levels": {level: rounded({key: value for key, value in breakdown.items() if key != "inputs"})
                    for level, breakdown in (("bsr_partition", partition), ("bsr_top", top))},
     }
@@ -134,6 +161,13 @@ def text_table(summary, before):
                 raise SummaryError(f"the earlier summary has no row '{label}'")
             lines.append(f"{label:52s} {old[label]:9.3f} {value:9.3f} {value - old[label]:+9.3f}")
         lines.insert(1, f"Before: run {before.get('run') or 'unnamed'}")
+
+    lines += ["", "Other logic of the block by unit", "",
+              f"{'Level':14s} {'Unit':28s} {'Copies':>6s} {'Unit mW':>9s} {'Block mW':>9s}"]
+    for entry in summary["other_logic_units"]:
+        lines.append(f"{entry['level']:14s} {entry['unit']:28s} {entry['copies']:6d} {entry['unit_mw']:9.3f} "
+                     f"{entry['block_mw']:9.3f}")
+    lines.append(f"{'Block: ' + LABELS['other_logic']:60s} {summary['block_mw']['other_logic']:9.3f}")
     return "\n".join(lines) + "\n"
 
 
