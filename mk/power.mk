@@ -43,10 +43,10 @@ bsr_top-power-breakdown: scripts/power_breakdown.py
 power-breakdown: bsr_partition-power-breakdown bsr_top-power-breakdown
 
 # Broken copies of the partition's sign-off folder, each of which must fail
-# Only the damaged file is copied; the others are linked.
+# Only the damaged files are copied; the others are linked.
 POWER_BROKEN_DIR = $(POWER_OUT)/broken
 POWER_BREAK = python3 tests/cases/power/break_signoff.py --input $(BUILD)/signoff/bsr_partition
-POWER_CASES = no_activity cut unknown_cell no_figure sum
+POWER_CASES = no_activity cut unknown_cell no_figure sum shift_leakage
 
 power-breakdown-broken: scripts/power_breakdown.py tests/cases/power/break_signoff.py
 	@rm -rf $(POWER_BROKEN_DIR) && mkdir -p $(POWER_BROKEN_DIR)
@@ -55,6 +55,7 @@ power-breakdown-broken: scripts/power_breakdown.py tests/cases/power/break_signo
 	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/unknown_cell --swap-cell 'u_mac_array.u_datapath_gate.u_icg=MYSTERYx1_ASAP7_75t_R'
 	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/no_figure --drop-figure clock_power_mw
 	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/sum --add-figure power_mw=0.5
+	@$(POWER_BREAK) --output $(POWER_BROKEN_DIR)/shift_leakage --shift-leakage 0.5
 	@for case in $(POWER_CASES); do \
 	  echo "power-breakdown-broken: $$case"; \
 	  ! $(call power_breakdown,bsr_partition,$(POWER_BROKEN_DIR)/$$case,$(POWER_BROKEN_DIR)/$$case.txt,$(POWER_BROKEN_DIR)/$$case.json) \
@@ -66,6 +67,7 @@ power-breakdown-broken: scripts/power_breakdown.py tests/cases/power/break_signo
 	@grep -q "^POWER BREAKDOWN FAIL: .*MYSTERYx1_ASAP7_75t_R, a cell of an unknown kind" $(POWER_BROKEN_DIR)/unknown_cell.log
 	@grep -q "^POWER BREAKDOWN FAIL: .*has no figure clock_power_mw" $(POWER_BROKEN_DIR)/no_figure.log
 	@grep -q "^POWER BREAKDOWN FAIL: .*total: the parts give" $(POWER_BROKEN_DIR)/sum.log
+	@grep -q "^POWER BREAKDOWN FAIL: .*other logic by unit: the units give" $(POWER_BROKEN_DIR)/shift_leakage.log
 	@echo "power-breakdown-broken: every broken copy failed the breakdown, as it must"
 
 # Power of the whole block from both breakdowns
@@ -83,14 +85,30 @@ power-summary: power-breakdown scripts/power_summary.py
 	@echo "== power of the block from $(POWER_OUT)/power_bsr_partition.json and $(POWER_OUT)/power_bsr_top.json"
 	@$(call power_summary,$(POWER_OUT)/power_bsr_partition.json,$(POWER_OUT)/power_bsr_top.json,$(POWER_SUMMARY),$(POWER_OUT)/power_summary.txt)
 
-# The top's breakdown beside a partition breakdown of another run must fail
-# It reads the top's breakdown that power-breakdown left in POWER_OUT.
-power-summary-broken: scripts/power_summary.py tests/cases/power/partition_other_run.json
-	@test -f $(POWER_OUT)/power_bsr_top.json || { echo "power-summary-broken: run make power-breakdown first"; exit 1; }
+# The top's breakdown beside a partition breakdown of another run, or beside
+# a damaged copy of the partition's own, must fail
+# It reads the breakdowns that power-breakdown left in POWER_OUT.
+power-summary-broken: scripts/power_summary.py tests/cases/power/partition_other_run.json \
+  tests/cases/power/break_breakdown.py
+	@for level in bsr_partition bsr_top; do \
+	  test -f $(POWER_OUT)/power_$$level.json || { echo "power-summary-broken: run make power-breakdown first"; exit 1; }; \
+	done
 	@mkdir -p $(POWER_BROKEN_DIR)
 	@echo "power-summary-broken: partition breakdown of another run"
 	@! $(call power_summary,tests/cases/power/partition_other_run.json,$(POWER_OUT)/power_bsr_top.json,$(POWER_BROKEN_DIR)/summary.json,$(POWER_BROKEN_DIR)/summary.txt) \
 	  > $(POWER_BROKEN_DIR)/summary.log 2>&1 || { echo "power-summary-broken: the summary passed"; exit 1; }
 	@grep "^POWER SUMMARY FAIL" $(POWER_BROKEN_DIR)/summary.log
 	@grep -q "^POWER SUMMARY FAIL: the top counted bsr_partition at .* different runs" $(POWER_BROKEN_DIR)/summary.log
-	@echo "power-summary-broken: the summary failed on the partition of another run, as it must"
+	@python3 tests/cases/power/break_breakdown.py --input $(POWER_OUT)/power_bsr_partition.json \
+	  --output $(POWER_BROKEN_DIR)/partition_unit_raised.json --raise-unit 0.005
+	@python3 tests/cases/power/break_breakdown.py --input $(POWER_OUT)/power_bsr_partition.json \
+	  --output $(POWER_BROKEN_DIR)/partition_unit_spoiled.json --spoil-unit
+	@for case in unit_raised unit_spoiled; do \
+	  echo "power-summary-broken: partition breakdown with its other logic $$case"; \
+	  ! $(call power_summary,$(POWER_BROKEN_DIR)/partition_$$case.json,$(POWER_OUT)/power_bsr_top.json,$(POWER_BROKEN_DIR)/summary_$$case.json,$(POWER_BROKEN_DIR)/summary_$$case.txt) \
+	    > $(POWER_BROKEN_DIR)/summary_$$case.log 2>&1 || { echo "power-summary-broken: the summary of $$case passed"; exit 1; }; \
+	  grep "^POWER SUMMARY FAIL" $(POWER_BROKEN_DIR)/summary_$$case.log; \
+	done
+	@grep -q "^POWER SUMMARY FAIL: the block's other logic by unit adds up to" $(POWER_BROKEN_DIR)/summary_unit_raised.log
+	@grep -q "^POWER SUMMARY FAIL: .*unparsed row 1 of the other logic by unit" $(POWER_BROKEN_DIR)/summary_unit_spoiled.log
+	@echo "power-summary-broken: the summary failed on the partition of another run and on both damaged copies, as it must"

@@ -32,6 +32,25 @@ def swap_cell(text, instance, cell):
     return "\n".join(lines)
 
 
+def shift_leakage(text, report, milliwatts):
+    lines = text.split("\n")
+    for number, line in enumerate(lines[1:], start=1):
+        fields = line.split("\t")
+        if len(fields) == 6 and fields[1].startswith(("FILLER", "DECAP", "TAPCELL")) \
+                and all(float(field) == 0 for field in fields[2:]):
+            break
+    else:
+        sys.exit("break: the table holds no fill or tap cell without power")
+    fields[2] = repr(milliwatts * 1e-3)
+    fields[4] = repr(-milliwatts * 1e-3)
+    lines[number] = "\t".join(fields)
+    report["figures"]["internal_power_mw"] += milliwatts
+    report["figures"]["leakage_power_mw"] -= milliwatts
+    print("break: %s (%s) on line %d given %s mW internal power and as much negative leakage, in the table "
+          "and the report" % (fields[0], fields[1], number + 1, milliwatts))
+    return "\n".join(lines), report
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True, help="the level's sign-off folder")
@@ -41,9 +60,11 @@ def main():
     parser.add_argument("--drop-figure", metavar="NAME", help="remove a figure from the report")
     parser.add_argument("--add-figure", metavar="NAME=MW", help="raise a figure of the report")
     parser.add_argument("--remove", choices=FILES, help="leave a file out")
+    parser.add_argument("--shift-leakage", type=float, metavar="MW",
+                        help="move power from the leakage to the internal power of a fill or tap cell")
     args = parser.parse_args()
 
-    # Link every file, then replace the one that is damaged
+    # Link every file, then replace those that are damaged
     for name in FILES:
         source = os.path.join(os.path.abspath(args.input), name)
         if not os.path.isfile(source):
@@ -58,7 +79,12 @@ def main():
         os.remove(os.path.join(args.output, args.remove))
         print("break: %s left out" % args.remove)
         return
-    if args.cut_table is not None or args.swap_cell:
+    if args.shift_leakage is not None:
+        text = open(os.path.join(args.input, "power/instances.tsv")).read()
+        report = json.load(open(os.path.join(args.input, "report.json")))
+        text, report = shift_leakage(text, report, args.shift_leakage)
+        damaged = {"power/instances.tsv": text, "report.json": json.dumps(report, indent=1)}
+    elif args.cut_table is not None or args.swap_cell:
         name = "power/instances.tsv"
         text = open(os.path.join(args.input, name)).read()
         if args.cut_table is not None:
@@ -66,6 +92,7 @@ def main():
         else:
             instance, _, cell = args.swap_cell.partition("=")
             text = swap_cell(text, instance, cell)
+        damaged = {name: text}
     elif args.drop_figure or args.add_figure:
         name = "report.json"
         report = json.load(open(os.path.join(args.input, name)))
@@ -79,14 +106,15 @@ def main():
                 sys.exit("break: the report has no figure %s" % figure)
             report["figures"][figure] += float(amount)
             print("break: figure %s raised by %s to %s" % (figure, amount, report["figures"][figure]))
-        text = json.dumps(report, indent=1)
+        damaged = {name: json.dumps(report, indent=1)}
     else:
-        sys.exit("break: give --cut-table, --swap-cell, --drop-figure, --add-figure or --remove")
+        sys.exit("break: give --cut-table, --swap-cell, --drop-figure, --add-figure, --shift-leakage or --remove")
 
-    target = os.path.join(args.output, name)
-    os.remove(target)
-    with open(target, "w") as handle:
-        handle.write(text)
+    for name, text in damaged.items():
+        target = os.path.join(args.output, name)
+        os.remove(target)
+        with open(target, "w") as handle:
+            handle.write(text)
 
 
 if __name__ == "__main__":
