@@ -221,6 +221,15 @@ itself. A cell whose name synthesis or the layout made up is shared in equal
 parts among the units whose named cells and outputs it feeds. At the top, a
 partition's unit holds only the top's cells that drive it.
 
+Each level's report also gives the other logic by unit, and the summary
+gives the block's, with each unit of the partition counted four times. The
+breakdown fails when the units miss the level's other logic by more than
+0.01 mW, and the summary when the block's units miss its other logic by as
+much or a unit's row can't be read. In ``make power-breakdown-broken`` a
+fill cell whose internal power cancels a negative leakage, which every other
+sum lets through, fails the breakdown, and in ``make power-summary-broken`` a
+unit of the partition raised by 0.005 mW or given as text fails the summary.
+
 The figures rest on the kit's abstract SRAM views and on activity without
 glitches, so they are estimates. Run power-baseline-1 gives them for
 release-1 and keeps them in ``runs/power-baseline-1.json``.
