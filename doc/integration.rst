@@ -210,6 +210,99 @@ sections Clocks and Clock gating).
 ``make power-summary`` splits a run's sign-off power this way after every
 ``make signoff``, into ``build/reports/``.
 
+The other logic splits by unit as below. Synthesis names these gates itself,
+so each is shared among the units whose registers, SRAMs and outputs it
+feeds (sign-off page, section Power breakdown), and a partition's row at the
+top holds the top's own cells that drive that partition. The rows are
+rounded, so they can miss the total by 0.001 mW.
+
+.. list-table:: Other logic by unit at TT in the workload, in mW (run signoff-power-1)
+   :header-rows: 1
+
+   * - Unit
+     - ``bsr_partition``
+     - ``bsr_top``, its own
+     - Four partitions and the top
+   * - ``u_mac_array``
+     - 1.083
+     -
+     - 4.331
+   * - ``u_ingress``
+     - 0.062
+     -
+     - 0.249
+   * - ``u_grid_banks``
+     - 0.017
+     -
+     - 0.070
+   * - Resets, synchronizers, clock mux, boundary registers and output ports
+       of the partition
+     - 0.006
+     -
+     - 0.024
+   * - ``u_part0`` to ``u_part3``, the top's cells that drive them
+     -
+     - 0.126
+     - 0.126
+   * - ``u_beam_path.u_beam_sum``
+     -
+     - 0.056
+     - 0.056
+   * - ``u_beam_path.u_power_avg``
+     -
+     - 0.027
+     - 0.027
+   * - ``u_aligner``
+     -
+     - 0.017
+     - 0.017
+   * - ``bsr_top`` itself (boundary registers)
+     -
+     - 0.017
+     - 0.017
+   * - ``u_section_queue``
+     -
+     - 0.009
+     - 0.009
+   * - ``u_egress``
+     -
+     - 0.009
+     - 0.009
+   * - ``u_reg_port``
+     -
+     - 0.006
+     - 0.006
+   * - ``u_beam_path.u_recompress``
+     -
+     - 0.005
+     - 0.005
+   * - ``u_registers``
+     -
+     - 0.001
+     - 0.001
+   * - ``u_beam_path.u_beam_select``
+     -
+     - 0.001
+     - 0.001
+   * - Resets, synchronizers, clock mux and output ports of the top
+     -
+     - 0.001
+     - 0.001
+   * - Other logic
+     - 1.168
+     - 0.276
+     - 4.950
+
+The MAC array draws 93% of a partition's other logic and 87% of the block's.
+Its five columns multiply a grid sample by a weight and accumulate the
+product in every cycle of an RB (plan, section Partition), while the ingress
+works only while a packet arrives. At the top, the cells in front of the
+partitions come first, with more than half of their power in the cells that
+drive the partitions' ``rx_tdata`` pins, the fronthaul data that the top
+passes on to each partition. The beam sum, which adds the four partial sums
+as they arrive, follows. ``make power-summary`` writes the
+same split for a new run into ``power_summary.txt``.
+
 The specification allows a static IR drop of 3% on each rail. The partition
 holds 1% of it and the top the remaining 2%, each measured by sign-off with
 ideal supplies at every one of its own supply pin shapes, at the power above.
