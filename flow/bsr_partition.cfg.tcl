@@ -79,6 +79,8 @@ set max_fanout 32
 set sync_first_stage {*.stage1*}
 set test_clock core_clk
 set scan_band 5.0
+# The partition has one register clock gate, so its chains follow location alone
+set scan_order_by_gate 0
 set clock_keep_cells {*u_icg* *clock_mux*}
 
 # Placement

@@ -99,6 +99,10 @@ set max_fanout 32
 set sync_first_stage {*.stage1*}
 set test_clock core_clk
 set scan_band 5.0
+# Each chain runs through one clock gate's registers at a time. Shift paths
+# between two gates' subtrees took 552 of the 1,360 hold cells of run
+# signoff-power-1.
+set scan_order_by_gate 1
 set clock_keep_cells {*u_icg* *clock_mux*}
 
 # Placement

@@ -79,6 +79,49 @@ proc order_stripe {flops x_lo x_hi band} {
   return $order
 }
 
+# Return the clock gate that drives a flop's clock through buffers, or an empty string
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver_inst getName]
+    }
+    if {![string match BUF* $master]} break
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Order a stripe's flops gate by gate
+# The registers behind one clock gate share its subtree and clock within a
+# few ps of each other, while two subtrees can differ by 20 ps at FF. A chain
+# that runs through each gate's registers in one stretch crosses between
+# subtrees only once a gate, so shift needs fewer hold cells. The stretches
+# follow each other in the order of their centroids along the stripe's U.
+proc order_stripe_by_gate {flops x_lo x_hi band} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centroids {}
+  dict for {gate members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+    lappend centroids [list $gate $x $y]
+  }
+  set order {}
+  foreach gate [order_stripe $centroids $x_lo $x_hi $band] {
+    set members [dict get $groups $gate]
+    set xs [lsort -real [lmap flop $members {lindex $flop 1}]]
+    lappend order {*}[order_stripe $members [lindex $xs 0] [lindex $xs end] $band]
+  }
+  return $order
+}
+
 # Collect the scan flops that still wait for a chain
 set tie_net [$block findNet scan_tie_low]
 if {$tie_net eq "NULL"} {
@@ -109,7 +152,8 @@ foreach iterm [$tie_net getITerms] {
     exit 1
   }
   lassign [$inst getLocation] x y
-  dict lappend domain_flops [lindex $sources 0] [list [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  dict lappend domain_flops [lindex $sources 0] [list [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+    [clock_gate_of $inst]]
 }
 
 # Split each domain into vertical stripes, one per chain
@@ -132,7 +176,11 @@ dict for {domain flops} $domain_flops {
     set flops [lrange $flops $per_chain end]
     set x_lo [lindex $stripe 0 1]
     set x_hi [lindex $stripe end 1]
-    set order [order_stripe $stripe $x_lo $x_hi $scan_band]
+    if {$scan_order_by_gate} {
+      set order [order_stripe_by_gate $stripe $x_lo $x_hi $scan_band]
+    } else {
+      set order [order_stripe $stripe $x_lo $x_hi $scan_band]
+    }
 
     # Move a synchronizer's first stage away from the chain's end
     set index [expr {[llength $order] - 1}]
