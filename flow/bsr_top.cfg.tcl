@@ -118,6 +118,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_max_skew 40
 set macro_clock_lead 40
+# In run signoff-power-1 the gated SRAM clocks led by only 19 to 31 ps at FF
+# for 40 at SS, and the SRAM inputs took 37 hold cells, against none at the
+# 22 to 33 ps of release 1.0. The lead is kept at FF too.
+set macro_clock_lead_fast_min 28
 set macro_clock_reach 120.0
 set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}

@@ -123,9 +123,11 @@ proc buffer_input {inst} {
 
 # Feed an SRAM's clock buffer from the candidate and cell nearest the lead
 # The cells run from fastest to slowest, so a net that the slowest cell
-# reaches too early, or the fastest too late, needs no more tries.
+# reaches too early, or the fastest too late, needs no more tries. Where the
+# level sets a least lead at FF, a choice that leads by less at FF counts as
+# worse than any that meets it.
 proc hang_macro_clock {iterm macro_iterm clock tap buffer candidates} {
-  global macro_clock_buffers macro_clock_lead
+  global macro_clock_buffers macro_clock_lead macro_clock_lead_fast_min
   set pin [sta::find_pin [$macro_iterm getName]]
   set fastest [lindex $macro_clock_buffers 0]
   set slowest [lindex $macro_clock_buffers end]
@@ -139,10 +141,20 @@ proc hang_macro_clock {iterm macro_iterm clock tap buffer candidates} {
       replace_cell [$buffer getName] $cell
       estimate_parasitics -placement
       set lead [expr {[macro_launch $macro_iterm $clock] - [clock_arrival $pin $clock slow]}]
-      puts [format "cts: %s from %s through %s leads by %.1f ps" [$macro_iterm getName] [$net getName] $cell $lead]
-      if {abs($lead - $macro_clock_lead) < $best_error} {
+      set error [expr {abs($lead - $macro_clock_lead)}]
+      if {[info exists macro_clock_lead_fast_min]} {
+        set lead_fast [expr {[macro_launch $macro_iterm $clock fast] - [clock_arrival $pin $clock fast]}]
+        if {$lead_fast < $macro_clock_lead_fast_min} {
+          set error [expr {$error + 1000.0 + $macro_clock_lead_fast_min - $lead_fast}]
+        }
+        puts [format "cts: %s from %s through %s leads by %.1f ps, %.1f ps at fast" [$macro_iterm getName] \
+          [$net getName] $cell $lead $lead_fast]
+      } else {
+        puts [format "cts: %s from %s through %s leads by %.1f ps" [$macro_iterm getName] [$net getName] $cell $lead]
+      }
+      if {$error < $best_error} {
         set best [list $candidate $cell]
-        set best_error [expr {abs($lead - $macro_clock_lead)}]
+        set best_error $error
       }
       if {($cell eq $slowest && $lead >= $macro_clock_lead) || ($cell eq $fastest && $lead <= $macro_clock_lead)} break
     }
