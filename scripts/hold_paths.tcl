@@ -239,7 +239,88 @@ proc path_class {start end} {
   return other
 }
 
-# Return slack, class, start, end and the hold cells of a path
+# Return the clock branch of a path's start or end pin
+# A register's branch is the clock gate that its clock pin reaches back to
+# through buffers and inverters, or ungated where the walk ends elsewhere.
+proc clock_pin_branch {inst} {
+  global branch_cache
+  set clock_iterm ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set clock_iterm $iterm
+    }
+  }
+  if {$clock_iterm eq "" || [$clock_iterm getNet] eq "NULL"} {
+    return unclocked
+  }
+  set net [$clock_iterm getNet]
+  set walked {}
+  set branch ungated
+  while {1} {
+    if {[info exists branch_cache([$net getName])]} {
+      set branch $branch_cache([$net getName])
+      break
+    }
+    lappend walked [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set branch [[$driver getInst] getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} break
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  foreach name $walked {
+    set branch_cache($name) $branch
+  }
+  return $branch
+}
+
+proc pin_branch {pin} {
+  set kind [pin_kind $pin]
+  if {$kind ni {register scan_input}} {
+    return $kind
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  return [clock_pin_branch $inst]
+}
+
+# Return the pair of clock branches of a path, as a row of the branch table
+proc branch_pair {launch capture} {
+  foreach side {launch capture} {
+    set value [set $side]
+    if {$value in {port partition sram unclocked}} {
+      return [expr {$side eq "launch" ? "from a $value" : "to a $value"}]
+    }
+  }
+  if {$launch eq "ungated" && $capture eq "ungated"} {
+    return "ungated to ungated"
+  } elseif {$launch eq "ungated"} {
+    return "ungated to gated"
+  } elseif {$capture eq "ungated"} {
+    return "gated to ungated"
+  } elseif {$launch eq $capture} {
+    return "within one gate"
+  }
+  return "gate to another gate"
+}
+
+# Return slack, class, start, end and the hold cells of a path, then the
+# clock branches of its ends and how much later its capture clock comes
 # Each hold cell on the path comes with its own delay there, the arrival at
 # its output less the arrival at the input before it.
 set path_faults 0
@@ -264,7 +345,9 @@ proc path_facts {path_end} {
   }
   set start [$path_end startpoint]
   set end [$path_end pin]
-  return [list [ps [$path_end slack]] [path_class $start $end] [get_full_name $start] [get_full_name $end] $cells]
+  set skew [expr {[get_property $start is_port] ? "" : -[ps [$path_end clk_skew]]}]
+  return [list [ps [$path_end slack]] [path_class $start $end] [get_full_name $start] [get_full_name $end] $cells \
+    [pin_branch $start] [pin_branch $end] $skew]
 }
 
 # Time the worst hold path through every hold cell in every scene
@@ -296,7 +379,7 @@ dict for {name cell} $hold_cells {
       }
       continue
     }
-    lassign $facts slack class start end cells
+    lassign $facts slack class start end cells launch_branch capture_branch skew
     if {![dict exists $cells $name]} {
       incr path_faults
       if {$path_faults <= 5} {
@@ -311,12 +394,14 @@ dict for {name cell} $hold_cells {
     if {[llength $worst] == 0 || $slack < [dict get $worst slack]} {
       set chain [tcl::mathop::+ 0.0 {*}[dict values $cells]]
       set worst [dict create slack $slack scene $scene class $class start $start end $end \
+        launch $launch_branch capture $capture_branch skew $skew \
         own [dict get $cells $name] chain $chain count [dict size $cells]]
     }
   }
   if {[llength $worst] == 0} {
     incr untimed_count
     set worst [dict create slack {} scene untimed scenes untimed class untimed start {} end {} own {} chain {} \
+      launch {} capture {} skew {} \
       count {}]
   } else {
     dict set worst scenes [dict keys [dict filter $scene_slacks script {scene slack} \
@@ -358,12 +443,13 @@ foreach scene $fast_scenes {
 
 # Write every hold cell's path
 set stream [open $report_dir/${flow_level}_cells.tsv w]
-puts $stream "cell\tmaster\tinserted\tarea_um2\tclass\tscenes\tslack_ps\town_ps\tchain_ps\tstart\tend"
+puts $stream "cell\tmaster\tinserted\tarea_um2\tclass\tscenes\tslack_ps\town_ps\tchain_ps\tstart\tend\tlaunch_branch\tcapture_branch\tcapture_late_ps"
 dict for {name cell} $hold_cells {
   set worst [dict get $cell worst]
   puts $stream [join [list $name [dict get $cell master] [dict get $cell inserted] [format %.4f [dict get $cell area]] \
     [dict get $worst class] [join [dict get $worst scenes] ,] [dict get $worst slack] [dict get $worst own] \
-    [dict get $worst chain] [dict get $worst start] [dict get $worst end]] \t]
+    [dict get $worst chain] [dict get $worst start] [dict get $worst end] [dict get $worst launch] \
+    [dict get $worst capture] [dict get $worst skew]] \t]
 }
 close $stream
 
@@ -692,6 +778,58 @@ if {$partition_master ne ""} {
   puts [format "HOLD: endpoints fed by the partitions fall under hold in some mode and corner, about %d new hold cells." \
     [tcl::mathop::+ 0 {*}[dict values $failing]]]
 }
+
+# Table by class and clock branches
+# The capture clock's lead over the launch clock is the arrival difference
+# that the path's hold cells make up, CRPR included.
+set pair_order {"ungated to ungated" "ungated to gated" "gated to ungated" "within one gate" "gate to another gate"
+  "from a port" "from a partition" "to a partition" "from a sram" "to a sram" "from a unclocked" "to a unclocked"}
+set pair_rows [dict create]
+set gate_cells [dict create]
+dict for {name cell} $hold_cells {
+  set worst [dict get $cell worst]
+  set class [dict get $worst class]
+  if {$class eq "untimed"} continue
+  set pair [branch_pair [dict get $worst launch] [dict get $worst capture]]
+  if {$pair ni $pair_order} {
+    stop "hold cell $name has an unknown branch pair $pair"
+  }
+  set key [list $class $pair [dict get $worst scene]]
+  dict lappend pair_rows $key [dict get $worst skew]
+  foreach side {launch capture} {
+    set branch [dict get $worst $side]
+    if {$branch ni {ungated port partition sram unclocked}} {
+      dict lappend gate_cells $branch $side
+    }
+  }
+}
+puts "HOLD:"
+puts "HOLD: Hold-fix cells by class, clock branches and the scene of their worst hold path"
+puts [format "HOLD: %-30s %-22s %-11s %6s %12s" Class Branches Scene Cells "Capture late"]
+foreach {class label} $classes {
+  foreach pair $pair_order {
+    foreach scene $scene_list {
+      set key [list $class $pair $scene]
+      if {![dict exists $pair_rows $key]} continue
+      set skews [lsearch -all -inline -not -exact [dict get $pair_rows $key] {}]
+      set late [expr {[llength $skews] ? [format %.1f [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]] : "-"}]
+      puts [format "HOLD: %-30s %-22s %-11s %6d %12s" $label $pair [dict get $scene_label $scene] \
+        [llength [dict get $pair_rows $key]] $late]
+    }
+  }
+}
+puts "HOLD: Capture late is the mean of how much later the capture clock reaches its register than the"
+puts "HOLD: launch clock reaches its own, in ps, CRPR included; a port's launch has no clock pin."
+puts "HOLD:"
+puts "HOLD: Clock gates at either end of the most hold-fix cells' worst paths"
+puts [format "HOLD: %-60s %7s %7s" Gate Launch Capture]
+set ranked [lsort -integer -decreasing -index 1 [lmap {gate sides} $gate_cells {list $gate [llength $sides] $sides}]]
+foreach row [lrange $ranked 0 14] {
+  lassign $row gate count sides
+  puts [format "HOLD: %-60s %7d %7d" $gate [llength [lsearch -all $sides launch]] \
+    [llength [lsearch -all $sides capture]]]
+}
+puts "HOLD: [dict size $gate_cells] clock gates are at an end of some hold-fix cell's worst path"
 
 puts "HOLD:"
 puts "HOLD: cell list in $report_dir/${flow_level}_cells.tsv"
