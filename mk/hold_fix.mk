@@ -158,14 +158,21 @@ scan-enable-broken: $(BROKEN_DIR)/inverted_enable/bsr_partition/final/final.odb
 RUN_NAME ?=
 
 .PHONY: hold-fix-report
-hold-fix-report: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt scripts/hold_fix_doc.py
+# The top's hold cells by class and clock branch join the page, with the
+# causes of each class after the tables
+HOLD_CAUSES = doc/hold_fix_causes.txt
+
+hold-fix-report: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt $(HOLD_PATHS_DIR)/bsr_top.txt \
+    scripts/hold_fix_doc.py $(HOLD_CAUSES)
 	@[ -n "$(RUN_NAME)" ] || { echo "hold-fix-report: name the run with RUN_NAME=<run>"; exit 1; }
 	python3 scripts/hold_fix_doc.py --run $(RUN_NAME) --output doc/hold_fix.rst \
-	  --report bsr_partition=$(HOLD_DIR)/bsr_partition.txt --report bsr_top=$(HOLD_DIR)/bsr_top.txt
+	  --report bsr_partition=$(HOLD_DIR)/bsr_partition.txt --report bsr_top=$(HOLD_DIR)/bsr_top.txt \
+	  --classes bsr_top=$(HOLD_PATHS_DIR)/bsr_top.txt --causes $(HOLD_CAUSES)
 
 # The page must refuse a partition report that lacks the shift row at TT
 .PHONY: hold-fix-report-broken
-hold-fix-report-broken: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt scripts/hold_fix_doc.py
+hold-fix-report-broken: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt $(HOLD_PATHS_DIR)/bsr_top.txt \
+    scripts/hold_fix_doc.py
 	@mkdir -p $(BROKEN_DIR)
 	@grep -v -E '^HOLD: shift +TT ' $(HOLD_DIR)/bsr_partition.txt > $(BROKEN_DIR)/hold_report_partition.txt
 	@! python3 scripts/hold_fix_doc.py --run broken --output $(BROKEN_DIR)/hold_fix.rst \
@@ -174,3 +181,11 @@ hold-fix-report-broken: $(HOLD_DIR)/bsr_partition.txt $(HOLD_DIR)/bsr_top.txt sc
 	@grep -E '^HOLD REPORT FAIL' $(BROKEN_DIR)/hold_fix_doc.log
 	@grep -q '^HOLD REPORT FAIL: .*no row for shift at TT' $(BROKEN_DIR)/hold_fix_doc.log
 	@echo "hold-fix-report-broken: the page was refused on the report without its shift row at TT, as it must"
+	@awk '/clock branches and the scene/ {skip = 3} skip && /scan shift/ {skip--; next} {print}' \
+	  $(HOLD_PATHS_DIR)/bsr_top.txt > $(BROKEN_DIR)/hold_paths_top.txt
+	@! python3 scripts/hold_fix_doc.py --run broken --output $(BROKEN_DIR)/hold_fix.rst \
+	  --report bsr_partition=$(HOLD_DIR)/bsr_partition.txt --report bsr_top=$(HOLD_DIR)/bsr_top.txt \
+	  --classes bsr_top=$(BROKEN_DIR)/hold_paths_top.txt > $(BROKEN_DIR)/hold_fix_doc_classes.log 2>&1
+	@grep -E '^HOLD REPORT FAIL' $(BROKEN_DIR)/hold_fix_doc_classes.log
+	@grep -q '^HOLD REPORT FAIL: .*the branch table holds' $(BROKEN_DIR)/hold_fix_doc_classes.log
+	@echo "hold-fix-report-broken: the page was refused on a class report short of its scan shift rows, as it must"

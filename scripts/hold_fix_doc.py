@@ -36,6 +36,81 @@ class ReportError(Exception):
     pass
 
 
+CLASS_LABELS = ("top registers to partition pins", "partition pins to top registers", "port to partition pin",
+                "port to register", "register to port", "SRAM inputs", "SRAM outputs", "scan shift (to an SI pin)",
+                "register to register", "other", "no timed hold path", "all classes")
+BRANCH_LABELS = ("ungated to ungated", "ungated to gated", "gated to ungated", "within one gate",
+                 "gate to another gate", "from a port", "from a partition", "to a partition", "from a sram",
+                 "to a sram", "from a unclocked", "to a unclocked")
+SCENE_LABEL = r"(?:func|shift|capture) (?:SS|FF)"
+ALTERNATIVES = lambda labels: "|".join(re.escape(label) for label in labels)
+CLASS_ROW = re.compile(r"^HOLD: (%s)\s+(\d+)\s+(\d+)\s+(\d+)\s+%s\s+(\d+)\s+(\d+)\s+%s\s+(\d+)\s+(\S+)$"
+                       % (ALTERNATIVES(CLASS_LABELS), NUMBER, NUMBER))
+BRANCH_ROW = re.compile(r"^HOLD: (%s)\s+(%s)\s+(%s)\s+(\d+)\s+(-|-?\d+\.\d)$"
+                        % (ALTERNATIVES(CLASS_LABELS), ALTERNATIVES(BRANCH_LABELS), SCENE_LABEL))
+CLASS_HEAD = "HOLD: Hold-fix cells by the class of their worst hold path"
+BRANCH_HEAD = "HOLD: Hold-fix cells by class, clock branches and the scene of their worst hold path"
+
+
+def read_classes(path):
+    """Read the class tables of a hold-path report; every row between a heading and the next blank line."""
+    classes, branches, section = {}, [], None
+    for number, line in enumerate(open(path), 1):
+        line = line.rstrip("\n")
+        if line.startswith(CLASS_HEAD):
+            section = "class"
+            continue
+        if line.startswith(BRANCH_HEAD):
+            section = "branch"
+            continue
+        if section is None:
+            continue
+        if line == "HOLD:" or line.startswith("HOLD: Alone and Chain") or line.startswith("HOLD: Capture late"):
+            section = None
+            continue
+        if line.startswith("HOLD: Class "):
+            continue
+        pattern = CLASS_ROW if section == "class" else BRANCH_ROW
+        match = pattern.match(line)
+        if not match:
+            raise ReportError("%s:%d: cannot read '%s'" % (path, number, line))
+        values = match.groups()
+        if section == "class":
+            classes[values[0]] = {"cells": int(values[1]), "area": float(values[4]), "endpoints": int(values[8]),
+                                  "worst": values[9]}
+        else:
+            branches.append((values[0], values[1], values[2], int(values[3]), values[4]))
+    if "all classes" not in classes:
+        raise ReportError("%s has no table of hold-fix cells by class" % path)
+    if not branches:
+        raise ReportError("%s has no table of hold-fix cells by clock branch" % path)
+    total = sum(row[3] for row in branches)
+    timed = classes["all classes"]["cells"] - classes.get("no timed hold path", {"cells": 0})["cells"]
+    if total != timed:
+        raise ReportError("%s: the branch table holds %d cells and the class table %d timed ones" % (path, total, timed))
+    return {"classes": classes, "branches": branches}
+
+
+def class_section(level, classes, run):
+    noun = "partition" if level == "bsr_partition" else "top"
+    out = []
+    rows = [[label, count(values["cells"]), area(values["area"]), count(values["endpoints"]), values["worst"]]
+            for label, values in classes["classes"].items() if values["cells"] or label == "all classes"]
+    out += list_table("Hold-fix cells of the %s by the class of their worst hold path (run %s)" % (noun, run),
+                      ["Class", "Cells", "um2", "Endpoints at FF", "Worst at FF, ps"], rows)
+    rows = [[label, branch, scene, count(cells), late] for label, branch, scene, cells, late in classes["branches"]]
+    out += list_table("Hold-fix cells of the %s by class, clock branches, mode and corner (run %s)" % (noun, run),
+                      ["Class", "Launch and capture branch", "Worst in", "Cells", "Capture clock later, ps"], rows,
+                      [28, 24, 14, 10, 14])
+    out += textwrap.wrap(
+        "A register's branch is the clock gate that its clock pin reaches back to through buffers, or ungated. "
+        "The last column is the mean of how much later the capture clock reaches its register than the launch "
+        "clock reaches its own on those worst paths, at their mode and corner, CRPR included. A path from a port "
+        "has no launch clock pin.", 78, break_on_hyphens=False, break_long_words=False)
+    out.append("")
+    return out
+
+
 def read_report(path):
     report = {"rows": {}, "checks": {}}
     for number, line in enumerate(open(path), 1):
@@ -138,7 +213,7 @@ def level_section(level, report, run):
     return out
 
 
-def page(reports, run):
+def page(reports, run, classes=None, causes=None):
     limits = {level: report["area_check"]["limit"] for level, report in reports.items()}
     out = [
         ".. Generated by scripts/hold_fix_doc.py with make hold-fix-report from the",
@@ -181,6 +256,10 @@ def page(reports, run):
     out += list_table("Hold-fix cells by level (run %s)" % run, header, rows)
     for level, report in reports.items():
         out += level_section(level, report, run)
+        if classes and level in classes:
+            out += class_section(level, classes[level], run)
+    if causes:
+        out += causes.rstrip("\n").split("\n") + [""]
     out += [
         "You can make this page again from a build of both levels with::",
         "",
@@ -195,6 +274,9 @@ def page(reports, run):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="append", required=True, metavar="LEVEL=PATH")
+    parser.add_argument("--classes", action="append", default=[], metavar="LEVEL=PATH",
+                        help="a level's hold-path report, whose class tables join the page")
+    parser.add_argument("--causes", help="text on the causes of the hold-fix classes, placed after the tables")
     parser.add_argument("--run", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -214,12 +296,21 @@ def main():
             print("hold report: %s from %s, %s hold-fix cells, %s of standard-cell area, %s" % (
                 level, path, reports[level]["hold"][0], share(reports[level]["area_check"]["share"]),
                 reports[level]["checks"]["hold_area"]))
+        classes = {}
+        for entry in args.classes:
+            level, _, path = entry.partition("=")
+            if not path or level not in reports:
+                raise ReportError("--classes %s names no file or a level without an area report" % entry)
+            classes[level] = read_classes(path)
+            print("hold report: %s classes from %s, %d rows by clock branch" % (
+                level, path, len(classes[level]["branches"])))
+        causes = open(args.causes).read() if args.causes else None
     except (OSError, ReportError) as error:
         print("HOLD REPORT FAIL: %s" % error)
         return 1
 
     with open(args.output + ".part", "w") as handle:
-        handle.write(page(reports, args.run))
+        handle.write(page(reports, args.run, classes, causes))
     os.replace(args.output + ".part", args.output)
     print("hold report: wrote %s for run %s" % (args.output, args.run))
     return 0
