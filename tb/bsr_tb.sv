@@ -1548,6 +1548,313 @@ module bsr_tb;
     check_conservation(sections_received);
   endtask
 
+  // Reset horizon and test-mode timing
+  localparam logic [31:0] HORIZON_RESET = 32'h0010_0000;
+  localparam real TEST_PERIOD = 10.0;
+  localparam int TEST_LIMIT = 200;
+
+  // Cycles that the reset synchronizers add in functional mode and test mode
+  // bypasses: two flops, and for the core logic 16 more of its delay line
+  localparam int PORT_SYNC_CYCLES = 2;
+  localparam int CORE_SYNC_CYCLES = 18;
+  localparam int CFG_SYNC_CYCLES = 2;
+
+  // Poll a counter until it reaches a value
+  task automatic wait_counter(input int address, input string name, input int value, input int timeout_cycles);
+    int count;
+    longint limit;
+    limit = longint'(air_time) + timeout_cycles;
+    do begin
+      read_counter(address, count);
+      if (longint'(air_time) > limit) begin
+        fail($sformatf("%s stays at %0d, waiting for %0d", name, count, value));
+        return;
+      end
+    end while (count < value);
+  endtask
+
+  // Queue a well-formed packet of random samples outside the scoreboard
+  function automatic void send_ahead_packet(int p, logic [63:0] timestamp, int rb, string label);
+    rb_entry outside;
+    bsr_packet packet;
+    beat_t beats[$];
+    outside = new(-1, timestamp, rb, 0, 1'b0);
+    packet = packet_maker::random_packet(timestamp, rb, 0, 1'b0, 0, 4, 256);
+    packet.to_beats(beats);
+    send_beats(p, outside, beats, PACKET_BEATS - 1, label);
+  endfunction
+
+  // Wait until a port has taken every beat queued on it
+  function automatic bit port_sending(int p);
+    case (p)
+      0: return g_port[0].current != null;
+      1: return g_port[1].current != null;
+      2: return g_port[2].current != null;
+      default: return g_port[3].current != null;
+    endcase
+  endfunction
+
+  task automatic wait_port_idle(int p, int timeout_cycles);
+    int cycles;
+    cycles = 0;
+    while ((port_queue[p].size() > 0 || port_sending(p)) && cycles < timeout_cycles) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= timeout_cycles) fail($sformatf("port %0d still sending %0d cycles later", p, timeout_cycles));
+  endtask
+
+  // Ahead banks on every port, each counted in its own AHEAD_DROPPED
+  task automatic run_ahead_drops();
+    logic [63:0] base;
+    logic [63:0] lead;
+    rb_entry entry;
+    int ahead_count[PARTITIONS];
+    int stale[PARTITIONS];
+    int zero[PARTITIONS];
+    int out_count;
+
+    configure(2, 1);
+    base = air_time + RELEASE_LEAD;
+
+    // Entry 0 whole, then N + 1 banks far ahead on port N, then entry 1 whole.
+    // The near lead is HORIZON plus 16,385 cycles, so that the bank is still
+    // beyond the horizon when the aligner sees it.
+    entry = plan_rb(base, 3, 0, 1'b1, 0, 4, 256);
+    send_all(entry);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int bank = 0; bank <= p; bank++) begin
+        lead = bank[0] ? 64'(HORIZON_RESET) + 64'h4001 : 64'd1 << 50;
+        send_ahead_packet(p, air_time + lead, 8 + bank, $sformatf("bank %0d, %0d cycles ahead", bank, lead));
+      end
+    end
+    entry = plan_rb(base + RB_CYCLES, 4, 1, 1'b1, 0, 4, 256);
+    entry.label = "after the banks far ahead";
+    send_all(entry);
+    note("ahead_drops: 2 RBs with 10 banks far ahead between them");
+
+    // Send entry 1 again on port 3 under a short horizon, so that its bank is
+    // both stale and ahead, which counts as stale alone
+    wait_rb_started(2, 30000);
+    reg_write(ADDR_HORIZON, 32'd2000);
+    reg_expect(ADDR_HORIZON, 32'd2000, "HORIZON");
+    send_packet(3, entry);
+    note("ahead_drops: entry 1 sent again on port 3 with HORIZON at 2000");
+    wait_counter(ADDR_STALE_DROPPED + 3, "STALE_DROPPED 3", 1, 20000);
+    reg_write(ADDR_HORIZON, HORIZON_RESET);
+    reg_expect(ADDR_HORIZON, HORIZON_RESET, "HORIZON");
+
+    wait_all_resolved();
+    foreach (zero[p]) zero[p] = 0;
+    ahead_count = '{1, 2, 3, 4};
+    stale = '{0, 0, 0, 1};
+    check_port_counters(zero, zero, zero, stale, ahead_count);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 2);
+    check_conservation(sections_received);
+
+    // Clear the counters, then give port 0 three banks far ahead while
+    // partition 0 is out of the alignment. They must be returned, or the
+    // port would stop after its two banks. Whether the ahead rule comes
+    // before the return of such a bank is left open, so either none or all
+    // three may count.
+    reg_write(ADDR_COMMAND, 32'h1);
+    check_port_counters(zero, zero, zero, zero, zero);
+    reg_write(ADDR_ENABLE, 32'hE);
+    reg_expect(ADDR_ENABLE, 32'hE, "ENABLE");
+    for (int bank = 0; bank < 3; bank++) begin
+      send_ahead_packet(0, air_time + (64'd1 << 50), 20 + bank, "far ahead, partition 0 out");
+    end
+    wait_port_idle(0, 5000);
+    wait_core(500);
+    read_counter(ADDR_AHEAD_DROPPED, out_count);
+    if (out_count != 0 && out_count != 3) begin
+      fail($sformatf("AHEAD_DROPPED 0 is %0d after three banks with partition 0 out, expected 0 or 3", out_count));
+    end else begin
+      note($sformatf("AHEAD_DROPPED 0 = %0d after three banks with partition 0 out", out_count));
+    end
+
+    // One more bank far ahead on port 0 once it takes part again
+    reg_write(ADDR_ENABLE, 32'hF);
+    reg_expect(ADDR_ENABLE, 32'hF, "ENABLE");
+    send_ahead_packet(0, air_time + (64'd1 << 50), 23, "far ahead, partition 0 back");
+    wait_port_idle(0, 5000);
+    wait_counter(ADDR_AHEAD_DROPPED, "AHEAD_DROPPED 0", out_count + 1, 20000);
+    wait_core(500);
+    ahead_count = '{out_count + 1, 0, 0, 0};
+    check_port_counters(zero, zero, zero, zero, ahead_count);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED after the clear", 0);
+  endtask
+
+  // Test-mode runs: every clock pin is driven from one 10 ns waveform, so
+  // that the releases in functional mode and in test mode see the same edges.
+  // In test mode cfg_clk and the port clocks are held at the idle level.
+  bit clocks_tied;
+  bit clocks_idle;
+  logic idle_level;
+  logic tied_clock;
+  int port_release_cycles[2][PARTITIONS];
+  int core_release_cycles[2];
+  int cfg_release_cycles[2];
+
+  initial begin
+    clocks_tied = 0;
+    clocks_idle = 0;
+    idle_level = 1'b0;
+    tied_clock = 1'b0;
+    wait (clocks_tied);
+    forever #(TEST_PERIOD / 2.0) tied_clock = ~tied_clock;
+  end
+
+  // Force constants at every change, because Verilator does not follow a
+  // forced expression on an element of an unpacked array
+  always @(tied_clock or clocks_idle) begin
+    if (clocks_tied) begin
+      if (tied_clock) force core_clk = 1'b1;
+      else force core_clk = 1'b0;
+      if (clocks_idle ? idle_level : tied_clock) force cfg_clk = 1'b1;
+      else force cfg_clk = 1'b0;
+    end
+  end
+
+  for (genvar n = 0; n < PARTITIONS; n++) begin : g_tied_port_clock
+    always @(tied_clock or clocks_idle) begin
+      if (clocks_tied) begin
+        if (clocks_idle ? idle_level : tied_clock) force port_clk[n] = 1'b1;
+        else force port_clk[n] = 1'b0;
+      end
+    end
+  end
+
+  // Step to 3 ns after a rising edge, away from both edges
+  task automatic tied_release_point();
+    @(posedge tied_clock);
+    #3.0;
+  endtask
+
+  function automatic bit ports_ready(logic [PARTITIONS-1:0] mask);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (mask[p] && rx_tready[p] !== 1'b1) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Count rising edges until every port of the mask is ready
+  task automatic count_ready(input logic [PARTITIONS-1:0] mask, output int cycles);
+    cycles = 0;
+    while (!ports_ready(mask) && cycles < TEST_LIMIT) begin
+      @(posedge tied_clock);
+      #1.0;
+      cycles++;
+    end
+  endtask
+
+  // Measure every reset release in one mode
+  task automatic measure_releases(bit mode);
+    int cycles;
+    string mode_name;
+
+    mode_name = mode ? "test mode" : "functional mode";
+    hold_resets();
+    #30.0;
+    test_mode = mode;
+    clocks_idle = mode;
+    repeat (30) @(posedge tied_clock);
+
+    // Release every domain together
+    tied_release_point();
+    rst_cfg_n = 1'b1;
+    foreach (rst_port_n[p]) rst_port_n[p] = 1'b1;
+    rst_core_n = 1'b1;
+    count_ready('1, cycles);
+    if (cycles >= TEST_LIMIT) begin
+      fail($sformatf("ports not ready %0d cycles after the resets in %s", TEST_LIMIT, mode_name));
+    end else begin
+      note($sformatf("%s: every port ready %0d cycles after the resets", mode_name, cycles));
+    end
+    repeat (40) @(posedge tied_clock);
+
+    // Pulse each port reset alone
+    for (int p = 0; p < PARTITIONS; p++) begin
+      tied_release_point();
+      rst_port_n[p] = 1'b0;
+      #0.1;
+      if (rx_tready[p] !== 1'b0) fail($sformatf("rx%0d_tready did not fall at once on its reset in %s", p, mode_name));
+      repeat (20) @(posedge tied_clock);
+      tied_release_point();
+      rst_port_n[p] = 1'b1;
+      count_ready(PARTITIONS'(1) << p, port_release_cycles[mode][p]);
+      repeat (20) @(posedge tied_clock);
+    end
+
+    // Pulse the core reset
+    tied_release_point();
+    rst_core_n = 1'b0;
+    repeat (30) @(posedge tied_clock);
+    tied_release_point();
+    rst_core_n = 1'b1;
+    count_ready('1, core_release_cycles[mode]);
+    repeat (40) @(posedge tied_clock);
+
+    // Pulse the register port reset and read ID from its first cycle
+    tied_release_point();
+    rst_cfg_n = 1'b0;
+    repeat (20) @(posedge tied_clock);
+    tied_release_point();
+    rst_cfg_n = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    cycles = 0;
+    while (reg_ack !== 1'b1 && cycles < TEST_LIMIT) begin
+      @(posedge tied_clock);
+      #1.0;
+      cycles++;
+    end
+    cfg_release_cycles[mode] = cycles;
+    if (reg_ack === 1'b1 && reg_rdata !== 32'h4253_5201) fail($sformatf("ID reads 0x%08h in %s", reg_rdata, mode_name));
+    reg_req = 1'b0;
+    repeat (2) @(posedge tied_clock);
+    #1.0;
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack still high 2 cycles after the request fell in %s", mode_name));
+    repeat (20) @(posedge tied_clock);
+  endtask
+
+  // Compare a release in both modes
+  function automatic void compare_release(string what, int functional, int test, int expected);
+    string verdict;
+    verdict = "as expected";
+    if (functional >= TEST_LIMIT || test >= TEST_LIMIT) begin
+      fail($sformatf("%s: no release within %0d cycles", what, TEST_LIMIT));
+      verdict = "FAIL";
+    end else if (functional - test != expected) begin
+      fail($sformatf("%s: test mode is %0d cycles ahead, expected %0d", what, functional - test, expected));
+      verdict = "FAIL";
+    end
+    note($sformatf("%s after %0d cycles in functional mode and %0d in test mode: %s", what, functional, test,
+                   verdict));
+  endfunction
+
+  // Reset releases in test mode against functional mode, then stop
+  task automatic run_test_mode(logic level);
+    idle_level = level;
+    note($sformatf("test mode: cfg_clk and the port clocks held %0s", level ? "high" : "low"));
+    hold_resets();
+    clocks_tied = 1;
+    measure_releases(1'b0);
+    measure_releases(1'b1);
+
+    // Test mode must take out exactly the cycles of the bypassed synchronizers
+    for (int p = 0; p < PARTITIONS; p++) begin
+      compare_release($sformatf("rx%0d_tready after its port reset", p), port_release_cycles[0][p],
+                      port_release_cycles[1][p], PORT_SYNC_CYCLES);
+    end
+    compare_release("every rx_tready after the core reset", core_release_cycles[0], core_release_cycles[1],
+                    CORE_SYNC_CYCLES);
+    compare_release("reg_ack after the register port reset", cfg_release_cycles[0], cfg_release_cycles[1],
+                    CFG_SYNC_CYCLES);
+    finish_run();
+  endtask
+
   // Main sequence
   initial begin
     errors = 0;
@@ -1571,12 +1878,16 @@ module bsr_tb;
       "review_align": test_id = 6;
       "review_queue": test_id = 7;
       "mixed": test_id = 8;
+      "ahead_drops": test_id = 9;
+      "test_mode_low": test_id = 10;
+      "test_mode_high": test_id = 11;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_id = 99;
       end
     endcase
     if (test_id == 3) check_test_clocks();
+    if (test_id == 10 || test_id == 11) run_test_mode(test_id == 11);
     bring_up();
     test_running = test_id;
   end
@@ -1627,6 +1938,12 @@ module bsr_tb;
   initial begin
     wait (test_running == 8);
     run_mixed();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 9);
+    run_ahead_drops();
     finish_run();
   end
 
