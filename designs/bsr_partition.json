@@ -80,7 +80,10 @@
    "+test=review_timing",
    "+test=review_align",
    "+test=review_queue",
-   "+test=mixed"
+   "+test=mixed",
+   "+test=ahead_drops",
+   "+test=test_mode_low",
+   "+test=test_mode_high"
   ],
   "timescale": "1ns/1ps"
  },
