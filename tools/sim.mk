@@ -5,6 +5,8 @@ BUILD ?= build
 SIM_TOP := bsr_tb
 SIM_FILES := tb/sim.f
 SIM_TESTS ?= workload reset_core reset_port review_data review_timing review_align review_queue mixed
+# Runs of the testbench that the benches beside it do not repeat
+SIM_OWN_TESTS ?= ahead_drops test_mode_low test_mode_high
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 SIM_SOURCES := $(shell sed -e 's/\#.*//' $(SIM_FILES))
@@ -34,7 +36,7 @@ $(VERILATOR_EXE): $(SIM_FILES) $(SIM_SOURCES)
 .PHONY: sim-verilator
 sim-verilator: sim-files $(VERILATOR_EXE)
 	@failed=0; \
-	for t in $(SIM_TESTS); do \
+	for t in $(SIM_TESTS) $(SIM_OWN_TESTS); do \
 	  log=$(VERILATOR_DIR)/$$t.log; \
 	  start=$$(date +%s.%N); \
 	  $(VERILATOR_EXE) +test=$$t +seed=$(SIM_SEED) +period_ns=0.8889 > $$log 2>&1; \
@@ -52,7 +54,7 @@ sim-verilator: sim-files $(VERILATOR_EXE)
 sim-poppy: sim-files
 	@mkdir -p $(POPPY_DIR)
 	@failed=0; \
-	for t in $(SIM_TESTS); do \
+	for t in $(SIM_TESTS) $(SIM_OWN_TESTS); do \
 	  log=$(POPPY_DIR)/$$t.log; \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
