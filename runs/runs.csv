@@ -50,3 +50,5 @@ tests-extra-3,2026-12-21,both,rtl,86fb713,,,,,,,,"sign-off mutants on the RTL of
 signoff-power-1,2026-12-21,both,signoff,a56a935,41.8,0.0,0.6,0,0,112622,,"make signoff --record with SRAM and register clock gates: partition SIGNOFF PASS, top FAIL on mutants only (24 of 30, bar 26); design-set power 31.346 mW (release-1 95.954); every own check passes; runs/signoff.csv renewed"
 recover-trial-1,2026-12-21,bsr_partition,eco-trial,9fee304,20.2,,,,,,,"repair_timing -recover_power 100 -setup_margin 20 on the routed partition of signoff-power-1, not routed: 1,836 cells changed, power -1.7% with the timer default activity, leakage of the logic 10.7 to 5.4 uW, setup +41.8 to +20.2 ps; not added to the flow"
 release-check-1,2026-12-21,both,signoff,4749b2a,41.8,0.0,0.6,0,0,112622,,"make signoff --release on a clean clone (layout built at a56a935, nothing rebuilt at 4749b2a): partition SIGNOFF PASS 29; top SIGNOFF FAIL on mutants only (24 of 30 by the locked testbench, bar 26); record checks and every own check pass; 1.1 not released"
+tb-extend-1,2026-12-21,bsr_top,rtl,d420125,,,,,,,,"slice testbench with ahead_drops, test_mode_low and test_mode_high by added lines only: 11 runs pass, 33.2 s together on a loaded machine; top mutants with the testbench alone 27 of 30 and 19 of 20 on the draw of tests-extra-3, survivors 20, 22 and 28 caught by the new runs; the 11 runs also pass on the RTL of 1.0 (bc12e7b)"
+tb-extend-2,2026-12-21,bsr_partition,rtl,d420125,,,,,,,,"partition mutants with the 11 runs of the slice testbench: 28 of 30 and 19 of 20, survivors 5, 18 and 97 as before; 36.1 s together on a loaded machine"
