@@ -46,6 +46,9 @@ Stimulus
      - 2.560, 2.562, 2.558 and 2.560 ns, each with its own phase
    * - ``cfg_clk``
      - 5 ns
+   * - Every clock pin in ``test_mode_low`` and ``test_mode_high``
+     - One 10 ns waveform, except ``cfg_clk`` and the port clocks in test
+       mode, which are held low or high by run
    * - ``air_time``
      - One step every core cycle from 0x00003A5C00000000
    * - ``rxN_*``
@@ -57,12 +60,15 @@ Stimulus
    * - Register port
      - Four-phase master, one request at a time
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 0, except that ``reset_port`` first holds ``test_mode`` at 1
+     - 0, except that ``reset_port`` first holds ``test_mode`` at 1, and the
+       test-mode runs hold it at 1 in their second half
 
-Every run first releases the resets, checks ``ID`` and the reset values of the
-registers, waits for ``STATUS`` to show every port up and programs the DFT
-codebook of every partition (1,024 writes). Beam b of global antenna n has the
-weight 127 exp(j 2 pi n b / 32), rounded to the nearest integer in each part.
+Every run but the two test-mode runs first releases the resets, checks ``ID``
+and the reset values of the registers, waits for ``STATUS`` to show every port
+up and programs the DFT codebook of every partition (1,024 writes). The
+test-mode runs stop after their reset measurements. Beam b of global
+antenna n has the weight 127 exp(j 2 pi n b / 32), rounded to the nearest
+integer in each part.
 Timestamps lie about 7,000 cycles ahead of the RB's start, so that every
 section is queued well before its timestamp less ``GUARD``.
 
@@ -97,102 +103,152 @@ A run also fails on a 400 us watchdog and stops after 20 errors.
 Runs
 ----
 
+The first eight runs are those of release 1.0. The last three were added
+in release 1.1, when the testbench was reopened, for three survivors of
+sign-off's mutant check (see Mutants below). They were added as lines
+alone: ``git diff --numstat bc12e7b -- tb/bsr_tb.sv`` against release 1.0
+gives 317 lines added and 0 deleted, so every line of 1.0 is unchanged, and
+with it every run, check, tolerance and the watchdog.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 58 26
+   :widths: 14 34 34 18
 
    * - Run
+     - What it drives
      - What it checks
      - Design review finding
    * - ``workload``
      - 12 RBs with every port saturated and timestamps one RB time (1,344
        cycles) apart, RB indices 0 to 3 in turn with SRS occasions on two of
        every three, so that averages update again and again
-       (``AVERAGE_WEIGHT`` 2). Fails unless every RB leaves with no drop.
-       Prints ``FIGURE rb_cycles N`` from ``FIRST_START``, ``LAST_START`` and
-       ``RB_STARTED``, and fails unless N equals the RB time.
+       (``AVERAGE_WEIGHT`` 2)
+     - Every RB leaves with no drop. Prints ``FIGURE rb_cycles N`` from
+       ``FIRST_START``, ``LAST_START`` and ``RB_STARTED``, and fails unless
+       N equals the RB time.
      - Grid write bandwidth (every sample reaches the sections), throughput
        figure
    * - ``reset_core``
      - Two core resets in mid-traffic with the default registers. A register
-       request waits through the first and is served after it, and a request
-       in the first cycle after the second is served. ``tx_tvalid`` and every
-       ``rxN_tready`` are low 24 core cycles into the reset. RBs in flight may
-       be lost or partial, and every later RB must leave whole. Port 0 gives
-       a one-beat packet and an antenna with exponent 8 before the first
-       reset and again after the second. ``MALFORMED`` 0 and ``SATURATED`` 0
-       must read 1 before the first reset, 0 after each reset and 1 at the
-       end, so a reset neither keeps a count nor sends an event on its
-       release.
+       request waits through the first, and another is made in the first
+       cycle after the second. Port 0 gives a one-beat packet and an antenna
+       with exponent 8 before the first reset and again after the second.
+     - Each request is served after its reset. ``tx_tvalid`` and every
+       ``rxN_tready`` are low 24 core cycles into the reset. RBs in flight
+       may be lost or partial, and every later RB must leave whole.
+       ``MALFORMED`` 0 and ``SATURATED`` 0 read 1 before the first reset, 0
+       after each reset and 1 at the end, so a reset neither keeps a count
+       nor sends an event on its release.
      - Beats accepted in reset
    * - ``reset_port``
      - Before the normal bring-up, every domain runs from ``core_clk`` with
-       ``test_mode`` at 1 and ``scan_en`` at 0, as in capture. Every
-       ``rxN_tready`` must be high 100 cycles after the resets are released,
-       and ``ID`` and ``STATUS`` must read right. Then port 2 is reset halfway
-       through the third RB. ``rx2_tready`` falls at once, ``STATUS`` shows
-       the port down and must show it up again within two RB times
-       (3,072 cycles) of the release, the running RB must leave whole and
-       correct, and the next six RBs may go without partition 2. Port 2 gives
-       a one-beat packet and an antenna with exponent 12 before its reset, and
-       ``MALFORMED`` 2 and ``SATURATED`` 2 must read exactly 1 after the
-       reset and at the end, so that a port reset alone sends no error event.
-       Then the register port is
-       reset with a request in progress, a request in the first cycle after
-       the reset is served, and ``SCALE`` and ``AVERAGE_WEIGHT`` keep their
-       values. Last, the counters are cleared as the last access before a
-       register port reset, which is held while one RB passes. ``RB_STARTED``
-       and ``SECTIONS_SENT`` must then read 1, because a reset must not
-       repeat a finished access. This is done twice, with one and with two
-       accesses between a reset pulse and the clear, so that the reset
-       follows an odd and an even number of accesses.
+       ``test_mode`` at 1 and ``scan_en`` at 0, as in capture. Then port 2
+       is reset halfway through the third RB, after a one-beat packet and an
+       antenna with exponent 12. Then the register port is reset with a
+       request in progress. Last, the counters are cleared as the last
+       access before a register port reset, which is held while one RB
+       passes, twice, with one and with two accesses between a reset pulse
+       and the clear.
+     - Every ``rxN_tready`` is high 100 cycles after the resets in test
+       mode, and ``ID`` and ``STATUS`` read right. ``rx2_tready`` falls at
+       once, ``STATUS`` shows the port down and up again within two RB times
+       (3,072 cycles) of the release, the running RB leaves whole and
+       correct, and the next six RBs may go without partition 2.
+       ``MALFORMED`` 2 and ``SATURATED`` 2 read exactly 1 after the reset
+       and at the end, so a port reset alone sends no error event. A request
+       in the first cycle after the register port reset is served, and
+       ``SCALE`` and ``AVERAGE_WEIGHT`` keep their values. ``RB_STARTED`` and
+       ``SECTIONS_SENT`` read 1 after each clear, because a reset must not
+       repeat a finished access, after an odd and an even number of accesses.
      - Port-only reset, beats accepted in reset
    * - ``review_data``
-     - Eight RBs each carry plane waves on four beams over the 64 antennas, so
-       that every beam is the strongest in one RB, and the list must rank them
-       by amplitude. One RB holds beam 0 at I = Q = 16,256 on every
-       subcarrier (a power of 6.34e9) beside beam 5 at about 10,000, and beam
-       0 must stay first. A plain RB then reuses the list of RB 0.
+     - Eight RBs of plane waves on four beams over the 64 antennas, so that
+       every beam is the strongest in one RB. One RB holds beam 0 at I = Q =
+       16,256 on every subcarrier (a power of 6.34e9) beside beam 5 at about
+       10,000. A plain RB then reuses the list of RB 0.
+     - The list ranks the beams by amplitude, beam 0 stays first in the
+       full-scale RB, and the plain RB takes the list of RB 0.
      - Beam power overflow, one codebook image for four antenna groups
    * - ``review_timing``
-     - A section inside ``GUARD`` is dropped. Timestamps 32, 31 and 33 cycles
-       after the last queued one, and an equal timestamp, give two sections
-       sent and two ``QUEUE_LATE``. A section offered into 110 cycles of low
-       ``tx_tready`` is sent whole, and the next, 40 cycles later, is dropped
-       as ``EGRESS_LATE``. Three RBs follow with random ``tx_tready``.
+     - A section inside ``GUARD``, timestamps 32, 31 and 33 cycles after the
+       last queued one and an equal timestamp, a section offered into 110
+       cycles of low ``tx_tready`` and the next 40 cycles later, then three
+       RBs with random ``tx_tready``
+     - The first section is dropped, and the close timestamps give two
+       sections sent and two ``QUEUE_LATE``. The stalled section is sent
+       whole, and the next is dropped as ``EGRESS_LATE``.
      - Release latency with close timestamps
    * - ``review_align``
      - One malformed packet of each kind (early ``tlast``, no ``tlast`` on
-       beat 57, RB index 25, symbol 14), each on its own port, leaves its RB
-       flagged with that partition missing and the next RB whole. A packet of
-       one beat, with ``tlast`` on beat 0, is followed at once by a whole
-       packet on port 2 and counts in ``MALFORMED``. Two exponents above 7
-       count in ``SATURATED``, and their antennas carry mantissas of 0, 1
-       and -1 in every lane of a grid word. Banks 2^50 and 1.5 times
-       ``HORIZON`` ahead are dropped as ``AHEAD_DROPPED``. A port held back
-       past ``TIMEOUT`` (set to 0x700) gives a time-out start, whose distance
-       from the previous start is measured, and its late bank with the same
-       tag is dropped as ``STALE_DROPPED`` without a second average update.
-       Partition 0 is taken out by ``ENABLE`` for two RBs, and its packet for
-       the first of them, sent while it is out, leaves no count. These two
-       RBs and the one that misses partition 0 through a malformed packet
-       have symbols 12 and 13, so the symbol in their headers comes from the
-       other partitions with bit 1 clear. Then the
-       counters, ``FIRST_START`` and ``LAST_START`` and the averages are
-       cleared.
+       beat 57, RB index 25, symbol 14), each on its own port. A packet of
+       one beat, followed at once by a whole packet on port 2. Two exponents
+       above 7, whose antennas carry mantissas of 0, 1 and -1 in every lane
+       of a grid word. Banks 2^50 and 1.5 times ``HORIZON`` ahead on ports 1
+       and 2. A port held back past ``TIMEOUT`` (set to 0x700), with a late
+       bank of the same tag. Partition 0 out of ``ENABLE`` for two RBs, with
+       its packet for the first of them sent while it is out. Then a clear
+       of the counters, ``FIRST_START``, ``LAST_START`` and the averages.
+     - Each malformed packet leaves its RB flagged with that partition
+       missing and the next RB whole, and counts in ``MALFORMED``. The
+       exponents count in ``SATURATED`` and the far banks in
+       ``AHEAD_DROPPED``. The time-out start's distance from the previous
+       start is measured, and the late bank is dropped as ``STALE_DROPPED``
+       without a second average update. The packet sent while partition 0 is
+       out leaves no count. The RBs without partition 0 have symbols 12 and
+       13, so the symbol in their headers comes from the other partitions
+       with bit 1 clear. Every counter reads right before and after the
+       clear.
      - Aligner loses a whole RB
    * - ``review_queue``
-     - 36 RBs with timestamps 40 cycles apart, far ahead, fill the queue:
-       34 are queued and 2 counted in ``QUEUE_OVERFLOW``. Four more RBs after
-       the queue has drained are written past the end of the buffer.
+     - 36 RBs with timestamps 40 cycles apart, far ahead, then four more
+       after the queue has drained, written past the end of the buffer
+     - 34 are queued and 2 counted in ``QUEUE_OVERFLOW``, and the last four
+       leave whole.
      - Release latency with close timestamps (queue room)
    * - ``mixed``
      - 10 RBs with random gaps between beats on every port, ``tx_tready``
        high half the time, every exponent from 0 to 7, ``SCALE`` 7 and
        ``AVERAGE_WEIGHT`` 15. Then four SRS RBs of fresh RB indices with 60
-       ``AVERAGE_RESET`` writes during their updates, whose sections must all
-       leave as without the writes.
+       ``AVERAGE_RESET`` writes during their updates.
+     - Every section matches the model, and the four SRS sections leave as
+       without the writes.
      - Grid write bandwidth, ``AVERAGE_RESET`` against an update
+   * - ``ahead_drops``
+     - Two RBs with N + 1 packets on port N between them, whose timestamps
+       lie 2^50 and ``HORIZON`` plus 16,385 cycles ahead in turn. The
+       second RB's packet again on port 3 once that RB has started, with
+       ``HORIZON`` at 2,000. After a counter clear, three packets far ahead
+       on port 0 while partition 0 is out of ``ENABLE``, and one more once
+       it is back.
+     - ``AHEAD_DROPPED`` 0 to 3 read exactly 1, 2, 3 and 4. The repeated
+       packet, both stale and ahead, counts in ``STALE_DROPPED`` 3 alone.
+       Every other per-port counter reads 0. Port 0 takes all three packets
+       while partition 0 is out, so its banks are returned, and they count
+       either all or none (see What is not checked). The last bank adds
+       exactly 1.
+     - None
+   * - ``test_mode_low``, ``test_mode_high``
+     - No traffic. Every clock pin runs from one 10 ns waveform, first with
+       ``test_mode`` at 0 and then at 1, where ``cfg_clk`` and the port
+       clocks are held low or high by run. In each mode every port reset,
+       the core reset and the register port reset are pulsed alone, and an
+       ``ID`` read is requested in the first cycle after the register port
+       reset.
+     - ``rxN_tready`` falls at once on its port reset. Test mode takes out
+       exactly the cycles of the bypassed synchronizers: 2 from a port
+       reset to its ``rxN_tready``, 18 from the core reset to every
+       ``rxN_tready`` (2 in the synchronizer and 16 in the delay line) and 2
+       from the register port reset to ``reg_ack``. ``ID`` reads right, and
+       ``reg_ack`` falls by the second edge after the request.
+     - None
+
+The cycle counts of the test-mode runs follow from the plan (section
+Resets), where each level releases its resets through two flops and delays
+the core reset by 16 cycles more, and the integration notes (section Test),
+where test mode bypasses the reset synchronizers and every clock comes from
+``core_clk``. The notes ask for the port clocks and ``cfg_clk`` to be held
+low in test mode. ``test_mode_high`` holds them high, which the test clock
+muxes must shut out just the same.
 
 Results
 -------
@@ -243,6 +299,17 @@ the compilation from its cache.
 
 The eight runs take about 15 s together in Verilator.
 
+In run tb-extend-1 sign-off's bench check passed all eleven runs in
+33.2 s of simulation together, on a machine shared with other jobs, where
+the eight runs of release 1.0 took 30.6 s (23.5 s in run tests-extra-3).
+``ahead_drops`` took 2.1 s, ``test_mode_low`` 0.3 s and ``test_mode_high``
+0.5 s. The three runs also pass in the four-state simulator.
+
+The three runs pass on the RTL of release 1.0 as well. Run tb-extend-1 ran
+sign-off's bench check in a checkout of commit bc12e7b with this testbench
+and its plusargs copied in, and all eleven runs passed, with the same
+counts as on 1.1 in ``ahead_drops`` and in both test-mode runs.
+
 Each check was seen to fail once on a behavioural stand-in of the top with a
 fault switched in: the beat-in-reset assertion (a ready that ignores a port or
 a core reset), the release window (T + 6) and the idle release (T + 2), the
@@ -275,8 +342,17 @@ What is not checked
 * ``QUEUE_ORDER`` cannot count. The aligner starts RBs in rising tag order
   and drops older banks as stale, so no section reaches the queue with a
   timestamp below the last one queued. No run tries it.
-* A bank that is both stale and too far ahead is not tried, because the RB
-  that it repeats would stay at the head of the queue until its release.
+* A bank that is both stale and too far ahead is tried only in
+  ``ahead_drops``, with ``HORIZON`` lowered to 2,000 for the repeated bank
+  alone, because an RB started under the reset horizon that far ahead would
+  stay at the head of the queue until its release.
+* The interface page gives both the ahead rule and the return, counted
+  nowhere, of a bank from a partition that is not taking part, and does not
+  say which applies to a bank far ahead from such a partition.
+  ``ahead_drops`` accepts either, all three banks counted or none, and
+  checks only that they are returned. The RTL counts them in
+  ``AHEAD_DROPPED`` (3 of 3 in run tb-extend-1). A stale bank from such a
+  partition is not tried.
 * A codebook write against an RB start and a counter clear against an
   increment are not tried. The testbench writes the codebook and clears the
   counters only while no RB runs. A single ``AVERAGE_RESET`` that meets an
@@ -292,7 +368,9 @@ What is not checked
   and not checked. After a packet of one beat the port may take the next
   beat in the following cycle or later.
 * ``test_mode`` at 1 is checked only for the bring-up of the ports and the
-  register port, with no traffic and no scan shift.
+  register port and for the release of each reset, with no traffic and no
+  scan shift. The test-mode runs run ``core_clk`` at 10 ns, and hold the
+  other clock pins at a level rather than run them on a clock of their own.
 * The clamp of the beam power to 2^32 - 1 cannot act, because the largest
   sum is 24 x 32,768^2, which is below 2^35.
 * Counter saturation at 65,535 and the 32-bit wrap of ``RB_STARTED`` and
@@ -312,55 +390,82 @@ Mutants
 
 Sign-off's mutant check of the top runs in CI, and the partition's runs in
 its full sign-off. The partition's check builds the slice testbench with
-every instance of the partition mutated and takes the same eight runs as the
-top's. The check runs the slice testbench alone, so the benches beside it
-(next section) catch mutants without raising its figures. The release 1.1
-figures come from run tests-extra-3, which ran
-``signoff run signoff/bsr_top.toml --only bench,coverage,mutants`` and
+every instance of the partition mutated and takes the same runs as the
+top's. A release run counts the slice testbench alone, so the benches beside
+it (next section) catch mutants without raising its figures. The release 1.1
+figures of the eight runs of release 1.0 come from run tests-extra-3, which
+ran ``signoff run signoff/bsr_top.toml --only bench,coverage,mutants`` and
 ``signoff run signoff/bsr_partition.toml --only bench,mutants`` on the RTL
-of commit 835399f. The release 1.0 figures are from commit 8c845a2.
+of commit 835399f. The release 1.0 figures are from commit 8c845a2. The
+figures of the eleven runs come from runs tb-extend-1 (top) and tb-extend-2
+(partition) on the same RTL, which ran the same commands with the top's
+extra benches taken out of a copy of its configuration, so that the
+testbench alone counts, as at a release.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Release
+     - Runs
      - Over all modules
      - In control logic
-     - Eight runs together
+     - Runs together
    * - Partition
      - 1.0
+     - 8
      - 28 of 30
      - 19 of 20
      - 16.9 s
    * - Partition
      - 1.1
+     - 8
      - 28 of 30
      - 19 of 20
      - 18.8 s
+   * - Partition
+     - 1.1 (tb-extend-2)
+     - 11
+     - 28 of 30
+     - 19 of 20
+     - 36.1 s
    * - Top
      - 1.0
+     - 8
      - 27 of 30
      - 18 of 20
      - 17.5 s
    * - Top
      - 1.1
+     - 8
      - 24 of 30
      - 19 of 20
      - 23.5 s
+   * - Top
+     - 1.1 (tb-extend-1)
+     - 11
+     - 27 of 30
+     - 19 of 20
+     - 32.4 s
 
-The bars are 26 of 30 and 14 of 20. On the RTL of release 1.1 the top
-misses the first bar, at 24 of 30, and its mutant check fails. The draw
-follows the text of the RTL, so the clock gates of 1.1 moved it. Run
-reg-gating-1 had drawn from an earlier text and gave 26 of 30 and 19 of 20.
+The bars are 26 of 30 and 14 of 20. On the RTL of release 1.1 the eight
+runs of release 1.0 miss the first bar, at 24 of 30. The draw follows the
+text of the RTL, so the clock gates of 1.1 moved it. Run reg-gating-1 had
+drawn from an earlier text and gave 26 of 30 and 19 of 20. With the three
+runs added in 1.1, the top's check passes at 27 of 30 and 19 of 20 (run
+tb-extend-1), on the same 30 and 20 mutants as run tests-extra-3. Its
+bench check gave 98.64% of lines and 96.77% of branches in the same run.
+The times are sign-off's own, and those of runs tb-extend-1 and
+tb-extend-2 were taken on a machine shared with other jobs.
 
 The table below lists every survivor of run tests-extra-3 under sign-off's
-number. Three of them are caught by a bench beside the testbench, which
-counts nowhere in sign-off's figure. For the others, the reason is given
-why no test that follows the interface page can see them. The partition's
-three survivors are those of release 1.0, in ``bank_control_core``,
-``ingress`` and ``mac_sequencer``, which 1.1 left unchanged, and their
-reasons were worked out on the RTL of 1.0.
+number. Three of them (20, 22 and 28) are now caught by runs of the
+testbench, and were first caught by benches beside it. For the others, the
+reason is given why no test that follows the interface page can see them.
+The partition's three survivors are those of release 1.0, in
+``bank_control_core``, ``ingress`` and ``mac_sequencer``, which 1.1 left
+unchanged, and their reasons were worked out on the RTL of 1.0. Run
+tb-extend-2 left the same three.
 
 .. list-table::
    :header-rows: 1
@@ -412,13 +517,15 @@ reasons were worked out on the RTL of 1.0.
    * - Top, 20
      - ``event_counter``: bit 14 of the increment of ``AHEAD_DROPPED`` 0
        stuck at 1
-     - ``ahead_drop_tb``: ``AHEAD_DROPPED`` 0 reads 0x4001 after one drop.
-       The testbench drops ahead banks only on ports 1 and 2, so this
-       counter never moves there.
+     - ``ahead_drops`` in run tb-extend-1: ``AHEAD_DROPPED 0 is 16385,
+       expected 1``. The eight runs of release 1.0 drop ahead banks only on
+       ports 1 and 2, so this counter never moves there. ``ahead_drop_tb``
+       catches it too.
    * - Top, 22
      - Test-mode bypass of partition 1's port reset synchronizer stuck off
-     - ``test_reset_tb``, both runs: ``rx1_tready`` comes up 0 cycles
-       earlier in test mode, expected 2.
+     - ``test_mode_low`` in run tb-extend-1: ``rx1_tready after its port
+       reset: test mode is 0 cycles ahead, expected 2``. ``test_mode_high``
+       and both runs of ``test_reset_tb`` catch it too.
    * - Top, 24
      - Read clock gate of grid bank 1 in partition 0, enable stuck at 1
      - No test sees it, because it costs only power. The macro does nothing
@@ -429,11 +536,13 @@ reasons were worked out on the RTL of 1.0.
        runs of ``partition_settle_tb``.
    * - Top, 28
      - Test clock mux of the register port, functional select stuck at 1
-     - ``test_reset_tb`` with ``+idle_clocks=high``: with ``cfg_clk`` held
+     - ``test_mode_high`` in run tb-extend-1: ``reg_ack after the register
+       port reset: no release within 200 cycles``. With ``cfg_clk`` held
        high in test mode, the register clock stays high and ``reg_ack``
-       never comes. The integration notes (section Test) ask for ``cfg_clk`` low in test
-       mode, as the testbench and the other run hold it, and the mutant
-       then gives the same clock.
+       never comes. The integration notes (section Test) ask for ``cfg_clk``
+       low in test mode, as ``test_mode_low`` and ``reset_port`` hold it,
+       and the mutant then gives the same clock. ``test_reset_tb`` with
+       ``+idle_clocks=high`` catches it too.
    * - Top, 94
      - ``power_avg``: the start condition of an update pass inverted where
        it loads ``pass_rb``
@@ -470,9 +579,13 @@ meet the bar of 26 at a release were tried, and none can:
   outside a release run, where the top catches 27 of 30, but not in a
   release run, which counts the locked testbench alone.
 
-The best figure at a release is therefore 24 of 30, set by the locked
-testbench, which cannot reach survivors 20, 22 and 28, and by the proof
-limit on survivors 16 and 24.
+With the testbench locked, the best figure at a release was therefore 24
+of 30. The testbench, out of the lock for release 1.1, now answers
+survivors 20, 22 and 28 with its own runs ``ahead_drops``,
+``test_mode_low`` and ``test_mode_high``, and catches 27 of 30 and 19 of
+20 alone (run tb-extend-1). The survivors left at a release are 3, 16 and
+24 over all modules and 94 in the control logic, for the reasons in the
+table above, and the proof limit still holds 16 and 24 as survivors.
 
 The release 1.0 survivors that the 1.1 draw did not hold again, the port
 wait that loads the toggles (112) and the grid regfile write clock inverted
@@ -487,7 +600,10 @@ Five more benches in ``tests/`` check what the slice testbench cannot
 reach: synchronizers that settle in different cycles, resets of the
 partition at any time, the reset release and the clock muxes in test mode,
 the two levels leaving the core reset in different cycles, and the ahead
-drops of every port. You run them with::
+drops of every port. Since release 1.1 the testbench itself checks the
+reset release in test mode and the ahead drops of every port, in its
+test-mode runs and ``ahead_drops``, and the benches stay as they were. You
+run them with::
 
    make tests-extra
    make tests-extra-mutants
