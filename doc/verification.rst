@@ -336,6 +336,15 @@ waiting bank after the port goes down, and the zero and one mantissas failed
 on the mutant that inverts bit 0 of lane 1 in the zero test of the
 decompressor.
 
+The checks of the three runs of 1.1 failed on sign-off's survivors 20, 22
+and 28 (run tb-extend-1) and on copies of the RTL of 1.1 with one fault
+each, outside the repository: a core reset delay of 15 cycles in every
+partition (``test mode is 17 cycles ahead, expected 18``), ``rx_tready``
+cleared on a port edge (``did not fall at once``), ``reg_ack`` left high
+after the request falls, the ahead rule put before the stale rule
+(``STALE_DROPPED 3 stays at 0``) and far banks of a partition out of
+``ENABLE`` held instead of dropped (``port 0 still sending``).
+
 What is not checked
 -------------------
 

@@ -106,6 +106,20 @@ and the settle and
 reset-order benches of ``make tests-extra``, which build this testbench,
 passed all their 31 Verilator runs.
 
+The new checks were also seen to fail on copies of the RTL with one
+fault each, built outside the repository and run in Verilator::
+
+   core reset delay 15 in every partition, test_mode_low:
+     ERROR: every rx_tready after the core reset: test mode is 17 cycles ahead, expected 18
+   rx_tready cleared on a port edge, test_mode_low:
+     ERROR: rx0_tready did not fall at once on its reset in functional mode
+   reg_ack left high after the request falls, test_mode_low:
+     ERROR: reg_ack still high 2 cycles after the request fell in functional mode
+   ahead rule before the stale rule, ahead_drops:
+     ERROR: STALE_DROPPED 3 stays at 0, waiting for 1
+   far banks of a partition out of ENABLE held, ahead_drops:
+     ERROR: port 0 still sending 5000 cycles later
+
 Not done:
 
 * Sign-off's gate-level check did not run. Of ``make tests-extra`` only
