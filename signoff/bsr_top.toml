@@ -40,10 +40,10 @@ lib = { slow = "build/bsr_partition/$partition_views/bsr_partition_slow.lib", ty
 report = "build/signoff/bsr_partition/report.json"
 
 # Benches beside the testbench
-# Each catches a mutant that the slice testbench's runs cannot reach: an
-# event counter of port 0, whose ahead banks the slice never drops, and the
-# register port's and port resets' clocking in test mode with the idle clocks
-# held high. They count outside a release run only.
+# They repeat, with more seeds, what the testbench's runs ahead_drops and
+# test_mode_high check: an event counter of port 0, and the register port's
+# and port resets' clocking in test mode with the idle clocks held high.
+# They count outside a release run only.
 [[extra_bench]]
 top = "ahead_drop_tb"
 files = ["tests/registers/ahead_drop_tb.sv"]
