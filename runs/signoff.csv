@@ -14,16 +14,16 @@ bsr_partition,synth_cells,19494
 bsr_partition,timed_endpoints,31968
 bsr_partition,wire_length_um,100979
 bsr_top,bench_rb_cycles,1344
-bsr_top,cell_area_um2,5014.62
+bsr_top,cell_area_um2,4958.18
 bsr_top,core_area_um2,78334.4
 bsr_top,die_area_um2,80922.6
 bsr_top,excepted_endpoints,188
 bsr_top,exceptions,16
-bsr_top,hold_slack_ns,0.001587
+bsr_top,hold_slack_ns,0.001576
 bsr_top,max_delays_ns,0.8889
 bsr_top,period_ns,0.8889
-bsr_top,power_mw,110.346
-bsr_top,setup_slack_ns,0.077863
+bsr_top,power_mw,110.343
+bsr_top,setup_slack_ns,0.07268
 bsr_top,synth_cells,24411
 bsr_top,timed_endpoints,52417
-bsr_top,wire_length_um,313474
+bsr_top,wire_length_um,318650
