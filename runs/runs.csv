@@ -52,3 +52,5 @@ recover-trial-1,2026-12-21,bsr_partition,eco-trial,9fee304,20.2,,,,,,,"repair_ti
 release-check-1,2026-12-21,both,signoff,4749b2a,41.8,0.0,0.6,0,0,112622,,"make signoff --release on a clean clone (layout built at a56a935, nothing rebuilt at 4749b2a): partition SIGNOFF PASS 29; top SIGNOFF FAIL on mutants only (24 of 30 by the locked testbench, bar 26); record checks and every own check pass; 1.1 not released"
 tb-extend-1,2026-12-21,bsr_top,rtl,d420125,,,,,,,,"slice testbench with ahead_drops, test_mode_low and test_mode_high by added lines only: 11 runs pass, 33.2 s together on a loaded machine; top mutants with the testbench alone 27 of 30 and 19 of 20 on the draw of tests-extra-3, survivors 20, 22 and 28 caught by the new runs; the 11 runs also pass on the RTL of 1.0 (bc12e7b)"
 tb-extend-2,2026-12-21,bsr_partition,rtl,d420125,,,,,,,,"partition mutants with the 11 runs of the slice testbench: 28 of 30 and 19 of 20, survivors 5, 18 and 97 as before; 36.1 s together on a loaded machine"
+hold-trial-1,2026-12-21,bsr_top,route_global,89ae56e,63.9,0.0,0.7,2,,28528,5205.1,"scan chains stitched one clock gate's registers at a time, from the placed top of signoff-power-1: 698 hold cells at global route (1,216 in signoff-power-1), 30 on shift paths; SRAM clocks led by 19 to 31 ps at FF"
+hold-trial-2,2026-12-21,bsr_top,final,2120915,72.7,0.0,1.6,3,,28533,5203.7,"also the SRAM clock lead kept at 28 ps or more at FF: 702 hold-fix cells at the top (1,360 in signoff-power-1), 537 port to partition pin, 118 port to register, 30 scan shift, 17 register to register, 0 SRAM inputs; sign-off timing and clocks pass; identical to the layout that make signoff-layout built on main"
