@@ -7,8 +7,10 @@ fronthaul ports against the MACs on its north edge, the egress and the air-time
 count on its east edge, the register port on its west edge and ``core_clk`` at
 its southwest corner. The ports and registers are specified in the interface
 page, and the floorplan page describes how both levels are laid out. The
-figures on this page come from the signed-off build, run signoff-views-1, in
-which both levels were built and signed off together.
+figures on this page come from the release run of release 1.1, run
+release-1.1, where a table or sentence names it. Release 1.1 keeps the
+outline, macro places, channels and supply straps of release 1.0, and the
+figures of those come from its signed-off build, run signoff-views-1.
 
 Placing the block
 -----------------
@@ -101,7 +103,7 @@ every layer up to M7 across its die, so you must treat M1 to M7 as blocked
 and route over the block on M8 and M9. Every gap narrower than 24 um between
 the partitions, the SRAMs and the die edge counts as a channel and is at most
 12 um wide, and the 26 channels of the top pass (``check-final``,
-signoff-views-1).
+release-1.1).
 
 Power
 -----
@@ -159,7 +161,7 @@ behind an enable has a clock gate, so the SRAMs and most registers are
 clocked only in the cycles in which they are accessed or loaded (plan,
 sections Clocks and Clock gating).
 
-.. list-table:: Power at TT in the workload, in mW (run signoff-power-1)
+.. list-table:: Power at TT in the workload, in mW (run release-1.1)
    :header-rows: 1
 
    * - Component
@@ -180,32 +182,32 @@ sections Clocks and Clock gating).
      - 2.320
    * - Registers, internal and switching
      - 2.601
-     - 3.453
+     - 3.454
      - 13.859
    * - Clock gates
      - 0.015
-     - 0.047
-     - 0.108
+     - 0.050
+     - 0.110
    * - Clock tree
      - 0.876
-     - 2.180
-     - 5.683
+     - 2.146
+     - 5.648
    * - Other logic
      - 1.168
-     - 0.276
-     - 4.950
+     - 0.302
+     - 4.976
    * - Standard-cell leakage
      - 0.017
-     - 0.020
-     - 0.090
+     - 0.023
+     - 0.092
    * - Design-set power
      - 6.105
-     - 6.928
-     - 31.346
+     - 6.924
+     - 31.343
    * - Total
      - 18.105
-     - 110.346, with the partitions
-     - 110.346
+     - 110.343, with the partitions
+     - 110.343
 
 ``make power-summary`` splits a run's sign-off power this way after every
 ``make signoff``, into ``build/reports/``.
@@ -216,7 +218,7 @@ feeds (sign-off page, section Power breakdown), and a partition's row at the
 top holds the top's own cells that drive that partition. The rows are
 rounded, so they can miss the total by 0.001 mW.
 
-.. list-table:: Other logic by unit at TT in the workload, in mW (run signoff-power-1)
+.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.1)
    :header-rows: 1
 
    * - Unit
@@ -242,28 +244,28 @@ rounded, so they can miss the total by 0.001 mW.
      - 0.024
    * - ``u_part0`` to ``u_part3``, the top's cells that drive them
      -
-     - 0.126
-     - 0.126
+     - 0.154
+     - 0.154
    * - ``u_beam_path.u_beam_sum``
      -
-     - 0.056
-     - 0.056
+     - 0.052
+     - 0.052
    * - ``u_beam_path.u_power_avg``
      -
-     - 0.027
-     - 0.027
-   * - ``u_aligner``
-     -
-     - 0.017
-     - 0.017
+     - 0.026
+     - 0.026
    * - ``bsr_top`` itself (boundary registers)
      -
-     - 0.017
-     - 0.017
+     - 0.022
+     - 0.022
+   * - ``u_aligner``
+     -
+     - 0.015
+     - 0.015
    * - ``u_section_queue``
      -
-     - 0.009
-     - 0.009
+     - 0.010
+     - 0.010
    * - ``u_egress``
      -
      - 0.009
@@ -290,24 +292,24 @@ rounded, so they can miss the total by 0.001 mW.
      - 0.001
    * - Other logic
      - 1.168
-     - 0.276
-     - 4.950
+     - 0.302
+     - 4.976
 
 The MAC array draws 93% of a partition's other logic and 87% of the block's.
 Its five columns multiply a grid sample by a weight and accumulate the
 product in every cycle of an RB (plan, section Partition), while the ingress
-works only while a packet arrives. At the top, the cells in front of the
-partitions come first, with more than half of their power in the cells that
-drive the partitions' ``rx_tdata`` pins, the fronthaul data that the top
-passes on to each partition. The beam sum, which adds the four partial sums
-as they arrive, follows. ``make power-summary`` writes the
-same split for a new run into ``power_summary.txt``.
+works only while a packet arrives. At the top, the cells that drive the
+partitions' pins come first. Among them are the input buffers and the 537
+hold cells of the fronthaul inputs that the top passes on to each partition
+(hold-fix page). The beam sum, which adds the four partial sums as they
+arrive, follows. ``make power-summary`` writes the same split for a new run
+into ``power_summary.txt``.
 
 The specification allows a static IR drop of 3% on each rail. The partition
 holds 1% of it and the top the remaining 2%, each measured by sign-off with
 ideal supplies at every one of its own supply pin shapes, at the power above.
 
-.. list-table:: Static IR drop against each level's share (run signoff-power-1)
+.. list-table:: Static IR drop against each level's share (run release-1.1)
    :header-rows: 1
 
    * - Level
@@ -322,11 +324,11 @@ ideal supplies at every one of its own supply pin shapes, at the power above.
      - the codebook
    * - ``bsr_top``
      - 2%
-     - 0.729% (5.10 mV)
-     - 0.714%
-     - a ``core_clk`` leaf buffer east of the queue RAMs
+     - 0.701% (4.91 mV)
+     - 0.636%
+     - the top-eight RAM of ``beam_select`` (``fakeram_32x46``)
 
-The two add up to 1.10% on ``VDD`` and 1.10% on ``VSS``. The top was
+The two add up to 1.08% on ``VDD`` and 1.03% on ``VSS``. The top was
 measured with all 39 straps of each net held at the supply, so your grid
 must feed every one of them, and its own drop comes on top of these figures.
 
@@ -342,7 +344,7 @@ table gives the insertion from the edge at the pin to every register of
 that clock, in the functional mode and with the constraints' driver at the
 pin, as the flat clock latency check measures it over both levels.
 
-.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run signoff-views-1)
+.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.1)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -353,34 +355,34 @@ pin, as the flat clock latency check measures it over both levels.
      - FF
    * - ``core_clk``
      - 26,647 (8,035 in the top, 4,653 in each partition)
-     - 342.2 to 374.1 (356.5)
-     - 252.0 to 282.2 (267.7)
-     - 201.5 to 233.1 (218.1)
+     - 361.4 to 402.5 (387.7)
+     - 271.8 to 307.4 (292.1)
+     - 220.9 to 254.1 (238.6)
    * - ``port_clk0``
      - 482 in ``u_part0``
-     - 198.4 to 205.5 (202.2)
-     - 139.1 to 148.5 (144.3)
-     - 106.4 to 116.6 (112.3)
+     - 211.1 to 215.2 (213.2)
+     - 148.0 to 153.2 (150.5)
+     - 113.0 to 118.6 (115.8)
    * - ``port_clk1``
      - 482 in ``u_part1``
-     - 199.4 to 206.5 (203.2)
-     - 139.8 to 149.1 (145.0)
-     - 107.0 to 117.1 (112.8)
+     - 213.1 to 217.2 (215.1)
+     - 149.3 to 154.6 (151.8)
+     - 114.0 to 119.6 (116.7)
    * - ``port_clk2``
      - 482 in ``u_part2``
-     - 199.2 to 206.3 (203.0)
-     - 139.6 to 148.9 (144.8)
-     - 106.7 to 116.8 (112.5)
+     - 212.0 to 216.1 (214.0)
+     - 148.7 to 153.9 (151.2)
+     - 113.6 to 119.2 (116.4)
    * - ``port_clk3``
      - 482 in ``u_part3``
-     - 198.6 to 205.7 (202.4)
-     - 139.2 to 148.5 (144.4)
-     - 106.5 to 116.6 (112.3)
+     - 211.7 to 215.8 (213.7)
+     - 148.4 to 153.6 (150.9)
+     - 113.3 to 118.9 (116.1)
    * - ``cfg_clk``
      - 93 in the top
-     - 168.1 to 184.6 (182.7)
-     - 122.6 to 136.8 (135.0)
-     - 97.0 to 110.2 (108.4)
+     - 159.6 to 172.5 (170.5)
+     - 116.2 to 126.0 (124.6)
+     - 91.7 to 100.3 (98.9)
 
 Each arrival is taken midway between its early and late value. The top's own
 ``core_clk`` registers are reached between 350.1 and 356.7 ps at SS and the
@@ -525,10 +527,10 @@ clock at the top's own registers of that clock, so add the insertion of the
 clocks table to refer them to the edge at the pin. The port clocks reach no
 register of the top, so the top's sign-off counts the fronthaul and chain 4N
 budgets from the edge at the pin, and flat timing counts them from the mean
-arrival at the partitions' port registers, 202 to 203 ps later at SS. Both
-pass (signoff-views-1), so you can read these budgets against the edge at
+arrival at the partitions' port registers, 213 to 215 ps later at SS. Both
+pass (release-1.1), so you can read these budgets against the edge at
 the pin. Flat timing also counts the ``core_clk`` budgets from the mean over
-the registers of both levels, which lies 3 ps later than the top's own at
+the registers of both levels, which lies 12 ps later than the top's own at
 SS, and passes with them as well.
 
 In ``shift`` and ``capture`` every port keeps its delay of the table against
@@ -560,7 +562,7 @@ To enter scan test:
    355.6 ps after the ``core_clk`` edge, and each ``scan_out`` bit is valid
    from 355.6 ps before the next, both counted from the mean arrival at the
    top's registers as in the timing budgets.
-4. For capture, set ``scan_en`` to 0 between 354 ps and 8,396 ps after a
+4. For capture, set ``scan_en`` to 0 between 414 ps and 8,198 ps after a
    rising edge of ``core_clk`` at its pin, give the capture edges, and set
    ``scan_en`` back to 1 in the same window before the next shift. The
    falling edge of the test clock lies in that window at every corner. The
@@ -569,13 +571,13 @@ To enter scan test:
    the block, because scan leaves every register in an arbitrary state.
 
 ``scan_en`` reaches the 28,644 scan flops and 131 register clock gates of
-both levels after 62.2 to 1,597.9 ps at SS. The 26 SRAM clock gates take
+both levels after 20.4 to 1,803.8 ps at SS. The 26 SRAM clock gates take
 ``test_mode`` as their test enable and stay open through scan test. A
-switch at the clock edge itself misses hold by up to 353.6 ps at SS, and a
-switch 8,396.4 ps after the edge only just meets setup there, which gives
-the window of step 4. TT and FF give wider windows (271.2 to 8,864.3 ps and
-227.8 to 9,116.5 ps). These figures were measured on the routed netlists of
-run signoff-power-1 with the parasitics of its sign-off, and
+switch at the clock edge itself misses hold by up to 413.8 ps at SS, and a
+switch 8,198.2 ps after the edge only just meets setup there, which gives
+the window of step 4. TT and FF give wider windows (314.4 to 8,733.9 ps and
+262.3 to 9,022.0 ps). These figures were measured on the routed netlists of
+run release-1.1 with the parasitics of its sign-off, and
 ``make scan-enable-delay`` measures them again on a new build.
 
 .. list-table:: Scan chains of bsr_top (run signoff-views-1)
@@ -620,7 +622,7 @@ run signoff-power-1 with the parasitics of its sign-off, and
 Every scan flop has only an inverted output, so a chain of odd length gives
 out the complement of what was shifted in. The scan flush check shifted a
 pattern through all 20 chains of the routed netlists and found every bit
-(signoff-views-1). The order of the flops in each chain is in the scan description
+(release-1.1). The order of the flops in each chain is in the scan description
 of each level (``bsr_top_scan_chains.txt`` and
 ``bsr_partition_scan_chains.txt``).
 
@@ -637,7 +639,7 @@ The partition's timing views give the delay from each clock pin to the
 partition's registers as a min and a max clock tree path, timed on the
 extracted wires of the routed partition. The top's clock tree keeps the
 partition pins on its trees and balances them against these paths. At SS the
-longest path on a rising edge is 193.1 ps from ``core_clk`` and 178.2 ps from
+longest path on a rising edge is 212.2 ps from ``core_clk`` and 190.8 ps from
 ``port_clk``.
 
 .. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps
@@ -651,43 +653,43 @@ longest path on a rising edge is 193.1 ps from ``core_clk`` and 178.2 ps from
      - Max fall
    * - ``core_clk``
      - SS
-     - 142.3
-     - 134.8
-     - 193.1
-     - 195.6
+     - 146.1
+     - 144.1
+     - 212.2
+     - 217.7
    * - ``core_clk``
      - TT
-     - 99.1
-     - 96.4
-     - 143.6
-     - 146.2
+     - 106.2
+     - 107.6
+     - 158.5
+     - 162.9
    * - ``core_clk``
      - FF
-     - 74.6
-     - 74.4
-     - 116.1
-     - 118.9
+     - 84.0
+     - 86.4
+     - 128.1
+     - 131.9
    * - ``port_clk``
      - SS
-     - 155.3
-     - 152.7
-     - 178.2
-     - 194.5
+     - 169.3
+     - 165.1
+     - 190.8
+     - 202.8
    * - ``port_clk``
      - TT
-     - 109.7
-     - 108.4
-     - 129.3
-     - 136.6
+     - 119.6
+     - 117.6
+     - 135.5
+     - 142.3
    * - ``port_clk``
      - FF
-     - 84.5
-     - 83.6
-     - 101.4
-     - 105.5
+     - 91.7
+     - 90.9
+     - 104.7
+     - 108.9
 
 The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
-the routed views of run signoff-views-1. It reads the views at an input
+the routed views of run release-1.1. It reads the views at an input
 transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
 top gives the partitions' ``port_clk`` pins at SS, and writes
 ``checks/clock_pins.rst`` in the build folder, so you can replace the table

@@ -592,9 +592,12 @@ With the testbench locked, the best figure at a release was therefore 24
 of 30. The testbench, out of the lock for release 1.1, now answers
 survivors 20, 22 and 28 with its own runs ``ahead_drops``,
 ``test_mode_low`` and ``test_mode_high``, and catches 27 of 30 and 19 of
-20 alone (run tb-extend-1). The survivors left at a release are 3, 16 and
-24 over all modules and 94 in the control logic, for the reasons in the
-table above, and the proof limit still holds 16 and 24 as survivors.
+20 alone (run tb-extend-1). The whole sign-off of run signoff-rel11-1 and
+the release run release-1.1 drew the same mutants and gave the same 27 of
+30 and 19 of 20, and the partition's check 28 of 30 and 19 of 20. The
+survivors left at a release are 3, 16 and 24 over all modules and 94 in
+the control logic, for the reasons in the table above, and the proof limit
+still holds 16 and 24 as survivors.
 
 The release 1.0 survivors that the 1.1 draw did not hold again, the port
 wait that loads the toggles (112) and the grid regfile write clock inverted
