@@ -55,3 +55,4 @@ tb-extend-2,2026-12-21,bsr_partition,rtl,d420125,,,,,,,,"partition mutants with 
 hold-trial-1,2026-12-21,bsr_top,route_global,89ae56e,63.9,0.0,0.7,2,,28528,5205.1,"scan chains stitched one clock gate's registers at a time, from the placed top of signoff-power-1: 698 hold cells at global route (1,216 in signoff-power-1), 30 on shift paths; SRAM clocks led by 19 to 31 ps at FF"
 hold-trial-2,2026-12-21,bsr_top,final,2120915,72.7,0.0,1.6,3,,28533,5203.7,"also the SRAM clock lead kept at 28 ps or more at FF: 702 hold-fix cells at the top (1,360 in signoff-power-1), 537 port to partition pin, 118 port to register, 30 scan shift, 17 register to register, 0 SRAM inputs; sign-off timing and clocks pass; identical to the layout that make signoff-layout built on main"
 signoff-rel11-1,2026-12-22,both,signoff,19e5f38,41.8,0.0,0.6,0,0,112081,,"make signoff --record with the scan chains ordered by clock gate, the SRAM lead kept at FF and the testbench's eleven runs: both levels SIGNOFF PASS; top mutants 27 of 30 and 19 of 20 from the testbench alone; top hold-fix cells 702 (1,360 in signoff-power-1); design-set power 31.343 mW; every own check passes; runs/signoff.csv renewed"
+release-1.1,2026-12-22,both,signoff,2f87d15,41.8,0.0,0.6,0,0,112081,,"make signoff --release on a clean clone (layout built at b506fe7, nothing rebuilt at 2f87d15, DEFs equal to signoff-rel11-1): both levels SIGNOFF PASS (29 and 30) with nothing open; top mutants 27 of 30 and 19 of 20 from the testbench alone; every own check passes; hand-off 36 of 36 read-backs within 0.5 ps; release 1.1"
