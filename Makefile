@@ -11,6 +11,12 @@ export PYTHON_EXE ?= python3
 LEVEL ?= bsr_partition
 BUILD ?= build
 LEVELS := bsr_partition bsr_top
+
+# Functional ECO 1 on the routed top: the frozen levels' build, and the
+# ECO's own folder in it
+ECO_NAME := eco1
+ECO_BASE ?= $(BUILD)
+ECO_BUILD ?= $(ECO_BASE)/$(ECO_NAME)
 STAGES := floorplan pdn scan place_global stitch place_detail
 
 # The top reads the routed partition's views unless PARTITION_VIEWS=views
@@ -301,9 +307,10 @@ bsr_top-final: $(BUILD)/bsr_top/final/final.gds $(BUILD)/bsr_top/final/final.png
 $(BUILD)/bsr_top/final/final.def: $(BUILD)/bsr_partition/final/final.gds
 
 # Sign-off of both levels from a clean checkout
-# Every level is built to GDS first. The top's sign-off reads the partition's
-# report, so the partition goes first. The own checks then cover what the
-# sign-off command does not measure. Every step runs, and any failure fails
+# Every level is built to GDS first, and the ECO is applied to the top of
+# release 1.1. The top's sign-off reads the partition's report, so the
+# partition goes first. The own checks then cover what the sign-off command
+# does not measure, on the ECO'd top. Every step runs, and any failure fails
 # the target at the end.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the recorded figures
@@ -313,18 +320,37 @@ OWN_CHECKS ?= check-final hold-fix-area flat-timing clock-latency scan-flush sca
 # Reports for the run's record, which fail only on an input they can't read
 OWN_REPORTS ?= hold-paths cell-classes cells-by-unit clock-pins worst-paths power-summary
 
-.PHONY: signoff signoff-layout
+.PHONY: signoff signoff-layout signoff-1.1
 signoff-layout: bsr_partition-final bsr_partition-views-routed bsr_top-final
 
-signoff: signoff-layout
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_partition.toml || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_top.toml || status=1; \
+# Run the own checks and reports in a build folder
+# $(1): make's arguments for the folder
+define own_checks
 	for check in $(OWN_CHECKS) $(OWN_REPORTS); do \
-	  if $(MAKE) --no-print-directory $$check; then \
+	  if $(MAKE) --no-print-directory $(1) $$check; then \
 	    echo "signoff: own check $$check passed"; \
 	  else \
 	    echo "signoff: own check $$check FAILED"; status=1; \
 	  fi; \
-	done; \
+	done
+endef
+
+# The ECO's outputs are never remade by the checks in its folder
+ECO_CHECK_ARGS = BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) \
+  RESET_TOP_SYNTH=$(ECO_BUILD)/synth/synth.v RESET_FILES=$(ECO_SRC)/reset.f \
+  $(addprefix -o ,$(ECO_BUILD)/synth/synth.v $(addprefix $(ECO_TOP)/final/final.,def odb gds v) $(ECO_TOP)/start.odb)
+
+signoff: signoff-layout eco eco-pictures
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_partition.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_top_$(ECO_NAME).toml || status=1; \
+	$(call own_checks,$(ECO_CHECK_ARGS)); \
+	exit $$status
+
+# Sign-off of release 1.1, whose top is the ECO's start
+signoff-1.1: signoff-layout
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_partition.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_top.toml || status=1; \
+	$(call own_checks,); \
 	exit $$status

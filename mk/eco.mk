@@ -5,15 +5,15 @@
 # eco/bsr_tb.patch (the testbench), and its layout starts from the top's
 # routed database of release 1.1, which the rules above build unchanged.
 
-ECO_NAME := eco1
-ECO_BUILD := $(BUILD)/$(ECO_NAME)
+ECO_TOP := $(ECO_BUILD)/bsr_top
+ECO_START_SUM := runs/release-1.1-top-def.sha256
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_PATCH := eco/aligner.patch
 ECO_TB_PATCH := eco/bsr_tb.patch
 
 # Patched copies of the RTL, the constraints and the testbench; the patch
 # must apply exactly, with no offset or fuzz
-$(ECO_SRC)/.patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(wildcard rtl/*.sv rtl/*/*.sv) tb/bsr_tb.sv tb/sim.f \
+$(ECO_SRC)/.patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(wildcard rtl/*.sv rtl/*/*.sv) tb/bsr_tb.sv tb/sim.f tests/reset/reset.f \
     $(wildcard constraints/*.sdc) designs/bsr_top.json scripts/eco_design.py
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tb
 	@cp -r rtl constraints $(ECO_SRC)/
@@ -24,9 +24,88 @@ $(ECO_SRC)/.patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(wildcard rtl/*.sv rtl/*/
 	  if echo "$$out" | grep -qi -e offset -e fuzz -e reject; then echo "$$out"; echo "eco: $$p applies only inexactly"; exit 1; fi; \
 	  echo "eco: applied $$p"; \
 	done
-	@sed -e 's|^rtl/top/aligner.sv$$|$(ECO_SRC)/rtl/top/aligner.sv|' -e 's|^tb/bsr_tb.sv$$|$(ECO_SRC)/tb/bsr_tb.sv|' tb/sim.f > $(ECO_SRC)/sim.f
+	@for list in tb/sim.f tests/reset/reset.f; do \
+	  sed -e 's|^rtl/top/aligner.sv$$|$(ECO_SRC)/rtl/top/aligner.sv|' -e 's|^tb/bsr_tb.sv$$|$(ECO_SRC)/tb/bsr_tb.sv|' \
+	    $$list > $(ECO_SRC)/$$(basename $$list); \
+	  grep -qx '$(ECO_SRC)/rtl/top/aligner.sv' $(ECO_SRC)/$$(basename $$list) \
+	    || { echo "eco: $$list names no aligner to replace"; exit 1; }; \
+	done
 	@python3 scripts/eco_design.py --design designs/bsr_top.json --src $(ECO_SRC) --output $(ECO_BUILD)/bsr_top_$(ECO_NAME).json
 	@touch $@
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/.patched
+
+# Start from the top's routed layout of release 1.1
+# The rules above rebuild it from the frozen files, and it must be the
+# released layout, byte for byte in its DEF.
+ECO_START_DEF ?= $(ECO_BASE)/bsr_top/final/final.def
+
+define eco_start_check
+	@want=$$(cat $(ECO_START_SUM)); have=$$(sha256sum $(1) | cut -d' ' -f1); \
+	if [ -z "$$want" ] || [ "$$want" != "$$have" ]; then \
+	  echo "eco: $(1) is not the top's layout of release 1.1 (sha256 $$have, expected $$want)"; exit 1; \
+	fi; \
+	echo "eco: $(1) is the top's layout of release 1.1 (sha256 $$have)"
+endef
+
+$(ECO_TOP)/start.odb: $(ECO_START_DEF) $(ECO_BASE)/bsr_top/final/final.odb $(ECO_START_SUM)
+	$(call eco_start_check,$(ECO_START_DEF))
+	@mkdir -p $(ECO_TOP)/logs $(ECO_BUILD)/signoff
+	@ln -sfn ../bsr_partition $(ECO_BUILD)/bsr_partition
+	@ln -sfn ../../signoff/bsr_partition $(ECO_BUILD)/signoff/bsr_partition
+	@ln -sfn ../../signoff/bsr_top_$(ECO_NAME) $(ECO_BUILD)/signoff/bsr_top
+	@ln -sfn ../../bsr_top/scan_chains.txt $(ECO_TOP)/scan_chains.txt
+	cp $(ECO_BASE)/bsr_top/final/final.odb $@
+
+# Seen to fail: a copy of the start DEF with one coordinate changed
+.PHONY: eco-start-broken
+eco-start-broken: $(ECO_START_DEF)
+	@mkdir -p $(ECO_BUILD)/broken
+	@awk '!done && /PLACED \( [0-9]+ / { sub(/PLACED \( /, "PLACED ( 1"); done = 1 } { print }' \
+	  $(ECO_START_DEF) > $(ECO_BUILD)/broken/final.def
+	@cmp -s $(ECO_START_DEF) $(ECO_BUILD)/broken/final.def && { echo "eco-start-broken: the copy is not changed"; exit 1; } || true
+	@if $(MAKE) --no-print-directory eco-start-check ECO_START_DEF=$(ECO_BUILD)/broken/final.def; then \
+	  echo "eco-start-broken: the check passed a changed DEF"; exit 1; \
+	else \
+	  echo "eco-start-broken: the check failed on the changed DEF, as it must"; \
+	fi
+
+.PHONY: eco-start-check
+eco-start-check:
+	$(call eco_start_check,$(ECO_START_DEF))
+
+# Apply the ECO to the routed top
+ECO_INPUTS := eco/eco1.tcl flow/load_corners.tcl flow/settings.tcl flow/bsr_top.cfg.tcl flow/extract.tcl \
+  flow/merge_gds.py $(FLOW_TOOL_HOOKS) $(ECO_BASE)/bsr_partition/final/final.gds \
+  $(addprefix $(ECO_BASE)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition,.lef _slow.lib _typical.lib _fast.lib)
+
+$(ECO_TOP)/final/final.def: $(ECO_TOP)/start.odb $(ECO_INPUTS)
+	@rm -rf $(ECO_TOP)/final $(ECO_TOP)/reports
+	@echo "== bsr_top: $(ECO_NAME), log in $(ECO_TOP)/logs/$(ECO_NAME).log"
+	@start=$$SECONDS; \
+	LEVEL=bsr_top BUILD_DIR=$(ECO_TOP) $(PNR) eco/$(ECO_NAME).tcl > $(ECO_TOP)/logs/$(ECO_NAME).log 2>&1; \
+	status=$$?; \
+	grep -E '^(FLOW|\[ERROR|Error)' $(ECO_TOP)/logs/$(ECO_NAME).log | grep -v ' worst '; \
+	echo "== bsr_top: $(ECO_NAME) ended with $$status after $$((SECONDS - start)) s"; \
+	if [ $$status -ne 0 ] || ! grep -q '^FLOW $(ECO_NAME): done' $(ECO_TOP)/logs/$(ECO_NAME).log; then \
+	  rm -f $@; exit 1; \
+	fi
+
+$(ECO_TOP)/final/final.odb $(ECO_TOP)/final/final.gds $(ECO_TOP)/final/final.v: $(ECO_TOP)/final/final.def ;
+
+.PHONY: eco
+eco: $(ECO_TOP)/final/final.def $(ECO_BUILD)/synth/synth.v $(ECO_SRC)/.patched
+
+# Pictures of the ECO'd top and of the changed region
+# Marking the new gates needs the viewer, which runs off screen.
+$(ECO_TOP)/final/final.png: $(ECO_TOP)/final/final.def flow/picture_final.tcl
+	LEVEL=bsr_top BUILD_DIR=$(ECO_TOP) $(PICTURE) flow/picture_final.tcl > $(ECO_TOP)/logs/picture_final.log 2>&1
+	@grep -E '^FLOW' $(ECO_TOP)/logs/picture_final.log
+
+$(ECO_TOP)/final/$(ECO_NAME)_region.png: $(ECO_TOP)/final/final.def eco/picture_$(ECO_NAME).tcl
+	LEVEL=bsr_top BUILD_DIR=$(ECO_TOP) $(PICTURE) -gui eco/picture_$(ECO_NAME).tcl > $(ECO_TOP)/logs/picture_$(ECO_NAME).log 2>&1
+	@grep -E '^FLOW' $(ECO_TOP)/logs/picture_$(ECO_NAME).log
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_TOP)/final/final.png $(ECO_TOP)/final/$(ECO_NAME)_region.png
