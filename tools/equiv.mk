@@ -15,13 +15,13 @@ EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 EQUIV_LIBS_bsr_partition = $(EQUIV_CELL_LIBS) \
   $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib $(EQUIV_LIB_DIR)/fakeram7_128x64.lib
-EQUIV_LIBS_bsr_top = $(EQUIV_CELL_LIBS) $(realpath $(SYNTH_PARTITION_VIEW)) \
+EQUIV_LIBS_bsr_top = $(EQUIV_CELL_LIBS) $(realpath $(wildcard $(SYNTH_PARTITION_VIEW))) \
   $(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram_32x46.lib
 EQUIV_RTL_bsr_partition = $(SYNTH_PARTITION_RTL)
 EQUIV_RTL_bsr_top = $(SYNTH_TOP_RTL)
 EQUIV_CLOCKS_bsr_partition := 'core_clk', 'port_clk'
 EQUIV_CLOCKS_bsr_top := 'core_clk', 'cfg_clk', 'port_clk0', 'port_clk1', 'port_clk2', 'port_clk3'
-EQUIV_BOX_bsr_top = $(if $(SYNTH_PARTITION_VIEW),,--blackbox bsr_partition)
+EQUIV_BOX_bsr_top = $(if $(wildcard $(SYNTH_PARTITION_VIEW)),,--blackbox bsr_partition)
 
 # Quote and join a list for the job file
 EQUIV_EMPTY :=

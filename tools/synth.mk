@@ -10,9 +10,12 @@ SYNTH_SHARED_RTL := rtl/bsr_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/me
 SYNTH_PARTITION_RTL := $(SYNTH_SHARED_RTL) $(wildcard rtl/partition/*.sv)
 SYNTH_TOP_RTL := $(SYNTH_PARTITION_RTL) $(wildcard rtl/top/*.sv)
 
-# The top takes the partition's slow view once the partition has been laid out
+# The top takes the partition's slow view, so the partition is laid out first
+# Named as a prerequisite, the view orders a clean build: as a wildcard it
+# was empty when make read the rules, and the top was then synthesized with
+# the partition as an untimed black box.
 PARTITION_SLOW_VIEW ?= $(BUILD)/bsr_partition/$(or $(PARTITION_VIEWS),views_routed)/bsr_partition_slow.lib
-SYNTH_PARTITION_VIEW = $(wildcard $(PARTITION_SLOW_VIEW))
+SYNTH_PARTITION_VIEW = $(PARTITION_SLOW_VIEW)
 
 # Run the synthesis script and print its summary
 # $(1): level, $(2): extra arguments
