@@ -141,12 +141,12 @@ CI_PARTITION_CHECKS := lock,design
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
 
-.PHONY: ci ci-bench ci-bench-partition ci-bench-top ci-equiv ci-early ci-early-partition ci-early-top
+.PHONY: ci ci-eco ci-bench ci-bench-partition ci-bench-top ci-equiv ci-early ci-early-partition ci-early-top
 
 # Run the steps side by side. Each stage writes files of its own, and every
 # sign-off run has its own output folder. The steps are listed longest chain
 # first, so that make starts the partition's views before the shorter checks.
-CI_STEPS := ci-bench ci-early-top ci-flow ci-equiv ci-early-partition
+CI_STEPS := ci-bench ci-early-top ci-flow ci-equiv ci-early-partition ci-eco
 
 ci:
 	@start=$$SECONDS; \
@@ -167,6 +167,14 @@ ci-bench-partition:
 
 ci-bench-top:
 	$(call ci_signoff,top-bench,signoff/bsr_top.toml --only $(CI_BENCH_CHECKS))
+
+# The ECO's patched sources and testbench, and the patched testbench failing
+# on the RTL of 1.1
+CI_ECO_CHECKS := lock,design,bench
+
+ci-eco: eco-sources
+	$(call ci_signoff,eco-bench,signoff/bsr_top_$(ECO_NAME).toml --only $(CI_ECO_CHECKS))
+	$(MAKE) --no-print-directory eco-bench-1.1
 
 # The netlist after global placement against the RTL
 ci-equiv: ci-flow bsr_partition-equiv-layout

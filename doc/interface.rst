@@ -251,20 +251,24 @@ of reset (``STATUS``). Each partition offers its oldest full grid bank with its
 tag (timestamp, RB index). Tags are ordered by timestamp, then by RB index. The
 aligner works every cycle in this order:
 
-1. A bank whose tag is equal to or older than that of the last RB started is
+1. A bank offered by a partition that is not taking part is returned
+   unprocessed and counted nowhere, whether it is stale, far ahead or neither,
+   so that a port reset never waits on it.
+2. A bank whose tag is equal to or older than that of the last RB started is
    dropped and counted in ``STALE_DROPPED``.
-2. A bank whose timestamp is more than ``HORIZON`` above the registered air
+3. A bank whose timestamp is more than ``HORIZON`` above the registered air
    time is dropped and counted in ``AHEAD_DROPPED``.
-3. When every partition taking part offers a bank, the oldest tag starts with
+4. When every partition taking part offers a bank, the oldest tag starts with
    the partitions that hold it. The others taking part count in ``MISSING``
    and keep their banks.
-4. When ``TIMEOUT`` cycles have passed since a partition taking part offered a
+5. When ``TIMEOUT`` cycles have passed since a partition taking part offered a
    bank without an RB start, the oldest tag offered starts with the partitions
    that hold it, and the others taking part count in ``MISSING``.
 
-A bank offered by a partition that is not taking part is returned unprocessed
-and counted nowhere, so that a port reset never waits on it. An RB starts at
-most once an RB time (1,344 cycles with five MAC columns). A missing partition's partial sums
+A returned or dropped bank is handed back with the same command spacing as a
+started one. Rule 1 holds from release 1.2. Releases 1.0 and 1.1 applied the
+stale and ahead rules first, and so counted such a bank in ``STALE_DROPPED``
+or ``AHEAD_DROPPED``. An RB starts at most once an RB time (1,344 cycles with five MAC columns). A missing partition's partial sums
 count as zero, and its bit is set in the section header, as is the bit of every
 partition not taking part.
 
@@ -383,12 +387,14 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - ``STALE_DROPPED`` N
      - RO
      - 0
-     - Banks of partition N dropped as equal to or older than the last RB started
+     - Banks of partition N dropped as equal to or older than the last RB
+       started, while partition N takes part
    * - 0x030 + N
      - ``AHEAD_DROPPED`` N
      - RO
      - 0
-     - Banks of partition N dropped as too far ahead of the air time
+     - Banks of partition N dropped as too far ahead of the air time, while
+       partition N takes part
    * - 0x034
      - ``QUEUE_LATE``
      - RO

@@ -203,7 +203,7 @@ set touched_nets {}
 foreach change $changes {
   lassign $change n enable_reg up_reg loads
   set part_net [odb::dbNet_create $block ${prefix}taking_part_$n]
-  set part_gate [odb::dbInst_create $block $nor_master ${prefix}taking_part_$n]
+  set part_gate [odb::dbInst_create $block $nor_master ${prefix}taking_part_${n}_gate]
   [$part_gate findITerm A] connect [pin_net $enable_reg QN]
   [$part_gate findITerm B] connect [pin_net $up_reg QN]
   [$part_gate findITerm Y] connect $part_net
@@ -216,7 +216,7 @@ foreach change $changes {
     set old_net [pin_net $load D]
     set name ${kind}_dropped_$n
     set next_net [odb::dbNet_create $block ${prefix}${name}_next]
-    set gate [odb::dbInst_create $block $and_master ${prefix}${name}]
+    set gate [odb::dbInst_create $block $and_master ${prefix}${name}_gate]
     $d_term disconnect
     [$gate findITerm A] connect $old_net
     [$gate findITerm B] connect $part_net

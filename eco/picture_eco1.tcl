@@ -11,7 +11,7 @@ read_def $flow_build/final/final.def
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match eco1_* [$inst getName]] && ![string match eco1_fill_* [$inst getName]]} {
+  if {[string match eco1_*_gate [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -28,7 +28,7 @@ set y_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double(
 
 # Mark the new gates and their nets over the cells alone
 # Selection needs the viewer, which runs off screen.
-select -type Inst -name eco1_* -highlight 0
+select -type Inst -name eco1_*_gate -highlight 0
 select -type Net -name eco1_* -highlight 1
 save_image -area [list $x_min $y_min $x_max $y_max] -width 1200 \
   -display_option {Nets/Power false} \

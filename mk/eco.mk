@@ -109,3 +109,25 @@ $(ECO_TOP)/final/$(ECO_NAME)_region.png: $(ECO_TOP)/final/final.def eco/picture_
 
 .PHONY: eco-pictures
 eco-pictures: $(ECO_TOP)/final/final.png $(ECO_TOP)/final/$(ECO_NAME)_region.png
+
+# The patched testbench on the RTL of release 1.1
+# It must fail, on the counts that the ECO changes.
+ECO_OLD_SIM := $(ECO_BUILD)/sim/release-1.1
+
+.PHONY: eco-bench-1.1
+eco-bench-1.1: $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_OLD_SIM)
+	@sed -e 's|^tb/bsr_tb.sv$$|$(ECO_SRC)/tb/bsr_tb.sv|' tb/sim.f > $(ECO_OLD_SIM)/sim.f
+	@grep -qx 'rtl/top/aligner.sv' $(ECO_OLD_SIM)/sim.f || { echo "eco-bench-1.1: no aligner of 1.1 in the list"; exit 1; }
+	@echo "eco-bench-1.1: building the patched testbench on the RTL of 1.1, log in $(ECO_OLD_SIM)/build.log"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module $(SIM_TOP) \
+	  -f $(ECO_OLD_SIM)/sim.f -Mdir $(ECO_OLD_SIM) > $(ECO_OLD_SIM)/build.log 2>&1 || { tail -n 30 $(ECO_OLD_SIM)/build.log; exit 1; }
+	@$(ECO_OLD_SIM)/V$(SIM_TOP) +test=ahead_drops +seed=$(SIM_SEED) +period_ns=0.8889 > $(ECO_OLD_SIM)/ahead_drops.log 2>&1; \
+	grep -E 'ERROR|BENCH' $(ECO_OLD_SIM)/ahead_drops.log; \
+	if grep -q '^BENCH FAIL' $(ECO_OLD_SIM)/ahead_drops.log \
+	  && grep -q 'AHEAD_DROPPED 0 is 3 after three banks with partition 0 out, expected 0' $(ECO_OLD_SIM)/ahead_drops.log \
+	  && grep -q 'STALE_DROPPED 1 after three stale banks with partition 1 out is 3, expected 0' $(ECO_OLD_SIM)/ahead_drops.log; then \
+	  echo "eco-bench-1.1: the patched testbench fails on the RTL of 1.1, as it must"; \
+	else \
+	  echo "eco-bench-1.1: the patched testbench did not fail as expected on the RTL of 1.1"; exit 1; \
+	fi

@@ -12,8 +12,7 @@ patience = 4
 partition_views = "views_routed"
 
 [files]
-synth = "build/eco1/bsr_top/synth/synth.v"
-odb = "build/eco1/bsr_top/final/final.odb"
+synth = "build/eco1/synth/synth.v"
 def = "build/eco1/bsr_top/final/final.def"
 gds = "build/eco1/bsr_top/final/final.gds"
 
@@ -21,7 +20,7 @@ gds = "build/eco1/bsr_top/final/final.gds"
 # Fill that an ECO gate took the place of is gone; every other start cell
 # stays where it was.
 [frozen]
-start = "build/bsr_top/final/final.odb"
+start = "build/bsr_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
 reason = "fill cells that gave way to the ECO's gates, next to the aligner's event registers"
