@@ -75,9 +75,12 @@ power-breakdown-broken: scripts/power_breakdown.py tests/cases/power/break_signo
 POWER_COMMIT ?=
 POWER_BEFORE ?=
 POWER_SUMMARY ?= $(POWER_OUT)/power_summary.json
+# POWER_DESIGN_SET="MW PERCENT" bounds the design-set power
+POWER_DESIGN_SET ?=
 power_summary = python3 scripts/power_summary.py --partition $(1) --top $(2) \
   $(if $(POWER_RUN),--run $(POWER_RUN)) $(if $(POWER_COMMIT),--commit $(POWER_COMMIT)) \
-  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) --json $(3) --text $(4)
+  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) $(if $(strip $(POWER_DESIGN_SET)),--design-set-within $(POWER_DESIGN_SET)) \
+  --json $(3) --text $(4)
 
 .PHONY: power-summary power-summary-broken
 
@@ -111,4 +114,11 @@ power-summary-broken: scripts/power_summary.py tests/cases/power/partition_other
 	done
 	@grep -q "^POWER SUMMARY FAIL: the block's other logic by unit adds up to" $(POWER_BROKEN_DIR)/summary_unit_raised.log
 	@grep -q "^POWER SUMMARY FAIL: .*unparsed row 1 of the other logic by unit" $(POWER_BROKEN_DIR)/summary_unit_spoiled.log
-	@echo "power-summary-broken: the summary failed on the partition of another run and on both damaged copies, as it must"
+	@echo "power-summary-broken: design-set power held to 1% of half its value"
+	@! python3 scripts/power_summary.py --partition $(POWER_OUT)/power_bsr_partition.json --top $(POWER_OUT)/power_bsr_top.json \
+	  --design-set-within $$(python3 -c "import json; print(json.load(open('$(POWER_SUMMARY)'))['block_mw']['design_set_mw'] / 2)") 1 \
+	  --json $(POWER_BROKEN_DIR)/summary_bound.json --text $(POWER_BROKEN_DIR)/summary_bound.txt \
+	  > $(POWER_BROKEN_DIR)/summary_bound.log 2>&1 || { echo "power-summary-broken: the bounded summary passed"; exit 1; }
+	@grep "^POWER SUMMARY FAIL" $(POWER_BROKEN_DIR)/summary_bound.log
+	@grep -q "^POWER SUMMARY FAIL: design-set power .* is not within 1% of" $(POWER_BROKEN_DIR)/summary_bound.log
+	@echo "power-summary-broken: the summary failed on the partition of another run, on both damaged copies and out of its bound, as it must"

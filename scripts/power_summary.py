@@ -180,6 +180,8 @@ def main():
     parser.add_argument("--before", help="an earlier summary to compare with")
     parser.add_argument("--json", required=True)
     parser.add_argument("--text", required=True)
+    parser.add_argument("--design-set-within", nargs=2, type=float, metavar=("MW", "PERCENT"),
+                        help="fail unless the block's design-set power lies within PERCENT of MW")
     args = parser.parse_args()
 
     try:
@@ -191,6 +193,16 @@ def main():
             with open(args.before) as handle:
                 before = json.load(handle)
         table = text_table(summary, before)
+
+        # Hold the design-set power to a bound, such as the last release's
+        if args.design_set_within:
+            target, percent = args.design_set_within
+            design_set = summary["block_mw"]["design_set_mw"]
+            if abs(design_set - target) > target * percent / 100.0:
+                raise SummaryError(f"design-set power {design_set:.3f} mW is not within {percent:g}% "
+                                   f"of {target:.3f} mW")
+            print(f"power summary: design-set power {design_set:.3f} mW is within {percent:g}% of {target:.3f} mW "
+                  f"({100.0 * (design_set - target) / target:+.2f}%)")
     except (SummaryError, json.JSONDecodeError) as error:
         print(f"POWER SUMMARY FAIL: {error}", flush=True)
         sys.exit(1)

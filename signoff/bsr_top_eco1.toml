@@ -17,18 +17,28 @@ def = "build/eco1/bsr_top/final/final.def"
 gds = "build/eco1/bsr_top/final/final.gds"
 
 # Frozen against the released top
-# Fill that an ECO gate took the place of is gone; every other start cell
-# stays where it was.
+# The fill that an ECO gate took the place of is gone, and every other start
+# cell stays where it was. The ECO script lists those fill cells in
+# reports/eco1_fill.txt; sign-off counts no fill, so they fail nothing.
 [frozen]
 start = "build/bsr_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = [
+  "FILLER_277_3926", "FILLER_284_3941", "FILLER_285_3875", "FILLER_285_3909", "FILLER_285_3915",
+  "FILLER_287_3846", "FILLER_287_3897", "FILLER_290_3846", "FILLER_292_3846", "FILLER_294_3907",
+  "FILLER_296_3947",
+]
 reason = "fill cells that gave way to the ECO's gates, next to the aligner's event registers"
 
-# ECO bounds: twelve gates, fill around them, and only the nets they touch
+# ECO bounds: twelve gates and their hold-fix cells, none removed or moved,
+# and only the 28 nets that the gates touch routed again
 [[goal]]
 figure = "cells_added"
 max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
