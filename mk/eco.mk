@@ -56,6 +56,7 @@ $(ECO_TOP)/start.odb: $(ECO_START_DEF) $(ECO_BASE)/bsr_top/final/final.odb $(ECO
 	@ln -sfn ../../signoff/bsr_partition $(ECO_BUILD)/signoff/bsr_partition
 	@ln -sfn ../../signoff/bsr_top_$(ECO_NAME) $(ECO_BUILD)/signoff/bsr_top
 	@ln -sfn ../../bsr_top/scan_chains.txt $(ECO_TOP)/scan_chains.txt
+	@ln -sfn ../../bsr_top/stitch.odb $(ECO_TOP)/stitch.odb
 	cp $(ECO_BASE)/bsr_top/final/final.odb $@
 
 # Seen to fail: a copy of the start DEF with one coordinate changed
@@ -131,3 +132,10 @@ eco-bench-1.1: $(ECO_SRC)/.patched
 	else \
 	  echo "eco-bench-1.1: the patched testbench did not fail as expected on the RTL of 1.1"; exit 1; \
 	fi
+
+# Hand-off views of the partition and the ECO'd top
+# The scan-inserted netlist comes from the released top's stitching, which
+# the ECO does not change; the routed netlists hold the ECO's gates.
+.PHONY: eco-handoff
+eco-handoff: eco
+	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) handoff
