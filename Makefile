@@ -17,6 +17,7 @@ LEVELS := bsr_partition bsr_top
 ECO_NAME := eco1
 ECO_BASE ?= $(BUILD)
 ECO_BUILD ?= $(ECO_BASE)/$(ECO_NAME)
+ECO_SRC = $(ECO_BUILD)/src
 STAGES := floorplan pdn scan place_global stitch place_detail
 
 # The top reads the routed partition's views unless PARTITION_VIEWS=views

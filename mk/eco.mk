@@ -7,7 +7,6 @@
 
 ECO_TOP := $(ECO_BUILD)/bsr_top
 ECO_START_SUM := runs/release-1.1-top-def.sha256
-ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_PATCH := eco/aligner.patch
 ECO_TB_PATCH := eco/bsr_tb.patch
 
