@@ -79,7 +79,7 @@ proc slack_table {label pins} {
           lappend values [tcl::mathfunc::min {*}$found]
         }
       }
-      puts $table "$pin_name $scene {*}$values"
+      puts $table "$pin_name $scene [join $values { }]"
       foreach kind {setup hold} value $values {
         if {$value eq "none"} continue
         set key $kind.$scene
