@@ -61,6 +61,7 @@ proc slack_table {label pins} {
   set table [open $report_dir/eco1_slack_$label.txt w]
   puts $table "# pin scene setup_ps hold_ps"
   set worst [dict create]
+  set ::pin_slack [dict create]
   foreach pin_name $pins {
     set pin [sta::find_pin $pin_name]
     set how [expr {[string match */D $pin_name] ? "-to" : "-through"}]
@@ -80,6 +81,12 @@ proc slack_table {label pins} {
         }
       }
       puts $table "$pin_name $scene [join $values { }]"
+      foreach kind {0 1} value $values {
+        if {$value eq "none"} continue
+        set now [expr {[dict exists $::pin_slack $pin_name] ? [lindex [dict get $::pin_slack $pin_name] $kind] : 1e9}]
+        set pair [expr {[dict exists $::pin_slack $pin_name] ? [dict get $::pin_slack $pin_name] : {1e9 1e9}}]
+        dict set ::pin_slack $pin_name [lreplace $pair $kind $kind [expr {min($now, $value)}]]
+      }
       foreach kind {setup hold} value $values {
         if {$value eq "none"} continue
         set key $kind.$scene
@@ -180,6 +187,7 @@ foreach n {0 1 2 3} {
 
 # Time the start
 set start_cells [cell_snapshot]
+set wires_before [wire_snapshot]
 extract_wires start
 set watched {}
 foreach change $changes {
@@ -234,97 +242,191 @@ foreach change $changes {
 }
 puts "FLOW eco1: [llength $new_cells] gates added, [llength [lsort -unique $touched_nets]] nets touched"
 
-# Free the fill around each new gate
-# Fill within a few microns is taken out so that the legalizer finds sites
-# next to the registers. Fill that no new gate overlaps is put back as it
-# was, under its own name.
-set window_x 3000
-set window_y [expr {4 * 270}]
-set removed_fill {}
-foreach gate $new_cells {
-  lassign [$gate getLocation] x y
-  foreach inst [$block getInsts] {
-    if {![is_fill $inst]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] < $x - $window_x || [$box xMin] > $x + $window_x} continue
-    if {[$box yMax] < $y - $window_y || [$box yMin] > $y + $window_y} continue
-    lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
-  }
-}
-puts "FLOW eco1: [llength $removed_fill] fill cells taken out around the new gates"
-
-# Legalize the new gates alone
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] >= 0} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-foreach gate $new_cells {
-  $gate setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# Put back the fill that no new gate overlaps
-set given_way {}
-foreach entry $removed_fill {
-  lassign $entry name master x y orient status
-  set fill_master [$db findMaster $master]
-  set x_max [expr {$x + [$fill_master getWidth]}]
-  set y_max [expr {$y + [$fill_master getHeight]}]
-  set overlap 0
-  foreach gate $new_cells {
-    set box [$gate getBBox]
-    if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
-      set overlap 1
-      break
+# Place new cells in free sites next to where they were put
+# Fill within a few microns is taken out so that the legalizer finds sites,
+# with every other cell LOCKED. Fill that no new cell overlaps is put back as
+# it was, under its own name, and the gaps left get new fill.
+proc place_cells {cells fill_prefix} {
+  global db fill_cells
+  set block [ord::get_db_block]
+  set window_x 3000
+  set window_y [expr {4 * 270}]
+  set removed_fill {}
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    foreach inst [$block getInsts] {
+      if {![is_fill $inst]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < $x - $window_x || [$box xMin] > $x + $window_x} continue
+      if {[$box yMax] < $y - $window_y || [$box yMin] > $y + $window_y} continue
+      lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+      odb::dbInst_destroy $inst
     }
   }
-  if {$overlap} {
-    lappend given_way $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $fill_master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-}
-filler_placement -prefix ${prefix}fill_ $fill_cells
-global_connect
-check_placement -verbose
-set report [open $report_dir/eco1_fill.txt w]
-foreach name [lsort $given_way] {
-  puts $report $name
-}
-close $report
-puts "FLOW eco1: [llength $given_way] fill cells gave way to the new gates"
+  puts "FLOW eco1: [llength $removed_fill] fill cells taken out around [llength $cells] new cells"
 
-# Route the touched nets again
-foreach net [lsort -unique $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # Legalize the new cells alone
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cells $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
+  foreach cell $cells {
+    $cell setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Put back the fill that no new cell overlaps
+  set given_way {}
+  foreach entry $removed_fill {
+    lassign $entry name master x y orient status
+    set fill_master [$db findMaster $master]
+    set x_max [expr {$x + [$fill_master getWidth]}]
+    set y_max [expr {$y + [$fill_master getHeight]}]
+    set overlap 0
+    foreach cell $cells {
+      set box [$cell getBBox]
+      if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
+        set overlap 1
+        break
+      }
+    }
+    if {$overlap} {
+      lappend given_way $name
+      continue
+    }
+    set inst [odb::dbInst_create $block $fill_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+  filler_placement -prefix $fill_prefix $fill_cells
+  global_connect
+  check_placement -verbose
+  puts "FLOW eco1: [llength $given_way] fill cells gave way to the new cells"
+  return $given_way
 }
-global_route -end_incremental
-set wires_before [wire_snapshot]
-with_output_to_variable route_log {
-  detailed_route -output_drc $report_dir/eco1_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
+
+# Route the touched nets again and count the router's violations
+proc route_nets {nets label} {
+  global report_dir min_routing_layer max_routing_layer
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  with_output_to_variable route_log {
+    detailed_route -output_drc $report_dir/eco1_drc_$label.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+  }
+  puts $route_log
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
+  if {[llength $counts] == 0} {
+    puts "FLOW-ERROR eco1: no violation count in the router's log ($label)"
+    exit 1
+  }
+  return [lindex $counts end]
 }
-puts $route_log
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
-if {[llength $counts] == 0} {
-  puts "FLOW-ERROR eco1: no violation count in the router's log"
-  exit 1
+
+# Time the changed pins, and list those that miss in some scene
+proc missing_pins {label pins} {
+  global eco_hold_margin pin_slack
+  set worst [slack_table $label $pins]
+  set misses {}
+  dict for {pin kinds} $pin_slack {
+    lassign $kinds setup hold
+    if {$setup < 0 || $hold < $eco_hold_margin} {
+      lappend misses [list $pin $setup $hold]
+    }
+  }
+  return [list $worst $misses]
 }
-set violations [lindex $counts end]
+
+set given_way [place_cells $new_cells ${prefix}fill_]
+set violations [route_nets $touched_nets gates]
+
+# Time the change, and repair the changed pins that miss
+# A hold miss at a register gets a hold buffer in front of its data pin, a
+# setup miss a stronger ECO gate. ECO_HOLD_MARGIN raises the hold margin for
+# a test of this repair.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+foreach gate $new_cells {
+  lappend watched [[$gate findITerm Y] getName]
+}
+set hold_cell [$db findMaster HB1xp67_ASAP7_75t_R]
+set repair_cells {}
+for {set round 1} {$round <= 2} {incr round} {
+  set label [expr {$round == 1 ? "after" : "repaired"}]
+  extract_wires $label
+  lassign [missing_pins $label $watched] after misses
+  if {[llength $misses] == 0 || $violations != 0} break
+  if {$round == 2} break
+  global_route -start_incremental
+  set round_cells {}
+  set round_nets {}
+  set stronger_gates {}
+  foreach miss $misses {
+    lassign $miss pin_name setup hold
+    set iterm [$block findITerm $pin_name]
+    set net [$iterm getNet]
+    set is_data [string match */D $pin_name]
+    if {$is_data && $hold < $eco_hold_margin} {
+      set index [llength [concat $repair_cells $round_cells]]
+      set buffer [odb::dbInst_create $block $hold_cell ${prefix}hold_${index}]
+      set buffer_net [odb::dbNet_create $block ${prefix}hold_${index}_out]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $iterm connect $buffer_net
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      lappend round_cells $buffer
+      lappend round_nets $net $buffer_net
+      puts "FLOW eco1: round $round hold buffer in front of $pin_name ($hold ps)"
+    }
+    if {$setup < 0} {
+      set gate [expr {$is_data ? [[$net getFirstOutput] getInst] : [$iterm getInst]}]
+      if {![string match ${prefix}*_gate [$gate getName]]} {
+        puts "FLOW-ERROR eco1: $pin_name misses setup by [expr {-$setup}] ps behind [$gate getName], no ECO gate"
+        exit 1
+      }
+      if {[lsearch -exact $stronger_gates $gate] < 0} {
+        lappend stronger_gates $gate
+      }
+    }
+  }
+  foreach gate $stronger_gates {
+    set stronger [$db findMaster [string map {x1_ x2_ x2_ x4_} [[$gate getMaster] getName]]]
+    if {$stronger eq "NULL"} {
+      puts "FLOW-ERROR eco1: no stronger cell for [$gate getName]"
+      exit 1
+    }
+    $gate swapMaster $stronger
+    lappend round_nets {*}[lmap term [$gate getITerms] {$term getNet}]
+    puts "FLOW eco1: round $round [$gate getName] made [$stronger getName]"
+  }
+  set round_nets [lsearch -all -inline -not -exact $round_nets NULL]
+  if {[llength $round_cells] + [llength $stronger_gates] > 0} {
+    lappend given_way {*}[place_cells [concat $round_cells $stronger_gates] ${prefix}fill${round}_]
+  }
+  lappend repair_cells {*}$round_cells
+  lappend touched_nets {*}$round_nets
+  foreach cell $round_cells {
+    lappend watched [[$cell findITerm Y] getName]
+  }
+  set violations [route_nets $round_nets repair$round]
+}
+path_report after $watched
+set design_after [design_slack after]
 
 # Count the cells and wires that changed
 set wires_after [wire_snapshot]
@@ -350,6 +452,18 @@ dict for {name cell} $start_cells {
     incr removed
   }
 }
+set start_fill {}
+foreach name $given_way {
+  if {[dict exists $start_cells $name]} {
+    lappend start_fill $name
+  }
+}
+set given_way [lsort $start_fill]
+set report [open $report_dir/eco1_fill.txt w]
+foreach name $given_way {
+  puts $report $name
+}
+close $report
 set report [open $report_dir/eco1_nets.txt w]
 foreach name [lsort -unique [concat [lmap net $touched_nets {$net getName}] $rerouted]] {
   puts $report $name
@@ -357,15 +471,9 @@ foreach name [lsort -unique [concat [lmap net $touched_nets {$net getName}] $rer
 close $report
 puts "FLOW eco1: $violations router violations, [llength $rerouted] nets routed or changed by the router"
 puts "FLOW eco1: cells added $added (fill included), removed $removed (fill included), moved $moved"
+puts "FLOW eco1: [llength $repair_cells] repair cells, [llength $given_way] start fill cells gave way"
 
-# Time the change
-extract_wires end
-foreach gate $new_cells {
-  lappend watched [[$gate findITerm Y] getName]
-}
-set after [slack_table after $watched]
-path_report after $watched
-set design_after [design_slack after]
+# Judge the result
 set failing 0
 dict for {key value} $design_after {
   set limit [expr {[string match hold.* $key] ? $eco_hold_margin : 0}]
@@ -374,12 +482,9 @@ dict for {key value} $design_after {
     incr failing
   }
 }
-dict for {key value} $after {
-  set limit [expr {[string match hold.* $key] ? $eco_hold_margin : 0}]
-  if {$value < $limit} {
-    puts "FLOW-ERROR eco1: $key worst $value ps through the changed pins, under $limit ps"
-    incr failing
-  }
+foreach miss $misses {
+  puts "FLOW-ERROR eco1: [lindex $miss 0] still misses (setup [lindex $miss 1] ps, hold [lindex $miss 2] ps)"
+  incr failing
 }
 
 # Write the layout
@@ -388,6 +493,7 @@ puts $metrics "cells_added $added"
 puts $metrics "cells_removed $removed"
 puts $metrics "cells_moved $moved"
 puts $metrics "gates_added [llength $new_cells]"
+puts $metrics "repair_cells [llength $repair_cells]"
 puts $metrics "fill_given_way [llength $given_way]"
 puts $metrics "nets_touched [llength [lsort -unique $touched_nets]]"
 puts $metrics "nets_rerouted [llength $rerouted]"

@@ -138,3 +138,24 @@ eco-bench-1.1: $(ECO_SRC)/.patched
 .PHONY: eco-handoff
 eco-handoff: eco
 	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) handoff
+
+# The ECO's repair under a raised hold margin, in a folder of its own
+# With a 40 ps margin the changed registers' hold (32 to 44 ps) misses, and
+# the repair must add hold buffers and end with every changed pin above it.
+ECO_PLANTED := $(ECO_BUILD)/planted
+
+.PHONY: eco-repair-planted
+eco-repair-planted: $(ECO_TOP)/start.odb
+	@rm -rf $(ECO_PLANTED) && mkdir -p $(ECO_PLANTED)/bsr_top/logs
+	@ln -sfn ../bsr_partition $(ECO_PLANTED)/bsr_partition
+	cp $(ECO_TOP)/start.odb $(ECO_PLANTED)/bsr_top/
+	@ECO_HOLD_MARGIN=40 LEVEL=bsr_top BUILD_DIR=$(ECO_PLANTED)/bsr_top $(PNR) eco/$(ECO_NAME).tcl \
+	  > $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log 2>&1; \
+	status=$$?; \
+	grep -E '^FLOW $(ECO_NAME): (round|[0-9]+ repair)|^FLOW-ERROR' $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log; \
+	if [ $$status -eq 0 ] && grep -q '^FLOW $(ECO_NAME): round 1 hold buffer' $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log \
+	  && grep -q '^FLOW $(ECO_NAME): done' $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log; then \
+	  echo "eco-repair-planted: the raised margin was met by hold buffers, as it must"; \
+	else \
+	  echo "eco-repair-planted: the repair did not meet the raised margin (status $$status)"; exit 1; \
+	fi
