@@ -142,19 +142,19 @@ eco-handoff: eco
 # The ECO's repair under a raised hold margin, in a folder of its own
 # With a 40 ps margin the changed registers' hold (32 to 44 ps) misses, and
 # the repair must add hold buffers and end with every changed pin above it.
-ECO_PLANTED := $(ECO_BUILD)/planted
+ECO_REPAIR_DIR := $(ECO_BUILD)/planted
 
 .PHONY: eco-repair-planted
 eco-repair-planted: $(ECO_TOP)/start.odb
-	@rm -rf $(ECO_PLANTED) && mkdir -p $(ECO_PLANTED)/bsr_top/logs
-	@ln -sfn ../bsr_partition $(ECO_PLANTED)/bsr_partition
-	cp $(ECO_TOP)/start.odb $(ECO_PLANTED)/bsr_top/
-	@ECO_HOLD_MARGIN=40 LEVEL=bsr_top BUILD_DIR=$(ECO_PLANTED)/bsr_top $(PNR) eco/$(ECO_NAME).tcl \
-	  > $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log 2>&1; \
+	@rm -rf $(ECO_REPAIR_DIR) && mkdir -p $(ECO_REPAIR_DIR)/bsr_top/logs
+	@ln -sfn ../bsr_partition $(ECO_REPAIR_DIR)/bsr_partition
+	cp $(ECO_TOP)/start.odb $(ECO_REPAIR_DIR)/bsr_top/
+	@ECO_HOLD_MARGIN=40 LEVEL=bsr_top BUILD_DIR=$(ECO_REPAIR_DIR)/bsr_top $(PNR) eco/$(ECO_NAME).tcl \
+	  > $(ECO_REPAIR_DIR)/bsr_top/logs/$(ECO_NAME).log 2>&1; \
 	status=$$?; \
-	grep -E '^FLOW $(ECO_NAME): (round|[0-9]+ repair)|^FLOW-ERROR' $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log; \
-	if [ $$status -eq 0 ] && grep -q '^FLOW $(ECO_NAME): round 1 hold buffer' $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log \
-	  && grep -q '^FLOW $(ECO_NAME): done' $(ECO_PLANTED)/bsr_top/logs/$(ECO_NAME).log; then \
+	grep -E '^FLOW $(ECO_NAME): (round|[0-9]+ repair)|^FLOW-ERROR' $(ECO_REPAIR_DIR)/bsr_top/logs/$(ECO_NAME).log; \
+	if [ $$status -eq 0 ] && grep -q '^FLOW $(ECO_NAME): round 1 hold buffer' $(ECO_REPAIR_DIR)/bsr_top/logs/$(ECO_NAME).log \
+	  && grep -q '^FLOW $(ECO_NAME): done' $(ECO_REPAIR_DIR)/bsr_top/logs/$(ECO_NAME).log; then \
 	  echo "eco-repair-planted: the raised margin was met by hold buffers, as it must"; \
 	else \
 	  echo "eco-repair-planted: the repair did not meet the raised margin (status $$status)"; exit 1; \
