@@ -159,3 +159,10 @@ eco-repair-planted: $(ECO_TOP)/start.odb
 	else \
 	  echo "eco-repair-planted: the repair did not meet the raised margin (status $$status)"; exit 1; \
 	fi
+
+# Pages generated from the ECO'd top's run: hold-fix area, timing summary
+# and pin map. RUN_NAME names the run on each page.
+.PHONY: eco-docs
+eco-docs:
+	@test -n "$(RUN_NAME)" || { echo "eco-docs: set RUN_NAME to the run that the pages come from"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) RUN_NAME=$(RUN_NAME) hold-fix-report timing-summary pin-map
