@@ -56,3 +56,7 @@ hold-trial-1,2026-12-21,bsr_top,route_global,89ae56e,63.9,0.0,0.7,2,,28528,5205.
 hold-trial-2,2026-12-21,bsr_top,final,2120915,72.7,0.0,1.6,3,,28533,5203.7,"also the SRAM clock lead kept at 28 ps or more at FF: 702 hold-fix cells at the top (1,360 in signoff-power-1), 537 port to partition pin, 118 port to register, 30 scan shift, 17 register to register, 0 SRAM inputs; sign-off timing and clocks pass; identical to the layout that make signoff-layout built on main"
 signoff-rel11-1,2026-12-22,both,signoff,19e5f38,41.8,0.0,0.6,0,0,112081,,"make signoff --record with the scan chains ordered by clock gate, the SRAM lead kept at FF and the testbench's eleven runs: both levels SIGNOFF PASS; top mutants 27 of 30 and 19 of 20 from the testbench alone; top hold-fix cells 702 (1,360 in signoff-power-1); design-set power 31.343 mW; every own check passes; runs/signoff.csv renewed"
 release-1.1,2026-12-22,both,signoff,2f87d15,41.8,0.0,0.6,0,0,112081,,"make signoff --release on a clean clone (layout built at b506fe7, nothing rebuilt at 2f87d15, DEFs equal to signoff-rel11-1): both levels SIGNOFF PASS (29 and 30) with nothing open; top mutants 27 of 30 and 19 of 20 from the testbench alone; every own check passes; hand-off 36 of 36 read-backs within 0.5 ps; release 1.1"
+tb-eco-1,2026-12-22,bsr_top,rtl,a092628,,,,,,,,"patched testbench in Verilator: ahead_drops fails on the RTL of 1.1 (AHEAD_DROPPED 0 is 3, STALE_DROPPED 1 is 3) and passes on the ECO's RTL; all eleven runs pass on the ECO's RTL in 21.0 to 33.4 s together"
+tb-eco-2,2026-12-22,bsr_top,rtl,a092628,,,,,,,,"patched testbench in the four-state simulator: ahead_drops fails on the RTL of 1.1 and passes on the ECO's; all eleven runs pass on the ECO's RTL; three faulty copies of the ECO's aligner each caught"
+eco-bench-1,2026-12-22,bsr_top,rtl,1c92e83,,,,,,,,"sign-off's lock, design, bench, coverage and mutants on the ECO's configuration: all pass; 98.6% lines, 96.8% branches; mutants 27 of 30 and 19 of 20, survivors 3, 16, 24 and 94 as in 1.1"
+eco1-1,2026-12-22,bsr_top,eco,4134087,72.0,0.0,1.7,,0,28545,,"functional ECO 1 on the routed top of 1.1 (start DEF sha256 527a45f1 checked): 12 gates added, 0 repair cells, no start cell moved or removed, 11 fill cells gave way, 28 nets touched and 28 routed again, 0 router violations; changed registers keep 419.3 ps setup at SS and 32.2 ps hold at FF"
