@@ -1,14 +1,17 @@
 Sign-off
 ========
 
-hesdin-bsr is signed off by the sign-off command ``signoff``, run on
-``signoff/bsr_partition.toml`` and then on ``signoff/bsr_top.toml``, in the
-``func``, ``shift`` and ``capture`` modes at every corner. Only its verdict
-``SIGNOFF PASS`` counts as signed off. The project's own checks cover the
-targets that the command does not measure. Items that fail stand in
-``signoff/pending``, one row each, with their figure and cause. Both levels
-pass in one run of ``make signoff`` from an empty build folder
-(signoff-views-1), so the list is empty.
+hesdin-bsr is signed off by the sign-off command ``signoff``, in the
+``func``, ``shift`` and ``capture`` modes at every corner. Release 1.2 is
+signed off on ``signoff/bsr_partition.toml`` and then on
+``signoff/bsr_top_eco1.toml``, the top after functional ECO 1, whose
+configuration also holds the ECO's layout to the released top of 1.1
+(``[frozen]``) and bounds its cells and rerouted nets (goals). Release 1.1
+was signed off on ``signoff/bsr_top.toml``, which stays for its rebuild.
+Only the verdict ``SIGNOFF PASS`` counts as signed off. The project's own
+checks cover the targets that the command does not measure. Items that fail
+stand in ``signoff/pending``, one row each, with their figure and cause.
+The list is empty.
 
 Running it
 ----------
@@ -17,17 +20,21 @@ From a clean checkout, run::
 
    make signoff
 
-This builds both levels to GDS (synthesis, floorplan, scan, placement, clock
-tree, routing, the post-route repair, fill and the partition's routed
-views), runs the sign-off command on the partition and then on the top,
-whose level check reads the partition's report, and then runs every own
-check below and the reports that the run record quotes (``hold-paths``,
-``cell-classes``, ``cells-by-unit``, ``clock-pins`` and ``worst-paths``).
-Every step runs even when one before it fails, and the target fails at the
-end if any did.
-
-The results below come from one run of the target at commit b2105e0 with an
-empty build folder (signoff-views-1).
+This builds both levels of release 1.1 to GDS (synthesis, floorplan, scan,
+placement, clock tree, routing, the post-route repair, fill and the
+partition's routed views) from the frozen sources, checks that the top's
+final DEF is the released one by its SHA-256 (``runs/release-1.1-top-def.sha256``),
+applies the ECO (``make eco``: the patched sources, the resynthesized
+patched RTL and the ECO stage on the routed top, in ``build/eco1/``), runs
+the sign-off command on the partition and then on the ECO'd top, whose level
+check reads the partition's report, and then runs every own check below and
+the reports that the run record quotes (``hold-paths``, ``cell-classes``,
+``cells-by-unit``, ``clock-pins``, ``worst-paths`` and ``power-summary``)
+in the ECO's folder, on the ECO'd top beside the partition. There the power
+summary also fails unless the design-set power lies within 0.5% of release
+1.1's 31.343 mW. Every step runs even when one before it fails, and the
+target fails at the end if any did. ``make signoff-1.1`` runs the same on
+release 1.1's top.
 
 A single level or check can be run alone, for example
 ``signoff run signoff/bsr_top.toml --only slack --out build/signoff-slack``.
