@@ -5,7 +5,9 @@ Run eco1-1 is ``make eco eco-pictures PNR_THREADS=8`` in a clean clone at
 commit 4134087, after ``make signoff-layout`` had built both levels there from
 the frozen files. The start check passed on the top's final DEF (SHA-256
 ``527a45f1...``, the value in ``runs/release-1.1-top-def.sha256``), and the
-ECO stage took 103 s. The layout figures of this page come from its reports
+ECO stage took 103 s. The check fails on a copy of that DEF with one
+coordinate changed (run eco-start-1, ``make eco-start-broken``: ``is not
+the top's layout of release 1.1 (sha256 934af38a...)``). The layout figures of this page come from its reports
 in ``build/eco1/bsr_top/reports/``.
 
 The change
@@ -171,8 +173,12 @@ What was not checked
 
 * The ECO stage times only the changed pins and the design's worst slack in
   each scene; the whole design's sign-off is run signoff-eco1-1.
-* The repair branch for a changed pin that misses timing was never taken,
-  since nothing missed. It is not tested on a planted miss.
+* The ECO stage's repair was not needed here. It was taken on a planted
+  miss in run eco1-repair-1 (``make eco-repair-planted`` at commit 669b13e,
+  on the same start): with the hold margin raised to 40 ps, seven of the
+  eight changed registers missed (32.2 to 39.3 ps at FF), the repair put a
+  hold buffer in front of each, and every changed pin ended at 44.2 ps or
+  more, with 0 router violations and 35 nets routed again.
 * No antenna check: the kit has no antenna rules.
 * The scan-inserted hand-off netlist stays the one of 1.1's stitching; the
   ECO adds no scan cell.

@@ -60,3 +60,5 @@ tb-eco-1,2026-12-22,bsr_top,rtl,a092628,,,,,,,,"patched testbench in Verilator: 
 tb-eco-2,2026-12-22,bsr_top,rtl,a092628,,,,,,,,"patched testbench in the four-state simulator: ahead_drops fails on the RTL of 1.1 and passes on the ECO's; all eleven runs pass on the ECO's RTL; three faulty copies of the ECO's aligner each caught"
 eco-bench-1,2026-12-22,bsr_top,rtl,1c92e83,,,,,,,,"sign-off's lock, design, bench, coverage and mutants on the ECO's configuration: all pass; 98.6% lines, 96.8% branches; mutants 27 of 30 and 19 of 20, survivors 3, 16, 24 and 94 as in 1.1"
 eco1-1,2026-12-22,bsr_top,eco,4134087,72.0,0.0,1.7,,0,28545,,"functional ECO 1 on the routed top of 1.1 (start DEF sha256 527a45f1 checked): 12 gates added, 0 repair cells, no start cell moved or removed, 11 fill cells gave way, 28 nets touched and 28 routed again, 0 router violations; changed registers keep 419.3 ps setup at SS and 32.2 ps hold at FF"
+eco-start-1,2026-12-22,bsr_top,eco,669b13e,,,,,,,,"make eco-start-broken on the top of a clean build of 1.1: the start check fails on a copy of the final DEF with one coordinate changed (sha256 934af38a, expected 527a45f1), as it must"
+eco1-repair-1,2026-12-22,bsr_top,eco,669b13e,,,,,,,,"make eco-repair-planted: ECO stage with the hold margin raised to 40 ps; 7 hold buffers in front of the changed registers that missed (32.2 to 39.3 ps at FF), every changed pin 44.2 ps or more after, 0 router violations, 35 nets routed"
