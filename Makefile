@@ -344,13 +344,15 @@ define own_checks
 	done
 endef
 
-# The ECO's outputs are never remade by the checks in its folder. Its
+# The ECO's outputs are never remade by the checks in its folder, where the
+# top's synthesized netlist is the patched RTL's. Its
 # design-set power must lie within 0.5% of release 1.1's (run release-1.1).
 ECO_DESIGN_SET_MW := 31.343
 ECO_CHECK_ARGS = BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) \
   RESET_TOP_SYNTH=$(ECO_BUILD)/synth/synth.v RESET_FILES=$(ECO_SRC)/reset.f \
   'POWER_DESIGN_SET=$(ECO_DESIGN_SET_MW) 0.5' \
-  $(addprefix -o ,$(ECO_BUILD)/synth/synth.v $(addprefix $(ECO_TOP)/final/final.,def odb gds v) $(ECO_TOP)/start.odb)
+  $(addprefix -o ,$(ECO_BUILD)/synth/synth.v $(ECO_TOP)/synth/synth.v $(addprefix $(ECO_TOP)/final/final.,def odb gds v) \
+  $(ECO_TOP)/start.odb)
 
 signoff: signoff-layout eco eco-pictures
 	@status=0; \

@@ -48,14 +48,20 @@ define eco_start_check
 	echo "eco: $(1) is the top's layout of release 1.1 (sha256 $$have)"
 endef
 
-$(ECO_TOP)/start.odb: $(ECO_START_DEF) $(ECO_BASE)/bsr_top/final/final.odb $(ECO_START_SUM)
-	$(call eco_start_check,$(ECO_START_DEF))
+# Link what the checks in the ECO's folder read from the frozen build
+define eco_links
 	@mkdir -p $(ECO_TOP)/logs $(ECO_BUILD)/signoff
 	@ln -sfn ../bsr_partition $(ECO_BUILD)/bsr_partition
 	@ln -sfn ../../signoff/bsr_partition $(ECO_BUILD)/signoff/bsr_partition
 	@ln -sfn ../../signoff/bsr_top_$(ECO_NAME) $(ECO_BUILD)/signoff/bsr_top
 	@ln -sfn ../../bsr_top/scan_chains.txt $(ECO_TOP)/scan_chains.txt
 	@ln -sfn ../../bsr_top/stitch.odb $(ECO_TOP)/stitch.odb
+	@ln -sfn ../synth $(ECO_TOP)/synth
+endef
+
+$(ECO_TOP)/start.odb: $(ECO_START_DEF) $(ECO_BASE)/bsr_top/final/final.odb $(ECO_START_SUM)
+	$(call eco_start_check,$(ECO_START_DEF))
+	$(eco_links)
 	cp $(ECO_BASE)/bsr_top/final/final.odb $@
 
 # Seen to fail: a copy of the start DEF with one coordinate changed
@@ -96,6 +102,7 @@ $(ECO_TOP)/final/final.odb $(ECO_TOP)/final/final.gds $(ECO_TOP)/final/final.v: 
 
 .PHONY: eco
 eco: $(ECO_TOP)/final/final.def $(ECO_BUILD)/synth/synth.v $(ECO_SRC)/.patched
+	$(eco_links)
 
 # Pictures of the ECO'd top and of the changed region
 # Marking the new gates needs the viewer, which runs off screen.

@@ -62,7 +62,8 @@ Cells and nets
      - every other cell was LOCKED while the new gates were legalized
    * - Fill that gave way
      - 11
-     - listed in ``reports/eco1_fill.txt`` and under ``[frozen] except``
+     - listed in ``reports/eco1_fill.txt``; sign-off's frozen check counts
+       no fill
    * - Fill added around the gates
      - 22
      - ``eco1_fill_*``, in the gaps that the gates left

@@ -17,18 +17,13 @@ def = "build/eco1/bsr_top/final/final.def"
 gds = "build/eco1/bsr_top/final/final.gds"
 
 # Frozen against the released top
-# The fill that an ECO gate took the place of is gone, and every other start
-# cell stays where it was. The ECO script lists those fill cells in
-# reports/eco1_fill.txt; sign-off counts no fill, so they fail nothing.
+# Every start cell stays where it was. Sign-off's frozen check counts no
+# fill, so the eleven fill cells that the ECO's gates took the place of are
+# no change to it, and naming them under except fails as names that match no
+# change. The ECO stage lists them in reports/eco1_fill.txt.
 [frozen]
 start = "build/bsr_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "FILLER_277_3926", "FILLER_284_3941", "FILLER_285_3875", "FILLER_285_3909", "FILLER_285_3915",
-  "FILLER_287_3846", "FILLER_287_3897", "FILLER_290_3846", "FILLER_292_3846", "FILLER_294_3907",
-  "FILLER_296_3947",
-]
-reason = "fill cells that gave way to the ECO's gates, next to the aligner's event registers"
 
 # ECO bounds: twelve gates and their hold-fix cells, none removed or moved,
 # and only the 28 nets that the gates touch routed again
