@@ -27,3 +27,17 @@ bsr_top,setup_slack_ns,0.07268
 bsr_top,synth_cells,24411
 bsr_top,timed_endpoints,52417
 bsr_top,wire_length_um,318650
+bsr_top_eco1,bench_rb_cycles,1344
+bsr_top_eco1,cell_area_um2,4959.23
+bsr_top_eco1,core_area_um2,78334.4
+bsr_top_eco1,die_area_um2,80922.6
+bsr_top_eco1,excepted_endpoints,188
+bsr_top_eco1,exceptions,16
+bsr_top_eco1,hold_slack_ns,0.001663
+bsr_top_eco1,max_delays_ns,0.8889
+bsr_top_eco1,period_ns,0.8889
+bsr_top_eco1,power_mw,110.343
+bsr_top_eco1,setup_slack_ns,0.071683
+bsr_top_eco1,synth_cells,24495
+bsr_top_eco1,timed_endpoints,52417
+bsr_top_eco1,wire_length_um,318707
