@@ -98,6 +98,9 @@ one-period bounds.
 Results
 -------
 
+The results below come from the release run of 1.2 (release-1.2), on a
+clean clone, in the ECO's folder for the own checks.
+
 .. list-table::
    :header-rows: 1
 
@@ -105,32 +108,32 @@ Results
      - Result
      - Run
    * - ``signoff`` on ``bsr_partition``
-     - SIGNOFF PASS, 28 checks; setup +39.9 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
-     - signoff-views-1
-   * - ``signoff`` on ``bsr_top``
-     - SIGNOFF PASS, 29 checks; setup +30.7 ps, hold +2.2 ps; mutants 27 of 30 and 18 of 20
-     - signoff-views-1
+     - SIGNOFF PASS, 28 checks; setup +41.8 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
+     - release-1.2
+   * - ``signoff`` on ``bsr_top_eco1``
+     - SIGNOFF PASS, TOPCHECKS; setup +71.7 ps, hold +1.7 ps; frozen against 1.1's top with 12 cells added, none removed, moved or resized and 28 nets routed again; mutants 27 of 30 and 19 of 20
+     - release-1.2
    * - ``check-final``
-     - pass: partition 54.27%, top 26 channels within 12 um, SLVT 2.1% and 3.8%, scan enable through buffers and inverter pairs
-     - signoff-views-1
+     - pass: partition 54.13%, top 26 channels within 12 um, SLVT 4.7% and 4.2%
+     - release-1.2
    * - ``hold-fix-area``
-     - pass: partition 0.75% (342 cells, 341 needed with their chain in some mode and corner), top 0.93% (628 cells, 584 needed)
-     - signoff-views-1
-   * - ``hold-paths``
-     - in the mode and corner of their worst path, 339 of the partition's 342 hold-fix cells and 576 of the top's 628 are needed with their chain; 477 of the top's lie on paths from its ports to the partitions' pins
-     - signoff-views-1
+     - pass: partition 0.48% (181 cells), top 1.23% (702 cells)
+     - release-1.2
    * - ``flat-timing``
-     - pass in every mode and corner, setup +28.3 ps at SS, hold +0.6 ps at FF
-     - signoff-views-1
+     - pass in every mode and corner, setup +41.7 ps at SS, hold +0.6 ps at FF
+     - release-1.2
    * - ``clock-latency``
-     - pass: core_clk 374.1 ps and 31.9 ps at SS, 12.8 ps in a partition; port clocks 206.5 ps and 7.1 ps
-     - signoff-views-1
+     - pass: core_clk 402.5 ps and 41.0 ps at SS, 12.9 ps in a partition; port clocks 215.2 to 217.2 ps and 4.1 ps
+     - release-1.2
    * - ``scan-flush``, ``scan-flush-top``
      - pass on 4 and 20 chains
-     - signoff-views-1
+     - release-1.2
    * - ``reset-check``, ``reset-check-netlist``
-     - pass on the RTL and on four netlists
-     - signoff-views-1
+     - pass on the ECO's RTL and on four netlists, the ECO'd top's among them
+     - release-1.2
+   * - ``power-summary``
+     - pass: design-set power 31.343 mW, within 0.5% of 1.1's
+     - release-1.2
 
 What the checks leave out
 -------------------------

@@ -167,9 +167,13 @@ eco-repair-planted: $(ECO_TOP)/start.odb
 	  echo "eco-repair-planted: the repair did not meet the raised margin (status $$status)"; exit 1; \
 	fi
 
-# Pages generated from the ECO'd top's run: hold-fix area, timing summary
-# and pin map. RUN_NAME names the run on each page.
+# Pages and pictures from the ECO'd top's run: hold-fix area, timing summary,
+# pin map and the routed layouts. RUN_NAME names the run on each page.
+doc/pictures/bsr_top_$(ECO_NAME)_region.png: $(ECO_TOP)/final/$(ECO_NAME)_region.png
+	$(CONVERT) $< -resize 800x -colors 64 $@
+
 .PHONY: eco-docs
-eco-docs:
+eco-docs: doc/pictures/bsr_top_$(ECO_NAME)_region.png
 	@test -n "$(RUN_NAME)" || { echo "eco-docs: set RUN_NAME to the run that the pages come from"; exit 1; }
-	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) RUN_NAME=$(RUN_NAME) hold-fix-report timing-summary pin-map
+	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) RUN_NAME=$(RUN_NAME) hold-fix-report timing-summary pin-map \
+	  doc/pictures/bsr_top_routed.png doc/pictures/bsr_partition_routed.png
