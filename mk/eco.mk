@@ -175,5 +175,6 @@ doc/pictures/bsr_top_$(ECO_NAME)_region.png: $(ECO_TOP)/final/$(ECO_NAME)_region
 .PHONY: eco-docs
 eco-docs: doc/pictures/bsr_top_$(ECO_NAME)_region.png
 	@test -n "$(RUN_NAME)" || { echo "eco-docs: set RUN_NAME to the run that the pages come from"; exit 1; }
-	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) RUN_NAME=$(RUN_NAME) hold-fix-report timing-summary pin-map \
+	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) RUN_NAME=$(RUN_NAME) PIN_MAP_TOP_RUN=$(RUN_NAME) PIN_MAP_PARTITION_RUN=$(RUN_NAME) \
+	  hold-fix-report timing-summary pin-map \
 	  doc/pictures/bsr_top_routed.png doc/pictures/bsr_partition_routed.png
