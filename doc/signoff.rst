@@ -108,10 +108,10 @@ clean clone, in the ECO's folder for the own checks.
      - Result
      - Run
    * - ``signoff`` on ``bsr_partition``
-     - SIGNOFF PASS, 28 checks; setup +41.8 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
+     - SIGNOFF PASS, 29 checks; setup +41.8 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
      - release-1.2
    * - ``signoff`` on ``bsr_top_eco1``
-     - SIGNOFF PASS, TOPCHECKS; setup +71.7 ps, hold +1.7 ps; frozen against 1.1's top with 12 cells added, none removed, moved or resized and 28 nets routed again; mutants 27 of 30 and 19 of 20
+     - SIGNOFF PASS, 31 checks; setup +71.7 ps, hold +1.7 ps; frozen against 1.1's top with 12 cells added, none removed, moved or resized and 28 nets routed again; mutants 27 of 30 and 19 of 20
      - release-1.2
    * - ``check-final``
      - pass: partition 54.13%, top 26 channels within 12 um, SLVT 4.7% and 4.2%

@@ -63,3 +63,4 @@ eco1-1,2026-12-22,bsr_top,eco,4134087,72.0,0.0,1.7,,0,28545,,"functional ECO 1 o
 eco-start-1,2026-12-22,bsr_top,eco,669b13e,,,,,,,,"make eco-start-broken on the top of a clean build of 1.1: the start check fails on a copy of the final DEF with one coordinate changed (sha256 934af38a, expected 527a45f1), as it must"
 eco1-repair-1,2026-12-22,bsr_top,eco,669b13e,,,,,,,,"make eco-repair-planted: ECO stage with the hold margin raised to 40 ps; 7 hold buffers in front of the changed registers that missed (32.2 to 39.3 ps at FF), every changed pin 44.2 ps or more after, 0 router violations, 35 nets routed"
 signoff-eco1-1,2026-12-22,both,signoff,4134087,41.8,0.0,0.6,0,0,112093,,"make signoff --record on a clean clone, 1.1 built from the frozen sources (top DEF sha256 527a45f1), ECO applied: partition SIGNOFF PASS (28); ECO'd top 29 checks passed and frozen failed only on its except list of 11 fill names, which sign-off does not count (list dropped at 84bcd42, frozen then passes on the same layout); top setup/hold +71.7/+1.7 ps; cells added 12, removed, moved and resized 0, nets rerouted 28; mutants 27 of 30 and 19 of 20; every own check passes except cell-classes and cells-by-unit, which lacked the ECO's synthesized netlist in the top folder (linked at 84bcd42, both then pass); design-set power 31.343 mW; runs/signoff.csv renewed with the ECO'd top's rows"
+release-1.2,2026-12-22,both,signoff,494b1b0,41.8,0.0,0.6,0,0,112093,,"make signoff --release on a clean clone (1.1 built and ECO applied at d5125ee in one pass, top DEF sha256 527a45f1, ECO'd DEF equal to eco1-1's; nothing rebuilt at 494b1b0): partition SIGNOFF PASS (29), ECO'd top SIGNOFF PASS (31) with frozen and goals; top setup/hold +71.7/+1.7 ps; mutants 27 of 30 and 19 of 20 from the patched testbench alone; every own check passes; design-set power 31.343 mW; eco-handoff 36 of 36 read-backs within 0.5 ps; release 1.2"
