@@ -17,12 +17,16 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_128x64 = 4.0
 macro_mw.fakeram7_128x64 = 4.0
 
-# Functional clocks: 1.125 GHz core, 390.625 MHz port; setup uncertainty 3% of the period, hold 10 ps
+# Crossings and raw resets are bound to one core period at most
+[timing]
+max_delay_ns = 0.800
+
+# Functional clocks of the 1.25 GHz speed grade: 1.25 GHz core, 390.625 MHz port; setup uncertainty 3% of the period, hold 10 ps
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.8889
-uncertainty_ns = [0.010, 0.0267]
+period_ns = 0.800
+uncertainty_ns = [0.010, 0.024]
 
 [[timing.clock]]
 name = "port_clk"

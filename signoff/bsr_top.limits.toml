@@ -17,12 +17,16 @@ macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram_256x128 = 7.0
 macro_mw.fakeram_32x46 = 2.0
 
-# Functional clocks: 1.125 GHz core, 390.625 MHz ports, 200 MHz register port; setup uncertainty 3% of the period, hold 10 ps
+# Crossings and raw resets are bound to one core period at most
+[timing]
+max_delay_ns = 0.800
+
+# Functional clocks of the 1.25 GHz speed grade: 1.25 GHz core, 390.625 MHz ports, 200 MHz register port; setup uncertainty 3% of the period, hold 10 ps
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.8889
-uncertainty_ns = [0.010, 0.0267]
+period_ns = 0.800
+uncertainty_ns = [0.010, 0.024]
 
 [[timing.clock]]
 name = "port_clk*"
