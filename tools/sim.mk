@@ -39,7 +39,7 @@ sim-verilator: sim-files $(VERILATOR_EXE)
 	for t in $(SIM_TESTS) $(SIM_OWN_TESTS); do \
 	  log=$(VERILATOR_DIR)/$$t.log; \
 	  start=$$(date +%s.%N); \
-	  $(VERILATOR_EXE) +test=$$t +seed=$(SIM_SEED) +period_ns=0.8889 > $$log 2>&1; \
+	  $(VERILATOR_EXE) +test=$$t +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(tail -n 1 $$log); \
 	  grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
@@ -58,7 +58,7 @@ sim-poppy: sim-files
 	  log=$(POPPY_DIR)/$$t.log; \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
-	    --cache $(POPPY_DIR)/cache +test=$$t +seed=$(SIM_SEED) +period_ns=0.8889 > $$log 2>&1; \
+	    --cache $(POPPY_DIR)/cache +test=$$t +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 	  rc=$$?; \
 	  end=$$(date +%s.%N); \
 	  [ $$rc -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log \

@@ -31,9 +31,9 @@ endef
 synth: $(BUILD)/bsr_partition/synth/synth.v $(BUILD)/bsr_top/synth/synth.v
 
 $(BUILD)/bsr_partition/synth/synth.v: tools/synth.tcl $(SYNTH_PARTITION_RTL) \
-    constraints/bsr_partition_func.sdc constraints/bsr_partition_common.sdc
+    constraints/bsr_partition_func.sdc constraints/bsr_partition_common.sdc $(CORE_CLOCK_FILE)
 	$(call synth_run,bsr_partition)
 
 $(BUILD)/bsr_top/synth/synth.v: tools/synth.tcl $(SYNTH_TOP_RTL) $(SYNTH_PARTITION_VIEW) \
-    constraints/bsr_top_func.sdc constraints/bsr_top_common.sdc
+    constraints/bsr_top_func.sdc constraints/bsr_top_common.sdc $(CORE_CLOCK_FILE)
 	$(call synth_run,bsr_top,$(SYNTH_PARTITION_VIEW))
