@@ -12,12 +12,6 @@ LEVEL ?= bsr_partition
 BUILD ?= build
 LEVELS := bsr_partition bsr_top
 
-# Functional ECO 1 on the routed top: the frozen levels' build, and the
-# ECO's own folder in it
-ECO_NAME := eco1
-ECO_BASE ?= $(BUILD)
-ECO_BUILD ?= $(ECO_BASE)/$(ECO_NAME)
-ECO_SRC = $(ECO_BUILD)/src
 STAGES := floorplan pdn scan place_global stitch place_detail
 
 # The top reads the routed partition's views unless PARTITION_VIEWS=views
@@ -54,7 +48,7 @@ endef
 
 FLOW_COMMON := flow/settings.tcl flow/%.cfg.tcl $(FLOW_TOOL_HOOKS)
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v constraints/%_func.sdc $(FLOW_COMMON) \
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v constraints/%_func.sdc $(CORE_CLOCK_FILE) $(FLOW_COMMON) \
     flow/floorplan.tcl flow/place_macros.tcl flow/place_pins.tcl
 	$(call run_stage,$*,floorplan)
 
@@ -147,9 +141,9 @@ CI_JOBS ?= 3
 # Run the steps side by side. Each stage writes files of its own, and every
 # sign-off run has its own output folder. The steps are listed longest chain
 # first, so that make starts the partition's views before the shorter checks.
-CI_STEPS := ci-bench ci-early-top ci-flow ci-equiv ci-early-partition ci-eco
+CI_STEPS := ci-bench ci-early-top ci-flow ci-equiv ci-early-partition
 
-ci:
+ci: design-files design-file-broken
 	@start=$$SECONDS; \
 	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEPS) || { echo "ci: FAILED after $$((SECONDS - start)) s"; exit 1; }; \
 	echo "ci: every step passed in $$((SECONDS - start)) s"
@@ -168,14 +162,6 @@ ci-bench-partition:
 
 ci-bench-top:
 	$(call ci_signoff,top-bench,signoff/bsr_top.toml --only $(CI_BENCH_CHECKS))
-
-# The ECO's patched sources and testbench, and the patched testbench failing
-# on the RTL of 1.1
-CI_ECO_CHECKS := lock,design,bench
-
-ci-eco: eco-sources
-	$(call ci_signoff,eco-bench,signoff/bsr_top_$(ECO_NAME).toml --only $(CI_ECO_CHECKS))
-	$(MAKE) --no-print-directory eco-bench-1.1
 
 # The netlist after global placement against the RTL
 ci-equiv: ci-flow bsr_partition-equiv-layout
@@ -316,10 +302,9 @@ bsr_top-final: $(BUILD)/bsr_top/final/final.gds $(BUILD)/bsr_top/final/final.png
 $(BUILD)/bsr_top/final/final.def: $(BUILD)/bsr_partition/final/final.gds
 
 # Sign-off of both levels from a clean checkout
-# Every level is built to GDS first, and the ECO is applied to the top of
-# release 1.1. The top's sign-off reads the partition's report, so the
-# partition goes first. The own checks then cover what the sign-off command
-# does not measure, on the ECO'd top. Every step runs, and any failure fails
+# Every level is built to GDS first. The top's sign-off reads the partition's
+# report, so the partition goes first. The own checks then cover what the
+# sign-off command does not measure. Every step runs, and any failure fails
 # the target at the end.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the recorded figures
@@ -329,7 +314,7 @@ OWN_CHECKS ?= check-final hold-fix-area flat-timing clock-latency scan-flush sca
 # Reports for the run's record, which fail only on an input they can't read
 OWN_REPORTS ?= hold-paths cell-classes cells-by-unit clock-pins worst-paths power-summary
 
-.PHONY: signoff signoff-layout signoff-1.1
+.PHONY: signoff signoff-layout
 signoff-layout: bsr_partition-final bsr_partition-views-routed bsr_top-final
 
 # Run the own checks and reports in a build folder
@@ -344,25 +329,7 @@ define own_checks
 	done
 endef
 
-# The ECO's outputs are never remade by the checks in its folder, where the
-# top's synthesized netlist is the patched RTL's. Its
-# design-set power must lie within 0.5% of release 1.1's (run release-1.1).
-ECO_DESIGN_SET_MW := 31.343
-ECO_CHECK_ARGS = BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) \
-  RESET_TOP_SYNTH=$(ECO_BUILD)/synth/synth.v RESET_FILES=$(ECO_SRC)/reset.f \
-  'POWER_DESIGN_SET=$(ECO_DESIGN_SET_MW) 0.5' \
-  $(addprefix -o ,$(ECO_BUILD)/synth/synth.v $(ECO_TOP)/synth/synth.v $(addprefix $(ECO_TOP)/final/final.,def odb gds v) \
-  $(ECO_TOP)/start.odb)
-
-signoff: signoff-layout eco eco-pictures
-	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_partition.toml || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_top_$(ECO_NAME).toml || status=1; \
-	$(call own_checks,$(ECO_CHECK_ARGS)); \
-	exit $$status
-
-# Sign-off of release 1.1, whose top is the ECO's start
-signoff-1.1: signoff-layout
+signoff: signoff-layout design-files
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_partition.toml || status=1; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/bsr_top.toml || status=1; \

@@ -1,8 +1,9 @@
 # bsr_partition constraints, functional mode
 
 # Core clock
-create_clock -name core_clk -period 888.9 [get_ports core_clk]
-set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
+source [file join [file dirname [info script]] core_clock.tcl]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_clk_period}] [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Port clock
@@ -45,20 +46,20 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[1] scan_out[2] scan_o
 # synchronizers. Their paths to register data run only through the reset
 # bypass that test_mode low shuts, and are timed in the test modes.
 set resets [get_ports {rst_core_n rst_port_n}]
-set_max_delay -ignore_clock_latency 888.9 -from $resets -to [all_registers -async_pins]
+set_max_delay -ignore_clock_latency $core_clk_period -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets
 
 # The port side samples the raw core reset through a two-flop synchronizer in
 # port_clk, so that rx_tready falls on a port edge. Bound that data path to
 # one core period like the clears.
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports rst_core_n] -to [get_clocks port_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports rst_core_n] -to [get_clocks port_clk]
 
 # Crossings between port_clk and core_clk
 # Every crossing ends in a synchronizer or carries data that is held until
 # a synchronized handshake reads it. Bound each path to one core period, the
 # shorter of the two, so that the data settles before the handshake reaches
 # the far side. Hold is meaningless between asynchronous clocks.
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks port_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks port_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks port_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks core_clk] -to [get_clocks port_clk]
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]

@@ -1,8 +1,9 @@
 # bsr_top constraints, functional mode
 
 # Core clock
-create_clock -name core_clk -period 888.9 [get_ports core_clk]
-set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
+source [file join [file dirname [info script]] core_clock.tcl]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_clk_period}] [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Port clocks, one for each partition
@@ -78,13 +79,13 @@ set_output_delay {*}$core_edge -min 0 $core_scan_out
 # the synchronizers. Their paths to register data run only through the reset
 # bypass that test_mode low shuts, and are timed in the test modes.
 set resets [get_ports {rst_core_n rst_cfg_n rst_port*_n}]
-set_max_delay -ignore_clock_latency 888.9 -from $resets -to [all_registers -async_pins]
-set_max_delay -ignore_clock_latency 888.9 -from $resets -to [get_pins {u_part*/rst_core_n u_part*/rst_port_n}]
+set_max_delay -ignore_clock_latency $core_clk_period -from $resets -to [all_registers -async_pins]
+set_max_delay -ignore_clock_latency $core_clk_period -from $resets -to [get_pins {u_part*/rst_core_n u_part*/rst_port_n}]
 
 # The register port also samples the raw core reset through a two-flop
 # synchronizer in cfg_clk, so that it never acknowledges into a core in reset.
 # Bound that data path to one core period like the clears.
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports rst_core_n] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports rst_core_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from $resets
 
 # Crossings between cfg_clk and core_clk
@@ -92,7 +93,7 @@ set_false_path -hold -from $resets
 # data. Bound each path to one core period, the shorter of the two, so that
 # the held data settles before the synchronized request arrives. Hold is
 # meaningless between asynchronous clocks.
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -24,9 +24,7 @@
  "inc": [],
  "clocks": [
   {
-   "port": "core_clk",
-   "period_ns": 0.8889,
-   "target_ns": 0.8889
+   "port": "core_clk"
   },
   {
    "port": "port_clk",

@@ -18,7 +18,7 @@ $(DUTY_EXE): $(SIM_FILES) $(SIM_SOURCES) $(DUTY_PROBE)
 # Run one test and report each gate's share of open cycles
 gate-duty: $(DUTY_EXE) scripts/gate_duty.py
 	@echo "gate-duty: running $(DUTY_TEST), log in $(DUTY_DIR)/$(DUTY_TEST).log"
-	@$(DUTY_EXE) +test=$(DUTY_TEST) +seed=$(SIM_SEED) +period_ns=0.8889 > $(DUTY_DIR)/$(DUTY_TEST).log 2>&1 \
+	@$(DUTY_EXE) +test=$(DUTY_TEST) +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD_NS) > $(DUTY_DIR)/$(DUTY_TEST).log 2>&1 \
 	  || { tail -n 20 $(DUTY_DIR)/$(DUTY_TEST).log; exit 1; }
 	@python3 scripts/gate_duty.py $(DUTY_DIR)/$(DUTY_TEST).log > $(DUTY_DIR)/$(DUTY_TEST).txt.part; status=$$?; \
 	cat $(DUTY_DIR)/$(DUTY_TEST).txt.part; \

@@ -72,7 +72,7 @@ endef
 # $(1): level, $(2): mode, $(3): corner
 define handoff_sdc_run
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.spef \
-    constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc flow/$(1).cfg.tcl $(SDC_COMMON) \
+    constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc $(CORE_CLOCK_FILE) flow/$(1).cfg.tcl $(SDC_COMMON) \
     $(if $(filter bsr_top,$(1)),$(SDC_TOP_VIEWS) $(BUILD)/bsr_partition/$(PARTITION_VIEWS)/bsr_partition_$(call sdc_corner_name,$(3)).lib)
 	$$(call sdc_write,$(1),$(2),$(3),$$@,$(SDC_LOGS)/sdc_$(1)_$(2)_$(3).log)
 

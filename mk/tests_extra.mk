@@ -115,11 +115,11 @@ $(EXTRA_DIR)/$(1)/verilator/V$(2): $(EXTRA_DIR)/$(1)/files.f $(EXTRA_SOURCES) $(
 
 .PHONY: tests-extra-$(1) tests-extra-$(1)-verilator tests-extra-$(1)-four-state
 tests-extra-$(1)-verilator: $(EXTRA_DIR)/$(1)/verilator/V$(2)
-	$$(call extra_runs,verilator,$(1),$(EXTRA_DIR)/$(1)/verilator,$(3),$(EXTRA_DIR)/$(1)/verilator/V$(2) +period_ns=0.8889)
+	$$(call extra_runs,verilator,$(1),$(EXTRA_DIR)/$(1)/verilator,$(3),$(EXTRA_DIR)/$(1)/verilator/V$(2) +period_ns=$(CORE_PERIOD_NS))
 
 tests-extra-$(1)-four-state: $(EXTRA_DIR)/$(1)/files.f $(EXTRA_SOURCES) $(4)
 	$$(call extra_runs,four-state,$(1),$(EXTRA_DIR)/$(1)/four-state,$(3),\
-	  $$(call extra_four_state,$(EXTRA_DIR)/$(1)/files.f,$(2),$(EXTRA_DIR)/$(1)/four-state/cache) +period_ns=0.8889)
+	  $$(call extra_four_state,$(EXTRA_DIR)/$(1)/files.f,$(2),$(EXTRA_DIR)/$(1)/four-state/cache) +period_ns=$(CORE_PERIOD_NS))
 
 tests-extra-$(1): tests-extra-$(1)-verilator tests-extra-$(1)-four-state
 endef
@@ -212,4 +212,4 @@ tests-extra-mutant: $(EXTRA_DIR)/$(MUTANT_BENCH)/files.f $(MUTANT_SCRIPT)
 .PHONY: tests-extra-mutant-runs
 tests-extra-mutant-runs:
 	$(call extra_runs,verilator,$(MUTANT_BENCH),$(MUTANT_DIR)/verilator,$(MUTANT_RUNS_$(MUTANT_BENCH)),\
-	  $(MUTANT_DIR)/verilator/V$(MUTANT_TOP) +period_ns=0.8889)
+	  $(MUTANT_DIR)/verilator/V$(MUTANT_TOP) +period_ns=$(CORE_PERIOD_NS))

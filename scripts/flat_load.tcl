@@ -1,6 +1,7 @@
 # Flat design of both levels
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../constraints/core_clock.tcl
 set flat_mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set flat_reports $::env(FLAT_REPORTS)
 set development [expr {[info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT)}]
@@ -135,6 +136,7 @@ load_step "constraints $flat_mode" {
 # drivers and loads give way to the real paths. Its case analysis on
 # test_mode and scan_en follows from the top's on the same ports.
 proc carry_partition_constraints {mode} {
+  global core_clk_period
   set srams [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late -cell_delay 1.10 $srams
@@ -150,15 +152,15 @@ proc carry_partition_constraints {mode} {
     # Reset assertion may take one core period to the partition's pin and one
     # more from there to its clears and to the port side's synchronizer, as
     # the two levels bound it. The flat path gets the sum.
-    set_max_delay -ignore_clock_latency 1777.8 -from [get_ports {rst_core_n rst_port*_n}] \
+    set_max_delay -ignore_clock_latency [expr {2 * $core_clk_period}] -from [get_ports {rst_core_n rst_port*_n}] \
       -through $partition_resets -to [all_registers -async_pins]
-    set_max_delay -ignore_clock_latency 1777.8 -from [get_ports rst_core_n] \
+    set_max_delay -ignore_clock_latency [expr {2 * $core_clk_period}] -from [get_ports rst_core_n] \
       -through [get_pins u_part$index/rst_core_n] -to $port_clock
 
     # Crossings between the port clock and core_clk are bounded to one core
     # period and have no hold check, as inside the partition.
-    set_max_delay -ignore_clock_latency 888.9 -from $port_clock -to [get_clocks core_clk]
-    set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to $port_clock
+    set_max_delay -ignore_clock_latency $core_clk_period -from $port_clock -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks core_clk] -to $port_clock
     set_false_path -hold -from $port_clock -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to $port_clock
   }

@@ -1,6 +1,6 @@
 # Sign-off of the partition, hardened once and placed four times at the top
 include = "signoff/bsr_partition.limits.toml"
-design = "designs/bsr_partition.json"
+design = "build/designs/bsr_partition.json"
 patience = 3
 
 [files]

@@ -1,6 +1,6 @@
 # Sign-off of the slice, with its four partitions as hardened blocks
 include = "signoff/bsr_top.limits.toml"
-design = "designs/bsr_top.json"
+design = "build/designs/bsr_top.json"
 patience = 4
 
 # Partition views, the routed ones unless CI's early check asks for the placed ones

@@ -12,7 +12,7 @@ module bsr_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
-  // A crossing may take up to one core period (888.9 ps) to arrive, so a bit
+  // A crossing may take up to one core period to arrive, so a bit
   // that changed less than that before an edge is taken at that edge or at
   // the next, at random
   realtime window;
@@ -37,8 +37,9 @@ module bsr_sync #(
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    window = 0.8889;
-    void'($value$plusargs("settle_window_ns=%f", window));
+    if (!$value$plusargs("period_ns=%f", window)) begin
+      $fatal(1, "bsr_sync_settle: no +period_ns given");
+    end
     path = $sformatf("%m");
     state = 32'h811C_9DC5 ^ 32'(seed);
     for (int i = 0; i < path.len(); i++) begin

@@ -46,8 +46,9 @@ module ahead_drop_tb;
 
   // Clocks at their functional rates, each on its own phase
   initial begin
-    core_period = 0.8889;
-    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      $fatal(1, "ahead_drop_tb: no +period_ns given");
+    end
     core_clk = 1'b0;
     #0.211;
     forever #(core_period / 2.0) core_clk = ~core_clk;
