@@ -1053,13 +1053,67 @@ What is not checked
 * A bank from a port held in reset is not tried. It can't reach the aligner
   in the slice, because a partition offers a bank only while its own copy of
   the port's state is up, and that copy falls in the same cycle as the
-  aligner's. A probe bound to the aligner, outside the repository, saw no
-  cycle with an offer from a port that was down in ``reset_port``,
-  ``reset_core``, ``review_align`` and ``ahead_drops``, nor in the
-  settling-synchronizer testbench's ``reset_port`` and ``reset_core`` with
-  seeds 1 to 3 (about 1,000 cycles with a port down in each ``reset_port``).
-  Only the unit testbench of the top control drives the aligner's port state
-  directly, and it sends no stale or ahead bank while a port is down.
+  aligner's. The bench ``port_down_tb`` binds a check
+  (``aligner_port_down_check``) to the aligner, which fails the run on any
+  cycle in which the aligner's ``offer`` holds a port whose ``port_up`` bit
+  is low. It counts the cycles with a port down once every port has been up
+  since the last core reset, and a run that resets a port while the core
+  runs but never shows one down at the aligner fails too. ``make
+  tests-extra`` runs it in both simulators at a core period of 0.8 ns
+  (``CORE_PERIOD_NS``), on the testbench's ``reset_port``, ``reset_core``,
+  ``review_align`` and ``ahead_drops`` with seed 1 (``make
+  tests-extra-port_down``) and on the settling-synchronizer testbench's
+  ``reset_port`` and ``reset_core`` with seeds 1 to 3 (``make
+  tests-extra-settle_port_down``). In run probe-1, at commit 86dc0cb, every
+  run passed with no offer from a port that was down. The cycles with a
+  port down were these:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Testbench
+       - Run
+       - Seed
+       - Verilator
+       - Four-state
+     * - slice
+       - ``reset_port``
+       - 1
+       - 976
+       - 951
+     * - slice
+       - ``reset_core``, ``review_align``, ``ahead_drops``
+       - 1
+       - 0
+       - 0
+     * - settling synchronizer
+       - ``reset_port``
+       - 1, 2, 3
+       - 963, 978, 977
+       - 928, 968, 947
+     * - settling synchronizer
+       - ``reset_core``
+       - 1, 2, 3
+       - 0
+       - 0
+
+  In each ``reset_port``, port 2 is down in all but at most two of these
+  cycles. About ten of them, with the other ports down too, come when the
+  test-mode check at the start of the run drops all resets at once and the
+  core reset has not yet reached the aligner. The rest follow the reset of
+  port 2 alone. In the other runs no port goes down while the aligner runs,
+  because a core reset also resets the aligner, so there the check sees only
+  the offers of bring-up.
+
+  With the partition's offer no longer held low while its port is down, in
+  a copy of the RTL that is not kept, ``reset_port`` failed in both
+  simulators with ``ERROR: aligner offer 1111 from a port that is down
+  (port_up 1011)``, and the testbench's own checks raised no error in that
+  run. With the aligner's ``port_up`` tied high in such a copy,
+  ``reset_port`` failed in Verilator with ``BENCH FAIL: 1 port resets, but
+  the aligner never saw a port down``. Only the unit testbench of the top
+  control drives the aligner's port state directly, and it sends no stale
+  or ahead bank while a port is down.
 * A bank that is both stale and far ahead from a partition out of ``ENABLE``
   is not tried.
 * A write to ``ENABLE`` in the cycle in which the aligner decides on a bank of
