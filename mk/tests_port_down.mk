@@ -1,6 +1,5 @@
 # Aligner port-down check on the slice testbench
 
-CORE_PERIOD_NS ?= 0.8
 
 PORT_DOWN_TOP := port_down_tb
 PORT_DOWN_BENCH := tests/aligner/port_down_check.sv tests/aligner/port_down_tb.sv
