@@ -10,11 +10,12 @@ set utilization_growth 0.09
 # span the 2:1 top die, whose height the partition sets.
 set core_aspect 1.10
 set core_margin 1.08
-# The outline was frozen with the RTL at the size that the rule above gave,
-# 87.372 x 96.120 um. Once hold repair stopped over-repairing, the routed
-# partition came to 52.5% there, so the core is narrowed to 54% of it. The
-# height, which sets the top die, stays.
-set core_size {84.834 96.120}
+# The outline is sized from the scan-inserted netlist of the 1.25 GHz grade
+# and its measured growth to the routed partition: 3,381.5 um2 of cells at
+# the floorplan grew 4.8% to 3,544.5 um2, which with 922.9 um2 of SRAMs needs
+# 8,273 um2 at 54%. The height, which sets the top die, stays at that of
+# release 1.2, and the width rounds up to a whole site.
+set core_size {86.076 96.120}
 
 # The placed layout already holds the taps and the placement buffers, so
 # only the clock tree, repair and hold fixing are still to come. With hold
