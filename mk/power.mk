@@ -77,10 +77,17 @@ POWER_BEFORE ?=
 POWER_SUMMARY ?= $(POWER_OUT)/power_summary.json
 # POWER_DESIGN_SET="MW PERCENT" bounds the design-set power
 POWER_DESIGN_SET ?=
+# Energy per resource block is held within 5% of release 1.2's, with
+# rb_cycles from the top's sign-off report
+POWER_ENERGY_BEFORE ?= runs/release-1.2-energy.json
+POWER_ENERGY_WITHIN ?= 5
+POWER_ENERGY_REPORT ?= $(BUILD)/signoff/bsr_top/report.json
+power_energy = --energy-before $(POWER_ENERGY_BEFORE) --energy-report $(POWER_ENERGY_REPORT) \
+  --period-ns $(CORE_PERIOD_NS) --energy-within $(1)
 power_summary = python3 scripts/power_summary.py --partition $(1) --top $(2) \
   $(if $(POWER_RUN),--run $(POWER_RUN)) $(if $(POWER_COMMIT),--commit $(POWER_COMMIT)) \
   $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) $(if $(strip $(POWER_DESIGN_SET)),--design-set-within $(POWER_DESIGN_SET)) \
-  --json $(3) --text $(4)
+  $(if $(POWER_ENERGY_BEFORE),$(call power_energy,$(POWER_ENERGY_WITHIN))) --json $(3) --text $(4)
 
 .PHONY: power-summary power-summary-broken
 
@@ -121,4 +128,17 @@ power-summary-broken: scripts/power_summary.py tests/cases/power/partition_other
 	  > $(POWER_BROKEN_DIR)/summary_bound.log 2>&1 || { echo "power-summary-broken: the bounded summary passed"; exit 1; }
 	@grep "^POWER SUMMARY FAIL" $(POWER_BROKEN_DIR)/summary_bound.log
 	@grep -q "^POWER SUMMARY FAIL: design-set power .* is not within 1% of" $(POWER_BROKEN_DIR)/summary_bound.log
-	@echo "power-summary-broken: the summary failed on the partition of another run, on both damaged copies and out of its bound, as it must"
+	@echo "power-summary-broken: energy per resource block held to 0.0001% of release 1.2's"
+	@! python3 scripts/power_summary.py --partition $(POWER_OUT)/power_bsr_partition.json --top $(POWER_OUT)/power_bsr_top.json \
+	  $(call power_energy,0.0001) --json $(POWER_BROKEN_DIR)/summary_energy.json --text $(POWER_BROKEN_DIR)/summary_energy.txt \
+	  > $(POWER_BROKEN_DIR)/summary_energy.log 2>&1 || { echo "power-summary-broken: the bounded energy passed"; exit 1; }
+	@grep -q "^POWER SUMMARY FAIL: energy per resource block .* is not within 0.0001% of" $(POWER_BROKEN_DIR)/summary_energy.log
+	@echo "power-summary-broken: energy baseline without its clock tree"
+	@python3 -c "import json; d = json.load(open('$(POWER_ENERGY_BEFORE)')); del d['design_set_mw']['clock_tree']; \
+	  json.dump(d, open('$(POWER_BROKEN_DIR)/energy_no_tree.json', 'w'))"
+	@! python3 scripts/power_summary.py --partition $(POWER_OUT)/power_bsr_partition.json --top $(POWER_OUT)/power_bsr_top.json \
+	  --energy-before $(POWER_BROKEN_DIR)/energy_no_tree.json --energy-report $(POWER_ENERGY_REPORT) --period-ns $(CORE_PERIOD_NS) \
+	  --energy-within 5 --json $(POWER_BROKEN_DIR)/summary_no_tree.json --text $(POWER_BROKEN_DIR)/summary_no_tree.txt \
+	  > $(POWER_BROKEN_DIR)/summary_no_tree.log 2>&1 || { echo "power-summary-broken: the baseline without a component passed"; exit 1; }
+	@grep -q "^POWER SUMMARY FAIL: the energy baseline has no component clock_tree" $(POWER_BROKEN_DIR)/summary_no_tree.log
+	@echo "power-summary-broken: the summary failed on the partition of another run, on both damaged copies, out of its bounds and on a baseline without a component, as it must"

@@ -29,6 +29,54 @@ class SummaryError(Exception):
     pass
 
 
+def find_figure(data, name):
+    """Return every value stored under the key name, at any depth."""
+    found = []
+    if isinstance(data, dict):
+        for key, value in data.items():
+            if key == name and isinstance(value, (int, float)) and not isinstance(value, bool):
+                found.append(value)
+            else:
+                found += find_figure(value, name)
+    elif isinstance(data, list):
+        for value in data:
+            found += find_figure(value, name)
+    return found
+
+
+def energy_table(summary, baseline, rb_cycles, period_ns, percent):
+    """Energy per resource block by component against a baseline, and its bound."""
+    lines = ["", f"Energy per resource block, {rb_cycles} cycles of {period_ns * 1000:.1f} ps, "
+             f"against {baseline.get('run', 'the baseline')} ({baseline['rb_cycles']} cycles of "
+             f"{baseline['period_ns'] * 1000:.1f} ps)", "",
+             f"{'Component':52s} {'Before nJ':>9s} {'After nJ':>9s} {'Change':>9s}"]
+    scale = rb_cycles * period_ns * 1e-3
+    old_scale = baseline["rb_cycles"] * baseline["period_ns"] * 1e-3
+    old_total = 0.0
+    for part in PARTS:
+        if part not in baseline.get("design_set_mw", {}):
+            raise SummaryError(f"the energy baseline has no component {part}")
+        before = baseline["design_set_mw"][part] * old_scale
+        after = summary["block_mw"][part] * scale
+        old_total += before
+        lines.append(f"{LABELS[part]:52s} {before:9.3f} {after:9.3f} {after - before:+9.3f}")
+    total = summary["block_mw"]["design_set_mw"] * scale
+    if abs(old_total - baseline["design_set_mw_total"] * old_scale) > TOLERANCE_MW * old_scale:
+        raise SummaryError("the energy baseline's components do not add up to its design-set power")
+    old_total = baseline["design_set_mw_total"] * old_scale
+    change = 100.0 * (total - old_total) / old_total
+    lines.append(f"{'Design-set energy':52s} {old_total:9.3f} {total:9.3f} {total - old_total:+9.3f}")
+    lines.append("")
+    if abs(change) > percent:
+        raise SummaryError(f"energy per resource block {total:.3f} nJ is not within {percent:g}% of "
+                           f"{old_total:.3f} nJ ({change:+.2f}%)")
+    lines.append(f"power summary: energy per resource block {total:.3f} nJ is within {percent:g}% of "
+                 f"{old_total:.3f} nJ ({change:+.2f}%)")
+    summary["energy"] = {"rb_cycles": rb_cycles, "period_ns": period_ns, "design_set_nj": round(total, 4),
+                         "baseline_nj": round(old_total, 4), "change_pct": round(change, 3)}
+    return "\n".join(lines) + "\n"
+
+
 def rounded(value):
     if isinstance(value, float):
         return round(value, 6)
@@ -182,6 +230,11 @@ def main():
     parser.add_argument("--text", required=True)
     parser.add_argument("--design-set-within", nargs=2, type=float, metavar=("MW", "PERCENT"),
                         help="fail unless the block's design-set power lies within PERCENT of MW")
+    parser.add_argument("--energy-before", help="baseline power by component, with its period and rb_cycles")
+    parser.add_argument("--energy-report", help="the top's sign-off report, which gives rb_cycles")
+    parser.add_argument("--period-ns", type=float, help="core clock period of this run")
+    parser.add_argument("--energy-within", type=float, metavar="PERCENT",
+                        help="fail unless the energy per resource block lies within PERCENT of the baseline's")
     args = parser.parse_args()
 
     try:
@@ -203,7 +256,23 @@ def main():
                                    f"of {target:.3f} mW")
             print(f"power summary: design-set power {design_set:.3f} mW is within {percent:g}% of {target:.3f} mW "
                   f"({100.0 * (design_set - target) / target:+.2f}%)")
-    except (SummaryError, json.JSONDecodeError) as error:
+
+        # Energy per resource block: design-set power, times rb_cycles, times the period
+        if args.energy_before:
+            for option in ("energy_report", "period_ns", "energy_within"):
+                if getattr(args, option) is None:
+                    raise SummaryError(f"--energy-before needs --{option.replace('_', '-')}")
+            for path in (args.energy_before, args.energy_report):
+                if not os.path.isfile(path):
+                    raise SummaryError(f"{path} is missing")
+            with open(args.energy_before) as handle:
+                baseline = json.load(handle)
+            with open(args.energy_report) as handle:
+                cycles = find_figure(json.load(handle), "rb_cycles")
+            if len(set(cycles)) != 1:
+                raise SummaryError(f"{args.energy_report} gives rb_cycles {cycles or 'nowhere'}, expected one value")
+            table += energy_table(summary, baseline, int(cycles[0]), args.period_ns, args.energy_within)
+    except (SummaryError, json.JSONDecodeError, KeyError) as error:
         print(f"POWER SUMMARY FAIL: {error}", flush=True)
         sys.exit(1)
 
