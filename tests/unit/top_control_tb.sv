@@ -6,6 +6,14 @@ module top_control_tb;
   localparam int CORE_HALF = 444;
   localparam int CFG_HALF = 2500;
 
+  // Every input reaches the design DRIVE_SKEW (ps) after the test process
+  // writes it, because the process writes in the time step of a clock edge.
+  // A register on that edge would otherwise take the new value in one
+  // simulator and the old one in another, while a clock gate, whose latch is
+  // shut in the high phase, takes it an edge later. Nonblocking writes do not
+  // help, since Verilator runs those of an initial block as blocking ones.
+  localparam int DRIVE_SKEW = 100;
+
   int passed = 0;
   int failed = 0;
 
@@ -31,6 +39,11 @@ module top_control_tb;
   logic cfg_rst_sync_n;
   logic [63:0] air_time_pin = 64'd1000;
   logic [63:0] air_time_q;
+  logic        rst_core_delayed_n;
+  logic        rst_cfg_delayed_n;
+
+  assign #DRIVE_SKEW rst_core_delayed_n = rst_core_pin_n;
+  assign #DRIVE_SKEW rst_cfg_delayed_n = rst_cfg_pin_n;
 
   always #CORE_HALF core_clk = ~core_clk;
   always #CFG_HALF cfg_clk = ~cfg_clk;
@@ -42,7 +55,7 @@ module top_control_tb;
 
   bsr_reset_sync #(.DELAY(16)) u_core_reset (
     .clk        (core_clk),
-    .rst_n_raw  (rst_core_pin_n),
+    .rst_n_raw  (rst_core_delayed_n),
     .test_mode  (1'b0),
     .rst_n_sync (core_rst_early_n),
     .rst_n      (core_rst_n)
@@ -50,7 +63,7 @@ module top_control_tb;
 
   bsr_reset_sync #(.DELAY(0)) u_cfg_reset (
     .clk        (cfg_clk),
-    .rst_n_raw  (rst_cfg_pin_n),
+    .rst_n_raw  (rst_cfg_delayed_n),
     .test_mode  (1'b0),
     .rst_n_sync (cfg_rst_sync_n),
     .rst_n      (cfg_rst_n)
@@ -65,6 +78,15 @@ module top_control_tb;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
   logic        reg_ack;
+  logic        reg_req_delayed;
+  logic        reg_we_delayed;
+  logic [11:0] reg_addr_delayed;
+  logic [31:0] reg_wdata_delayed;
+
+  assign #DRIVE_SKEW reg_req_delayed = reg_req;
+  assign #DRIVE_SKEW reg_we_delayed = reg_we;
+  assign #DRIVE_SKEW reg_addr_delayed = reg_addr;
+  assign #DRIVE_SKEW reg_wdata_delayed = reg_wdata;
 
   logic        access_valid;
   logic        access_write;
@@ -98,15 +120,22 @@ module top_control_tb;
   logic        egress_late;
   logic        section_sent;
   logic [3:0]  malformed_tb = '0;
+  logic        codebook_window_delayed;
+  logic        event_pulse_delayed;
+  logic [3:0]  malformed_delayed;
+
+  assign #DRIVE_SKEW codebook_window_delayed = codebook_window_tb;
+  assign #DRIVE_SKEW event_pulse_delayed = event_pulse;
+  assign #DRIVE_SKEW malformed_delayed = malformed_tb;
 
   reg_port u_reg_port (
     .cfg_clk          (cfg_clk),
     .cfg_rst_n        (cfg_rst_n),
-    .rst_core_pin_n   (rst_core_pin_n),
-    .reg_req          (reg_req),
-    .reg_we           (reg_we),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
+    .rst_core_pin_n   (rst_core_delayed_n),
+    .reg_req          (reg_req_delayed),
+    .reg_we           (reg_we_delayed),
+    .reg_addr         (reg_addr_delayed),
+    .reg_wdata        (reg_wdata_delayed),
     .reg_rdata        (reg_rdata),
     .reg_ack          (reg_ack),
     .core_clk         (core_clk),
@@ -140,8 +169,8 @@ module top_control_tb;
     .horizon          (horizon),
     .average_reset    (average_reset),
     .port_up          (4'b1011),
-    .malformed        (malformed_tb),
-    .saturated        ({3'd0, event_pulse}),
+    .malformed        (malformed_delayed),
+    .saturated        ({3'd0, event_pulse_delayed}),
     .missing          (missing),
     .stale_dropped    (stale_dropped),
     .ahead_dropped    (ahead_dropped),
@@ -152,7 +181,7 @@ module top_control_tb;
     .queue_overflow   (queue_overflow),
     .egress_late      (egress_late),
     .section_sent     (section_sent),
-    .codebook_window  (codebook_window_tb),
+    .codebook_window  (codebook_window_delayed),
     .codebook_pending (codebook_pending),
     .cb_we            (cb_we),
     .cb_addr          (cb_addr),
@@ -172,10 +201,10 @@ module top_control_tb;
                             output logic [31:0] read_value, output int cycles);
     int guard_cycles;
     @(posedge cfg_clk);
-    reg_req <= 1'b1;
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
     cycles = 0;
     guard_cycles = 0;
     do begin
@@ -184,7 +213,7 @@ module top_control_tb;
     end while (reg_ack !== 1'b1 && cycles < 2000);
     check(reg_ack === 1'b1, $sformatf("no acknowledge for address 0x%03x", address));
     read_value = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     do begin
       @(posedge cfg_clk);
       guard_cycles++;
@@ -220,17 +249,22 @@ module top_control_tb;
   logic [73:0] start_tag;
   logic [3:0]  start_missing;
   logic        codebook_window;
+  logic [3:0]  enable_delayed;
+  logic        codebook_pending_delayed;
+
+  assign #DRIVE_SKEW enable_delayed = enable_tb;
+  assign #DRIVE_SKEW codebook_pending_delayed = codebook_pending_tb;
 
   aligner u_aligner (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .scan_en          (1'b0),
     .air_time         (air_time_q),
-    .enable           (enable_tb),
+    .enable           (enable_delayed),
     .port_up          (port_up_tb),
     .timeout          (timeout_tb),
     .horizon          (horizon_tb),
-    .codebook_pending (codebook_pending_tb),
+    .codebook_pending (codebook_pending_delayed),
     .codebook_window  (codebook_window),
     .bank_ready       (bank_ready_q),
     .bank_tag         (bank_tag_q),
@@ -370,17 +404,31 @@ module top_control_tb;
   logic         tx_tlast;
   logic         tx_tready = 1'b1;
   logic [15:0]  guard_tb = 16'd64;
+  logic         section_valid_delayed;
+  logic [127:0] section_data_delayed;
+  logic         section_first_delayed;
+  logic         section_last_delayed;
+  logic         tx_tready_delayed;
+  logic [15:0]  guard_delayed;
+
+  assign #DRIVE_SKEW section_valid_delayed = section_valid;
+  assign #DRIVE_SKEW section_data_delayed = section_data;
+  assign #DRIVE_SKEW section_first_delayed = section_first;
+  assign #DRIVE_SKEW section_last_delayed = section_last;
+  assign #DRIVE_SKEW tx_tready_delayed = tx_tready;
+  assign #DRIVE_SKEW guard_delayed = guard_tb;
 
   section_queue u_section_queue (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (1'b0),
     .scan_en           (1'b0),
     .air_time          (air_time_q),
-    .guard             (guard_tb),
-    .section_valid     (section_valid),
-    .section_data      (section_data),
-    .section_first     (section_first),
-    .section_last      (section_last),
+    .guard             (guard_delayed),
+    .section_valid     (section_valid_delayed),
+    .section_data      (section_data_delayed),
+    .section_first     (section_first_delayed),
+    .section_last      (section_last_delayed),
     .section_ready     (section_ready),
     .section_committed (section_committed),
     .section_release   (section_release),
@@ -411,7 +459,7 @@ module top_control_tb;
     .tx_tdata          (tx_tdata),
     .tx_tvalid         (tx_tvalid),
     .tx_tlast          (tx_tlast),
-    .tx_tready         (tx_tready),
+    .tx_tready         (tx_tready_delayed),
     .egress_late       (egress_late),
     .section_sent      (section_sent)
   );
@@ -426,17 +474,17 @@ module top_control_tb;
   // Drive one section of 15 words, beat 2i in the low half of word i
   task automatic send_section(input logic [63:0] timestamp);
     for (int word = 0; word < bsr_pkg::SECTION_WORDS; word++) begin
-      section_valid <= 1'b1;
-      section_first <= (word == 0);
-      section_last <= (word == bsr_pkg::SECTION_WORDS - 1);
-      section_data <= {beat_value(timestamp, 2 * word + 1), beat_value(timestamp, 2 * word)};
+      section_valid = 1'b1;
+      section_first = (word == 0);
+      section_last = (word == bsr_pkg::SECTION_WORDS - 1);
+      section_data = {beat_value(timestamp, 2 * word + 1), beat_value(timestamp, 2 * word)};
       do begin
         @(posedge core_clk);
       end while (!section_ready);
     end
-    section_valid <= 1'b0;
-    section_first <= 1'b0;
-    section_last <= 1'b0;
+    section_valid = 1'b0;
+    section_first = 1'b0;
+    section_last = 1'b0;
   endtask
 
   // Egress monitor
@@ -473,8 +521,8 @@ module top_control_tb;
       if (in_section) begin
         section_cycles++;
         if (tx_tvalid !== 1'b1) gap_count++;
-        if (tx_tvalid === 1'b1 && !tx_tready) stall_count++;
-        if (tx_tvalid === 1'b1 && tx_tready && tx_tlast === 1'b1) begin
+        if (tx_tvalid === 1'b1 && !tx_tready_delayed) stall_count++;
+        if (tx_tvalid === 1'b1 && tx_tready_delayed && tx_tlast === 1'b1) begin
           section_length.push_back(section_cycles);
           in_section = 1'b0;
         end
@@ -484,7 +532,7 @@ module top_control_tb;
         check(tx_tvalid === 1'b1, "tx_tvalid fell before its beat was accepted");
         check(tx_tdata === held_data && tx_tlast === held_last, "tx_tdata changed before its beat was accepted");
       end
-      held_valid <= tx_tvalid && !tx_tready;
+      held_valid <= tx_tvalid && !tx_tready_delayed;
       held_data <= tx_tdata;
       held_last <= tx_tlast;
       if (tx_tvalid === 1'b1 && !held_valid) begin
@@ -497,7 +545,7 @@ module top_control_tb;
                 $sformatf("section %0d offered at air time %0d", tx_tdata, air_time_pin));
         end
       end
-      if (tx_tvalid === 1'b1 && tx_tready) begin
+      if (tx_tvalid === 1'b1 && tx_tready_delayed) begin
         check(tx_tdata === beat_value(section_time, beat_index), $sformatf("beat %0d data", beat_index));
         check(tx_tlast === (beat_index == bsr_pkg::SECTION_BEATS - 1), $sformatf("tlast on beat %0d", beat_index));
         beat_index = (beat_index == bsr_pkg::SECTION_BEATS - 1) ? 0 : beat_index + 1;
@@ -545,9 +593,9 @@ module top_control_tb;
     $display("register port: first access after reset, reset values");
 
     // Request in the first cycle after the register port reset ends
-    reg_req <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= 12'h000;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = 12'h000;
     @(posedge cfg_clk);
     reg_access(1'b0, 12'h000, 32'd0, value, cycles);
     check(value === 32'h4253_5201, "ID after reset");
@@ -603,15 +651,15 @@ module top_control_tb;
     int cycles;
     $display("register port: register port reset during a request, access right after");
     @(posedge cfg_clk);
-    reg_req <= 1'b1;
-    reg_we <= 1'b1;
-    reg_addr <= 12'h004;
-    reg_wdata <= 32'h0000_0321;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = 12'h004;
+    reg_wdata = 32'h0000_0321;
     @(posedge cfg_clk);
     rst_cfg_pin_n = 1'b0;
     repeat (4) @(posedge cfg_clk);
     check(reg_ack === 1'b0, "reg_ack low in register port reset");
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     repeat (2) @(posedge cfg_clk);
     rst_cfg_pin_n = 1'b1;
     reg_access(1'b0, 12'h000, 32'd0, value, cycles);
@@ -624,7 +672,7 @@ module top_control_tb;
     logic [31:0] value;
     int cycles;
     $display("registers: counter clear against increment, saturation");
-    event_pulse <= 1'b1;
+    event_pulse = 1'b1;
     fork
       reg_write(12'h007, 32'h1);
       begin
@@ -636,13 +684,13 @@ module top_control_tb;
     repeat (70000) @(posedge core_clk);
     reg_access(1'b0, 12'h024, 32'd0, value, cycles);
     check(value === 32'h0000_FFFF, $sformatf("SATURATED 0 stops at 65535, read %0d", value));
-    event_pulse <= 1'b0;
+    event_pulse = 1'b0;
     reg_write(12'h007, 32'h1);
     reg_expect(12'h024, 32'h0, "SATURATED 0 cleared");
     @(posedge core_clk);
-    malformed_tb <= 4'b0100;
+    malformed_tb = 4'b0100;
     repeat (5) @(posedge core_clk);
-    malformed_tb <= 4'b0000;
+    malformed_tb = 4'b0000;
     reg_expect(12'h022, 32'd5, "MALFORMED 2 counts");
     reg_expect(12'h021, 32'd0, "MALFORMED 1 untouched");
   endtask
@@ -650,7 +698,7 @@ module top_control_tb;
   task automatic test_codebook();
     int waited;
     $display("registers: codebook write waits for the window");
-    codebook_window_tb <= 1'b0;
+    codebook_window_tb = 1'b0;
     reg_write(12'h6A4, 32'h1111_2222);
     reg_write(12'h6A5, 32'h3333_4444);
     check(codebook_pending === 1'b1, "codebook write pending");
@@ -660,7 +708,7 @@ module top_control_tb;
       begin
         repeat (200) @(posedge core_clk);
         check(reg_ack === 1'b0, "access held while the codebook write waits");
-        codebook_window_tb <= 1'b1;
+        codebook_window_tb = 1'b1;
         waited = 0;
         while (cb_we == 4'd0 && waited < 10) begin
           @(posedge core_clk);
@@ -724,18 +772,18 @@ module top_control_tb;
 
     $display("aligner: partition not taking part, codebook write holds the start");
     clear_alignment_counts();
-    enable_tb <= 4'b1110;
-    codebook_pending_tb <= 1'b1;
+    enable_tb = 4'b1110;
+    codebook_pending_tb = 1'b1;
     wait_spacing();
     for (int n = 1; n < 4; n++) offer_list[n].push_back(make_tag(64'd8000, 5'd6));
     offer_list[0].push_back(make_tag(64'd8000, 5'd6));
     wait_core(200);
     check(count_start == 0, "no start while a codebook write is pending");
     check(dropped[0] == 1 && count_stale[0] == 0 && count_ahead[0] == 0, "bank of a partition not taking part returned uncounted");
-    codebook_pending_tb <= 1'b0;
+    codebook_pending_tb = 1'b0;
     wait_core(20);
     check(count_start == 1 && start_missing == 4'b0001 && count_missing[0] == 0, "start without partition 0, not counted missing");
-    enable_tb <= 4'hF;
+    enable_tb = 4'hF;
     wait_core(bsr_pkg::RB_CYCLES + 40);
     check(codebook_window === 1'b1, "codebook window open after the RB");
   endtask
@@ -744,7 +792,7 @@ module top_control_tb;
     logic [63:0] base;
     $display("queue and egress: release at T + 3");
     clear_queue_counts();
-    tx_tready <= 1'b1;
+    tx_tready = 1'b1;
     base = air_time_pin + 64'd200;
     send_section(base);
     wait_core(300);
@@ -755,13 +803,13 @@ module top_control_tb;
 
     $display("queue and egress: queued at T - 8");
     clear_queue_counts();
-    guard_tb <= 16'd0;
+    guard_tb = 16'd0;
     base = air_time_pin + 64'd25;
     send_section(base);
     $display("  last word taken at T - %0d", base - air_time_pin);
     wait_core(100);
     check(offer_air.size() == 1 && offer_air[0] == base + 3, $sformatf("queued at T - 8, offered at T%0d", offer_air.size() ? offer_air[0] - base : 999));
-    guard_tb <= 16'd64;
+    guard_tb = 16'd64;
 
     $display("queue and egress: out of order and late sections");
     clear_queue_counts();
@@ -786,10 +834,10 @@ module top_control_tb;
     send_section(base + 64'd40);
     send_section(base + 64'd2000);
     wait_until_air(base + 4);
-    tx_tready <= 1'b0;
+    tx_tready = 1'b0;
     wait_core(100);
     check(tx_tvalid === 1'b1, "section held under back-pressure");
-    tx_tready <= 1'b1;
+    tx_tready = 1'b1;
     wait_core(3000);
     check(sent_count == 2 && late_count == 1, $sformatf("sent %0d, late %0d", sent_count, late_count));
     check(gap_count == 0, $sformatf("%0d cycles without a beat inside a section", gap_count));
@@ -804,9 +852,9 @@ module top_control_tb;
         send_section(base);
         send_section(base + 64'd33);
         wait_until_air(base + 10);
-        tx_tready <= 1'b0;
+        tx_tready = 1'b0;
         wait_core(stall);
-        tx_tready <= 1'b1;
+        tx_tready = 1'b1;
         wait_core(150);
         check(sent_count + late_count == 2, "both sections sent or dropped");
         if (offer_air.size() == 2 && offer_air[1] == base + 33 + 5) sent_at_edge++;
@@ -822,10 +870,10 @@ module top_control_tb;
       for (int k = 0; k < 6; k++) send_section(base + 64'(k * 100));
       repeat (1200) begin
         @(posedge core_clk);
-        tx_tready <= ($urandom_range(0, 3) != 0);
+        tx_tready = ($urandom_range(0, 3) != 0);
       end
     join
-    tx_tready <= 1'b1;
+    tx_tready = 1'b1;
     wait_core(200);
     check(sent_count + late_count == 6, "every section sent or dropped as late");
     check(gap_count == 0, $sformatf("%0d cycles without a beat inside a section", gap_count));
@@ -844,9 +892,9 @@ module top_control_tb;
     wait_until_air(base);
     repeat (300) begin
       @(posedge core_clk);
-      tx_tready <= !tx_tready;
+      tx_tready = !tx_tready;
     end
-    tx_tready <= 1'b1;
+    tx_tready = 1'b1;
     wait_core(100);
     check(sent_count == 2 && late_count == 0, $sformatf("sent %0d, late %0d", sent_count, late_count));
     check(gap_count == 0, $sformatf("%0d cycles without a beat inside a section", gap_count));
@@ -857,12 +905,12 @@ module top_control_tb;
     send_section(base);
     send_section(base + 64'd500);
     wait_until_air(base + 10);
-    tx_tready <= 1'b0;
+    tx_tready = 1'b0;
     rst_core_pin_n = 1'b0;
     wait_core(20);
     check(tx_tvalid === 1'b0, "tx_tvalid falls in core reset");
     rst_core_pin_n = 1'b1;
-    tx_tready <= 1'b1;
+    tx_tready = 1'b1;
     wait_core(40);
     clear_queue_counts();
     base = air_time_pin + 64'd100;
