@@ -1,4 +1,6 @@
 // Beam datapath unit testbench
+`timescale 1ps / 1ps
+
 module beam_path_tb;
 
   import bsr_pkg::*;
@@ -33,6 +35,7 @@ module beam_path_tb;
   localparam int RESET_OVERLAP_OFFSET = 110;
 
   logic clk = 1'b0;
+  real core_period_ns;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic [3:0] scale = '0;
@@ -54,7 +57,14 @@ module beam_path_tb;
 
   beam_path dut (.*);
 
-  always #1 clk = !clk;
+  // Start the core clock at the grade's period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $fatal(1, "beam_path_tb: no positive +period_ns given");
+    end
+    $display("beam_path_tb: core clock period %0.4f ns", core_period_ns);
+    forever #(core_period_ns * 1000.0 / 2.0) clk = ~clk;
+  end
 
   // scenario
   int rb_index [RBS];

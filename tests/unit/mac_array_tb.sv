@@ -1,4 +1,6 @@
 // MAC array unit testbench
+`timescale 1ps / 1ps
+
 module mac_array_tb;
 
   import bsr_pkg::*;
@@ -25,6 +27,7 @@ module mac_array_tb;
   } psum_t;
 
   logic        clk = 1'b0;
+  real         core_period_ns;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
   logic        start = 1'b0;
@@ -68,7 +71,14 @@ module mac_array_tb;
     .busy              (busy)
   );
 
-  always #1 clk = ~clk;
+  // Start the core clock at the grade's period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $fatal(1, "mac_array_tb: no positive +period_ns given");
+    end
+    $display("mac_array_tb: core clock period %0.4f ns", core_period_ns);
+    forever #(core_period_ns * 1000.0 / 2.0) clk = ~clk;
+  end
 
   // Grid banks and the codebook image
   logic [63:0] grid [2][GRID_WORDS];
@@ -522,7 +532,7 @@ module mac_array_tb;
 
   // Stop a hung run
   initial begin
-    #(2 * 16 * RB_CYCLES * 2);
+    repeat (2 * 16 * RB_CYCLES) @(posedge clk);
     $display("mac_array_tb: FAIL, time-out");
     $fatal(1, "mac_array_tb timed out");
   end

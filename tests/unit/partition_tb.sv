@@ -4,7 +4,6 @@
 module partition_tb;
   import bsr_pkg::*;
 
-  localparam time CORE_HALF = 444;
   localparam time PORT_HALF = 1280;
   localparam int MAX_PACKETS = 96;
   localparam int MAX_BEATS = 64;
@@ -19,8 +18,17 @@ module partition_tb;
 
   logic core_clk = 1'b0;
   logic port_clk = 1'b0;
+  real core_period_ns;
 
-  always #CORE_HALF core_clk = ~core_clk;
+  // Start the core clock at the grade's period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $fatal(1, "partition_tb: no positive +period_ns given");
+    end
+    $display("partition_tb: core clock period %0.4f ns", core_period_ns);
+    forever #(core_period_ns * 1000.0 / 2.0) core_clk = ~core_clk;
+  end
+
   always #PORT_HALF port_clk = ~port_clk;
 
   logic        rst_port_n = 1'b0;

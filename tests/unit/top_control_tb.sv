@@ -3,7 +3,6 @@
 
 module top_control_tb;
 
-  localparam int CORE_HALF = 444;
   localparam int CFG_HALF = 2500;
 
   // Every input reaches the design DRIVE_SKEW (ps) after the test process
@@ -30,6 +29,7 @@ module top_control_tb;
   // Clocks, resets and air time
 
   logic core_clk = 1'b0;
+  real core_period_ns;
   logic cfg_clk = 1'b0;
   logic rst_core_pin_n = 1'b0;
   logic rst_cfg_pin_n = 1'b0;
@@ -45,7 +45,15 @@ module top_control_tb;
   assign #DRIVE_SKEW rst_core_delayed_n = rst_core_pin_n;
   assign #DRIVE_SKEW rst_cfg_delayed_n = rst_cfg_pin_n;
 
-  always #CORE_HALF core_clk = ~core_clk;
+  // Start the core clock at the grade's period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $fatal(1, "top_control_tb: no positive +period_ns given");
+    end
+    $display("top_control_tb: core clock period %0.4f ns", core_period_ns);
+    forever #(core_period_ns * 1000.0 / 2.0) core_clk = ~core_clk;
+  end
+
   always #CFG_HALF cfg_clk = ~cfg_clk;
 
   always @(posedge core_clk) begin
