@@ -3,9 +3,7 @@
 UNIT_TESTS_DIR ?= tests/unit
 UNIT_DIR ?= $(BUILD)/unit
 
-# beam_path_tb is left out until it connects the beam path's test_mode
-# input, which it lacks, so that neither simulator can build it.
-UNIT_BENCHES ?= top_control_tb mac_array_tb partition_tb
+UNIT_BENCHES ?= top_control_tb mac_array_tb partition_tb beam_path_tb
 
 # The design's files from the testbench's list, without the testbench
 UNIT_RTL := $(filter-out tb/bsr_tb% model/%,$(shell sed -e 's/\#.*//' tb/sim.f))
@@ -17,6 +15,8 @@ UNIT_SUMMARY_mac_array_tb := ^mac_array_tb: (PASS|FAIL)
 UNIT_PASS_mac_array_tb := ^mac_array_tb: PASS
 UNIT_SUMMARY_partition_tb := ^(PASS|FAIL) partition_tb
 UNIT_PASS_partition_tb := ^PASS partition_tb$$
+UNIT_SUMMARY_beam_path_tb := ^(PASS|FAIL) beam_path_tb
+UNIT_PASS_beam_path_tb := ^PASS beam_path_tb: 
 
 # Build and run one testbench, and judge its log. A run passes only with
 # exit code 0, its summary line in the pass form and no line starting FAIL.

@@ -37,6 +37,7 @@ module beam_path_tb;
   logic clk = 1'b0;
   real core_period_ns;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [3:0] scale = '0;
   logic [3:0] average_weight = '0;
