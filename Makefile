@@ -141,7 +141,8 @@ CI_JOBS ?= 3
 # Run the steps side by side. Each stage writes files of its own, and every
 # sign-off run has its own output folder. The steps are listed longest chain
 # first, so that make starts the partition's views before the shorter checks.
-CI_STEPS := ci-bench ci-early-top ci-flow ci-equiv ci-early-partition
+CI_STEPS := ci-bench ci-early-top ci-flow ci-equiv ci-early-partition ci-unit
+ci-unit: ; $(MAKE) unit
 
 ci: design-files design-file-broken
 	@start=$$SECONDS; \
