@@ -1047,6 +1047,65 @@ lines and 96.8% of branches, and 27 of 30 mutants and 19 of 20 in control.
 The survivors are 3, 16, 24 and 94, the same as for release 1.1 (see
 Mutants above).
 
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+Four unit testbenches in ``tests/unit/`` each drive one block: the top
+control (``top_control_tb``), the MAC array (``mac_array_tb``), the
+partition (``partition_tb``) and the beam path (``beam_path_tb``). ``make
+unit`` builds and runs each of them in Verilator and then in the four-state
+simulator, with the core period of the constraints given as ``+period_ns``.
+A testbench stops with ``$fatal`` when the period is missing. A run fails on
+a failed check, a non-zero exit code or a missing summary line, and the
+target fails when a simulator is missing. Continuous integration runs ``make
+unit`` as its step ``ci-unit``.
+
+The top control's testbench used to fail 27 of 253 checks in Verilator. It
+wrote the design's inputs at the clock edge with nonblocking assignments
+from an initial process, which Verilator runs as blocking ones. The
+registers of that edge then took the new value while the clock gates'
+latches took it one edge later, so the aligner's start record kept the
+previous start and the section queue lost its headers. Every input now
+reaches the design through a copy delayed by 100 ps, and the section
+queue's ``test_mode``, which had been left open, is tied low. The beam
+path's testbench did not build because it left ``test_mode`` open too. It
+is now tied low, as in functional mode.
+
+Run unit-1 ran ``make ci-unit`` on commit 1131641 from an empty build
+folder, with seed 1, 4 threads and a core period of 0.8 ns. Every
+testbench passed in both simulators, and the step took 203 s, almost all of
+it in Verilator's builds of ``partition_tb`` (86 s) and ``beam_path_tb``
+(98 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Verilator
+     - Four-state
+   * - ``top_control_tb``
+     - 2,565 checks passed
+     - 2,609 checks passed
+   * - ``mac_array_tb``
+     - 9 RBs, 3,456 partial sums
+     - 9 RBs, 3,456 partial sums
+   * - ``partition_tb``
+     - passed
+     - passed
+   * - ``beam_path_tb``
+     - 24 sections
+     - 24 sections
+
+The top control's counts differ because its random ``tx_tready`` stream
+differs between the simulators, and a beat held by back-pressure is checked
+in every cycle that it waits. On copies of the testbenches with one fault
+each, ``make unit`` failed in both simulators: a wrong ``GUARD`` reset value
+failed one check in ``top_control_tb``, a wrong plusarg name stopped
+``mac_array_tb`` with ``no positive +period_ns given``, and a flipped
+list-valid bit in the expected header failed ``beam_path_tb``.
+Verilator stops at the first ``$error``, so a failing ``beam_path_tb`` or
+``partition_tb`` shows its first failed check there and no summary line.
+
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1120,9 +1179,3 @@ What is not checked
   that partition is not tried. Whether that bank is counted depends on the
   cycle, and the interface specification does not give the outcome.
 * Only seed 1 was run.
-* The unit testbench of the top control fails in Verilator with 27 of 253
-  checks, the same ones on the ECO's RTL and on the RTL of release 1.1,
-  starting in its case of a partition not taking part
-  (``start_missing differs from the started set``). It passes in the
-  four-state simulator, where it is normally run. The cause was not looked
-  into.
