@@ -52,7 +52,7 @@ set pin_plan {
   {ports {port_clk2 rst_port2_n rx2_*} edge north over u_part2}
   {ports {port_clk3 rst_port3_n rx3_*} edge north over u_part3}
   {ports {cfg_clk rst_cfg_n reg_*}     edge west}
-  {ports {tx_* air_time*}              edge east}
+  {ports {tx_* air_time*}              edge east span {62 94}}
   {ports {core_clk}                    edge south span {0 10}}
   {ports {*}                           edge south}
 }
@@ -107,6 +107,16 @@ set clock_keep_cells {*u_icg* *clock_mux*}
 
 # Placement
 set place_density 0.60
+# The air_time capture registers and the egress's launch and capture
+# registers stand in a strip beside the east-edge pins, whose span the pin
+# plan sets. Placed among the logic, up to 110 um from the pins, the capture
+# registers clocked 55 ps ahead of the mean arrival at SS in run
+# signoff-grade-1, and two hold buffers an input took 163 ps of the 265 ps
+# that the 490 ps input delay leaves at 800 ps (7.2 ps of slack). In the
+# strip they clock within 12 ps of the mean after the tree.
+set port_register_strips {
+  {name east_ports ports {air_time* tx_*} span {60 96} depth 8.0}
+}
 
 # Clock tree
 # The partitions stay on the tree as sinks with the clock tree paths of

@@ -278,6 +278,33 @@ foreach {iterm clock} $macro_clocks {
       [clock_arrival [sta::find_pin [$iterm getName]] $clock $scene] [macro_launch $iterm $clock $scene] $scene]
   }
 }
+
+# Report how far each strip's port registers clock from the mean arrival
+# The port budgets count from the mean arrival over the level's registers,
+# and the plan keeps an interface's registers within 5% of the period of it.
+if {[info exists port_register_strips]} {
+  set sinks [::clock_arrival::sinks core_clk]
+  set period [get_property [get_clocks core_clk] period]
+  foreach strip $port_register_strips {
+    set name [dict get $strip name]
+    set members {}
+    foreach inst [[$block findGroup $name] getInsts] {
+      dict set members [string map {\\ ""} [$inst getName]] 1
+    }
+    dict for {scene pins} $sinks {
+      set mean [::clock_arrival::mean $pins]
+      set offsets {}
+      dict for {pin time} $pins {
+        if {[dict exists $members [string map {\\ ""} [get_full_name [$pin instance]]]]} {
+          lappend offsets [expr {$time - $mean}]
+        }
+      }
+      puts [format "FLOW cts: %s, %d registers clock %+.1f to %+.1f ps from the mean arrival %.1f ps at %s, limit %.1f ps" \
+        $name [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $scene \
+        [expr {0.05 * $period}]]
+    }
+  }
+}
 set cts_metrics [report_stage cts]
 
 # Hold cells within their share of the standard-cell area
