@@ -141,4 +141,12 @@ power-summary-broken: scripts/power_summary.py tests/cases/power/partition_other
 	  --energy-within 5 --json $(POWER_BROKEN_DIR)/summary_no_tree.json --text $(POWER_BROKEN_DIR)/summary_no_tree.txt \
 	  > $(POWER_BROKEN_DIR)/summary_no_tree.log 2>&1 || { echo "power-summary-broken: the baseline without a component passed"; exit 1; }
 	@grep -q "^POWER SUMMARY FAIL: the energy baseline has no component clock_tree" $(POWER_BROKEN_DIR)/summary_no_tree.log
-	@echo "power-summary-broken: the summary failed on the partition of another run, on both damaged copies, out of its bounds and on a baseline without a component, as it must"
+	@echo "power-summary-broken: sign-off report without rb_cycles"
+	@python3 -c "import json; d = json.load(open('$(POWER_ENERGY_REPORT)')); del d['figures']['bench_rb_cycles']; \
+	  json.dump(d, open('$(POWER_BROKEN_DIR)/report_no_cycles.json', 'w'))"
+	@! python3 scripts/power_summary.py --partition $(POWER_OUT)/power_bsr_partition.json --top $(POWER_OUT)/power_bsr_top.json \
+	  --energy-before $(POWER_ENERGY_BEFORE) --energy-report $(POWER_BROKEN_DIR)/report_no_cycles.json --period-ns $(CORE_PERIOD_NS) \
+	  --energy-within 5 --json $(POWER_BROKEN_DIR)/summary_no_cycles.json --text $(POWER_BROKEN_DIR)/summary_no_cycles.txt \
+	  > $(POWER_BROKEN_DIR)/summary_no_cycles.log 2>&1 || { echo "power-summary-broken: the report without rb_cycles passed"; exit 1; }
+	@grep -q "^POWER SUMMARY FAIL: .* gives no figure bench_rb_cycles" $(POWER_BROKEN_DIR)/summary_no_cycles.log
+	@echo "power-summary-broken: the summary failed on the partition of another run, on both damaged copies, out of its bounds, on a baseline without a component and on a report without rb_cycles, as it must"

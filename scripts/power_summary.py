@@ -29,21 +29,6 @@ class SummaryError(Exception):
     pass
 
 
-def find_figure(data, name):
-    """Return every value stored under the key name, at any depth."""
-    found = []
-    if isinstance(data, dict):
-        for key, value in data.items():
-            if key == name and isinstance(value, (int, float)) and not isinstance(value, bool):
-                found.append(value)
-            else:
-                found += find_figure(value, name)
-    elif isinstance(data, list):
-        for value in data:
-            found += find_figure(value, name)
-    return found
-
-
 def energy_table(summary, baseline, rb_cycles, period_ns, percent):
     """Energy per resource block by component against a baseline, and its bound."""
     lines = ["", f"Energy per resource block, {rb_cycles} cycles of {period_ns * 1000:.1f} ps, "
@@ -268,10 +253,11 @@ def main():
             with open(args.energy_before) as handle:
                 baseline = json.load(handle)
             with open(args.energy_report) as handle:
-                cycles = find_figure(json.load(handle), "rb_cycles")
-            if len(set(cycles)) != 1:
-                raise SummaryError(f"{args.energy_report} gives rb_cycles {cycles or 'nowhere'}, expected one value")
-            table += energy_table(summary, baseline, int(cycles[0]), args.period_ns, args.energy_within)
+                figures = json.load(handle).get("figures", {})
+            cycles = figures.get("bench_rb_cycles")
+            if not isinstance(cycles, (int, float)) or cycles <= 0:
+                raise SummaryError(f"{args.energy_report} gives no figure bench_rb_cycles")
+            table += energy_table(summary, baseline, int(cycles), args.period_ns, args.energy_within)
     except (SummaryError, json.JSONDecodeError, KeyError) as error:
         print(f"POWER SUMMARY FAIL: {error}", flush=True)
         sys.exit(1)
