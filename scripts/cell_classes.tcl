@@ -102,6 +102,8 @@ proc add_detail {class detail size} {
   }
 }
 
+set vt_counts {}
+set no_vt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] ""]
@@ -164,6 +166,17 @@ foreach inst [$block getInsts] {
   incr count($class)
   set area($class) [expr {$area($class) + $size}]
   add_detail $class $detail $size
+
+  # Tally the threshold voltage of every counted cell
+  if {$class in $counted} {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      incr no_vt
+      puts "CELLS: no threshold voltage for [$inst getName] ([$master getName])"
+      continue
+    }
+    dict incr vt_counts "$class $flavour"
+    dict incr vt_counts "total $flavour"
+  }
 }
 
 # Print the table by class
@@ -195,6 +208,23 @@ if {[dict exists $details "taps_ties taps"]} {
 puts [format "CELLS: %-44s %8d %10.1f" "total without fill, macros and taps" \
   [expr {$total_count - [lindex $taps 0]}] [expr {$total_area - [lindex $taps 1]}]]
 puts "CELLS:"
+
+# Print the threshold voltages by class
+puts [format "CELLS: %-44s %8s %8s %8s %7s" "Threshold voltage" RVT LVT SLVT "% SLVT"]
+foreach class [concat $counted total] {
+  set row {}
+  foreach flavour {R L SL} {
+    lappend row [expr {[dict exists $vt_counts "$class $flavour"] ? [dict get $vt_counts "$class $flavour"] : 0}]
+  }
+  set sum [tcl::mathop::+ {*}$row]
+  puts [format "CELLS: %-44s %8d %8d %8d %7.1f" [string map {_ " "} $class] {*}$row \
+    [expr {$sum ? 100.0 * [lindex $row 2] / $sum : 0.0}]]
+}
+puts "CELLS:"
+if {$no_vt > 0} {
+  puts "CHECK FAIL classes: $no_vt counted cells of no known threshold voltage"
+  exit 1
+}
 
 # Fail on any cell without a class
 if {$unclassed > 0} {
