@@ -23,8 +23,8 @@ Clocks and modes
      - ``scan_en``
    * - ``func``
      - ``core_clk``
-     - 888.9
-     - 26.7
+     - 800
+     - 24.0
      - 0
      - 0
    * - ``func``
@@ -61,6 +61,21 @@ timed against ``core_clk`` at 10 ns. At the top, the port clocks are held low
 in the test modes, because they only reach the muxes inside the partitions and
 the partitions' timing views are written in the functional mode.
 
+The core period is defined once, as ``core_clk_period`` in
+``constraints/core_clock.tcl`` (800 ps for the 1.25 GHz grade). The
+functional constraints of both levels source that file, create ``core_clk``
+with it and set the setup uncertainty to 3% of it, and every crossing and
+raw-reset bound of the Exceptions table below is one period. Make reads the
+same line into ``CORE_PERIOD_NS`` (``mk/core_clock.mk``) and stops unless
+the file holds exactly one such line. ``make design-files`` writes the
+sign-off design files into ``build/designs/`` with that period filled in,
+and refuses a source design file that states a core period of its own
+(``make design-file-broken``). The simulation targets pass it to the
+testbench, the benches and the unit testbenches as ``+period_ns``, and
+sign-off gives the testbench the design file's period the same way. To move
+to another speed grade, you change that one line. The shift and capture
+periods of 10 ns do not follow it.
+
 Port budgets count from the mean clock arrival at the registers of their clock
 (``at_mean_arrival`` of the sign-off helper), so a budget does not move with
 the insertion delay of the tree. A clock that reaches no register of the
@@ -72,11 +87,13 @@ Partition budgets
 -----------------
 
 The core-domain interface on the partition's south edge is registered on both
-sides of the boundary. The partition may use at most 45% of the core period
-between a south-edge pin and its first or last register, which is 400 ps. The
-remaining 55% belongs to the top: its boundary register, the wire to the pin
-and the uncertainty. An input delay and an output delay of 55% of the period,
-0.55 x 888.9 ps = 488.9 ps, therefore leave the partition exactly its 400 ps.
+sides of the boundary. The budgets were split at the 888.9 ps period of
+releases 1.0 to 1.2: the partition took 45% between a south-edge pin and its
+first or last register, which is 400 ps, and the top took the remaining 55%
+for its boundary register, the wire to the pin and the uncertainty. An input
+delay and an output delay of 0.55 x 888.9 ps = 488.9 ps gave the partition
+exactly its 400 ps. The delays stay at 488.9 ps at the 800 ps period, so the
+partition now keeps 800 - 488.9 = 311.1 ps.
 The top's boundary registers hang on the trunk beside the partition pin and the
 partition's registers sit at the end of its own tree, both at the 595 ps
 insertion delay of the plan (section Clocks), so the split holds once the
@@ -165,11 +182,12 @@ Top budgets
 
 The top constrains only its own ports. The partitions are hardened blocks
 that the top reads through their Liberty views, which hold the partition's own
-400 ps at each pin. Chains 0 to 15 run from the top's south-edge pins to the
-partitions' south-edge pins. A scan delay of 40% of the core period (355.6 ps)
-leaves 888.9 - 26.7 - 400 - 355.6 = 106.6 ps for the wire across the top's
-southern region. In ``shift`` and ``capture`` every port of the top keeps the
-delay of this table against ``core_clk``, and the raw resets get 1,150 ps.
+budget at each pin. Chains 0 to 15 run from the top's south-edge pins to the
+partitions' south-edge pins. The scan delay of 355.6 ps was set as 40% of
+the 888.9 ps period and is kept in ps. At 800 ps it leaves 800 - 24.0 -
+311.1 - 355.6 = 109.3 ps for the wire across the top's southern region. In
+``shift`` and ``capture`` every port of the top keeps the delay of this
+table against ``core_clk``, and the raw resets get 1,150 ps.
 
 Drivers, loads and derates
 --------------------------
@@ -202,15 +220,15 @@ Exceptions
      - ``shift``, ``capture``
      - The port clocks reach only the partitions' test muxes, which shut them
        out in the test modes.
-   * - ``set_max_delay -ignore_clock_latency 888.9`` from the raw resets to
-       the asynchronous pins of registers (and, at the top, to the reset pins
+   * - ``set_max_delay -ignore_clock_latency $core_clk_period`` from the
+       raw resets to the asynchronous pins of registers (and, at the top, to the reset pins
        of the partitions), with ``set_false_path -hold``
      - ``func``
      - The resets are asynchronous at their pins. Assertion must reach every
        clear within one core cycle, and release is taken up by the
        synchronizers.
-   * - ``set_max_delay -ignore_clock_latency 888.9`` both ways between
-       ``port_clk`` and ``core_clk`` (partition) and between ``cfg_clk`` and
+   * - ``set_max_delay -ignore_clock_latency $core_clk_period`` both ways
+       between ``port_clk`` and ``core_clk`` (partition) and between ``cfg_clk`` and
        ``core_clk`` (top), with ``set_false_path -hold``
      - ``func``
      - Every crossing ends in a synchronizer or carries data that is held
