@@ -2,13 +2,9 @@ Sign-off
 ========
 
 hesdin-bsr is signed off by the sign-off command ``signoff``, in the
-``func``, ``shift`` and ``capture`` modes at every corner. Release 1.2 is
-signed off on ``signoff/bsr_partition.toml`` and then on
-``signoff/bsr_top_eco1.toml``, the top after functional ECO 1, whose
-configuration also holds the ECO's layout to the released top of 1.1
-(``[frozen]``) and bounds its cells and rerouted nets (goals). Release 1.1
-was signed off on ``signoff/bsr_top.toml``, which stays for its rebuild.
-Only the verdict ``SIGNOFF PASS`` counts as signed off. The project's own
+``func``, ``shift`` and ``capture`` modes at every corner, on
+``signoff/bsr_partition.toml`` and then on ``signoff/bsr_top.toml``. Only
+the verdict ``SIGNOFF PASS`` counts as signed off. The project's own
 checks cover the targets that the command does not measure. Items that fail
 stand in ``signoff/pending``, one row each, with their figure and cause.
 The list is empty.
@@ -20,26 +16,24 @@ From a clean checkout, run::
 
    make signoff
 
-This builds both levels of release 1.1 to GDS (synthesis, floorplan, scan,
-placement, clock tree, routing, the post-route repair, fill and the
-partition's routed views) from the frozen sources, checks that the top's
-final DEF is the released one by its SHA-256 (``runs/release-1.1-top-def.sha256``),
-applies the ECO (``make eco``: the patched sources, the resynthesized
-patched RTL and the ECO stage on the routed top, in ``build/eco1/``), runs
-the sign-off command on the partition and then on the ECO'd top, whose level
-check reads the partition's report, and then runs every own check below and
-the reports that the run record quotes (``hold-paths``, ``cell-classes``,
-``cells-by-unit``, ``clock-pins``, ``worst-paths`` and ``power-summary``)
-in the ECO's folder, on the ECO'd top beside the partition. There the power
-summary also fails unless the design-set power lies within 0.5% of release
-1.1's 31.343 mW. Every step runs even when one before it fails, and the
-target fails at the end if any did. ``make signoff-1.1`` runs the same on
-release 1.1's top.
+This builds both levels to GDS (synthesis, floorplan, scan, placement,
+clock tree, routing, the post-route repair, fill and the partition's routed
+views) and writes the design files with the core period into
+``build/designs/`` (the constraints page, section Clocks and modes). It then
+runs the sign-off command on the partition and then on the top, whose level
+check reads the partition's report, and then every own check below and the
+reports that the run record quotes (``hold-paths``, ``cell-classes``,
+``cells-by-unit``, ``clock-pins``, ``worst-paths`` and ``power-summary``).
+The power summary also fails when the energy per resource block is more
+than 5% from release 1.2's 37.445 nJ (``runs/release-1.2-energy.json``).
+Every step runs even when one before it fails, and the target fails at the
+end if any did.
 
 A single level or check can be run alone, for example
-``signoff run signoff/bsr_top.toml --only slack --out build/signoff-slack``.
-Give each partial run a folder of its own, because a run empties its folder
-first and the top reads the partition's report from
+``signoff run signoff/bsr_top.toml --only slack --out build/signoff-slack``,
+once ``make design-files`` has written the design files that the
+configurations read. Give each partial run a folder of its own, because a
+run empties its folder first and the top reads the partition's report from
 ``build/signoff/bsr_partition/``.
 
 Own checks
@@ -92,14 +86,19 @@ SRAM derates are carried over, its case analysis comes from the top's equal
 settings on the same ports, and its port delays, drivers and loads are
 dropped because real paths replace them. The top's bound on the raw resets
 into the partitions cannot end a path in the flat design, so it is replaced
-by a bound of 1,777.8 ps through those pins, the sum of the two levels'
-one-period bounds.
+by a bound of two core periods (1,600 ps) through those pins, the sum of
+the two levels' one-period bounds.
 
 Results
 -------
 
-The results below come from the release run of 1.2 (release-1.2), on a
-clean clone, in the ECO's folder for the own checks.
+The results below are those of release 1.2 (run release-1.2) at 1.125 GHz,
+on a clean clone. That release signed off the top after functional ECO 1
+with ``signoff/bsr_top_eco1.toml``, which also held the ECO's layout to the
+released top of 1.1 (``[frozen]``) and bounded its cells and rerouted nets
+(goals), and ran the own checks in the ECO's folder. The configuration
+stands at that release's commit (the README, section Rebuilding earlier
+releases). No sign-off run of the 1.25 GHz grade is recorded yet.
 
 .. list-table::
    :header-rows: 1

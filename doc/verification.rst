@@ -30,7 +30,9 @@ commands are in ``tools/``, whose README names the simulators.
    * - ``+seed=N``
      - Seeds the random data and the random ``tx_tready`` (default 1)
    * - ``+period_ns=P``
-     - Sets the ``core_clk`` period (default 0.8889)
+     - Sets the ``core_clk`` period in ns. The make targets and sign-off
+       pass the period of the constraints (0.8). Without it the testbench
+       keeps 0.8889, the period of release 1.2.
 
 Stimulus
 --------
@@ -41,7 +43,7 @@ Stimulus
    * - Signal
      - Stimulus
    * - ``core_clk``
-     - 0.8889 ns
+     - 0.8 ns, from ``+period_ns``
    * - ``port_clk0`` to ``port_clk3``
      - 2.560, 2.562, 2.558 and 2.560 ns, each with its own phase
    * - ``cfg_clk``
@@ -107,8 +109,11 @@ The first eight runs are those of release 1.0. The last three were added
 in release 1.1, when the testbench was reopened, for three survivors of
 sign-off's mutant check (see Mutants below). They were added as lines
 alone: ``git diff --numstat bc12e7b -- tb/bsr_tb.sv`` against release 1.0
-gives 317 lines added and 0 deleted, so every line of 1.0 is unchanged, and
-with it every run, check, tolerance and the watchdog.
+gave 317 lines added and 0 deleted, so every line of 1.0 is unchanged, and
+with it every run, check, tolerance and the watchdog. Release 1.2 tightened
+``ahead_drops`` for the aligner's new rule (section Functional ECO 1). It
+changed only lines of 1.1, and the same command on the current testbench
+gives 334 lines added and 0 deleted.
 
 .. list-table::
    :header-rows: 1
@@ -219,13 +224,16 @@ with it every run, check, tolerance and the watchdog.
        second RB's packet again on port 3 once that RB has started, with
        ``HORIZON`` at 2,000. After a counter clear, three packets far ahead
        on port 0 while partition 0 is out of ``ENABLE``, and one more once
-       it is back.
+       it is back. Then entry 1's packet three times more on port 1 while
+       partition 1 is out of ``ENABLE``, so that each bank is stale.
      - ``AHEAD_DROPPED`` 0 to 3 read exactly 1, 2, 3 and 4. The repeated
        packet, both stale and ahead, counts in ``STALE_DROPPED`` 3 alone.
        Every other per-port counter reads 0. Port 0 takes all three packets
-       while partition 0 is out, so its banks are returned, and they count
-       either all or none (see What is not checked). The last bank adds
-       exactly 1.
+       while partition 0 is out, so its banks are returned, and
+       ``AHEAD_DROPPED`` 0 stays at 0. The last bank adds exactly 1. Port 1
+       takes its three stale packets within 5,000 cycles and
+       ``STALE_DROPPED`` 1 reads 0. Once partition 1 is back, only
+       ``AHEAD_DROPPED`` 0 is not 0, and ``RB_STARTED`` reads 0.
      - None
    * - ``test_mode_low``, ``test_mode_high``
      - No traffic. Every clock pin runs from one 10 ns waveform, first with
@@ -358,9 +366,11 @@ What is not checked
 * The interface page of 1.0 and 1.1 gave both the ahead rule and the
   return, counted nowhere, of a bank from a partition that is not taking
   part, without saying which came first for a bank far ahead. The RTL of 1.0
-  and 1.1 counted such a bank (3 of 3 in run tb-extend-1), and the frozen
-  ``ahead_drops`` accepts either outcome. Release 1.2 puts the return first,
-  and the ECO's patched testbench holds the RTL to it (see Functional ECO 1).
+  and 1.1 counted such a bank (3 of 3 in run tb-extend-1), and the
+  ``ahead_drops`` of 1.1 accepted either outcome. Release 1.2 put the
+  return first, and ``ahead_drops`` now holds the RTL to it (section
+  Functional ECO 1). A bank that is both stale and far ahead from a
+  partition out of ``ENABLE`` is still not tried.
 * A codebook write against an RB start and a counter clear against an
   increment are not tried. The testbench writes the codebook and clears the
   counters only while no RB runs. A single ``AVERAGE_RESET`` that meets an
@@ -631,7 +641,8 @@ second under another name. The rules are in ``mk/tests_extra.mk``.
 
 Both settle benches use a model of ``bsr_sync`` in place of the RTL one
 (``tests/cdc/bsr_sync_settle.sv``). A bit whose input changed less than one
-core period (888.9 ps, the crossing bound of the constraints page) before
+core period (given by ``+period_ns``, the crossing bound of the constraints
+page) before
 an edge is taken at that edge or at the next, chosen at random from the
 run's seed and the instance, so that the bits of the bank handshake, the
 error event toggles and the register port settle in different cycles. The
@@ -891,8 +902,74 @@ Not checked by these benches:
 * ``ahead_drop_tb`` drops banks only far above the horizon, and does not
   try a timestamp just at or just above it.
 
+Unit testbenches
+----------------
+
+Four unit testbenches in ``tests/unit/`` each drive one block: the top
+control (``top_control_tb``), the MAC array (``mac_array_tb``), the
+partition (``partition_tb``) and the beam path (``beam_path_tb``). ``make
+unit`` builds and runs each of them in Verilator and then in the four-state
+simulator, with the core period of the constraints given as ``+period_ns``.
+A testbench stops with ``$fatal`` when the period is missing. A run fails on
+a failed check, a non-zero exit code or a missing summary line, and the
+target fails when a simulator is missing. Continuous integration runs ``make
+unit`` as its step ``ci-unit``.
+
+The top control's testbench used to fail 27 of 253 checks in Verilator. It
+wrote the design's inputs at the clock edge with nonblocking assignments
+from an initial process, which Verilator runs as blocking ones. The
+registers of that edge then took the new value while the clock gates'
+latches took it one edge later, so the aligner's start record kept the
+previous start and the section queue lost its headers. Every input now
+reaches the design through a copy delayed by 100 ps, and the section
+queue's ``test_mode``, which had been left open, is tied low. The beam
+path's testbench did not build because it left ``test_mode`` open too. It
+is now tied low, as in functional mode.
+
+Run unit-1 ran ``make ci-unit`` on commit 1131641 from an empty build
+folder, with seed 1, 4 threads and a core period of 0.8 ns. Every
+testbench passed in both simulators, and the step took 203 s, almost all of
+it in Verilator's builds of ``partition_tb`` (86 s) and ``beam_path_tb``
+(98 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Verilator
+     - Four-state
+   * - ``top_control_tb``
+     - 2,565 checks passed
+     - 2,609 checks passed
+   * - ``mac_array_tb``
+     - 9 RBs, 3,456 partial sums
+     - 9 RBs, 3,456 partial sums
+   * - ``partition_tb``
+     - passed
+     - passed
+   * - ``beam_path_tb``
+     - 24 sections
+     - 24 sections
+
+The top control's counts differ because its random ``tx_tready`` stream
+differs between the simulators, and a beat held by back-pressure is checked
+in every cycle that it waits. On copies of the testbenches with one fault
+each, ``make unit`` failed in both simulators: a wrong ``GUARD`` reset value
+failed one check in ``top_control_tb``, a wrong plusarg name stopped
+``mac_array_tb`` with ``no positive +period_ns given``, and a flipped
+list-valid bit in the expected header failed ``beam_path_tb``.
+Verilator stops at the first ``$error``, so a failing ``beam_path_tb`` or
+``partition_tb`` shows its first failed check there and no summary line.
+
 Functional ECO 1
 ----------------
+
+This section records release 1.2. The ECO's patches in ``eco/``, its
+configuration ``signoff/bsr_top_eco1.toml`` and the make targets named here
+stand at that release's commit, 494b1b0. The main branch carries the rule
+in the aligner's RTL (``rtl/top/aligner.sv``), and ``tb/bsr_tb.sv`` is the
+patched testbench, so ``make sim`` and sign-off's bench check run it
+directly.
 
 Functional ECO 1 changes one rule of the aligner. A bank offered by a
 partition that is not taking part (its ``ENABLE`` bit clear or its port in
@@ -902,10 +979,10 @@ neither ``STALE_DROPPED`` nor ``AHEAD_DROPPED``. The command spacing is the
 same as before. The RTL of release 1.1 applied the stale and ahead rules first
 and counted such a bank.
 
-The testbench of release 1.1 stays as it is. The ECO's testbench is a copy
-patched by ``eco/bsr_tb.patch``, which ``make eco-sources`` applies together
-with the RTL patch. The patched copies and their file list are written to
-``build/eco1/src/``, and the list, ``build/eco1/src/sim.f``, names both
+In release 1.2 the testbench of release 1.1 stayed as it was. The ECO's
+testbench is a copy patched by ``eco/bsr_tb.patch``, which ``make
+eco-sources`` applies together with the RTL patch. The patched copies and
+their file list are written to ``build/eco1/src/``, and the list, ``build/eco1/src/sim.f``, names both
 copies in place of the frozen files.
 
 Changes to the testbench
@@ -947,7 +1024,7 @@ the ECO's configuration (``signoff run signoff/bsr_top_eco1.toml --only
 bench``) then runs the eleven runs of the patched testbench on the patched
 RTL, and ``make eco-bench-1.1`` builds the patched testbench on the RTL of
 release 1.1 in Verilator and passes only if ``ahead_drops`` fails there with
-both new messages. CI runs both. The testbench's own make rules can't be
+both new messages. CI ran both at that commit. The testbench's own make rules can't be
 pointed at the ECO's file list, because their file check asks for
 ``rtl/top/aligner.sv``, which the list replaces.
 
@@ -1046,65 +1123,6 @@ at commit 1c92e83. Every check passed: the nineteen bench items, 98.6% of
 lines and 96.8% of branches, and 27 of 30 mutants and 19 of 20 in control.
 The survivors are 3, 16, 24 and 94, the same as for release 1.1 (see
 Mutants above).
-
-Unit testbenches
-~~~~~~~~~~~~~~~~
-
-Four unit testbenches in ``tests/unit/`` each drive one block: the top
-control (``top_control_tb``), the MAC array (``mac_array_tb``), the
-partition (``partition_tb``) and the beam path (``beam_path_tb``). ``make
-unit`` builds and runs each of them in Verilator and then in the four-state
-simulator, with the core period of the constraints given as ``+period_ns``.
-A testbench stops with ``$fatal`` when the period is missing. A run fails on
-a failed check, a non-zero exit code or a missing summary line, and the
-target fails when a simulator is missing. Continuous integration runs ``make
-unit`` as its step ``ci-unit``.
-
-The top control's testbench used to fail 27 of 253 checks in Verilator. It
-wrote the design's inputs at the clock edge with nonblocking assignments
-from an initial process, which Verilator runs as blocking ones. The
-registers of that edge then took the new value while the clock gates'
-latches took it one edge later, so the aligner's start record kept the
-previous start and the section queue lost its headers. Every input now
-reaches the design through a copy delayed by 100 ps, and the section
-queue's ``test_mode``, which had been left open, is tied low. The beam
-path's testbench did not build because it left ``test_mode`` open too. It
-is now tied low, as in functional mode.
-
-Run unit-1 ran ``make ci-unit`` on commit 1131641 from an empty build
-folder, with seed 1, 4 threads and a core period of 0.8 ns. Every
-testbench passed in both simulators, and the step took 203 s, almost all of
-it in Verilator's builds of ``partition_tb`` (86 s) and ``beam_path_tb``
-(98 s).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Testbench
-     - Verilator
-     - Four-state
-   * - ``top_control_tb``
-     - 2,565 checks passed
-     - 2,609 checks passed
-   * - ``mac_array_tb``
-     - 9 RBs, 3,456 partial sums
-     - 9 RBs, 3,456 partial sums
-   * - ``partition_tb``
-     - passed
-     - passed
-   * - ``beam_path_tb``
-     - 24 sections
-     - 24 sections
-
-The top control's counts differ because its random ``tx_tready`` stream
-differs between the simulators, and a beat held by back-pressure is checked
-in every cycle that it waits. On copies of the testbenches with one fault
-each, ``make unit`` failed in both simulators: a wrong ``GUARD`` reset value
-failed one check in ``top_control_tb``, a wrong plusarg name stopped
-``mac_array_tb`` with ``no positive +period_ns given``, and a flipped
-list-valid bit in the expected header failed ``beam_path_tb``.
-Verilator stops at the first ``$error``, so a failing ``beam_path_tb`` or
-``partition_tb`` shows its first failed check there and no summary line.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
