@@ -136,7 +136,7 @@ CI_PARTITION_CHECKS := lock,design
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
 
-.PHONY: ci ci-eco ci-bench ci-bench-partition ci-bench-top ci-equiv ci-early ci-early-partition ci-early-top
+.PHONY: ci ci-bench ci-bench-partition ci-bench-top ci-equiv ci-early ci-early-partition ci-early-top
 
 # Run the steps side by side. Each stage writes files of its own, and every
 # sign-off run has its own output folder. The steps are listed longest chain

@@ -161,3 +161,73 @@ Second review
        dropped and counted before it is compared.
      - ``review_align``: a timestamp 2^50 ahead, ``AHEAD_DROPPED`` and later
        traffic checked
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The grade's budgets were read against the requirements, the limits at
+800 ps and the figures of release 1.2, looking for budgets that fail at the
+new period. The plan was fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The partition of release 1.2 holds 54.13% of its core, and the layout
+       check fails a routed partition above 55%, which leaves about 71 um2.
+       A register stage on the four byte products of five MAC columns is 340
+       flops, about 124 um2, so the partition would come to 55.6% before any
+       repair or tree growth. Reporting it against 54% would relax a target.
+     - serious
+     - The partition's core is sized again at 54% from the grade's
+       scan-inserted netlist and its measured growth, within the 8,800 um2
+       die-area goal and at most release 1.0's 89.532 x 98.280 um. The top's
+       outline and its 12 um channels stay.
+     - The layout check's utilization and channel items on the routed
+       layouts, and sign-off's die-area goals (run release-1.3)
+   * - 12
+     - In the workload the MAC array works in every cycle, so its clock gates
+       never close. A product stage of 340 flops a partition costs at least
+       4.2% of the 37.44 nJ energy bound before its data toggles, and two
+       stages 8.3%, against a bound of 5%.
+     - serious
+     - The MAC paths are recovered first by threshold voltage and sizing
+       within the SLVT share, by useful skew and by operand delivery. A
+       product stage is added only if these fall short. Energy is the
+       workload's design-set power at 800 ps, times ``rb_cycles``, times the
+       period.
+     - ``make power-summary``: energy per RB by component against release
+       1.2, failing beyond 5% (run release-1.3)
+   * - 13
+     - The egress compares the air time with T and T + 3 a cycle before the
+       launch, so an idle egress offers at T + 3 and never after T + 5. One
+       more register between ``air_time`` and ``tx_tvalid`` moves the offer to
+       T + 4, which the testbench fails, and the latest to T + 6, past the
+       limit of five cycles.
+     - serious
+     - No stage is added on that path. The existing capture and launch
+       registers move to the east-edge pins.
+     - The testbench's release-time checks (``review_timing``,
+       ``workload``)
+   * - 14
+     - The constraints held 888.9 ps as a literal on 11 lines of crossing and
+       raw-reset bounds, and no limit bounded ``set_max_delay``, so a line left
+       at 888.9 ps would pass at 800 ps.
+     - moderate
+     - Both limits files bound ``set_max_delay`` to 0.800 ns, and every bound
+       is derived from the one definition of the period.
+     - Sign-off's constraint check, and ``make design-file-broken``
+   * - 15
+     - The plan gave -47 ps for the MAC path. With the setup uncertainty
+       falling from 26.7 to 24 ps every path loses 86.2 ps, so the MAC path
+       stands at -44.4 ps and ``air_time`` at -14.5 ps.
+     - minor
+     - The figures are corrected.
+     - Placed timing of the grade at SS, before and after the layout's
+       repair (runs grade-place-1 and signoff-grade-1)

@@ -26,7 +26,7 @@ Top-level ports
    * - ``core_clk``
      - in
      -
-     - Core clock, 1.125 GHz, southwest corner
+     - Core clock, 1.25 GHz, southwest corner
    * - ``rst_core_n``
      - in
      - async

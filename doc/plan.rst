@@ -5,8 +5,9 @@ hesdin-bsr is one slice of an uplink beamspace section reducer. It takes
 block-floating-point samples of 64 antennas on four fronthaul ports, forms 32 DFT
 beams for each of 24 resource blocks (RBs) of a symbol, keeps the eight strongest
 beams of each RB, recompresses them and releases them as sections on one egress
-stream at air time. It is built in ASAP7 for a core clock of 1.125 GHz
-(888.9 ps). The ports, formats and registers are specified in the interface page;
+stream at air time. It is built in ASAP7 for a core clock of 1.25 GHz
+(800 ps), the 1.25 GHz grade of the slice; releases 1.0 to 1.2 ran at
+1.125 GHz (888.9 ps). The ports, formats and registers are specified in the interface page;
 this page describes how the block works, how it is clocked and reset, and how it
 is laid out.
 
@@ -194,7 +195,7 @@ Clocks
      - shift, capture
    * - ``core_clk``
      - ``core_clk``, southwest corner
-     - 888.9 ps
+     - 800 ps
      - 10 ns
    * - ``port_clk0`` to ``port_clk3``
      - north edge above partition N
@@ -575,12 +576,68 @@ goals of 8,800 um2 and 80,923 um2.
      - Core
      - Die
    * - ``bsr_partition``
-     - 84.834 x 96.120 um
-     - 86.994 x 98.280 um
+     - 86.076 x 96.120 um (84.834 um wide up to release 1.2)
+     - 88.236 x 98.280 um (86.994 um wide up to release 1.2)
    * - ``bsr_top``
      - 397.980 x 196.830 um
      - 402.300 x 201.150 um
 
+
+The 1.25 GHz grade
+------------------
+
+The grade keeps the function of release 1.2, whose aligner rule now stands
+in the RTL, and every interface, port clock, test mode, port budget in
+nanoseconds, layer, IR-drop split and cell ceiling. Only ``core_clk``
+changes, to 800 ps with 24 ps of setup uncertainty, 10 ps of hold and 5%
+OCV. The period is defined once, in ``constraints/core_clock.tcl``, and the
+constraints, the design files for sign-off and the simulation targets read
+it (constraints page, section Clocks and modes). Every path loses 86.2 ps
+against release 1.2, so its worst paths at SS would stand at -44.4 ps in
+the partition (the MAC columns' byte products) and -14.5 ps at the top
+(the ``air_time`` capture).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget or answer
+   * - MAC columns' byte products
+     - First the cells on the critical cone: LVT, then SLVT within 25% of
+       a level's cells, and sizing, since standard-cell leakage is 0.09 mW of
+       31.3 mW. Then the operand delivery, and a product register stage only
+       if both fall short, because 340 flops a partition cost about 4% of the
+       energy bound. No multicycle path.
+   * - ``air_time`` capture, 490 ps input delay
+     - The existing capture registers stand at the east-edge pins, on leaves
+       within 5% of the period of the mean arrival.
+   * - Egress ``tx_*``, 400 ps in and out
+     - The existing launch and capture registers stand at the east-edge pins.
+   * - Latency from ``air_time`` to ``tx_tvalid``
+     - Unchanged. An idle egress offers at T + 3 and never after T + 5, so no
+       stage can be added; registers move, none is added.
+   * - Energy per RB
+     - Design-set power at 800 ps, times ``rb_cycles``, times 0.8 ns, within
+       5% of release 1.2's 37.445 nJ (31.343 mW x 1,344 x 0.8889 ns). The MAC
+       array works in every cycle of the workload, so its clock gates hide no
+       added flop.
+   * - Partition outline
+     - Sized again at 54% from the grade's scan-inserted netlist and its
+       measured growth, within the 8,800 um2 goal and at most release 1.0's
+       89.532 x 98.280 um. The top's outline stays, with channels of at most
+       12 um.
+   * - ``rb_cycles``
+     - At most 1,536 core cycles, 1,344 today.
+
+The layout's own timing repair met the MAC paths with the first step
+alone. At placement it swapped and sized cells on the failing cones (run
+grade-place-1: -66.3 ps before repair, +33.8 ps after it, 2.2% SLVT), so
+the operand delivery and the RTL stay as they were. The ``air_time`` capture
+closed at +7.2 ps in run signoff-grade-1 with its registers up to 110 um
+from the pins. The registers of the east interface now stand in a strip
+beside their pins (floorplan page). The run record
+``runs/grade-closure-1.rst`` gives each step's gain at placement and at
+sign-off.
 
 Cell count
 ----------
