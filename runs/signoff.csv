@@ -1,32 +1,32 @@
 name,figure,value
 bsr_partition,bench_rb_cycles,1344
-bsr_partition,cell_area_um2,3458.24
-bsr_partition,core_area_um2,8154.24
-bsr_partition,die_area_um2,8549.77
+bsr_partition,cell_area_um2,3535.49
+bsr_partition,core_area_um2,8273.63
+bsr_partition,die_area_um2,8671.83
 bsr_partition,excepted_endpoints,180
 bsr_partition,exceptions,13
-bsr_partition,hold_slack_ns,0.000613
-bsr_partition,max_delays_ns,0.8889
-bsr_partition,period_ns,0.8889
-bsr_partition,power_mw,18.1047
-bsr_partition,setup_slack_ns,0.041845
-bsr_partition,synth_cells,19494
+bsr_partition,hold_slack_ns,0.000578
+bsr_partition,max_delays_ns,0.8
+bsr_partition,period_ns,0.8
+bsr_partition,power_mw,18.5227
+bsr_partition,setup_slack_ns,0.037732
+bsr_partition,synth_cells,20028
 bsr_partition,timed_endpoints,31968
-bsr_partition,wire_length_um,100979
+bsr_partition,wire_length_um,103396
 bsr_top,bench_rb_cycles,1344
-bsr_top,cell_area_um2,4958.18
+bsr_top,cell_area_um2,4985
 bsr_top,core_area_um2,78334.4
 bsr_top,die_area_um2,80922.6
 bsr_top,excepted_endpoints,188
 bsr_top,exceptions,16
-bsr_top,hold_slack_ns,0.001576
-bsr_top,max_delays_ns,0.8889
-bsr_top,period_ns,0.8889
-bsr_top,power_mw,110.343
-bsr_top,setup_slack_ns,0.07268
-bsr_top,synth_cells,24411
+bsr_top,hold_slack_ns,0.001685
+bsr_top,max_delays_ns,0.8
+bsr_top,period_ns,0.8
+bsr_top,power_mw,112.562
+bsr_top,setup_slack_ns,0.02307
+bsr_top,synth_cells,24567
 bsr_top,timed_endpoints,52417
-bsr_top,wire_length_um,318650
+bsr_top,wire_length_um,318389
 bsr_top_eco1,bench_rb_cycles,1344
 bsr_top_eco1,cell_area_um2,4959.23
 bsr_top_eco1,core_area_um2,78334.4
