@@ -64,3 +64,10 @@ eco-start-1,2026-12-22,bsr_top,eco,669b13e,,,,,,,,"make eco-start-broken on the 
 eco1-repair-1,2026-12-22,bsr_top,eco,669b13e,,,,,,,,"make eco-repair-planted: ECO stage with the hold margin raised to 40 ps; 7 hold buffers in front of the changed registers that missed (32.2 to 39.3 ps at FF), every changed pin 44.2 ps or more after, 0 router violations, 35 nets routed"
 signoff-eco1-1,2026-12-22,both,signoff,4134087,41.8,0.0,0.6,0,0,112093,,"make signoff --record on a clean clone, 1.1 built from the frozen sources (top DEF sha256 527a45f1), ECO applied: partition SIGNOFF PASS (28); ECO'd top 29 checks passed and frozen failed only on its except list of 11 fill names, which sign-off does not count (list dropped at 84bcd42, frozen then passes on the same layout); top setup/hold +71.7/+1.7 ps; cells added 12, removed, moved and resized 0, nets rerouted 28; mutants 27 of 30 and 19 of 20; every own check passes except cell-classes and cells-by-unit, which lacked the ECO's synthesized netlist in the top folder (linked at 84bcd42, both then pass); design-set power 31.343 mW; runs/signoff.csv renewed with the ECO'd top's rows"
 release-1.2,2026-12-22,both,signoff,494b1b0,41.8,0.0,0.6,0,0,112093,,"make signoff --release on a clean clone (1.1 built and ECO applied at d5125ee in one pass, top DEF sha256 527a45f1, ECO'd DEF equal to eco1-1's; nothing rebuilt at 494b1b0): partition SIGNOFF PASS (29), ECO'd top SIGNOFF PASS (31) with frozen and goals; top setup/hold +71.7/+1.7 ps; mutants 27 of 30 and 19 of 20 from the patched testbench alone; every own check passes; design-set power 31.343 mW; eco-handoff 36 of 36 read-backs within 0.5 ps; release 1.2"
+probe-1,2026-12-22,both,bench,86dc0cb,,,,,,,,"make tests-extra-port_down tests-extra-settle_port_down: aligner port-down assertion bound beside the testbench; no offer from a port that was down in reset_port (976 and 951 port-down cycles, Verilator and four-state), reset_core, review_align, ahead_drops and the settling bench's reset_port and reset_core with seeds 1 to 3; fails on a mutant that offers while the port is down"
+unit-1,2026-12-22,both,bench,0d0ef22,,,,,,,,"make ci-unit from an empty build: top_control_tb 2565 and 2609 checks passed in Verilator and four-state, mac_array_tb, partition_tb and beam_path_tb pass in both, at 0.8 ns; broken copies fail"
+grade-before-1,2026-12-22,both,signoff,494b1b0,-44.4,,0.6,,,,,"release 1.2 rebuilt in a clean clone (ECO'd top DEF sha256 190a581d as released), sign-off's slack check alone with the grade's constraints and limits: partition -44.4 ps (MAC byte product real_low_by_real), top -14.5 ps (air_time capture), hold +0.6 and +1.7 ps"
+grade-place-1,2026-12-22,bsr_partition,place_detail,f040b50,33.8,0.0,-8.7,0,,20868,3467.4,"partition at 800 ps in release 1.2's outline: placed -66.3 ps before repair, +33.8 after; SLVT 2.2%; routed 54.8% of the core, so the core was sized again"
+signoff-grade-1,2026-12-22,both,signoff,b31cd92,7.2,0.0,0.6,0,0,,,"make signoff in the working build: both levels pass every check but record; partition +37.7/+0.6 ps, top +7.2/+2.0 ps at the air_time capture; flat +4.5/+6.5 ps; hold-fix cells 494 and 721; energy per RB 36.287 nJ (-3.09%); every own check passes"
+east-strip-1,2026-12-22,bsr_top,final,a67819c,19.3,0.0,1.6,0,0,28883,,"trial: the east interface's 137 registers in a strip beside their pins; within 12 ps of the mean arrival after the tree; setup after global route +7.6 ps (+0.4 before), after routing +19.3 ps (+6.0) by the layout's extraction; hold cells 758 at global route (707)"
+signoff-rel13-1,2026-12-22,both,signoff,4d06443,23.1,0.0,0.6,0,0,115875,,"make signoff --record on a clean clone: both levels SIGNOFF PASS (28 and 29), every own check passes; partition +37.7/+0.6 ps, top +23.1/+1.7 ps, flat +21.6/+0.6 ps; hold-fix cells 494 and 789; energy per RB 36.086 nJ (-3.63%); runs/signoff.csv renewed"
