@@ -7,10 +7,41 @@ fronthaul ports against the MACs on its north edge, the egress and the air-time
 count on its east edge, the register port on its west edge and ``core_clk`` at
 its southwest corner. The ports and registers are specified in the interface
 page, and the floorplan page describes how both levels are laid out. The
-figures on this page come from the release run of release 1.1, run
-release-1.1, where a table or sentence names it. Release 1.1 keeps the
-outline, macro places, channels and supply straps of release 1.0, and the
-figures of those come from its signed-off build, run signoff-views-1.
+block is release 1.3, the 1.25 GHz grade, and the figures on this page come
+from its release run, run release-1.3, unless a table or sentence names an
+older run.
+
+The grade differs from release 1.2 in the core clock and in the layout of
+both levels. The function, the ports and their budgets in nanoseconds are
+those of release 1.2.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (run release-1.2)
+     - Release 1.3 (run release-1.3)
+   * - ``core_clk`` period
+     - 888.9 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - ``bsr_partition``
+     - 86.994 x 98.280 um
+     - 88.236 x 98.280 um
+   * - Gap at each end of the partition row
+     - 10.65 and 10.66 um
+     - 8.16 um
+   * - East-edge pins (``tx_*``, ``air_time``)
+     - 0.8 to 149.3 um
+     - 78.7 to 93.5 um, with their registers in an 8 um strip beside them
+   * - Design-set power, TT, workload
+     - 31.343 mW
+     - 33.562 mW
+   * - Energy per RB, design-set
+     - 37.445 nJ
+     - 36.086 nJ
+
+The die of ``bsr_top`` and its macro places are unchanged, so the wider
+partitions take their width from the ends of the row.
 
 Placing the block
 -----------------
@@ -21,7 +52,7 @@ signal pin lies on the die edge, on M5 along the north and south edges and on
 M4 along the east and west edges. The pin map page lists every pin and bus
 with its position.
 
-.. list-table:: Pins of bsr_top by interface (run signoff-views-1)
+.. list-table:: Pins of bsr_top by interface (run release-1.3)
    :header-rows: 1
    :widths: 22 34 12 8 24
 
@@ -34,17 +65,17 @@ with its position.
      - ``port_clkN``, ``rst_portN_n``, ``rxN_*``
      - north, over partition N
      - M5
-     - 25.6 to 39.4, 123.6 to 137.4, 221.5 to 235.4, 319.5 to 333.4 for N = 0 to 3
+     - 20.2 to 36.8, 119.5 to 136.1, 218.6 to 235.3, 317.9 to 334.5 for N = 0 to 3
    * - Egress and air time
      - ``tx_*``, ``air_time``
      - east
      - M4
-     - 0.7 to 89.0 (``tx_*`` from 6.1 to 19.2)
+     - 78.7 to 93.5 (``air_time`` from 79.1 to 92.0)
    * - Register port
      - ``cfg_clk``, ``rst_cfg_n``, ``reg_*``
      - west
      - M4
-     - 2.1 to 74.9
+     - 73.6 to 88.0
    * - Core clock
      - ``core_clk``
      - south
@@ -54,7 +85,7 @@ with its position.
      - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - 0.7 to 390.8
+     - 0.7 to 372.0
    * - Supply
      - ``VDD``, ``VSS``
      - straps across the die
@@ -62,14 +93,18 @@ with its position.
      - see Power
 
 Positions run from the west end of the north and south edges and from the
-south end of the east and west edges. After a new build, ``make pin-map
+south end of the east and west edges. The pin plan gives the egress and
+air-time pins the span from 62 to 94 um, and the floorplan placed them
+within 78.7 to 93.5 um, interleaved. After a new build, ``make pin-map
 PIN_MAP_TOP_RUN=RUN PIN_MAP_PARTITION_RUN=RUN`` writes the pin map page
-again and names the runs that made the views.
+again and names the runs that made the views. It reads the abstracts of
+both levels, and ``make signoff`` builds only the partition's, so build the
+top's first (``make build/bsr_top/views_routed/bsr_top.lef``).
 
 Halos, channels and routing layers
 ----------------------------------
 
-.. list-table:: Physical rules of each level, with the channels of run signoff-views-1
+.. list-table:: Physical rules of each level, with the channels of run release-1.3
    :header-rows: 1
 
    * - Item
@@ -92,8 +127,9 @@ Halos, channels and routing layers
      - 2.16 um
    * - Channels
      -
-     - 11.0 um between the partitions, 10.65 and 10.66 um at the ends of
-       the row, 11.71 um above the queue and power RAMs
+     - 11.03 um between ``u_part0`` and ``u_part1`` and between ``u_part2``
+       and ``u_part3``, 10.98 um between ``u_part1`` and ``u_part2``, 8.16 um
+       at each end of the row, 11.71 um above the queue and power RAMs
 
 The halos are the only keep-outs, and the flow sets no placement or routing
 blockage. The channels hold cells and the top's wires. The partition's
@@ -103,7 +139,7 @@ every layer up to M7 across its die, so you must treat M1 to M7 as blocked
 and route over the block on M8 and M9. Every gap narrower than 24 um between
 the partitions, the SRAMs and the die edge counts as a channel and is at most
 12 um wide, and the 26 channels of the top pass (``check-final``,
-release-1.1).
+release-1.3).
 
 Power
 -----
@@ -112,7 +148,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. The top's supply
 pins are its M7 straps, which the partitions' M6 supply pins join through
 V6 cuts at a pitch of 78 nm.
 
-.. list-table:: Supply pins (run signoff-views-1)
+.. list-table:: Supply pins (run release-1.3)
    :header-rows: 1
 
    * - Level
@@ -124,12 +160,12 @@ V6 cuts at a pitch of 78 nm.
      - M7, vertical
      - 39, of which 37 span the core's height and 2 the partition row
      - 0.544, 10.8
-     - x 2.888 to 397.536, y 2.151 to 198.999
+     - x 2.888 to 398.752, y 2.151 to 198.999
    * - ``bsr_partition``
      - M6, horizontal
      - 18
      - 0.288, 5.4
-     - x 1.080 to 85.914, across the core
+     - x 1.080 to 87.156, across the core
 
 .. list-table:: Power grid of each level
    :header-rows: 1
@@ -161,7 +197,7 @@ behind an enable has a clock gate, so the SRAMs and most registers are
 clocked only in the cycles in which they are accessed or loaded (plan,
 sections Clocks and Clock gating).
 
-.. list-table:: Power at TT in the workload, in mW (run release-1.1)
+.. list-table:: Power at TT in the workload, in mW (run release-1.3)
    :header-rows: 1
 
    * - Component
@@ -173,52 +209,55 @@ sections Clocks and Clock gating).
      - 31.000
      - 79.000
    * - SRAM pins, internal and switching
-     - 1.040
-     - 0.177
-     - 4.337
+     - 1.080
+     - 0.183
+     - 4.505
    * - SRAM leakage
      - 0.387
      - 0.773
      - 2.320
    * - Registers, internal and switching
-     - 2.601
-     - 3.454
-     - 13.859
+     - 2.749
+     - 3.807
+     - 14.804
    * - Clock gates
-     - 0.015
-     - 0.050
-     - 0.110
+     - 0.016
+     - 0.054
+     - 0.118
    * - Clock tree
-     - 0.876
-     - 2.146
-     - 5.648
+     - 0.977
+     - 2.364
+     - 6.271
    * - Other logic
-     - 1.168
-     - 0.302
-     - 4.976
+     - 1.298
+     - 0.275
+     - 5.468
    * - Standard-cell leakage
-     - 0.017
-     - 0.023
-     - 0.092
+     - 0.015
+     - 0.015
+     - 0.075
    * - Design-set power
-     - 6.105
-     - 6.924
-     - 31.343
+     - 6.523
+     - 7.472
+     - 33.562
    * - Total
-     - 18.105
-     - 110.343, with the partitions
-     - 110.343
+     - 18.523
+     - 112.562, with the partitions
+     - 112.562
 
 ``make power-summary`` splits a run's sign-off power this way after every
-``make signoff``, into ``build/reports/``.
+``make signoff``, into ``build/reports/``. The design-set power is 7.1%
+above release 1.2's, because the same work is done in shorter cycles. Per
+RB of 1,344 cycles it takes 36.086 nJ against 37.445 nJ, 3.6% less, mostly
+in the registers and the SRAMs.
 
 The other logic splits by unit as below. Synthesis names these gates itself,
 so each is shared among the units whose registers, SRAMs and outputs it
 feeds (sign-off page, section Power breakdown), and a partition's row at the
 top holds the top's own cells that drive that partition. The rows are
-rounded, so they can miss the total by 0.001 mW.
+rounded, so they can miss the total by up to 0.002 mW.
 
-.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.1)
+.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.3)
    :header-rows: 1
 
    * - Unit
@@ -226,50 +265,50 @@ rounded, so they can miss the total by 0.001 mW.
      - ``bsr_top``, its own
      - Four partitions and the top
    * - ``u_mac_array``
-     - 1.083
+     - 1.206
      -
-     - 4.331
+     - 4.826
    * - ``u_ingress``
-     - 0.062
+     - 0.068
      -
-     - 0.249
+     - 0.272
    * - ``u_grid_banks``
-     - 0.017
+     - 0.018
      -
      - 0.070
    * - Resets, synchronizers, clock mux, boundary registers and output ports
        of the partition
      - 0.006
      -
-     - 0.024
+     - 0.025
    * - ``u_part0`` to ``u_part3``, the top's cells that drive them
      -
-     - 0.154
-     - 0.154
+     - 0.119
+     - 0.119
    * - ``u_beam_path.u_beam_sum``
      -
-     - 0.052
-     - 0.052
+     - 0.055
+     - 0.055
    * - ``u_beam_path.u_power_avg``
      -
-     - 0.026
-     - 0.026
+     - 0.028
+     - 0.028
    * - ``bsr_top`` itself (boundary registers)
      -
-     - 0.022
-     - 0.022
+     - 0.019
+     - 0.019
    * - ``u_aligner``
      -
-     - 0.015
-     - 0.015
+     - 0.016
+     - 0.016
    * - ``u_section_queue``
      -
-     - 0.010
-     - 0.010
+     - 0.014
+     - 0.014
    * - ``u_egress``
      -
-     - 0.009
-     - 0.009
+     - 0.008
+     - 0.008
    * - ``u_reg_port``
      -
      - 0.006
@@ -291,25 +330,25 @@ rounded, so they can miss the total by 0.001 mW.
      - 0.001
      - 0.001
    * - Other logic
-     - 1.168
-     - 0.302
-     - 4.976
+     - 1.298
+     - 0.275
+     - 5.468
 
-The MAC array draws 93% of a partition's other logic and 87% of the block's.
+The MAC array draws 93% of a partition's other logic and 88% of the block's.
 Its five columns multiply a grid sample by a weight and accumulate the
 product in every cycle of an RB (plan, section Partition), while the ingress
 works only while a packet arrives. At the top, the cells that drive the
-partitions' pins come first. Among them are the input buffers and the 537
-hold cells of the fronthaul inputs that the top passes on to each partition
-(hold-fix page). The beam sum, which adds the four partial sums as they
-arrive, follows. ``make power-summary`` writes the same split for a new run
-into ``power_summary.txt``.
+partitions' pins come first. Among them are the input buffers and the 492
+hold cells between the block's inputs and the partitions' pins (hold-path
+report of run release-1.3). The beam sum, which adds the four partial sums
+as they arrive, follows. ``make power-summary`` writes the same split for a
+new run into ``power_summary.txt``.
 
 The specification allows a static IR drop of 3% on each rail. The partition
 holds 1% of it and the top the remaining 2%, each measured by sign-off with
 ideal supplies at every one of its own supply pin shapes, at the power above.
 
-.. list-table:: Static IR drop against each level's share (run release-1.1)
+.. list-table:: Static IR drop against each level's share (run release-1.3)
    :header-rows: 1
 
    * - Level
@@ -319,32 +358,36 @@ ideal supplies at every one of its own supply pin shapes, at the power above.
      - Worst place
    * - ``bsr_partition``
      - 1%
-     - 0.374%
-     - 0.390% (2.73 mV)
+     - 0.457%
+     - 0.465% (3.26 mV)
      - the codebook
    * - ``bsr_top``
      - 2%
-     - 0.701% (4.91 mV)
-     - 0.636%
-     - the top-eight RAM of ``beam_select`` (``fakeram_32x46``)
+     - 0.778% (5.45 mV)
+     - 0.772%
+     - the supply pins of ``u_part0``
 
-The two add up to 1.08% on ``VDD`` and 1.03% on ``VSS``. The top was
-measured with all 39 straps of each net held at the supply, so your grid
-must feed every one of them, and its own drop comes on top of these figures.
+The two add up to 1.23% on ``VDD`` and 1.24% on ``VSS``. In release 1.2
+the top's worst place was the top-eight RAM of ``beam_select``
+(``fakeram_32x46``), which still drops 0.701% on ``VDD``, and ``u_part0``
+now comes before it. The top was measured with all 39 straps of each net
+held at the supply, so your grid must feed every one of them, and its own
+drop comes on top of these figures.
 
 Clocks
 ------
 
-Drive ``core_clk`` from the chip PLL at 1.125 GHz, each ``port_clkN`` from its
-MAC at 390.625 MHz and ``cfg_clk`` from the management fabric at 200 MHz. The
-clocks are asynchronous to each other, and every crossing is inside the block.
+Drive ``core_clk`` from the chip PLL at 1.25 GHz (800 ps), each
+``port_clkN`` from its MAC at 390.625 MHz and ``cfg_clk`` from the
+management fabric at 200 MHz. The clocks are asynchronous to each other, and
+every crossing is inside the block.
 
 Each clock pin reaches its registers through the block's own trees. The
 table gives the insertion from the edge at the pin to every register of
 that clock, in the functional mode and with the constraints' driver at the
 pin, as the flat clock latency check measures it over both levels.
 
-.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.1)
+.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.3)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -355,38 +398,38 @@ pin, as the flat clock latency check measures it over both levels.
      - FF
    * - ``core_clk``
      - 26,647 (8,035 in the top, 4,653 in each partition)
-     - 361.4 to 402.5 (387.7)
-     - 271.8 to 307.4 (292.1)
-     - 220.9 to 254.1 (238.6)
+     - 353.0 to 386.8 (372.3)
+     - 262.1 to 293.4 (278.6)
+     - 210.0 to 243.6 (226.3)
    * - ``port_clk0``
      - 482 in ``u_part0``
-     - 211.1 to 215.2 (213.2)
-     - 148.0 to 153.2 (150.5)
-     - 113.0 to 118.6 (115.8)
+     - 203.1 to 210.0 (205.6)
+     - 143.4 to 150.1 (145.6)
+     - 109.7 to 116.8 (112.5)
    * - ``port_clk1``
      - 482 in ``u_part1``
-     - 213.1 to 217.2 (215.1)
-     - 149.3 to 154.6 (151.8)
-     - 114.0 to 119.6 (116.7)
+     - 202.7 to 209.7 (205.3)
+     - 143.3 to 149.9 (145.5)
+     - 109.6 to 116.7 (112.4)
    * - ``port_clk2``
      - 482 in ``u_part2``
-     - 212.0 to 216.1 (214.0)
-     - 148.7 to 153.9 (151.2)
-     - 113.6 to 119.2 (116.4)
+     - 203.8 to 210.8 (206.4)
+     - 144.0 to 150.6 (146.2)
+     - 110.1 to 117.2 (112.9)
    * - ``port_clk3``
      - 482 in ``u_part3``
-     - 211.7 to 215.8 (213.7)
-     - 148.4 to 153.6 (150.9)
-     - 113.3 to 118.9 (116.1)
+     - 202.3 to 209.2 (204.8)
+     - 143.0 to 149.6 (145.2)
+     - 109.4 to 116.5 (112.2)
    * - ``cfg_clk``
      - 93 in the top
-     - 159.6 to 172.5 (170.5)
-     - 116.2 to 126.0 (124.6)
-     - 91.7 to 100.3 (98.9)
+     - 148.5 to 165.1 (160.7)
+     - 107.0 to 121.5 (118.5)
+     - 84.0 to 97.4 (95.1)
 
 Each arrival is taken midway between its early and late value. The top's own
-``core_clk`` registers are reached between 350.1 and 356.7 ps at SS and the
-partitions' between 342.2 and 374.1 ps, within the specification's limits that
+``core_clk`` registers are reached between 353.0 and 384.0 ps at SS and the
+partitions' between 361.7 and 386.8 ps, within the specification's limits that
 the sign-off page lists. In the test modes every domain runs on ``core_clk``
 through the test muxes, and those paths are not in the table.
 
@@ -464,8 +507,11 @@ The air-time count must advance by exactly one every core cycle. A section is
 released when the count reaches the timestamp of its packets, so the timestamps
 must lead the air time by more than the block's latency plus ``GUARD``. The
 latency from the last beat of the last packet of an RB to the section's entry
-into the queue is about two RB times (3,100 core cycles), because an RB is
-processed while the next one is received.
+into the queue is about two RB times (3,100 core cycles, about 2.5 us at
+800 ps), because an RB is processed while the next one is received. This
+latency was not measured again for the grade. It is counted in core cycles,
+which the grade leaves as they were (``rb_cycles`` 1,344 in run
+release-1.3).
 
 Timing budgets
 --------------
@@ -514,7 +560,8 @@ is valid the output delay ahead of the next edge.
    * - Resets
      - ``rst_core_n``, ``rst_portN_n``, ``rst_cfg_n``
      - none
-     - at most 888.9 ps to each clear of the top and each partition pin
+     - at most 800 ps (one core period) to each clear of the top and each
+       partition pin
      -
    * - Test controls
      - ``test_mode``, ``scan_en``
@@ -527,11 +574,11 @@ clock at the top's own registers of that clock, so add the insertion of the
 clocks table to refer them to the edge at the pin. The port clocks reach no
 register of the top, so the top's sign-off counts the fronthaul and chain 4N
 budgets from the edge at the pin, and flat timing counts them from the mean
-arrival at the partitions' port registers, 213 to 215 ps later at SS. Both
-pass (release-1.1), so you can read these budgets against the edge at
+arrival at the partitions' port registers, 205 to 206 ps later at SS. Both
+pass (release-1.3), so you can read these budgets against the edge at
 the pin. Flat timing also counts the ``core_clk`` budgets from the mean over
-the registers of both levels, which lies 12 ps later than the top's own at
-SS, and passes with them as well.
+the registers of both levels, which lies 2.4 ps later than the top's own at
+SS (372.3 against 369.9 ps), and passes with them as well.
 
 In ``shift`` and ``capture`` every port keeps its delay of the table against
 ``core_clk`` at 10 ns, and the resets get an input delay of 1,150 ps, since
@@ -562,7 +609,7 @@ To enter scan test:
    355.6 ps after the ``core_clk`` edge, and each ``scan_out`` bit is valid
    from 355.6 ps before the next, both counted from the mean arrival at the
    top's registers as in the timing budgets.
-4. For capture, set ``scan_en`` to 0 between 414 ps and 8,198 ps after a
+4. For capture, set ``scan_en`` to 0 between 359 ps and 8,272 ps after a
    rising edge of ``core_clk`` at its pin, give the capture edges, and set
    ``scan_en`` back to 1 in the same window before the next shift. The
    falling edge of the test clock lies in that window at every corner. The
@@ -571,16 +618,17 @@ To enter scan test:
    the block, because scan leaves every register in an arbitrary state.
 
 ``scan_en`` reaches the 28,644 scan flops and 131 register clock gates of
-both levels after 20.4 to 1,803.8 ps at SS. The 26 SRAM clock gates take
+both levels after 25.6 to 1,705.1 ps at SS. The 26 SRAM clock gates take
 ``test_mode`` as their test enable and stay open through scan test. A
-switch at the clock edge itself misses hold by up to 413.8 ps at SS, and a
-switch 8,198.2 ps after the edge only just meets setup there, which gives
-the window of step 4. TT and FF give wider windows (314.4 to 8,733.9 ps and
-262.3 to 9,022.0 ps). These figures were measured on the routed netlists of
-run release-1.1 with the parasitics of its sign-off, and
-``make scan-enable-delay`` measures them again on a new build.
+switch at the clock edge itself misses hold by up to 358.1 ps at SS, and a
+switch 8,272.9 ps after the edge only just meets setup there, which gives
+the window of step 4. TT and FF give wider windows (270.9 to 8,792.7 ps and
+223.2 to 9,069.6 ps). These figures were measured with
+``make scan-enable-delay`` on the routed netlists of run release-1.3 with
+the parasitics of its sign-off, and the target measures them again on a new
+build.
 
-.. list-table:: Scan chains of bsr_top (run signoff-views-1)
+.. list-table:: Scan chains of bsr_top (run release-1.3)
    :header-rows: 1
 
    * - Chain
@@ -622,27 +670,27 @@ run release-1.1 with the parasitics of its sign-off, and
 Every scan flop has only an inverted output, so a chain of odd length gives
 out the complement of what was shifted in. The scan flush check shifted a
 pattern through all 20 chains of the routed netlists and found every bit
-(release-1.1). The order of the flops in each chain is in the scan description
+(release-1.3). The order of the flops in each chain is in the scan description
 of each level (``bsr_top_scan_chains.txt`` and
 ``bsr_partition_scan_chains.txt``).
 
 Partitions
 ----------
 
-Each copy of ``bsr_partition`` is a hardened macro of 86.994 x 98.280 um
+Each copy of ``bsr_partition`` is a hardened macro of 88.236 x 98.280 um
 inside the block. Its fronthaul port (69 pins) lies on the north edge and its
 core interface, reset, test and scan pins (223 pins) on the south edge, all on
-M5, and its supply pins are M6 straps (run signoff-views-1). The constraints
+M5, and its supply pins are M6 straps (run release-1.3). The constraints
 page gives the partition's own budgets, and the pin map page its pins.
 
 The partition's timing views give the delay from each clock pin to the
 partition's registers as a min and a max clock tree path, timed on the
 extracted wires of the routed partition. The top's clock tree keeps the
 partition pins on its trees and balances them against these paths. At SS the
-longest path on a rising edge is 212.2 ps from ``core_clk`` and 190.8 ps from
+longest path on a rising edge is 200.7 ps from ``core_clk`` and 183.9 ps from
 ``port_clk``.
 
-.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps
+.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps (run release-1.3)
    :header-rows: 1
 
    * - Pin
@@ -653,59 +701,59 @@ longest path on a rising edge is 212.2 ps from ``core_clk`` and 190.8 ps from
      - Max fall
    * - ``core_clk``
      - SS
-     - 146.1
-     - 144.1
-     - 212.2
-     - 217.7
+     - 138.2
+     - 140.0
+     - 200.7
+     - 202.1
    * - ``core_clk``
      - TT
-     - 106.2
-     - 107.6
-     - 158.5
-     - 162.9
+     - 102.7
+     - 104.4
+     - 147.2
+     - 151.6
    * - ``core_clk``
      - FF
-     - 84.0
-     - 86.4
-     - 128.1
-     - 131.9
+     - 82.2
+     - 83.6
+     - 119.1
+     - 123.5
    * - ``port_clk``
      - SS
-     - 169.3
-     - 165.1
-     - 190.8
-     - 202.8
+     - 160.9
+     - 158.2
+     - 183.9
+     - 196.3
    * - ``port_clk``
      - TT
-     - 119.6
-     - 117.6
-     - 135.5
-     - 142.3
+     - 114.3
+     - 112.5
+     - 131.7
+     - 138.4
    * - ``port_clk``
      - FF
-     - 91.7
-     - 90.9
-     - 104.7
-     - 108.9
+     - 87.9
+     - 87.1
+     - 102.4
+     - 106.4
 
 The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
-the routed views of run release-1.1. It reads the views at an input
+the routed views of run release-1.3. It reads the views at an input
 transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
-top gives the partitions' ``port_clk`` pins at SS, and writes
+top gave the partitions' ``port_clk`` pins at SS in release 1.1, and writes
 ``checks/clock_pins.rst`` in the build folder, so you can replace the table
 after a new build.
 
 These paths agree with what the partition's registers see behind a driven
 pin. In the same run the partition's own sign-off, with a buffer driving the
-pin, reaches its ``core_clk`` registers 198.8 ps after the pin on average at
-SS, within 6 ps of the longest path of the view. The top's tree therefore
-places its own registers among the partitions' (see Clocks). At SS the
-latest partition register, in ``u_part2``, is reached 374.1 ps after the
-corner pin and the latest of the top 17.4 ps before it. Most of the 31.9 ps
-of skew over both levels lies between the partitions, because ``u_part2`` and
-``u_part3`` are clocked 14 to 19 ps after ``u_part0`` and ``u_part1``. The
-flat clock latency check measures the total over both levels, as the clocks
-table gives it.
+pin, reaches its ``core_clk`` registers 200.7 ps after the pin on average at
+SS, as the longest path of the view gives. The top's tree therefore places
+its own registers among the partitions' (see Clocks). At SS the latest
+partition register, in ``u_part3``, is reached 386.8 ps after the corner pin
+and the latest of the top 2.8 ps before it. Most of the 33.8 ps of skew over
+both levels lies in the top's own tree, whose registers span 31.0 ps from
+353.0 ps on. The partitions are reached from 361.7 ps (``u_part1``) to
+386.8 ps (``u_part3``), each over 16.4 ps. The flat clock latency check
+measures the total over both levels, as the clocks table gives it.
 
 Hand-off views
 --------------
@@ -780,7 +828,8 @@ them. The kit's clock gates (``ICG*``) make their timing arc from ``CLK`` to
 ``GCLK`` conditional on ``(ENA) + (!ENA * SE)``, and sign-off times that arc
 without the condition. With the condition in, the partition's ``shift``
 constraints gave 2 to 3 ps less setup slack and up to 13 ps more hold slack
-than sign-off, while ``func`` and ``capture`` agreed exactly.
+than sign-off, while ``func`` and ``capture`` agreed exactly. This was
+measured on the views of run signoff-views-1 and not again for the grade.
 ``scripts/ungated_liberty.py`` writes copies of the kit's sequential
 libraries without the condition, which ``make handoff-sdc`` and the
 read-back use.
