@@ -92,13 +92,9 @@ the two levels' one-period bounds.
 Results
 -------
 
-The results below are those of release 1.2 (run release-1.2) at 1.125 GHz,
-on a clean clone. That release signed off the top after functional ECO 1
-with ``signoff/bsr_top_eco1.toml``, which also held the ECO's layout to the
-released top of 1.1 (``[frozen]``) and bounded its cells and rerouted nets
-(goals), and ran the own checks in the ECO's folder. The configuration
-stands at that release's commit (the README, section Rebuilding earlier
-releases). No sign-off run of the 1.25 GHz grade is recorded yet.
+The results below are those of release 1.3 (run release-1.3) at 1.25 GHz,
+on a clean clone. Release 1.2's are in its run record
+(``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -107,32 +103,32 @@ releases). No sign-off run of the 1.25 GHz grade is recorded yet.
      - Result
      - Run
    * - ``signoff`` on ``bsr_partition``
-     - SIGNOFF PASS, 29 checks; setup +41.8 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
-     - release-1.2
-   * - ``signoff`` on ``bsr_top_eco1``
-     - SIGNOFF PASS, 31 checks; setup +71.7 ps, hold +1.7 ps; frozen against 1.1's top with 12 cells added, none removed, moved or resized and 28 nets routed again; mutants 27 of 30 and 19 of 20
-     - release-1.2
+     - SIGNOFF PASS, 28 checks; setup +37.7 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
+     - release-1.3
+   * - ``signoff`` on ``bsr_top``
+     - SIGNOFF PASS, 29 checks; setup +23.1 ps, hold +1.7 ps; mutants 27 of 30 and 19 of 20
+     - release-1.3
    * - ``check-final``
-     - pass: partition 54.13%, top 26 channels within 12 um, SLVT 4.7% and 4.2%
-     - release-1.2
+     - pass: partition 54.31%, top 26 channels within 12 um, SLVT 3.6% and 1.9%
+     - release-1.3
    * - ``hold-fix-area``
-     - pass: partition 0.48% (181 cells), top 1.23% (702 cells)
-     - release-1.2
+     - pass: partition 1.00% (494 cells), top 1.26% (789 cells)
+     - release-1.3
    * - ``flat-timing``
-     - pass in every mode and corner, setup +41.7 ps at SS, hold +0.6 ps at FF
-     - release-1.2
+     - pass in every mode and corner, setup +21.6 ps at SS, hold +0.6 ps at FF
+     - release-1.3
    * - ``clock-latency``
-     - pass: core_clk 402.5 ps and 41.0 ps at SS, 12.9 ps in a partition; port clocks 215.2 to 217.2 ps and 4.1 ps
-     - release-1.2
+     - pass: core_clk 386.8 ps and 33.8 ps at SS, 16.4 ps in a partition; port clocks 209.2 to 210.8 ps and 7.0 ps
+     - release-1.3
    * - ``scan-flush``, ``scan-flush-top``
      - pass on 4 and 20 chains
-     - release-1.2
+     - release-1.3
    * - ``reset-check``, ``reset-check-netlist``
-     - pass on the ECO's RTL and on four netlists, the ECO'd top's among them
-     - release-1.2
+     - pass on the RTL and on four netlists
+     - release-1.3
    * - ``power-summary``
-     - pass: design-set power 31.343 mW, within 0.5% of 1.1's
-     - release-1.2
+     - pass: design-set power 33.562 mW, energy per RB 36.086 nJ, 3.63% under release 1.2's 37.445 nJ
+     - release-1.3
 
 What the checks leave out
 -------------------------
