@@ -902,6 +902,51 @@ Not checked by these benches:
 * ``ahead_drop_tb`` drops banks only far above the horizon, and does not
   try a timestamp just at or just above it.
 
+The 1.25 GHz grade
+------------------
+
+Release 1.3 runs the slice at 800 ps. The testbench is release 1.2's
+patched one, and every simulation target passes it the period of the
+constraints' one definition (``+period_ns=0.8``). The benches beside the
+testbench and the unit testbenches read the same plusarg and stop when it
+is missing.
+
+One RTL change was made, in ``rtl/top/aligner.sv``: a bank offered by a
+partition that is not taking part is returned, counted nowhere, before the
+stale and ahead rules (interface page, section Resource-block alignment,
+rule 1). It is the rule that release 1.2 applied as functional ECO 1. The
+checks that call for it are the testbench's ``ahead_drops`` run and its
+three stale banks with partition 1 out, which fail on the RTL of 1.1 with
+``AHEAD_DROPPED 0 is 3 after three banks with partition 0 out, expected 0``
+and ``STALE_DROPPED 1 ... is 3, expected 0`` (section Functional ECO 1). No
+RTL change was made for timing (``runs/grade-closure-1.rst``).
+
+.. list-table:: Verification of the grade
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Sign-off's bench, coverage and mutant checks on the top
+     - 19 of 19 bench items, ``rb_cycles`` 1,344; 98.6% of lines and
+       96.8% of branches; 27 of 30 and 19 of 20 mutants, survivors 3, 16,
+       24 and 94 as in 1.1 and 1.2
+     - release-1.3
+   * - The same on the partition's configuration
+     - 15 of 15 bench items; 100% of lines and branches; 28 of 30 and 19
+       of 20 mutants
+     - release-1.3
+   * - ``make tests-extra``, both simulators, seeds 1 and 2
+     - every run passes, the aligner's port-down check among them, in
+       5.8 minutes on 4 threads
+     - tests-extra-4
+   * - ``make unit``, both simulators
+     - every unit testbench passes
+     - unit-1
+   * - ``make ci`` on a clean clone
+     - every step passes, in 391 s
+     - ci-13
+
 Unit testbenches
 ----------------
 
