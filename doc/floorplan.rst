@@ -81,23 +81,38 @@ and the routed partition then came to 52.5% in that core. The core is
 therefore narrowed to 54% of the routed cells, and its height, which sets the
 top die, stays. ``core_size`` in the settings holds it.
 
+At 800 ps the layout's repair sizes and swaps more cells, and in that core
+the routed partition came to 54.8% (run grade-place-1). The core of the
+1.25 GHz grade is sized again from the grade's scan-inserted netlist and the
+growth measured on it, 4.8% from the scan cells at the floorplan to the
+routed cells, at the same height, so the top die stays:
+
+   core area = (3,381.5 x 1.048 + 922.9) / 0.54 = 8,273 um2
+
 .. list-table:: Outline
    :header-rows: 1
 
    * - Item
-     - Value
+     - Up to release 1.2
+     - 1.25 GHz grade
    * - Scan cell area
      - 3,310.9 um2 (5,130 flops)
+     - 3,381.5 um2 (5,130 flops)
    * - Macro area
      - 922.9 um2
-   * - Cells and macros, routed in the frozen core
+     - 922.9 um2
+   * - Cells and macros, routed in the older core
      - 4,405.3 um2 (trial e4 of hold-repair-1, 52.5%)
+     - 4,467.4 um2 (grade-place-1, 54.8%)
    * - Core
      - 84.834 x 96.120 um (8,154 um2)
+     - 86.076 x 96.120 um (8,274 um2)
    * - Die
      - 86.994 x 98.280 um
+     - 88.236 x 98.280 um (8,672 um2, goal 8,800)
    * - Routed utilization, without fill
      - 54.1% (trial e5)
+     - 54.31% (release-1.3)
 
 A square partition of the same area makes the row of four too wide for the
 2:1 top, whose height the partition sets, and an aspect of 1.12 made the row
@@ -257,13 +272,13 @@ change. A 7 um channel above the tall RAMs overflowed in global routing
 (route-top-1), because every horizontal wire to the partitions' south pins
 above those RAMs runs in it.
 
-.. list-table:: Outline from the narrowed partition (trial e5)
+.. list-table:: Outline with the grade's partition (release-1.3)
    :header-rows: 1
 
    * - Item
      - Value
    * - Partition
-     - 86.994 x 98.280 um
+     - 88.236 x 98.280 um
    * - Die
      - 402.300 x 201.150 um
    * - Core
@@ -271,7 +286,7 @@ above those RAMs runs in it.
    * - Channels between the partitions
      - 11.00 um
    * - Gap at the ends of the row
-     - 10.66 um
+     - 8.16 um (10.66 um up to release 1.2)
    * - Gap above the queue and power RAMs
      - 11.71 um
 
@@ -308,7 +323,7 @@ Pins
      - west
      - M4
    * - ``tx_*``, ``air_time*``
-     - east
+     - east, 62 to 94 um up the edge
      - M4
    * - ``core_clk``
      - south, within 10 um of the southwest corner
@@ -316,6 +331,15 @@ Pins
    * - every other signal port
      - south
      - M5
+
+The registers that the east ports reach or are fed from, the ``air_time``
+capture registers and the egress's launch and capture registers, 137 in all,
+stand in a region 8 um deep beside those pins, over the same span
+(``port_register_strips`` in the settings). The clock tree stage reports
+how far they clock from the mean arrival, within 12 ps in release-1.3, so
+that the 490 ps and 400 ps port budgets keep their wire short. Among the
+logic, up to 110 um from the pins, they clocked 55 ps ahead of the mean and
+the ``air_time`` capture met 800 ps by 7.2 ps only (runs/grade-closure-1.rst).
 
 Power grid
 ~~~~~~~~~~
