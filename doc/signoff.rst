@@ -103,10 +103,10 @@ on a clean clone. Release 1.2's are in its run record
      - Result
      - Run
    * - ``signoff`` on ``bsr_partition``
-     - SIGNOFF PASS, 28 checks; setup +37.7 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
+     - SIGNOFF PASS, 29 checks; setup +37.7 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
      - release-1.3
    * - ``signoff`` on ``bsr_top``
-     - SIGNOFF PASS, 29 checks; setup +23.1 ps, hold +1.7 ps; mutants 27 of 30 and 19 of 20
+     - SIGNOFF PASS, 30 checks; setup +23.1 ps, hold +1.7 ps; mutants 27 of 30 and 19 of 20
      - release-1.3
    * - ``check-final``
      - pass: partition 54.31%, top 26 channels within 12 um, SLVT 3.6% and 1.9%

@@ -940,6 +940,12 @@ RTL change was made for timing (``runs/grade-closure-1.rst``).
      - every run passes, the aligner's port-down check among them, in
        5.8 minutes on 4 threads
      - tests-extra-4
+   * - ``make tests-extra-mutants``
+     - 9 mutant runs caught as expected, and the 8 runs of the four mutants
+       listed as survivors (``port_wait_done``, ``grid_write_clock_inverted``,
+       ``grid_read_gate_open``, ``queue_enable_reset_lost``) survive as
+       listed, in 9.9 minutes
+     - tests-extra-4
    * - ``make unit``, both simulators
      - every unit testbench passes
      - unit-1

@@ -71,5 +71,6 @@ grade-place-1,2026-12-22,bsr_partition,place_detail,f040b50,33.8,0.0,-8.7,0,,208
 signoff-grade-1,2026-12-22,both,signoff,b31cd92,7.2,0.0,0.6,0,0,,,"make signoff in the working build: both levels pass every check but record; partition +37.7/+0.6 ps, top +7.2/+2.0 ps at the air_time capture; flat +4.5/+6.5 ps; hold-fix cells 494 and 721; energy per RB 36.287 nJ (-3.09%); every own check passes"
 east-strip-1,2026-12-22,bsr_top,final,a67819c,19.3,0.0,1.6,0,0,28883,,"trial: the east interface's 137 registers in a strip beside their pins; within 12 ps of the mean arrival after the tree; setup after global route +7.6 ps (+0.4 before), after routing +19.3 ps (+6.0) by the layout's extraction; hold cells 758 at global route (707)"
 signoff-rel13-1,2026-12-22,both,signoff,4d06443,23.1,0.0,0.6,0,0,115875,,"make signoff --record on a clean clone: both levels SIGNOFF PASS (28 and 29), every own check passes; partition +37.7/+0.6 ps, top +23.1/+1.7 ps, flat +21.6/+0.6 ps; hold-fix cells 494 and 789; energy per RB 36.086 nJ (-3.63%); runs/signoff.csv renewed"
-tests-extra-4,2026-12-22,both,bench,ab5cbcf,,,,,,,,"make tests-extra on a clean clone at the grade's 0.8 ns: every run of the seven benches passes in both simulators, seeds 1 and 2; 5.8 minutes on 4 threads"
+tests-extra-4,2026-12-22,both,bench,ab5cbcf,,,,,,,,"make tests-extra on a clean clone at the grade's 0.8 ns: every run of the seven benches passes in both simulators, seeds 1 and 2, in 5.8 minutes on 4 threads; make tests-extra-mutants then passed in 9.9 minutes: 9 mutant runs caught, the 8 runs of the four listed survivors survive as listed"
 ci-13,2026-12-22,both,ci,ab5cbcf,,,,,,,,".ci/run on a clean clone without HOME: make ci passed every step in 391 s (6.5 minutes in all), with other runs on the machine"
+release-1.3,2026-12-22,both,signoff,383ff8f,23.1,0.0,0.6,0,0,115875,,"make signoff --release on a clean clone, layouts built in the same run (DEFs equal to signoff-rel13-1's): partition SIGNOFF PASS (29), top SIGNOFF PASS (30); partition +37.7/+0.6 ps, top +23.1/+1.7 ps, flat +21.6/+0.6 ps; hold-fix cells 494 and 789; energy per RB 36.086 nJ (-3.63% against release 1.2); every own check passes; 56.5 minutes; release 1.3"
