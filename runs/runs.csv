@@ -74,3 +74,4 @@ signoff-rel13-1,2026-12-22,both,signoff,4d06443,23.1,0.0,0.6,0,0,115875,,"make s
 tests-extra-4,2026-12-22,both,bench,ab5cbcf,,,,,,,,"make tests-extra on a clean clone at the grade's 0.8 ns: every run of the seven benches passes in both simulators, seeds 1 and 2, in 5.8 minutes on 4 threads; make tests-extra-mutants then passed in 9.9 minutes: 9 mutant runs caught, the 8 runs of the four listed survivors survive as listed"
 ci-13,2026-12-22,both,ci,ab5cbcf,,,,,,,,".ci/run on a clean clone without HOME: make ci passed every step in 391 s (6.5 minutes in all), with other runs on the machine"
 release-1.3,2026-12-22,both,signoff,383ff8f,23.1,0.0,0.6,0,0,115875,,"make signoff --release on a clean clone, layouts built in the same run (DEFs equal to signoff-rel13-1's): partition SIGNOFF PASS (29), top SIGNOFF PASS (30); partition +37.7/+0.6 ps, top +23.1/+1.7 ps, flat +21.6/+0.6 ps; hold-fix cells 494 and 789; energy per RB 36.086 nJ (-3.63% against release 1.2); every own check passes; 56.5 minutes; release 1.3"
+ci-13b,2026-12-22,both,ci,43c53fa,,,,,,,,".ci/run on a clean clone without HOME: make ci passed every step in 446 s (7.5 minutes in all)"
