@@ -114,9 +114,10 @@ module beam_sum
   logic [4:0]               any_beam;
   logic [3:0]               any_sc;
   logic                     any_last;
-  logic [3:0]               scale_real;
-  logic [3:0]               scale_imag;
+  logic [3:0]               scale_held;
   logic signed [26:0]       rounding;
+  logic [3:0]               s3_scale_real;
+  logic [3:0]               s3_scale_imag;
 
   // Gate the datapath while no partial sum is in flight
   bsr_clock_gate u_data_gate (
@@ -193,15 +194,15 @@ module beam_sum
     s2_imag <= 26'(s1_imag_low) + 26'(s1_imag_high);
   end
 
-  // Register the static scale and its rounding constant. Keep one copy of
-  // the scale for each shifter, because a copy drives over 40 loads.
+  // Register the scale and its rounding constant from one sample of SCALE
   always_ff @(posedge clk) begin
-    scale_real <= scale;
-    scale_imag <= scale;
+    scale_held <= scale;
     rounding <= (scale == 4'd0) ? 27'sd0 : 27'sd1 <<< (scale - 4'd1);
   end
 
-  // Add the rounding constant
+  // Add the rounding constant, and carry the scale that gave it to the
+  // shifter with the value, one copy for each shifter, because a copy drives
+  // over 40 loads
 
   always_ff @(posedge data_clk) begin
     s3_first <= s2_first;
@@ -211,6 +212,8 @@ module beam_sum
     s3_sc <= s2_sc;
     s3_real <= 27'(s2_real) + rounding;
     s3_imag <= 27'(s2_imag) + rounding;
+    s3_scale_real <= scale_held;
+    s3_scale_imag <= scale_held;
   end
 
   // Shift and saturate. The overflow test looks at the unshifted bits from
@@ -234,8 +237,8 @@ module beam_sum
     sample_beam <= s3_beam;
     sample_lane <= s3_lane;
     sample_sc <= s3_sc;
-    sample_real <= scale_value(s3_real, scale_real);
-    sample_imag <= scale_value(s3_imag, scale_imag);
+    sample_real <= scale_value(s3_real, s3_scale_real);
+    sample_imag <= scale_value(s3_imag, s3_scale_imag);
   end
 
   // Move the tag along with the first beam value
