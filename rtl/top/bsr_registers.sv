@@ -202,7 +202,8 @@ module bsr_registers (
   end
 
   // Hold further accesses while a codebook write waits, so that its data
-  // cannot be overwritten.
+  // cannot be overwritten. The register port holds them too, since the
+  // access stays unanswered until the word is written.
   assign access_stall = codebook_pending;
 
   // Wrapping counters
@@ -394,11 +395,15 @@ module bsr_registers (
     endcase
   end
 
+  // Answer an access in the cycle after it is served, but a high-half
+  // codebook write only once its word is written. A core reset before then
+  // leaves the request unanswered, and the register port repeats it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_done <= 1'b0;
     end else begin
-      access_done <= access_valid;
+      access_done <= (access_valid && !(write_strobe && codebook_select && access_addr[0]))
+                     || (codebook_pending && codebook_window);
     end
   end
 
