@@ -3,27 +3,7 @@
 set stage_input route_detail
 set clock_tree_built 1
 set load_typical 1
-source [file dirname [info script]]/load_corners.tcl
-source [file dirname [info script]]/clock_report.tcl
-file mkdir $flow_build/reports
 set extract_script [file dirname [info script]]/extract.tcl
-# Repair rounds, which a test of the stage's failure sets to 0
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-set violators_file $flow_build/reports/eco_violators.rpt
-close [open $violators_file w]
-
-# Count signal nets that have pins to join but no wires
-proc unrouted_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
 
 # Extract the wires with the open tool that sign-off runs
 # The router's own extraction put up to 1.1 fF more on nets into the
@@ -46,6 +26,32 @@ proc extract_wires {label} {
     exit 1
   }
   read_spef $spef_file
+}
+
+# Choose the port budgets' reference registers on the extracted wires
+# Chosen before any wire was annotated, the reference of the air_time inputs
+# clocked 11.6 ps earlier at SS than sign-off's, so this stage read +2.8 ps
+# on a path that sign-off read at -2.9 ps and left it (run top-slack-1).
+set before_constraints {extract_wires loaded}
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/clock_report.tcl
+file mkdir $flow_build/reports
+# Repair rounds, which a test of the stage's failure sets to 0
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set violators_file $flow_build/reports/eco_violators.rpt
+close [open $violators_file w]
+
+# Count signal nets that have pins to join but no wires
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Extract, then count and list what fails

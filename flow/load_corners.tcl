@@ -59,6 +59,12 @@ proc read_modes {} {
 if {[info exists clock_tree_built]} {
   set ::clock_tree_built 1
 }
+
+# Annotate the wires first where a stage has them, because the port budgets
+# take their reference register from the clock arrivals at this point
+if {[info exists before_constraints]} {
+  eval $before_constraints
+}
 read_modes
 
 # Set wire values
