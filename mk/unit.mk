@@ -3,7 +3,7 @@
 UNIT_TESTS_DIR ?= tests/unit
 UNIT_DIR ?= $(BUILD)/unit
 
-UNIT_BENCHES ?= top_control_tb mac_array_tb partition_tb beam_path_tb
+UNIT_BENCHES ?= top_control_tb mac_array_tb partition_tb beam_path_tb beam_sum_scale_tb
 
 # The design's files from the testbench's list, without the testbench
 UNIT_RTL := $(filter-out tb/bsr_tb% model/%,$(shell sed -e 's/\#.*//' tb/sim.f))
@@ -17,6 +17,8 @@ UNIT_SUMMARY_partition_tb := ^(PASS|FAIL) partition_tb
 UNIT_PASS_partition_tb := ^PASS partition_tb$$
 UNIT_SUMMARY_beam_path_tb := ^(PASS|FAIL) beam_path_tb
 UNIT_PASS_beam_path_tb := ^PASS beam_path_tb: 
+UNIT_SUMMARY_beam_sum_scale_tb := ^(PASS|FAIL) beam_sum_scale_tb
+UNIT_PASS_beam_sum_scale_tb := ^PASS beam_sum_scale_tb: 
 
 # Build and run one testbench, and judge its log. A run passes only with
 # exit code 0, its summary line in the pass form and no line starting FAIL.
