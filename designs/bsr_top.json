@@ -120,7 +120,8 @@
    "+test=mixed",
    "+test=ahead_drops",
    "+test=test_mode_low",
-   "+test=test_mode_high"
+   "+test=test_mode_high",
+   "+test=codebook_reset"
   ],
   "timescale": "1ns/1ps"
  },

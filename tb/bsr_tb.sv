@@ -1872,6 +1872,181 @@ module bsr_tb;
     finish_run();
   endtask
 
+  // Codebook write held across a core reset. The high half is written from
+  // a process of its own, so that the reset can be pulsed while it waits.
+  bit codebook_write_go;
+  bit codebook_write_done;
+  int codebook_write_address;
+  logic [31:0] codebook_write_data;
+  logic [63:0] codebook_write_start;
+  logic [63:0] codebook_write_end;
+
+  initial begin
+    codebook_write_go = 0;
+    codebook_write_done = 0;
+    forever begin
+      wait (codebook_write_go);
+      codebook_write_go = 0;
+      codebook_write_start = air_time;
+      reg_write(codebook_write_address, codebook_write_data);
+      codebook_write_end = air_time;
+      codebook_write_done = 1;
+    end
+  end
+
+  // Fail when the old word would give the same section as the new one
+  function automatic void check_word_matters(rb_entry entry, int p, int word, logic [63:0] old_word);
+    bsr_section with_new;
+    bsr_section with_old;
+    beat_t new_beats[$];
+    beat_t old_beats[$];
+    logic [63:0] new_word;
+    int differing;
+    new_word = model.codebook[p][word];
+    with_new = model.build_section(entry.timestamp, entry.rb, entry.symbol, entry.srs, entry.packets, 4'h0);
+    model.codebook[p][word] = old_word;
+    with_old = model.build_section(entry.timestamp, entry.rb, entry.symbol, entry.srs, entry.packets, 4'h0);
+    model.codebook[p][word] = new_word;
+    with_new.to_beats(new_beats);
+    with_old.to_beats(old_beats);
+    differing = 0;
+    foreach (new_beats[i]) begin
+      if (new_beats[i] !== old_beats[i]) differing++;
+    end
+    if (differing == 0) fail($sformatf("%s: the old word gives the same section", entry.name()));
+    else note($sformatf("%s: the old word would change %0d of its beats", entry.name(), differing));
+  endfunction
+
+  // Wait for the next section, at most until its timestamp has passed
+  task automatic wait_section(rb_entry entry);
+    int received;
+    received = sections_received;
+    while (sections_received == received && air_time < entry.timestamp + 64'd2000) @(posedge core_clk);
+    if (sections_received == received) fail($sformatf("%s: no section", entry.name()));
+  endtask
+
+  // Write one codebook word while an RB runs, and reset the core while the
+  // write may still wait for the RB's end
+  task automatic codebook_reset_case(int index, int p, int word, logic [63:0] new_word, int write_offset,
+                                    int reset_offset);
+    rb_entry entry;
+    int started;
+    int address;
+    logic [63:0] old_word;
+    longint waited;
+    bit done_before;
+
+    old_word = model.codebook[p][word];
+    address = ADDR_CODEBOOK + 256 * p + 2 * word;
+    note($sformatf("codebook_reset case %0d: word %0d of partition %0d (0x%03h), write %0d cycles after the RB start is seen, core reset %0d cycles after the high half",
+                   index, word, p, address, write_offset, reset_offset));
+
+    // Start one RB and write the word while it runs
+    read_counter(ADDR_RB_STARTED, started);
+    entry = plan_rb(air_time + 3000, (7 * index + 1) % 24, index % 14, 1'b0, 0, 4, 256);
+    entry.label = "running at the codebook write";
+    send_all(entry);
+    wait_rb_started(started + 1, 20000);
+    wait_core(write_offset);
+    reg_write(address, new_word[31:0]);
+    codebook_write_address = address + 1;
+    codebook_write_data = new_word[63:32];
+    codebook_write_done = 0;
+    codebook_write_go = 1;
+    @(posedge core_clk);
+    wait_core(reset_offset);
+
+    // Pulse the core reset while the RB runs
+    @(posedge core_clk);
+    #0.13;
+    rst_core_n = 1'b0;
+    done_before = codebook_write_done;
+    if (done_before) begin
+      note($sformatf("core reset asserted, the high half acknowledged %0d cycles after its request",
+                     codebook_write_end - codebook_write_start));
+    end else begin
+      note("core reset asserted with the high half unacknowledged");
+    end
+    mark_core_reset_losses();
+    model.clear_averages();
+    model.scale = 0;
+    model.average_weight = 0;
+    sections_base = sections_received;
+    wait_core(30);
+    #0.29;
+    rst_core_n = 1'b1;
+    note("core reset released");
+
+    // Wait for the high half's acknowledge, after which the word counts as written
+    waited = 0;
+    while (!codebook_write_done && waited < 3 * RB_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!codebook_write_done) begin
+      fail($sformatf("high half of codebook word 0x%03h unacknowledged %0d cycles after the core reset",
+                     address, waited));
+      finish_run();
+    end
+    if (!done_before) begin
+      note($sformatf("high half acknowledged %0d cycles after its request", codebook_write_end - codebook_write_start));
+    end
+    model.codebook[p][word] = new_word;
+    configure(2, 1);
+
+    // Check that the next RB uses the new word
+    entry = plan_rb(air_time + 3000, (7 * index + 4) % 24, (index + 5) % 14, 1'b0, 0, 4, 256);
+    entry.label = $sformatf("after a core reset, word %0d of partition %0d rewritten", word, p);
+    check_word_matters(entry, p, word, old_word);
+    send_all(entry);
+    wait_section(entry);
+  endtask
+
+  // Codebook writes acknowledged or waiting at a core reset, four cases.
+  // Every case draws its word and offsets ahead of the first, so that the
+  // seed alone sets them.
+  localparam int CODEBOOK_CASES = 4;
+  int codebook_cases = CODEBOOK_CASES;
+
+  task automatic run_codebook_reset();
+    rb_entry entry;
+    int partition[CODEBOOK_CASES];
+    int word[CODEBOOK_CASES];
+    logic [63:0] data[CODEBOOK_CASES];
+    int write_offset[CODEBOOK_CASES];
+    int reset_offset[CODEBOOK_CASES];
+
+    // Draw the cases: word 3 of partition 1 first, then a reset close behind
+    // the write, one late in the RB and one anywhere in the RB. The two
+    // offsets of a case add up to 1,000 cycles at most, so that the reset
+    // comes before the RB's end.
+    for (int c = 0; c < CODEBOOK_CASES; c++) begin
+      partition[c] = $urandom_range(PARTITIONS - 1);
+      word[c] = $urandom_range(ANTENNAS - 1);
+      data[c] = {$urandom, $urandom};
+      write_offset[c] = $urandom_range(100, 600);
+    end
+    partition[0] = 1;
+    word[0] = 3;
+    reset_offset[0] = $urandom_range(0, (write_offset[0] > 300) ? 1000 - write_offset[0] : 700);
+    reset_offset[1] = $urandom_range(0, 40);
+    write_offset[2] = $urandom_range(100, 300);
+    reset_offset[2] = $urandom_range(300, 700);
+    reset_offset[3] = $urandom_range(40, (write_offset[3] > 300) ? 1000 - write_offset[3] : 700);
+
+    for (int c = 0; c < codebook_cases; c++) begin
+      if (data[c] == model.codebook[partition[c]][word[c]]) data[c] = ~data[c];
+      codebook_reset_case(c, partition[c], word[c], data[c], write_offset[c], reset_offset[c]);
+    end
+
+    // Check that a later RB keeps every word written
+    entry = plan_rb(air_time + 3000, 22, 9, 1'b0, 0, 4, 256);
+    entry.label = "last RB";
+    send_all(entry);
+    wait_all_resolved();
+    check_conservation(sections_received - sections_base);
+  endtask
+
   // Main sequence
   initial begin
     errors = 0;
@@ -1898,6 +2073,7 @@ module bsr_tb;
       "ahead_drops": test_id = 9;
       "test_mode_low": test_id = 10;
       "test_mode_high": test_id = 11;
+      "codebook_reset": test_id = 12;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_id = 99;
@@ -1961,6 +2137,12 @@ module bsr_tb;
   initial begin
     wait (test_running == 9);
     run_ahead_drops();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 12);
+    run_codebook_reset();
     finish_run();
   end
 
