@@ -105,15 +105,16 @@ A run also fails on a 400 us watchdog and stops after 20 errors.
 Runs
 ----
 
-The first eight runs are those of release 1.0. The last three were added
+The first eight runs are those of release 1.0. The next three were added
 in release 1.1, when the testbench was reopened, for three survivors of
 sign-off's mutant check (see Mutants below). They were added as lines
 alone: ``git diff --numstat bc12e7b -- tb/bsr_tb.sv`` against release 1.0
 gave 317 lines added and 0 deleted, so every line of 1.0 is unchanged, and
 with it every run, check, tolerance and the watchdog. Release 1.2 tightened
 ``ahead_drops`` for the aligner's new rule (section Functional ECO 1). It
-changed only lines of 1.1, and the same command on the current testbench
-gives 334 lines added and 0 deleted.
+changed only lines of 1.1. The twelfth run, ``codebook_reset``, was added
+as lines alone too, and the same command on the current testbench gives 516
+lines added and 0 deleted.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +250,27 @@ gives 334 lines added and 0 deleted.
        from the register port reset to ``reg_ack``. ``ID`` reads right, and
        ``reg_ack`` falls by the second edge after the request.
      - None
+   * - ``codebook_reset``
+     - Four cases, each with one plain RB running on every port. From 100
+       to 600 cycles after its start is seen, the low and then the high half
+       of one word of beam group 0 are written with random data (word 3 of
+       partition 1 in the first case, a word drawn from the seed in the
+       others). ``rst_core_n`` is then held low for 30 core cycles, from 0
+       to 700 cycles after the high half's request, and the two offsets add
+       up to 1,000 cycles at most, so that the reset comes before the RB
+       ends. One case resets within 40 cycles of the request and one from
+       300 to 700 cycles after it. The registers, but not the codebook, are
+       programmed again, and a plain RB follows on every port. A last plain
+       RB ends the run.
+     - The high half's write must be acknowledged within three RB times of
+       the reset, whether ``reg_ack`` comes before the reset or after it
+       (interface page, section Register port). The RB after the reset and
+       every later RB must match the model with the new word, and the run
+       first checks that the old word would change their sections. A plain
+       RB after a core reset has no list, so its section carries beams 0 to
+       7, among them the four beams of the written word. The RB running at
+       the reset may be lost.
+     - None
 
 The cycle counts of the test-mode runs follow from the plan (section
 Resets), where each level releases its resets through two flops and delays
@@ -372,9 +394,11 @@ What is not checked
   Functional ECO 1). A bank that is both stale and far ahead from a
   partition out of ``ENABLE`` is still not tried.
 * A codebook write against an RB start and a counter clear against an
-  increment are not tried. The testbench writes the codebook and clears the
-  counters only while no RB runs. A single ``AVERAGE_RESET`` that meets an
-  update is not tried on its own, only within the burst below.
+  increment are not tried. Outside ``codebook_reset`` the testbench writes
+  the codebook and clears the counters only while no RB runs. In
+  ``codebook_reset`` the core reset comes before the running RB ends, so
+  the next RB starts only after the write. A single ``AVERAGE_RESET`` that
+  meets an update is not tried on its own, only within the burst below.
 * A burst of 60 ``AVERAGE_RESET`` writes was first found by a probe to lose
   and corrupt sections, because every write restarted the update of the
   running RB and held it past the next SRS RB. The update now restarts only
@@ -956,15 +980,31 @@ RTL change was made for timing (``runs/grade-closure-1.rst``).
 Unit testbenches
 ----------------
 
-Four unit testbenches in ``tests/unit/`` each drive one block: the top
+Five unit testbenches in ``tests/unit/`` each drive one block: the top
 control (``top_control_tb``), the MAC array (``mac_array_tb``), the
-partition (``partition_tb``) and the beam path (``beam_path_tb``). ``make
-unit`` builds and runs each of them in Verilator and then in the four-state
-simulator, with the core period of the constraints given as ``+period_ns``.
-A testbench stops with ``$fatal`` when the period is missing. A run fails on
-a failed check, a non-zero exit code or a missing summary line, and the
-target fails when a simulator is missing. Continuous integration runs ``make
+partition (``partition_tb``), the beam path (``beam_path_tb``) and the beam
+summation (``beam_sum_scale_tb``). ``make unit`` builds and runs each of
+them in Verilator and then in the four-state simulator, with the core
+period of the constraints given as ``+period_ns``. A testbench stops with
+``$fatal`` when the period is missing. A run fails on a failed check, a
+non-zero exit code or a missing summary line, and the target fails when a
+simulator is missing. Continuous integration runs ``make
 unit`` as its step ``ci-unit``.
+
+``beam_sum_scale_tb`` drives the beam summation (``beam_sum``) alone, in
+streams of twelve beam values, each the sum of the partial sums of a random
+set of partitions. It writes ``SCALE`` at every cycle from three cycles
+before a stream's first value to past its last, once for streams of values
+in consecutive cycles and once for streams with random idle gaps, with
+random, saturating and small partial sums in turn. The scale pairs are 11 to
+9, 7 to 1, 0 to 4 and 15 to 0, the same four the other way round, and eight
+pairs drawn from ``+seed``. Every value must equal sat16((s + r) >>> n) of
+the old scale or of the new one (interface page, section Arithmetic), and
+every old-scale value must come ahead of every new-scale value. A value
+whose partial sums arrive after the write must take the new scale, and one
+that left before the write the old. The testbench prints a line for each
+pair with its streams, its values, how many of them tell the two scales
+apart, and its errors.
 
 The top control's testbench used to fail 27 of 253 checks in Verilator. It
 wrote the design's inputs at the clock edge with nonblocking assignments
