@@ -705,17 +705,21 @@ module top_control_tb;
 
   task automatic test_codebook();
     int waited;
-    $display("registers: codebook write waits for the window");
+    bit written;
+    $display("registers: a high-half codebook write is answered once its word is written");
     codebook_window_tb = 1'b0;
     reg_write(12'h6A4, 32'h1111_2222);
-    reg_write(12'h6A5, 32'h3333_4444);
-    check(codebook_pending === 1'b1, "codebook write pending");
-    check(cb_we === 4'd0, "no codebook write while the window is shut");
+    written = 1'b0;
     fork
-      reg_expect(12'h001, 32'hF, "access held behind a pending codebook write");
+      begin
+        reg_write(12'h6A5, 32'h3333_4444);
+        check(written, "high half answered only after its word was issued");
+      end
       begin
         repeat (200) @(posedge core_clk);
-        check(reg_ack === 1'b0, "access held while the codebook write waits");
+        check(codebook_pending === 1'b1, "codebook write pending");
+        check(cb_we === 4'd0, "no codebook write while the window is shut");
+        check(reg_ack === 1'b0, "high half unanswered while the codebook write waits");
         codebook_window_tb = 1'b1;
         waited = 0;
         while (cb_we == 4'd0 && waited < 10) begin
@@ -724,8 +728,10 @@ module top_control_tb;
         end
         check(cb_we === 4'b0100, "cb_we to partition 2 only");
         check(cb_addr === 7'h52 && cb_wdata === 64'h3333_4444_1111_2222, "codebook address and word");
+        written = 1'b1;
       end
     join
+    reg_expect(12'h001, 32'hF, "access after the codebook write");
   endtask
 
   task automatic test_alignment();
