@@ -224,15 +224,12 @@ Release timing
 --------------
 
 A section with timestamp T is offered (``tx_tvalid`` rises with its first beat)
-in a cycle whose ``air_time`` lies from T to T + 5. With the egress idle and the
-section queued by T - 8, it is offered when ``air_time`` is T + 3. Once offered,
-the section is sent whole, beat after beat as ``tx_tready`` accepts them, and
-``tx_tvalid`` and ``tx_tdata`` hold until each beat is accepted. A head section
-that can no longer be offered by T + 5, because an earlier section is still
-being sent, is dropped before any of its beats is offered and counted in
-``EGRESS_LATE``.
+in a cycle whose ``air_time`` lies from T to T + 5. Once offered, the section is
+sent whole, beat after beat as ``tx_tready`` accepts them, and ``tx_tvalid`` and
+``tx_tdata`` hold until each beat is accepted.
 
-The section queue decides on each section as it is formed, in this order:
+The section queue decides on each section when its header arrives, 202 core
+cycles before its last word is written, in this order:
 
 1. Out of order, dropped and counted in ``QUEUE_ORDER``: its timestamp is below
    that of the last section queued.
@@ -242,6 +239,15 @@ The section queue decides on each section as it is formed, in this order:
    512 queue words are free.
 
 After a core reset no section counts as the last queued.
+
+The egress takes a section only once its last word is written. With the egress
+idle and the last word written in a cycle whose ``air_time`` is T - 6 or less,
+the section is offered when ``air_time`` is T + 3. A last word written at T - 5
+or T - 4 moves the offer to 9 cycles after the write. A head section that can
+no longer be offered by T + 5, because an earlier section is still being sent
+or because its last word was written after T - 4, is dropped before any of its
+beats is offered and counted in ``EGRESS_LATE``. The queue's late rule keeps
+out the second case only for a large enough ``GUARD`` (section Registers).
 
 Resource-block alignment
 ------------------------
@@ -331,7 +337,9 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - ``GUARD``
      - RW
      - 0x0040
-     - Bits 15:0, queue guard time in core cycles
+     - Bits 15:0, queue guard time in core cycles. A ``GUARD`` below 207 lets
+       the queue take sections whose last word is written too late for the
+       egress, which drops them as late.
    * - 0x006
      - ``HORIZON``
      - RW
