@@ -504,14 +504,23 @@ Timestamps
 ----------
 
 The air-time count must advance by exactly one every core cycle. A section is
-released when the count reaches the timestamp of its packets, so the timestamps
-must lead the air time by more than the block's latency plus ``GUARD``. The
-latency from the last beat of the last packet of an RB to the section's entry
-into the queue is about two RB times (3,100 core cycles, about 2.5 us at
-800 ps), because an RB is processed while the next one is received. This
-latency was not measured again for the grade. It is counted in core cycles,
-which the grade leaves as they were (``rb_cycles`` 1,344 in run
-release-1.3).
+released when the count reaches the timestamp of its packets. The latency from
+the last beat of the last packet of an RB to the section's last word in the
+queue is 1,624 to 1,626 core cycles when the RB does not wait for the one
+before it, and at most 2,674 core cycles (2.14 us at 800 ps) while every port
+taking part sends one well-formed packet of every RB in timestamp order. An RB
+waits for the one before it because RBs start at most once an RB time, and a
+codebook write can hold a start back too (interface page, section Where
+requests meet). The most is reached when the RB's last packet follows the last
+packet of the RB before it on the same port, and a codebook write is waiting
+when the RB could start.
+
+Each timestamp must therefore lead the air time at the last beat of its RB by
+at least this latency plus 6 cycles, for the egress to offer the section 3
+cycles after its timestamp, and by at least the latency plus ``GUARD`` less
+203 cycles, for the queue to take it (interface page, section Release
+timing). The latency is counted in core cycles, which the grade leaves as
+they were (``rb_cycles`` 1,344 in run release-1.3).
 
 Timing budgets
 --------------
