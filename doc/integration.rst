@@ -462,7 +462,8 @@ the behaviour of each reset alone.
      - The core logic of both levels leaves reset 18 core cycles later, 2 in
        the synchronizer and 16 in a delay line. The register port's core
        side comes up 16 core cycles after that, and the ports raise
-       ``rx_tready`` within about ten port cycles.
+       ``rx_tready`` within the time that the interface page gives
+       (section Resets).
    * - ``rst_portN_n``
      - port side of partition N, and ``rxN_tready``, which it clears at once
      - ``u_partN/u_port_reset`` (``port_clkN``)

@@ -284,12 +284,17 @@ Register port
 A master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and
 holds all four until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack`` is high. The master then lowers ``reg_req``, and ``reg_ack`` falls
-one cycle later. The next request may start once ``reg_ack`` is low. An access
-takes about four ``cfg_clk`` cycles from ``reg_req`` to ``reg_ack``, and longer while
-a codebook write waits for the end of an RB.
+one cycle later. The next request may start once ``reg_ack`` is low. Outside
+resets, an access takes at most five ``cfg_clk`` cycles from ``reg_req`` to
+``reg_ack``, except a write to the high half of a codebook word. That write
+waits until the running RB has read its last weight, and is acknowledged once
+its word is written, up to 1,376 core cycles (an RB time and 32 cycles) later
+than another access. Its ``reg_ack`` therefore means that the word is in the
+partition's codebook.
 
 ``reg_ack`` stays low while the register port or the core logic is in reset. A
-request that is waiting when the core logic is reset completes after the core
+request that is waiting when the core logic is reset, a high-half codebook
+write whose word is not yet written among them, completes after the core
 leaves reset, and a write may then take effect twice, which no register minds.
 A request made in the first cycle after ``rst_cfg_n`` rises is served.
 
@@ -443,9 +448,10 @@ Where requests meet
    * - Requests
      - Outcome
    * - Codebook write against an RB start
-     - The write goes first. It waits until the running RB has read its last
-       weight, and the next RB start waits until the write is done, up to 40
-       cycles later than it would otherwise start.
+     - A write that is already waiting goes first. It waits until the running
+       RB has read its last weight, and the next RB start waits until the
+       write is done, up to 33 cycles later than it would otherwise start. A
+       write served in the cycle in which an RB starts waits for that RB.
    * - Counter clear against an increment in the same cycle
      - The clear wins, and the increment is lost.
    * - ``AVERAGE_RESET`` against an average update
@@ -481,10 +487,11 @@ Resets
        synchronizer. The core logic of both levels is cleared 16 core cycles
        after the reset is seen, so that no port is ready by then. The sections
        queued, the counters, the averages and the lists are lost, and
-       ``tx_tvalid`` falls. The port side keeps its state and the banks it
-       holds. Banks that it had passed to the core are returned to it, and
-       their RBs are lost. After release the ports become ready again within
-       about ten port cycles.
+       ``tx_tvalid`` falls. The registers return to their reset values. The
+       codebook and a held low half keep theirs. The port side keeps its
+       state and the banks it holds. Banks that it had passed to the core are
+       returned to it, and their RBs are lost. After release the ports become
+       ready again within ten port cycles.
    * - ``rst_portN_n``
      - ``rxN_tready`` falls at once. The packet in progress on port N is lost.
        The core keeps the bank it is reading and finishes its RB. Port N stays
