@@ -131,7 +131,9 @@ leaves no trace in the grid banks.
 
 A sample is the mantissa shifted left by the exponent, as a 16-bit signed value.
 An exponent above 7 saturates every nonzero sample of that antenna to 32767 or
--32768 by its sign, and counts once in the saturation counter.
+-32768 by its sign. ``SATURATED`` counts each such antenna as it is
+decompressed, in every packet whose RB index and symbol are valid, whatever
+becomes of the packet or its bank.
 
 Egress section
 --------------
@@ -140,6 +142,7 @@ A section carries the eight selected beams of one RB: two header beats and 28
 payload beats, 30 beats in all, with ``tlast`` on the last. The payload has the
 fronthaul format with beams in place of antennas: beam entry j (0 to 7) takes
 payload bytes 28j to 28j + 27, an exponent byte and 27 bytes of mantissas.
+Bits 7:4 of each exponent byte are 0.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +210,12 @@ towards minus infinity), and sat16 clamps to -32768 and 32767.
    * - Average
      - On an SRS occasion, for each beam of the RB: a = p if the RB has no
        average yet, else a + ((p - a) >>> m) with m = ``AVERAGE_WEIGHT``,
-       computed in 33 bits.
+       computed in 33 bits. An SRS occasion updates its RB's averages and list
+       whether or not its section is sent.
    * - Beam list
      - On an SRS occasion, the eight beams with the largest averages after the
-       update, in falling order, ties to the lower beam number first.
+       update, in falling order, ties to the lower beam number first. The
+       section of an SRS occasion carries the list that its own update sets.
    * - Exponent
      - For each listed beam, the smallest e from 0 to 7 for which every one of
        its 24 values v has -256 <= v >>> e <= 255.
@@ -327,12 +332,15 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - ``SCALE``
      - RW
      - 0
-     - Bits 3:0, beam value shift n
+     - Bits 3:0, beam value shift n. A write takes effect from the next beam
+       value formed, so the section of an RB in flight can carry values of
+       both.
    * - 0x003
      - ``AVERAGE_WEIGHT``
      - RW
      - 0
-     - Bits 3:0, averaging weight 2^-m
+     - Bits 3:0, averaging weight 2^-m. A write takes effect from the next
+       beam whose average is updated.
    * - 0x004
      - ``TIMEOUT``
      - RW
@@ -380,7 +388,9 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - RO
      - 0
      - Registered air time at the last RB start, low and high word. Both
-       ``FIRST_START`` and ``LAST_START`` are cleared with the counters.
+       ``FIRST_START`` and ``LAST_START`` are cleared with the counters. The
+       two words are not held as a pair, so a start between their reads gives
+       words of two starts.
    * - 0x020 + N
      - ``MALFORMED`` N
      - RO
@@ -435,8 +445,10 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - Bits 9:8 partition, 7:1 codebook word, 0 half (0: bits 31:0, 1: bits 63:32)
 
 A write to the low half of a codebook word is held, and the write to the high
-half writes the whole word into that partition's codebook. Codebook reads
-return 0.
+half writes the whole word into that partition's codebook. One low half is held
+for the whole window: every high-half write, to any word of any partition,
+takes the last low half written, and a low half alone changes nothing.
+Codebook reads return 0.
 
 Where requests meet
 -------------------
@@ -469,7 +481,9 @@ Where requests meet
    * - Fronthaul beat during a reset of its port or of the core
      - Not accepted: ``rxN_tready`` is low.
    * - Two partitions with equal tags
-     - Both start together.
+     - Both start together, and the section and the average update take the
+       symbol number and SRS flag of the lowest-numbered partition that
+       starts.
    * - Stale and ahead drop of one bank
      - Counted as stale.
 
