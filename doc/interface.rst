@@ -131,7 +131,9 @@ leaves no trace in the grid banks.
 
 A sample is the mantissa shifted left by the exponent, as a 16-bit signed value.
 An exponent above 7 saturates every nonzero sample of that antenna to 32767 or
--32768 by its sign, and counts once in the saturation counter.
+-32768 by its sign. ``SATURATED`` counts each such antenna as it is
+decompressed, in every packet whose RB index and symbol are valid, whatever
+becomes of the packet or its bank.
 
 Egress section
 --------------
@@ -140,6 +142,7 @@ A section carries the eight selected beams of one RB: two header beats and 28
 payload beats, 30 beats in all, with ``tlast`` on the last. The payload has the
 fronthaul format with beams in place of antennas: beam entry j (0 to 7) takes
 payload bytes 28j to 28j + 27, an exponent byte and 27 bytes of mantissas.
+Bits 7:4 of each exponent byte are 0.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +210,12 @@ towards minus infinity), and sat16 clamps to -32768 and 32767.
    * - Average
      - On an SRS occasion, for each beam of the RB: a = p if the RB has no
        average yet, else a + ((p - a) >>> m) with m = ``AVERAGE_WEIGHT``,
-       computed in 33 bits.
+       computed in 33 bits. An SRS occasion updates its RB's averages and list
+       whether or not its section is sent.
    * - Beam list
      - On an SRS occasion, the eight beams with the largest averages after the
-       update, in falling order, ties to the lower beam number first.
+       update, in falling order, ties to the lower beam number first. The
+       section of an SRS occasion carries the list that its own update sets.
    * - Exponent
      - For each listed beam, the smallest e from 0 to 7 for which every one of
        its 24 values v has -256 <= v >>> e <= 255.
@@ -224,15 +229,12 @@ Release timing
 --------------
 
 A section with timestamp T is offered (``tx_tvalid`` rises with its first beat)
-in a cycle whose ``air_time`` lies from T to T + 5. With the egress idle and the
-section queued by T - 8, it is offered when ``air_time`` is T + 3. Once offered,
-the section is sent whole, beat after beat as ``tx_tready`` accepts them, and
-``tx_tvalid`` and ``tx_tdata`` hold until each beat is accepted. A head section
-that can no longer be offered by T + 5, because an earlier section is still
-being sent, is dropped before any of its beats is offered and counted in
-``EGRESS_LATE``.
+in a cycle whose ``air_time`` lies from T to T + 5. Once offered, the section is
+sent whole, beat after beat as ``tx_tready`` accepts them, and ``tx_tvalid`` and
+``tx_tdata`` hold until each beat is accepted.
 
-The section queue decides on each section as it is formed, in this order:
+The section queue decides on each section when its header arrives, 202 core
+cycles before its last word is written, in this order:
 
 1. Out of order, dropped and counted in ``QUEUE_ORDER``: its timestamp is below
    that of the last section queued.
@@ -242,6 +244,15 @@ The section queue decides on each section as it is formed, in this order:
    512 queue words are free.
 
 After a core reset no section counts as the last queued.
+
+The egress takes a section only once its last word is written. With the egress
+idle and the last word written in a cycle whose ``air_time`` is T - 6 or less,
+the section is offered when ``air_time`` is T + 3. A last word written at T - 5
+or T - 4 moves the offer to 9 cycles after the write. A head section that can
+no longer be offered by T + 5, because an earlier section is still being sent
+or because its last word was written after T - 4, is dropped before any of its
+beats is offered and counted in ``EGRESS_LATE``. The queue's late rule keeps
+out the second case only for a large enough ``GUARD`` (section Registers).
 
 Resource-block alignment
 ------------------------
@@ -278,12 +289,17 @@ Register port
 A master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and
 holds all four until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack`` is high. The master then lowers ``reg_req``, and ``reg_ack`` falls
-one cycle later. The next request may start once ``reg_ack`` is low. An access
-takes about four ``cfg_clk`` cycles from ``reg_req`` to ``reg_ack``, and longer while
-a codebook write waits for the end of an RB.
+one cycle later. The next request may start once ``reg_ack`` is low. Outside
+resets, an access takes at most five ``cfg_clk`` cycles from ``reg_req`` to
+``reg_ack``, except a write to the high half of a codebook word. That write
+waits until the running RB has read its last weight, and is acknowledged once
+its word is written, up to 1,376 core cycles (an RB time and 32 cycles) later
+than another access. Its ``reg_ack`` therefore means that the word is in the
+partition's codebook.
 
 ``reg_ack`` stays low while the register port or the core logic is in reset. A
-request that is waiting when the core logic is reset completes after the core
+request that is waiting when the core logic is reset, a high-half codebook
+write whose word is not yet written among them, completes after the core
 leaves reset, and a write may then take effect twice, which no register minds.
 A request made in the first cycle after ``rst_cfg_n`` rises is served.
 
@@ -316,12 +332,15 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - ``SCALE``
      - RW
      - 0
-     - Bits 3:0, beam value shift n
+     - Bits 3:0, beam value shift n. A write takes effect from the next beam
+       value formed, so the section of an RB in flight can carry values of
+       both.
    * - 0x003
      - ``AVERAGE_WEIGHT``
      - RW
      - 0
-     - Bits 3:0, averaging weight 2^-m
+     - Bits 3:0, averaging weight 2^-m. A write takes effect from the next
+       beam whose average is updated.
    * - 0x004
      - ``TIMEOUT``
      - RW
@@ -331,7 +350,9 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - ``GUARD``
      - RW
      - 0x0040
-     - Bits 15:0, queue guard time in core cycles
+     - Bits 15:0, queue guard time in core cycles. A ``GUARD`` below 207 lets
+       the queue take sections whose last word is written too late for the
+       egress, which drops them as late.
    * - 0x006
      - ``HORIZON``
      - RW
@@ -367,7 +388,9 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - RO
      - 0
      - Registered air time at the last RB start, low and high word. Both
-       ``FIRST_START`` and ``LAST_START`` are cleared with the counters.
+       ``FIRST_START`` and ``LAST_START`` are cleared with the counters. The
+       two words are not held as a pair, so a start between their reads gives
+       words of two starts.
    * - 0x020 + N
      - ``MALFORMED`` N
      - RO
@@ -422,8 +445,10 @@ Counters are 16 bits and stop at 65,535 unless the table says otherwise.
      - Bits 9:8 partition, 7:1 codebook word, 0 half (0: bits 31:0, 1: bits 63:32)
 
 A write to the low half of a codebook word is held, and the write to the high
-half writes the whole word into that partition's codebook. Codebook reads
-return 0.
+half writes the whole word into that partition's codebook. One low half is held
+for the whole window: every high-half write, to any word of any partition,
+takes the last low half written, and a low half alone changes nothing.
+Codebook reads return 0.
 
 Where requests meet
 -------------------
@@ -435,9 +460,10 @@ Where requests meet
    * - Requests
      - Outcome
    * - Codebook write against an RB start
-     - The write goes first. It waits until the running RB has read its last
-       weight, and the next RB start waits until the write is done, up to 40
-       cycles later than it would otherwise start.
+     - A write that is already waiting goes first. It waits until the running
+       RB has read its last weight, and the next RB start waits until the
+       write is done, up to 33 cycles later than it would otherwise start. A
+       write served in the cycle in which an RB starts waits for that RB.
    * - Counter clear against an increment in the same cycle
      - The clear wins, and the increment is lost.
    * - ``AVERAGE_RESET`` against an average update
@@ -455,7 +481,9 @@ Where requests meet
    * - Fronthaul beat during a reset of its port or of the core
      - Not accepted: ``rxN_tready`` is low.
    * - Two partitions with equal tags
-     - Both start together.
+     - Both start together, and the section and the average update take the
+       symbol number and SRS flag of the lowest-numbered partition that
+       starts.
    * - Stale and ahead drop of one bank
      - Counted as stale.
 
@@ -473,10 +501,11 @@ Resets
        synchronizer. The core logic of both levels is cleared 16 core cycles
        after the reset is seen, so that no port is ready by then. The sections
        queued, the counters, the averages and the lists are lost, and
-       ``tx_tvalid`` falls. The port side keeps its state and the banks it
-       holds. Banks that it had passed to the core are returned to it, and
-       their RBs are lost. After release the ports become ready again within
-       about ten port cycles.
+       ``tx_tvalid`` falls. The registers return to their reset values. The
+       codebook and a held low half keep theirs. The port side keeps its
+       state and the banks it holds. Banks that it had passed to the core are
+       returned to it, and their RBs are lost. After release the ports become
+       ready again within ten port cycles.
    * - ``rst_portN_n``
      - ``rxN_tready`` falls at once. The packet in progress on port N is lost.
        The core keeps the bank it is reading and finishes its RB. Port N stays
