@@ -55,15 +55,18 @@ proc unrouted_nets {} {
 }
 
 # Extract, then count and list what fails
-# Setup fails below zero slack, and hold below the stage's own hold margin.
-# The setup margin only sets how far repair aims, so a path between zero and
-# that margin passes.
+# Setup fails below 5 ps of slack, and hold below the stage's own hold
+# margin. This timer read the top's air_time inputs 1.4 ps better than
+# sign-off did (run bsr_top-slack-3), although both took their port budgets
+# from registers within 0.2 ps of each other at SS. The setup margin only
+# sets how far repair aims, so a path between 5 ps and that margin passes.
+set eco_setup_limit 5
 proc count_failures {label} {
-  global violators_file eco_hold_margin
+  global violators_file eco_hold_margin eco_setup_limit
   extract_wires $label
   set counts [dict create]
   foreach scene [lmap item [sta::scenes] {$item name}] {
-    foreach {kind delay limit} [list setup max 0 hold min $eco_hold_margin] {
+    foreach {kind delay limit} [list setup max $eco_setup_limit hold min $eco_hold_margin] {
       with_output_to_variable text { report_checks -scene $scene -path_delay $delay -format slack_only -digits 1 }
       set values [regexp -all -inline {\-?\d+\.\d+} $text]
       if {[llength $values] == 0} {
