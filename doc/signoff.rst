@@ -92,9 +92,9 @@ the two levels' one-period bounds.
 Results
 -------
 
-The results below are those of release 1.3 (run release-1.3) at 1.25 GHz,
-on a clean clone. Release 1.2's are in its run record
-(``runs/release-1.2.rst``).
+The results below are those of release 1.3.1 (run release-1.3.1) at
+1.25 GHz, on a clean clone. Release 1.3's and 1.2's are in their run
+records (``runs/release-1.3.rst`` and ``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -104,31 +104,31 @@ on a clean clone. Release 1.2's are in its run record
      - Run
    * - ``signoff`` on ``bsr_partition``
      - SIGNOFF PASS, 29 checks; setup +37.7 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
-     - release-1.3
+     - release-1.3.1
    * - ``signoff`` on ``bsr_top``
-     - SIGNOFF PASS, 30 checks; setup +23.1 ps, hold +1.7 ps; mutants 27 of 30 and 19 of 20
-     - release-1.3
+     - SIGNOFF PASS, 30 checks; setup +9.2 ps, hold +1.9 ps; mutants 27 of 30 and 19 of 20
+     - release-1.3.1
    * - ``check-final``
-     - pass: partition 54.31%, top 26 channels within 12 um, SLVT 3.6% and 1.9%
-     - release-1.3
+     - pass: partition 54.31%, top 26 channels within 12 um, SLVT 3.6% and 2.9%
+     - release-1.3.1
    * - ``hold-fix-area``
-     - pass: partition 1.00% (494 cells), top 1.26% (789 cells)
-     - release-1.3
+     - pass: partition 1.00% (494 cells), top 1.13% (690 cells)
+     - release-1.3.1
    * - ``flat-timing``
-     - pass in every mode and corner, setup +21.6 ps at SS, hold +0.6 ps at FF
-     - release-1.3
+     - pass in every mode and corner, setup +9.3 ps at SS, hold +0.6 ps at FF
+     - release-1.3.1
    * - ``clock-latency``
-     - pass: core_clk 386.8 ps and 33.8 ps at SS, 16.4 ps in a partition; port clocks 209.2 to 210.8 ps and 7.0 ps
-     - release-1.3
+     - pass: core_clk 385.3 ps and 27.4 ps at SS, 16.4 ps in a partition; port clocks 208.7 to 209.8 ps and 7.0 ps
+     - release-1.3.1
    * - ``scan-flush``, ``scan-flush-top``
      - pass on 4 and 20 chains
-     - release-1.3
+     - release-1.3.1
    * - ``reset-check``, ``reset-check-netlist``
      - pass on the RTL and on four netlists
-     - release-1.3
+     - release-1.3.1
    * - ``power-summary``
-     - pass: design-set power 33.562 mW, energy per RB 36.086 nJ, 3.63% under release 1.2's 37.445 nJ
-     - release-1.3
+     - pass: design-set power 33.732 mW, energy per RB 36.269 nJ, 3.14% under release 1.2's 37.445 nJ
+     - release-1.3.1
 
 What the checks leave out
 -------------------------

@@ -977,6 +977,44 @@ RTL change was made for timing (``runs/grade-closure-1.rst``).
      - every step passes, in 391 s
      - ci-13
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends two faults of the top's RTL, each with a test that
+fails on the RTL of 1.3 and passes on the mended RTL (run record
+``runs/fault-tests-1.rst``):
+
+* A ``SCALE`` write while partial sums were summed gave one beam value the
+  rounding constant of the old scale and the shift of the new one. The unit
+  testbench ``beam_sum_scale_tb`` (section Unit testbenches) catches it.
+* A core reset before the end of the running RB lost a high-half codebook
+  write that had already been acknowledged. The testbench run
+  ``codebook_reset`` catches it, and the top control's unit testbench now
+  checks that the high half is answered only once its word is issued.
+
+.. list-table:: Verification of release 1.3.1
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Sign-off's bench, coverage and mutant checks on the top
+     - 20 of 20 bench items, ``rb_cycles`` 1,344; 99.0% of lines and
+       97.4% of branches; 27 of 30 and 19 of 20 mutants, survivors 3, 17,
+       24 and 94
+     - release-1.3.1
+   * - The same on the partition's configuration
+     - 15 of 15 bench items; 100% of lines and branches; 28 of 30 and 19
+       of 20 mutants, survivors 5, 18 and 97
+     - release-1.3.1
+   * - ``beam_sum_scale_tb`` and ``codebook_reset`` on the RTL of 1.3
+     - both fail, in both simulators
+     - fault-tests-1
+
+The top's survivor 17 has the place and change of release 1.3's survivor
+16 (``ram_enable`` of the section queue without its reset, at
+``rtl/top/section_queue.sv`` line 259), under a new number.
+
 Unit testbenches
 ----------------
 

@@ -75,3 +75,10 @@ tests-extra-4,2026-12-22,both,bench,ab5cbcf,,,,,,,,"make tests-extra on a clean 
 ci-13,2026-12-22,both,ci,ab5cbcf,,,,,,,,".ci/run on a clean clone without HOME: make ci passed every step in 391 s (6.5 minutes in all), with other runs on the machine"
 release-1.3,2026-12-22,both,signoff,383ff8f,23.1,0.0,0.6,0,0,115875,,"make signoff --release on a clean clone, layouts built in the same run (DEFs equal to signoff-rel13-1's): partition SIGNOFF PASS (29), top SIGNOFF PASS (30); partition +37.7/+0.6 ps, top +23.1/+1.7 ps, flat +21.6/+0.6 ps; hold-fix cells 494 and 789; energy per RB 36.086 nJ (-3.63% against release 1.2); every own check passes; 56.5 minutes; release 1.3"
 ci-13b,2026-12-22,both,ci,43c53fa,,,,,,,,".ci/run on a clean clone without HOME: make ci passed every step in 446 s (7.5 minutes in all)"
+fault-tests-1,2026-12-23,bsr_top,bench,d3b8477,,,,,,,,"beam_sum_scale_tb and the testbench run codebook_reset fail on the RTL of release 1.3 (209 and 254 errors; 20 errors) and pass on the mended RTL in both simulators; make sim passes all 12 runs; sign-off design and bench 14/14 and 20/20, 26.0 s of simulation; top_control_tb's new codebook step fails on the old registers and passes"
+top-slack-1,2026-12-23,bsr_top,signoff,a3041ef,-2.9,-2.9,1.8,0,,,,"signoff --only slack on the top laid out from the mended RTL with the loader of release 1.3; air_time[31] to air_time_q[31] misses; the post-route stage read +2.8 ps against another reference register"
+top-slack-2,2026-12-23,bsr_top,signoff,a3041ef-dirty,11.3,0.0,1.8,0,,,,"the routed top of top-slack-1 through the post-route stage with references taken from extracted wires, in a scratch build folder: the stage read -4.1 ps and repaired to +10.5 ps"
+bsr_partition-slack-3,2026-12-23,bsr_partition,signoff,653f4a8,37.7,0.0,0.6,0,,,,"signoff --only slack after the loader change; partition final DEF 53b9aab5, same cell counts as release 1.3"
+bsr_top-slack-3,2026-12-23,bsr_top,signoff,653f4a8,-0.08,-0.08,1.9,0,,,,"signoff --only slack after the loader change; air_time[16] misses by 0.08 ps where the post-route stage read +1.3 ps"
+top-slack-4,2026-12-23,bsr_top,signoff,feefe04,9.2,0.0,1.9,0,,28756,,"signoff --only slack with setup under 5 ps counted as failing in the post-route stage; the stage repaired to +9.0 ps; top final DEF 2ca3efff"
+signoff-rel131-1,2026-12-23,both,signoff,feefe04,9.2,0.0,0.6,0,0,115748,,"make signoff --record: both levels SIGNOFF PASS (28 and 29), every own check passes; partition +37.7/+0.6 ps, top +9.2/+1.9 ps, flat +9.3/+0.6 ps; hold-fix cells 494 and 690; energy per RB 36.269 nJ (-3.14% against release 1.2); runs/signoff.csv renewed"
