@@ -82,3 +82,5 @@ bsr_partition-slack-3,2026-12-23,bsr_partition,signoff,653f4a8,37.7,0.0,0.6,0,,,
 bsr_top-slack-3,2026-12-23,bsr_top,signoff,653f4a8,-0.08,-0.08,1.9,0,,,,"signoff --only slack after the loader change; air_time[16] misses by 0.08 ps where the post-route stage read +1.3 ps"
 top-slack-4,2026-12-23,bsr_top,signoff,feefe04,9.2,0.0,1.9,0,,28756,,"signoff --only slack with setup under 5 ps counted as failing in the post-route stage; the stage repaired to +9.0 ps; top final DEF 2ca3efff"
 signoff-rel131-1,2026-12-23,both,signoff,feefe04,9.2,0.0,0.6,0,0,115748,,"make signoff --record: both levels SIGNOFF PASS (28 and 29), every own check passes; partition +37.7/+0.6 ps, top +9.2/+1.9 ps, flat +9.3/+0.6 ps; hold-fix cells 494 and 690; energy per RB 36.269 nJ (-3.14% against release 1.2); runs/signoff.csv renewed"
+release-1.3.1,2026-12-23,both,signoff,0522713,9.2,0.0,0.6,0,0,115748,,"make signoff --release on a clean clone, layouts built in the same run (DEFs equal to signoff-rel131-1's): partition SIGNOFF PASS (29), top SIGNOFF PASS (30); partition +37.7/+0.6 ps, top +9.2/+1.9 ps, flat +9.3/+0.6 ps; hold-fix cells 494 and 690; energy per RB 36.269 nJ (-3.14% against release 1.2); every own check passes; 51.5 minutes; release 1.3.1. A first attempt in a clone without the locked copies reported the lock N/A and was stopped"
+handoff-1.3.1,2026-12-23,both,handoff,0522713,,,,,,,,"make handoff after release-1.3.1 in its clone: all views of both levels; SDC read-back 36 of 36 within 0.5 ps of sign-off; scan description 20 chains; 16.4 minutes"
