@@ -112,7 +112,7 @@ routed cells, at the same height, so the top die stays:
      - 88.236 x 98.280 um (8,672 um2, goal 8,800)
    * - Routed utilization, without fill
      - 54.1% (trial e5)
-     - 54.31% (release-1.3)
+     - 54.31% (release-1.3.1)
 
 A square partition of the same area makes the row of four too wide for the
 2:1 top, whose height the partition sets, and an aspect of 1.12 made the row
@@ -336,7 +336,7 @@ The registers that the east ports reach or are fed from, the ``air_time``
 capture registers and the egress's launch and capture registers, 137 in all,
 stand in a region 8 um deep beside those pins, over the same span
 (``port_register_strips`` in the settings). The clock tree stage reports
-how far they clock from the mean arrival, within 12 ps in release-1.3, so
+how far they clock from the mean arrival, within 8 ps in release-1.3.1, so
 that the 490 ps and 400 ps port budgets keep their wire short. Among the
 logic, up to 110 um from the pins, they clocked 55 ps ahead of the mean and
 the ``air_time`` capture met 800 ps by 7.2 ps only (runs/grade-closure-1.rst).
