@@ -7,20 +7,23 @@ fronthaul ports against the MACs on its north edge, the egress and the air-time
 count on its east edge, the register port on its west edge and ``core_clk`` at
 its southwest corner. The ports and registers are specified in the interface
 page, and the floorplan page describes how both levels are laid out. The
-block is release 1.3, the 1.25 GHz grade, and the figures on this page come
-from its release run, run release-1.3, unless a table or sentence names an
-older run.
+block is release 1.3.1, the 1.25 GHz grade, and the figures on this page
+come from its release run, run release-1.3.1, unless a table or sentence
+names an older run.
 
 The grade differs from release 1.2 in the core clock and in the layout of
-both levels. The function, the ports and their budgets in nanoseconds are
-those of release 1.2.
+both levels. The ports and their budgets in nanoseconds are those of
+release 1.2. So is the function, except where release 1.3.1 mends two faults
+of the top's RTL: when a ``SCALE`` write takes effect, and what ``reg_ack``
+of a high-half codebook write means (interface page, sections Registers and
+Register port).
 
-.. list-table:: Release 1.3 against release 1.2
+.. list-table:: Release 1.3.1 against release 1.2
    :header-rows: 1
 
    * - Item
      - Release 1.2 (run release-1.2)
-     - Release 1.3 (run release-1.3)
+     - Release 1.3.1 (run release-1.3.1)
    * - ``core_clk`` period
      - 888.9 ps (1.125 GHz)
      - 800 ps (1.25 GHz)
@@ -32,13 +35,13 @@ those of release 1.2.
      - 8.16 um
    * - East-edge pins (``tx_*``, ``air_time``)
      - 0.8 to 149.3 um
-     - 78.7 to 93.5 um, with their registers in an 8 um strip beside them
+     - 77.4 to 93.5 um, with their registers in an 8 um strip beside them
    * - Design-set power, TT, workload
      - 31.343 mW
-     - 33.562 mW
+     - 33.732 mW
    * - Energy per RB, design-set
      - 37.445 nJ
-     - 36.086 nJ
+     - 36.269 nJ
 
 The die of ``bsr_top`` and its macro places are unchanged, so the wider
 partitions take their width from the ends of the row.
@@ -52,7 +55,7 @@ signal pin lies on the die edge, on M5 along the north and south edges and on
 M4 along the east and west edges. The pin map page lists every pin and bus
 with its position.
 
-.. list-table:: Pins of bsr_top by interface (run release-1.3)
+.. list-table:: Pins of bsr_top by interface (run release-1.3.1)
    :header-rows: 1
    :widths: 22 34 12 8 24
 
@@ -70,12 +73,12 @@ with its position.
      - ``tx_*``, ``air_time``
      - east
      - M4
-     - 78.7 to 93.5 (``air_time`` from 79.1 to 92.0)
+     - 77.4 to 93.5 (``air_time`` from 81.7 to 93.5)
    * - Register port
      - ``cfg_clk``, ``rst_cfg_n``, ``reg_*``
      - west
      - M4
-     - 73.6 to 88.0
+     - 74.4 to 88.5
    * - Core clock
      - ``core_clk``
      - south
@@ -95,7 +98,7 @@ with its position.
 Positions run from the west end of the north and south edges and from the
 south end of the east and west edges. The pin plan gives the egress and
 air-time pins the span from 62 to 94 um, and the floorplan placed them
-within 78.7 to 93.5 um, interleaved. After a new build, ``make pin-map
+within 77.4 to 93.5 um, interleaved. After a new build, ``make pin-map
 PIN_MAP_TOP_RUN=RUN PIN_MAP_PARTITION_RUN=RUN`` writes the pin map page
 again and names the runs that made the views. It reads the abstracts of
 both levels, and ``make signoff`` builds only the partition's, so build the
@@ -104,7 +107,7 @@ top's first (``make build/bsr_top/views_routed/bsr_top.lef``).
 Halos, channels and routing layers
 ----------------------------------
 
-.. list-table:: Physical rules of each level, with the channels of run release-1.3
+.. list-table:: Physical rules of each level, with the channels of run release-1.3.1
    :header-rows: 1
 
    * - Item
@@ -139,7 +142,7 @@ every layer up to M7 across its die, so you must treat M1 to M7 as blocked
 and route over the block on M8 and M9. Every gap narrower than 24 um between
 the partitions, the SRAMs and the die edge counts as a channel and is at most
 12 um wide, and the 26 channels of the top pass (``check-final``,
-release-1.3).
+release-1.3.1).
 
 Power
 -----
@@ -148,7 +151,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. The top's supply
 pins are its M7 straps, which the partitions' M6 supply pins join through
 V6 cuts at a pitch of 78 nm.
 
-.. list-table:: Supply pins (run release-1.3)
+.. list-table:: Supply pins (run release-1.3.1)
    :header-rows: 1
 
    * - Level
