@@ -200,7 +200,7 @@ behind an enable has a clock gate, so the SRAMs and most registers are
 clocked only in the cycles in which they are accessed or loaded (plan,
 sections Clocks and Clock gating).
 
-.. list-table:: Power at TT in the workload, in mW (run release-1.3)
+.. list-table:: Power at TT in the workload, in mW (run release-1.3.1)
    :header-rows: 1
 
    * - Component
@@ -221,37 +221,37 @@ sections Clocks and Clock gating).
      - 2.320
    * - Registers, internal and switching
      - 2.749
-     - 3.807
-     - 14.804
+     - 3.799
+     - 14.796
    * - Clock gates
      - 0.016
-     - 0.054
-     - 0.118
+     - 0.053
+     - 0.117
    * - Clock tree
      - 0.977
-     - 2.364
-     - 6.271
+     - 2.526
+     - 6.433
    * - Other logic
      - 1.298
-     - 0.275
-     - 5.468
+     - 0.288
+     - 5.481
    * - Standard-cell leakage
      - 0.015
-     - 0.015
-     - 0.075
+     - 0.019
+     - 0.079
    * - Design-set power
      - 6.523
-     - 7.472
-     - 33.562
+     - 7.641
+     - 33.732
    * - Total
      - 18.523
-     - 112.562, with the partitions
-     - 112.562
+     - 112.732, with the partitions
+     - 112.732
 
 ``make power-summary`` splits a run's sign-off power this way after every
-``make signoff``, into ``build/reports/``. The design-set power is 7.1%
+``make signoff``, into ``build/reports/``. The design-set power is 7.6%
 above release 1.2's, because the same work is done in shorter cycles. Per
-RB of 1,344 cycles it takes 36.086 nJ against 37.445 nJ, 3.6% less, mostly
+RB of 1,344 cycles it takes 36.269 nJ against 37.445 nJ, 3.1% less, mostly
 in the registers and the SRAMs.
 
 The other logic splits by unit as below. Synthesis names these gates itself,
@@ -260,7 +260,7 @@ feeds (sign-off page, section Power breakdown), and a partition's row at the
 top holds the top's own cells that drive that partition. The rows are
 rounded, so they can miss the total by up to 0.002 mW.
 
-.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.3)
+.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.3.1)
    :header-rows: 1
 
    * - Unit
@@ -286,32 +286,32 @@ rounded, so they can miss the total by up to 0.002 mW.
      - 0.025
    * - ``u_part0`` to ``u_part3``, the top's cells that drive them
      -
-     - 0.119
-     - 0.119
+     - 0.121
+     - 0.121
    * - ``u_beam_path.u_beam_sum``
      -
-     - 0.055
-     - 0.055
+     - 0.054
+     - 0.054
    * - ``u_beam_path.u_power_avg``
      -
-     - 0.028
-     - 0.028
-   * - ``bsr_top`` itself (boundary registers)
-     -
-     - 0.019
-     - 0.019
+     - 0.029
+     - 0.029
    * - ``u_aligner``
      -
-     - 0.016
-     - 0.016
+     - 0.023
+     - 0.023
+   * - ``bsr_top`` itself (boundary registers)
+     -
+     - 0.020
+     - 0.020
    * - ``u_section_queue``
      -
-     - 0.014
-     - 0.014
+     - 0.017
+     - 0.017
    * - ``u_egress``
      -
-     - 0.008
-     - 0.008
+     - 0.010
+     - 0.010
    * - ``u_reg_port``
      -
      - 0.006
@@ -322,8 +322,8 @@ rounded, so they can miss the total by up to 0.002 mW.
      - 0.005
    * - ``u_registers``
      -
-     - 0.001
-     - 0.001
+     - 0.002
+     - 0.002
    * - ``u_beam_path.u_beam_select``
      -
      - 0.001
@@ -334,16 +334,16 @@ rounded, so they can miss the total by up to 0.002 mW.
      - 0.001
    * - Other logic
      - 1.298
-     - 0.275
-     - 5.468
+     - 0.288
+     - 5.481
 
 The MAC array draws 93% of a partition's other logic and 88% of the block's.
 Its five columns multiply a grid sample by a weight and accumulate the
 product in every cycle of an RB (plan, section Partition), while the ingress
 works only while a packet arrives. At the top, the cells that drive the
-partitions' pins come first. Among them are the input buffers and the 492
+partitions' pins come first. Among them are the input buffers and the 509
 hold cells between the block's inputs and the partitions' pins (hold-path
-report of run release-1.3). The beam sum, which adds the four partial sums
+report of run release-1.3.1). The beam sum, which adds the four partial sums
 as they arrive, follows. ``make power-summary`` writes the same split for a
 new run into ``power_summary.txt``.
 
@@ -351,7 +351,7 @@ The specification allows a static IR drop of 3% on each rail. The partition
 holds 1% of it and the top the remaining 2%, each measured by sign-off with
 ideal supplies at every one of its own supply pin shapes, at the power above.
 
-.. list-table:: Static IR drop against each level's share (run release-1.3)
+.. list-table:: Static IR drop against each level's share (run release-1.3.1)
    :header-rows: 1
 
    * - Level
