@@ -390,7 +390,7 @@ table gives the insertion from the edge at the pin to every register of
 that clock, in the functional mode and with the constraints' driver at the
 pin, as the flat clock latency check measures it over both levels.
 
-.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.3)
+.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.3.1)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -400,39 +400,39 @@ pin, as the flat clock latency check measures it over both levels.
      - TT
      - FF
    * - ``core_clk``
-     - 26,647 (8,035 in the top, 4,653 in each partition)
-     - 353.0 to 386.8 (372.3)
-     - 262.1 to 293.4 (278.6)
-     - 210.0 to 243.6 (226.3)
+     - 26,651 (8,039 in the top, 4,653 in each partition)
+     - 357.9 to 385.3 (369.8)
+     - 267.1 to 293.0 (278.5)
+     - 216.4 to 242.4 (227.5)
    * - ``port_clk0``
      - 482 in ``u_part0``
-     - 203.1 to 210.0 (205.6)
-     - 143.4 to 150.1 (145.6)
-     - 109.7 to 116.8 (112.5)
+     - 202.5 to 209.4 (205.0)
+     - 143.1 to 149.7 (145.3)
+     - 109.5 to 116.6 (112.3)
    * - ``port_clk1``
      - 482 in ``u_part1``
-     - 202.7 to 209.7 (205.3)
-     - 143.3 to 149.9 (145.5)
+     - 202.6 to 209.6 (205.2)
+     - 143.2 to 149.8 (145.4)
      - 109.6 to 116.7 (112.4)
    * - ``port_clk2``
      - 482 in ``u_part2``
-     - 203.8 to 210.8 (206.4)
-     - 144.0 to 150.6 (146.2)
-     - 110.1 to 117.2 (112.9)
+     - 202.8 to 209.8 (205.4)
+     - 143.3 to 149.9 (145.5)
+     - 109.6 to 116.7 (112.4)
    * - ``port_clk3``
      - 482 in ``u_part3``
-     - 202.3 to 209.2 (204.8)
-     - 143.0 to 149.6 (145.2)
-     - 109.4 to 116.5 (112.2)
+     - 201.7 to 208.7 (204.2)
+     - 142.6 to 149.2 (144.8)
+     - 109.1 to 116.2 (111.9)
    * - ``cfg_clk``
      - 93 in the top
-     - 148.5 to 165.1 (160.7)
-     - 107.0 to 121.5 (118.5)
-     - 84.0 to 97.4 (95.1)
+     - 152.8 to 170.1 (168.2)
+     - 111.4 to 126.9 (125.2)
+     - 88.3 to 102.6 (101.0)
 
 Each arrival is taken midway between its early and late value. The top's own
-``core_clk`` registers are reached between 353.0 and 384.0 ps at SS and the
-partitions' between 361.7 and 386.8 ps, within the specification's limits that
+``core_clk`` registers are reached between 357.9 and 385.3 ps at SS and the
+partitions' between 358.7 and 379.8 ps, within the specification's limits that
 the sign-off page lists. In the test modes every domain runs on ``core_clk``
 through the test muxes, and those paths are not in the table.
 
@@ -524,7 +524,7 @@ at least this latency plus 6 cycles, for the egress to offer the section 3
 cycles after its timestamp, and by at least the latency plus ``GUARD`` less
 203 cycles, for the queue to take it (interface page, section Release
 timing). The latency is counted in core cycles, which the grade leaves as
-they were (``rb_cycles`` 1,344 in run release-1.3).
+they were (``rb_cycles`` 1,344 in run release-1.3.1).
 
 Timing budgets
 --------------
@@ -587,11 +587,11 @@ clock at the top's own registers of that clock, so add the insertion of the
 clocks table to refer them to the edge at the pin. The port clocks reach no
 register of the top, so the top's sign-off counts the fronthaul and chain 4N
 budgets from the edge at the pin, and flat timing counts them from the mean
-arrival at the partitions' port registers, 205 to 206 ps later at SS. Both
-pass (release-1.3), so you can read these budgets against the edge at
+arrival at the partitions' port registers, 204 to 205 ps later at SS. Both
+pass (release-1.3.1), so you can read these budgets against the edge at
 the pin. Flat timing also counts the ``core_clk`` budgets from the mean over
-the registers of both levels, which lies 2.4 ps later than the top's own at
-SS (372.3 against 369.9 ps), and passes with them as well.
+the registers of both levels, which lies 2.4 ps earlier than the top's own at
+SS (369.8 against 372.2 ps), and passes with them as well.
 
 In ``shift`` and ``capture`` every port keeps its delay of the table against
 ``core_clk`` at 10 ns, and the resets get an input delay of 1,150 ps, since
@@ -693,7 +693,7 @@ Partitions
 Each copy of ``bsr_partition`` is a hardened macro of 88.236 x 98.280 um
 inside the block. Its fronthaul port (69 pins) lies on the north edge and its
 core interface, reset, test and scan pins (223 pins) on the south edge, all on
-M5, and its supply pins are M6 straps (run release-1.3). The constraints
+M5, and its supply pins are M6 straps (run release-1.3.1). The constraints
 page gives the partition's own budgets, and the pin map page its pins.
 
 The partition's timing views give the delay from each clock pin to the
@@ -703,7 +703,7 @@ partition pins on its trees and balances them against these paths. At SS the
 longest path on a rising edge is 200.7 ps from ``core_clk`` and 183.9 ps from
 ``port_clk``.
 
-.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps (run release-1.3)
+.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps (run release-1.3.1)
    :header-rows: 1
 
    * - Pin
@@ -750,7 +750,7 @@ longest path on a rising edge is 200.7 ps from ``core_clk`` and 183.9 ps from
      - 106.4
 
 The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
-the routed views of run release-1.3. It reads the views at an input
+the routed views of run release-1.3.1. It reads the views at an input
 transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
 top gave the partitions' ``port_clk`` pins at SS in release 1.1, and writes
 ``checks/clock_pins.rst`` in the build folder, so you can replace the table
@@ -761,11 +761,11 @@ pin. In the same run the partition's own sign-off, with a buffer driving the
 pin, reaches its ``core_clk`` registers 200.7 ps after the pin on average at
 SS, as the longest path of the view gives. The top's tree therefore places
 its own registers among the partitions' (see Clocks). At SS the latest
-partition register, in ``u_part3``, is reached 386.8 ps after the corner pin
-and the latest of the top 2.8 ps before it. Most of the 33.8 ps of skew over
-both levels lies in the top's own tree, whose registers span 31.0 ps from
-353.0 ps on. The partitions are reached from 361.7 ps (``u_part1``) to
-386.8 ps (``u_part3``), each over 16.4 ps. The flat clock latency check
+register of both levels is the top's own, reached 385.3 ps after the corner
+pin, and the latest partition register, in ``u_part3``, 5.6 ps before it.
+The top's own registers span the whole 27.4 ps of skew over both levels,
+from 357.9 ps on. The partitions are reached from 358.7 ps (``u_part2``) to
+379.8 ps (``u_part3``), each over 16.4 ps. The flat clock latency check
 measures the total over both levels, as the clocks table gives it.
 
 Hand-off views
