@@ -1010,6 +1010,10 @@ fails on the RTL of 1.3 and passes on the mended RTL (run record
    * - ``beam_sum_scale_tb`` and ``codebook_reset`` on the RTL of 1.3
      - both fail, in both simulators
      - fault-tests-1
+   * - ``make ci`` on a clean clone, ``make unit`` with the five unit
+       testbenches in both simulators among its steps
+     - every step passes, in 426 s
+     - ci-131
 
 The top's survivor 17 has the place and change of release 1.3's survivor
 16 (``ram_enable`` of the section queue without its reset, at
