@@ -85,3 +85,4 @@ signoff-rel131-1,2026-12-23,both,signoff,feefe04,9.2,0.0,0.6,0,0,115748,,"make s
 release-1.3.1,2026-12-23,both,signoff,0522713,9.2,0.0,0.6,0,0,115748,,"make signoff --release on a clean clone, layouts built in the same run (DEFs equal to signoff-rel131-1's): partition SIGNOFF PASS (29), top SIGNOFF PASS (30); partition +37.7/+0.6 ps, top +9.2/+1.9 ps, flat +9.3/+0.6 ps; hold-fix cells 494 and 690; energy per RB 36.269 nJ (-3.14% against release 1.2); every own check passes; 51.5 minutes; release 1.3.1. A first attempt in a clone without the locked copies reported the lock N/A and was stopped"
 handoff-1.3.1,2026-12-23,both,handoff,0522713,,,,,,,,"make handoff after release-1.3.1 in its clone: all views of both levels; SDC read-back 36 of 36 within 0.5 ps of sign-off; scan description 20 chains; 16.4 minutes"
 ci-131,2026-12-23,both,ci,f94d2e1,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passed every step in 426 s (427 s in all), make unit 5 of 5 unit testbenches in both simulators"
+ci-131b,2026-12-23,both,ci,516e294,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passed every step in 469 s"
