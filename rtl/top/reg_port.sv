@@ -52,6 +52,7 @@ module reg_port (
   logic        core_up;
   logic [3:0]  up_count;
   logic        busy;
+  logic        abandoned;
   logic        track;
   logic        serve;
   logic [31:0] rdata_hold;
@@ -182,14 +183,19 @@ module reg_port (
   always_ff @(posedge core_clk) begin
     if (track) begin
       ack_toggle <= req_sync;
-    end else if (busy && access_done) begin
+    end else if (busy && access_done && !abandoned) begin
       ack_toggle <= ~ack_toggle;
     end
   end
 
+  // Mark an access whose request a register port reset abandoned
+  // Its answer can come long after the reset (a high-half codebook write
+  // waits for the end of an RB), and must not answer the next request. The
+  // next request is served once the abandoned access is done.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
+      abandoned <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       access_valid <= serve;
@@ -198,6 +204,7 @@ module reg_port (
       end else if (access_done) begin
         busy <= 1'b0;
       end
+      abandoned <= busy && !access_done && (abandoned || !cfg_up_sync);
     end
   end
 
@@ -211,7 +218,7 @@ module reg_port (
   end
 
   always_ff @(posedge core_clk) begin
-    if (busy && access_done) begin
+    if (busy && access_done && !abandoned) begin
       rdata_hold <= access_rdata;
     end
   end
