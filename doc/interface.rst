@@ -291,11 +291,12 @@ holds all four until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack`` is high. The master then lowers ``reg_req``, and ``reg_ack`` falls
 one cycle later. The next request may start once ``reg_ack`` is low. Outside
 resets, an access takes at most five ``cfg_clk`` cycles from ``reg_req`` to
-``reg_ack``, except a write to the high half of a codebook word. That write
+``reg_ack``, with two exceptions. A write to the high half of a codebook word
 waits until the running RB has read its last weight, and is acknowledged once
 its word is written, up to 1,376 core cycles (an RB time and 32 cycles) later
 than another access. Its ``reg_ack`` therefore means that the word is in the
-partition's codebook.
+partition's codebook. The first access after a register port reset waits for
+a high-half codebook write that the reset abandoned, as described below.
 
 ``reg_ack`` stays low while the register port or the core logic is in reset. A
 request that is waiting when the core logic is reset, a high-half codebook
@@ -514,7 +515,9 @@ Resets
        take part in the alignment.
    * - ``rst_cfg_n``
      - ``reg_ack`` falls. The registers, which live in the core domain, keep
-       their values. A request in progress is abandoned.
+       their values. A request in progress is abandoned. A high-half codebook
+       write that already waits for the end of an RB still completes, and the
+       first access after the reset waits for it.
 
 Partition ports
 ---------------
