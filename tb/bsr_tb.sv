@@ -2047,6 +2047,251 @@ module bsr_tb;
     check_conservation(sections_received - sections_base);
   endtask
 
+  // Register access in the first cycle after a register port reset that
+  // abandoned a high-half codebook write still waiting for the end of an RB.
+  // The requests around the reset are driven here, not through the register
+  // master, because the abandoned one is never acknowledged.
+  localparam real CFG_PERIOD = 5.0;
+  localparam int CFG_RESET_CYCLES = 21;
+
+  // Raise a request at the next cfg_clk edge
+  task automatic raise_request(input bit write, input int address, input logic [31:0] data);
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address[11:0];
+    reg_wdata <= data;
+  endtask
+
+  // Wait for the acknowledge of a raised request, then drop the request
+  task automatic finish_request(input int limit, output bit acknowledged, output logic [31:0] read_data,
+                                output int cycles);
+    int fall_cycles;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < limit);
+    acknowledged = (reg_ack === 1'b1);
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    if (!acknowledged) return;
+    fall_cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      fall_cycles++;
+    end while (reg_ack !== 1'b0 && fall_cycles < 100);
+    if (fall_cycles > 2) fail($sformatf("reg_ack fell %0d cycles after the request", fall_cycles));
+  endtask
+
+  // Core cycles in a number of cfg_clk cycles
+  function automatic longint cfg_in_core(int cycles);
+    return longint'($ceil(real'(cycles) * CFG_PERIOD / core_period));
+  endfunction
+
+  // Random value of a register that leaves the traffic of the run alone
+  function automatic logic [31:0] harmless_value(int address);
+    case (address)
+      ADDR_TIMEOUT: return 32'($urandom_range(32'h600, 32'hFFF));
+      ADDR_GUARD: return 32'($urandom_range(32'h41, 32'h1FF));
+      default: return 32'($urandom_range(32'h0001_0000, 32'h001F_FFFF));
+    endcase
+  endfunction
+
+  function automatic string register_name(int address);
+    case (address)
+      ADDR_ID: return "ID";
+      ADDR_SCALE: return "SCALE";
+      ADDR_TIMEOUT: return "TIMEOUT";
+      ADDR_GUARD: return "GUARD";
+      ADDR_HORIZON: return "HORIZON";
+      default: return $sformatf("register 0x%03h", address);
+    endcase
+  endfunction
+
+  // Write the low half of one codebook word while an RB runs, raise the high
+  // half, reset the register port while the high half waits, and access a
+  // register from the first cycle after the reset
+  task automatic register_reset_case(int index, int p, int word, logic [63:0] new_word, int write_offset,
+                                     int reset_offset, int drop_edge, bit write, int address,
+                                     logic [31:0] value, bit preset);
+    rb_entry running;
+    rb_entry entry;
+    string name;
+    string access;
+    int started;
+    int received;
+    int codebook_address;
+    int cycles;
+    int limit;
+    bit acknowledged;
+    logic [63:0] old_word;
+    logic [63:0] high_air;
+    logic [63:0] request_air;
+    logic [31:0] previous;
+    logic [31:0] data;
+
+    old_word = model.codebook[p][word];
+    codebook_address = ADDR_CODEBOOK + 256 * p + 2 * word;
+    name = register_name(address);
+    access = write ? $sformatf("write of 0x%0h to %s", value, name) : $sformatf("read of %s", name);
+    note($sformatf("register_reset case %0d: word %0d of partition %0d (0x%03h), low half %0d cycles after the RB start is seen, register port reset %0d cycles after the high half, then a %s",
+                   index, word, p, codebook_address, write_offset, reset_offset, access));
+
+    // Set the register to read, or note the value to restore
+    reg_read(address, previous);
+    if (preset) begin
+      reg_write(address, value);
+      reg_expect(address, value, name);
+    end
+    if (write && value == previous) value = value + 1;
+
+    // Start one RB and write the low half while it runs
+    read_counter(ADDR_RB_STARTED, started);
+    received = sections_received;
+    running = plan_rb(air_time + 3000, (5 * index + 3) % 24, index % 14, 1'b0, 0, 4, 256);
+    running.label = "running at the register port reset";
+    send_all(running);
+    wait_rb_started(started + 1, 20000);
+    wait_core(write_offset);
+    reg_write(codebook_address, new_word[31:0]);
+
+    // Raise the high half, which waits for the RB's last weight
+    raise_request(1'b1, codebook_address + 1, new_word[63:32]);
+    high_air = air_time;
+    wait_core(reset_offset);
+    if (reg_ack !== 1'b0) fail($sformatf("high half of 0x%03h acknowledged before the register port reset", codebook_address));
+
+    // Reset the register port and drop the request during the reset
+    @(posedge cfg_clk);
+    #1.3;
+    rst_cfg_n = 1'b0;
+    note($sformatf("register port reset asserted %0d cycles after the high-half request, reg_req dropped on reset edge %0d",
+                   air_time - high_air, drop_edge));
+    for (int edge_count = 1; edge_count <= CFG_RESET_CYCLES; edge_count++) begin
+      @(posedge cfg_clk);
+      if (edge_count == drop_edge) reg_req <= 1'b0;
+    end
+    #1.1;
+    rst_cfg_n = 1'b1;
+    note("register port reset released");
+
+    // Request on the first cfg_clk edge after the release
+    raise_request(write, address, write ? value : 32'h0);
+    request_air = air_time;
+    limit = int'(real'(2 * RB_CYCLES) * core_period / CFG_PERIOD) + 50;
+    finish_request(limit, acknowledged, data, cycles);
+    if (!acknowledged) begin
+      fail($sformatf("no reg_ack for the %s %0d cycles after the register port reset", access, cycles));
+    end else begin
+      note($sformatf("%s acknowledged %0d cfg_clk cycles after its request, %0d core cycles after the high-half request",
+                     access, cycles, air_time - high_air));
+      if (air_time > high_air + RB_TIME + 32 + cfg_in_core(20)) begin
+        fail($sformatf("the %s waited %0d core cycles beyond the high-half request", access, air_time - high_air));
+      end
+    end
+
+    // Check the access took effect
+    if (write) begin
+      reg_expect(address, value, $sformatf("%s after a write in the first cycle after the register port reset", name));
+    end else if (data !== value) begin
+      fail($sformatf("%s read in the first cycle after the register port reset gives 0x%08h, expected 0x%08h", name,
+                     data, value));
+    end else begin
+      note($sformatf("%s reads 0x%0h in the first cycle after the register port reset", name, data));
+    end
+
+    // The running RB still reads the old word
+    while (sections_received == received && air_time < running.timestamp + 64'd2000) @(posedge core_clk);
+    if (sections_received == received) fail($sformatf("%s: no section", running.name()));
+
+    // Check that the next RB uses the abandoned high half's word
+    model.codebook[p][word] = new_word;
+    entry = plan_rb(air_time + 3000, (5 * index + 6) % 24, (index + 7) % 14, 1'b0, 0, 4, 256);
+    entry.label = $sformatf("after a register port reset, word %0d of partition %0d rewritten", word, p);
+    check_word_matters(entry, p, word, old_word);
+    send_all(entry);
+    wait_section(entry);
+
+    // Restore the register
+    if (write || preset) begin
+      reg_write(address, previous);
+      reg_expect(address, previous, name);
+    end
+  endtask
+
+  // Register accesses after a register port reset, five cases. Case 0 reads
+  // TIMEOUT and case 1 writes GUARD, the others draw the register and the
+  // kind of access. Every case is drawn ahead of the first.
+  localparam int REGISTER_CASES = 5;
+  int register_cases = REGISTER_CASES;
+
+  task automatic run_register_reset();
+    rb_entry entry;
+    int partition[REGISTER_CASES];
+    int word[REGISTER_CASES];
+    logic [63:0] data[REGISTER_CASES];
+    int write_offset[REGISTER_CASES];
+    int reset_offset[REGISTER_CASES];
+    int drop_edge[REGISTER_CASES];
+    bit write[REGISTER_CASES];
+    int address[REGISTER_CASES];
+    logic [31:0] value[REGISTER_CASES];
+    bit preset[REGISTER_CASES];
+    int read_choices[5];
+    int write_choices[3];
+    int started;
+
+    configure(2, 1);
+    read_choices = '{ADDR_TIMEOUT, ADDR_GUARD, ADDR_HORIZON, ADDR_SCALE, ADDR_ID};
+    write_choices = '{ADDR_TIMEOUT, ADDR_GUARD, ADDR_HORIZON};
+
+    // Draw the cases
+    for (int c = 0; c < REGISTER_CASES; c++) begin
+      partition[c] = $urandom_range(PARTITIONS - 1);
+      word[c] = $urandom_range(2 * ANTENNAS - 1);
+      data[c] = {$urandom, $urandom};
+      write_offset[c] = $urandom_range(100, 400);
+      reset_offset[c] = $urandom_range(40, 140);
+      drop_edge[c] = $urandom_range(1, CFG_RESET_CYCLES);
+      write[c] = 1'($urandom);
+      if (write[c]) begin
+        address[c] = write_choices[$urandom_range(2)];
+        value[c] = harmless_value(address[c]);
+        preset[c] = 1'b0;
+      end else begin
+        address[c] = read_choices[$urandom_range(4)];
+        preset[c] = (address[c] != ADDR_SCALE && address[c] != ADDR_ID);
+        if (preset[c]) value[c] = harmless_value(address[c]);
+        else value[c] = (address[c] == ADDR_SCALE) ? 32'd2 : 32'h4253_5201;
+      end
+    end
+    partition[0] = 1;
+    word[0] = 3;
+    write[0] = 1'b0;
+    address[0] = ADDR_TIMEOUT;
+    value[0] = 32'h800;
+    preset[0] = 1'b0;
+    write[1] = 1'b1;
+    address[1] = ADDR_GUARD;
+    value[1] = 32'h12B;
+    preset[1] = 1'b0;
+
+    for (int c = 0; c < register_cases; c++) begin
+      if (data[c] == model.codebook[partition[c]][word[c]]) data[c] = ~data[c];
+      register_reset_case(c, partition[c], word[c], data[c], write_offset[c], reset_offset[c], drop_edge[c],
+                          write[c], address[c], value[c], preset[c]);
+    end
+
+    // Check that a later RB keeps every word written
+    entry = plan_rb(air_time + 3000, 23, 9, 1'b0, 0, 4, 256);
+    entry.label = "last RB";
+    send_all(entry);
+    wait_all_resolved();
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", 2 * REGISTER_CASES + 1);
+    check_conservation(sections_received);
+  endtask
+
   // Main sequence
   initial begin
     errors = 0;
@@ -2074,6 +2319,7 @@ module bsr_tb;
       "test_mode_low": test_id = 10;
       "test_mode_high": test_id = 11;
       "codebook_reset": test_id = 12;
+      "register_reset": test_id = 13;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_id = 99;
@@ -2143,6 +2389,12 @@ module bsr_tb;
   initial begin
     wait (test_running == 12);
     run_codebook_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_running == 13);
+    run_register_reset();
     finish_run();
   end
 
