@@ -14,19 +14,19 @@ bsr_partition,synth_cells,20028
 bsr_partition,timed_endpoints,31968
 bsr_partition,wire_length_um,103396
 bsr_top,bench_rb_cycles,1344
-bsr_top,cell_area_um2,5025
+bsr_top,cell_area_um2,4988.56
 bsr_top,core_area_um2,78334.4
 bsr_top,die_area_um2,80922.6
 bsr_top,excepted_endpoints,188
 bsr_top,exceptions,16
-bsr_top,hold_slack_ns,0.001911
+bsr_top,hold_slack_ns,0.00187
 bsr_top,max_delays_ns,0.8
 bsr_top,period_ns,0.8
 bsr_top,power_mw,112.732
-bsr_top,setup_slack_ns,0.00923
-bsr_top,synth_cells,24744
-bsr_top,timed_endpoints,52441
-bsr_top,wire_length_um,325250
+bsr_top,setup_slack_ns,0.021795
+bsr_top,synth_cells,24733
+bsr_top,timed_endpoints,52447
+bsr_top,wire_length_um,318680
 bsr_top_eco1,bench_rb_cycles,1344
 bsr_top_eco1,cell_area_um2,4959.23
 bsr_top_eco1,core_area_um2,78334.4
