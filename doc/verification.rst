@@ -112,9 +112,9 @@ alone: ``git diff --numstat bc12e7b -- tb/bsr_tb.sv`` against release 1.0
 gave 317 lines added and 0 deleted, so every line of 1.0 is unchanged, and
 with it every run, check, tolerance and the watchdog. Release 1.2 tightened
 ``ahead_drops`` for the aligner's new rule (section Functional ECO 1). It
-changed only lines of 1.1. The twelfth run, ``codebook_reset``, was added
-as lines alone too, and the same command on the current testbench gives 516
-lines added and 0 deleted.
+changed only lines of 1.1. The twelfth run, ``codebook_reset``, and the
+thirteenth, ``register_reset``, were added as lines alone too, and the same
+command on the current testbench gives 768 lines added and 0 deleted.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +271,28 @@ lines added and 0 deleted.
        7, among them the four beams of the written word. The RB running at
        the reset may be lost.
      - None
+   * - ``register_reset``
+     - Five cases, each with one plain RB running on every port. From 100
+       to 400 cycles after its start is seen, the low half of one codebook
+       word is written (0x506 in the first two cases, a word drawn from the
+       seed in the others), and the high half is requested. From 40 to 140
+       cycles later, with ``reg_ack`` still low, ``rst_cfg_n`` is held low
+       for 21 ``cfg_clk`` cycles and the request is dropped during the
+       reset. In the first ``cfg_clk`` cycle after the release a new request
+       rises: a read of ``TIMEOUT`` (0x800) in the first case, a write of
+       0x12B to ``GUARD`` and its read-back in the second, and in the others
+       a read of ``TIMEOUT``, ``GUARD``, ``HORIZON``, ``SCALE`` or ``ID``,
+       or a write to ``TIMEOUT``, ``GUARD`` or ``HORIZON`` with a value that
+       leaves the traffic alone, drawn from the seed. A plain RB follows on
+       every port in each case, and a last plain RB ends the run.
+     - The read returns the register's value and the written value reads
+       back (interface page, section Register port). The access is
+       acknowledged within 1,376 core cycles and 20 ``cfg_clk`` cycles of
+       the high half's request. The abandoned word is written: the RB
+       running at the reset matches the old word, and the next RB matches
+       the new one, which the run first checks would change its section.
+       ``RB_STARTED`` reads 11 at the end.
+     - None
 
 The cycle counts of the test-mode runs follow from the plan (section
 Resets), where each level releases its resets through two flops and delays
@@ -426,6 +448,15 @@ What is not checked
   reset: port 0 through the core resets of ``reset_core`` and port 2 through
   its own reset in ``reset_port``.
 * The scan chains are not exercised here.
+* ``register_reset`` cannot see whether the first access after the register
+  port reset is served before or after the abandoned codebook word is
+  written, because a codebook address reads 0. Its bound on the
+  acknowledge holds for the RTL of 1.3.1 too, so the data checks alone tell
+  the two apart. The reset always lasts 21 cycles, the request is always
+  dropped during it, and a request already high at the release is not
+  tried. The writes after the reset use values of ``TIMEOUT``, ``GUARD`` and
+  ``HORIZON`` that leave the traffic alone. The two simulators draw
+  different cases from one seed.
 
 Mutants
 -------
