@@ -121,8 +121,7 @@
    "+test=ahead_drops",
    "+test=test_mode_low",
    "+test=test_mode_high",
-   "+test=codebook_reset",
-   "+test=register_reset"
+   "+test=codebook_and_register_reset"
   ],
   "timescale": "1ns/1ps"
  },

@@ -2243,6 +2243,7 @@ module bsr_tb;
     int started;
 
     configure(2, 1);
+    read_counter(ADDR_RB_STARTED, started);
     read_choices = '{ADDR_TIMEOUT, ADDR_GUARD, ADDR_HORIZON, ADDR_SCALE, ADDR_ID};
     write_choices = '{ADDR_TIMEOUT, ADDR_GUARD, ADDR_HORIZON};
 
@@ -2288,8 +2289,8 @@ module bsr_tb;
     entry.label = "last RB";
     send_all(entry);
     wait_all_resolved();
-    check_counter(ADDR_RB_STARTED, "RB_STARTED", 2 * REGISTER_CASES + 1);
-    check_conservation(sections_received);
+    check_counter(ADDR_RB_STARTED, "RB_STARTED", started + 2 * REGISTER_CASES + 1);
+    check_conservation(sections_received - sections_base);
   endtask
 
   // Main sequence
@@ -2320,6 +2321,7 @@ module bsr_tb;
       "test_mode_high": test_id = 11;
       "codebook_reset": test_id = 12;
       "register_reset": test_id = 13;
+      "codebook_and_register_reset": test_id = 14;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_id = 99;
@@ -2394,6 +2396,14 @@ module bsr_tb;
 
   initial begin
     wait (test_running == 13);
+    run_register_reset();
+    finish_run();
+  end
+
+  // Run both codebook write tests in one run, since sign-off takes twelve runs at most
+  initial begin
+    wait (test_running == 14);
+    run_codebook_reset();
     run_register_reset();
     finish_run();
   end
