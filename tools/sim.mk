@@ -6,7 +6,7 @@ SIM_TOP := bsr_tb
 SIM_FILES := tb/sim.f
 SIM_TESTS ?= workload reset_core reset_port review_data review_timing review_align review_queue mixed
 # Runs of the testbench that the benches beside it do not repeat
-SIM_OWN_TESTS ?= ahead_drops test_mode_low test_mode_high codebook_reset register_reset
+SIM_OWN_TESTS ?= ahead_drops test_mode_low test_mode_high codebook_reset register_reset codebook_and_register_reset
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 SIM_SOURCES := $(shell sed -e 's/\#.*//' $(SIM_FILES))
