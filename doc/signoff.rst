@@ -92,9 +92,10 @@ the two levels' one-period bounds.
 Results
 -------
 
-The results below are those of release 1.3.1 (run release-1.3.1) at
-1.25 GHz, on a clean clone. Release 1.3's and 1.2's are in their run
-records (``runs/release-1.3.rst`` and ``runs/release-1.2.rst``).
+The results below are those of release 1.3.2 (run release-1.3.2) at
+1.25 GHz, on a clean clone. Release 1.3.1's, 1.3's and 1.2's are in their
+run records (``runs/release-1.3.1.rst``, ``runs/release-1.3.rst`` and
+``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -104,31 +105,31 @@ records (``runs/release-1.3.rst`` and ``runs/release-1.2.rst``).
      - Run
    * - ``signoff`` on ``bsr_partition``
      - SIGNOFF PASS, 29 checks; setup +37.7 ps, hold +0.6 ps; mutants 28 of 30 and 19 of 20
-     - release-1.3.1
+     - release-1.3.2
    * - ``signoff`` on ``bsr_top``
-     - SIGNOFF PASS, 30 checks; setup +9.2 ps, hold +1.9 ps; mutants 27 of 30 and 19 of 20
-     - release-1.3.1
+     - SIGNOFF PASS, 30 checks; setup +21.8 ps, hold +1.9 ps; mutants 27 of 30 and 19 of 20
+     - release-1.3.2
    * - ``check-final``
-     - pass: partition 54.31%, top 26 channels within 12 um, SLVT 3.6% and 2.9%
-     - release-1.3.1
+     - pass: partition 54.31%, top 26 channels within 12 um, SLVT 3.6% and 5.6%
+     - release-1.3.2
    * - ``hold-fix-area``
-     - pass: partition 1.00% (494 cells), top 1.13% (690 cells)
-     - release-1.3.1
+     - pass: partition 1.00% (494 cells), top 1.28% (772 cells)
+     - release-1.3.2
    * - ``flat-timing``
-     - pass in every mode and corner, setup +9.3 ps at SS, hold +0.6 ps at FF
-     - release-1.3.1
+     - pass in every mode and corner, setup +13.7 ps at SS, hold +0.6 ps at FF
+     - release-1.3.2
    * - ``clock-latency``
-     - pass: core_clk 385.3 ps and 27.4 ps at SS, 16.4 ps in a partition; port clocks 208.7 to 209.8 ps and 7.0 ps
-     - release-1.3.1
+     - pass: core_clk 391.2 ps and 37.8 ps at SS, 16.4 ps in a partition; port clocks 208.1 to 209.7 ps and 7.0 ps
+     - release-1.3.2
    * - ``scan-flush``, ``scan-flush-top``
      - pass on 4 and 20 chains
-     - release-1.3.1
+     - release-1.3.2
    * - ``reset-check``, ``reset-check-netlist``
      - pass on the RTL and on four netlists
-     - release-1.3.1
+     - release-1.3.2
    * - ``power-summary``
-     - pass: design-set power 33.732 mW, energy per RB 36.269 nJ, 3.14% under release 1.2's 37.445 nJ
-     - release-1.3.1
+     - pass: design-set power 33.613 mW, energy per RB 36.141 nJ, 3.48% under release 1.2's 37.445 nJ
+     - release-1.3.2
 
 What the checks leave out
 -------------------------

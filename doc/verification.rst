@@ -1008,6 +1008,45 @@ RTL change was made for timing (``runs/grade-closure-1.rst``).
      - every step passes, in 391 s
      - ci-13
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 mends one fault of the top's register port, with a test that
+fails on the RTL of 1.3.1 and passes on the mended RTL (run record
+``runs/fault-tests-2.rst``). A register port reset while a high-half
+codebook write waited for the end of an RB left the core side busy, and the
+abandoned write's answer, with read data 0, was taken as the answer to the
+first request after the reset. The testbench run ``register_reset``
+(section Runs) catches it with a read of a register that is not 0 and with
+a write that is read back. Sign-off takes twelve runs at most, so its bench
+list runs ``codebook_reset`` and then ``register_reset`` as one run,
+``codebook_and_register_reset``, while ``make sim`` runs all three.
+
+.. list-table:: Verification of release 1.3.2
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Sign-off's bench, coverage and mutant checks on the top
+     - 20 of 20 bench items, ``rb_cycles`` 1,344; 99.0% of lines and
+       97.4% of branches; 27 of 30 and 19 of 20 mutants, survivors 3, 17,
+       24 and 94
+     - release-1.3.2
+   * - The same on the partition's configuration
+     - 15 of 15 bench items; 100% of lines and branches; 28 of 30 and 19
+       of 20 mutants, survivors 5, 18 and 97
+     - release-1.3.2
+   * - ``register_reset`` and ``codebook_and_register_reset`` on the RTL
+       of 1.3.1
+     - both fail with 5 errors, in both simulators
+     - fault-tests-2
+   * - ``make sim``, 14 runs in both simulators, and ``make unit``
+     - every run passes
+     - fault-tests-2
+
+The survivors have the places and changes of release 1.3.1's.
+
 Release 1.3.1
 -------------
 

@@ -74,6 +74,17 @@ Results
      - not run
      - PASS
 
+Sign-off's design check then refused the testbench's list of runs at
+thirteen (``fail bench/runs: 13 runs (at most 12)``, in a first release
+run that was stopped after it). The run ``codebook_and_register_reset``
+(commit 03b4dd7) takes ``codebook_reset`` and then ``register_reset`` in one
+run, and replaces ``codebook_reset`` in sign-off's list, which stays at
+twelve. ``register_reset`` counts ``RB_STARTED`` and the sections from the
+state that it starts in, so that it can follow the other test. On the RTL
+of 1.3.1 the combined run fails with the same 5 errors in both simulators,
+and on the mended RTL it passes (2.6 s in Verilator). ``make sim-verilator``
+and ``make sim-poppy`` run all three, 14 runs each, and pass.
+
 The run's checks can't see whether the first access is served before or
 after the abandoned word is written, since a codebook address reads 0, and
 its bound on the acknowledge holds for the old RTL too. Its other limits

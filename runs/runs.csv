@@ -89,3 +89,7 @@ ci-131b,2026-12-23,both,ci,516e294,,,,,,,,".ci/run on a clean clone with an empt
 fault-tests-2,2026-12-23,bsr_top,sim,d8ccc23,,,,,,,,"register_reset fails on the RTL of 1.3.1 (5 errors, both simulators, seeds 1 to 3) and passes on the mended register port; make sim-verilator and sim-poppy 13 of 13 runs pass, make unit passes"
 top-slack-5,2026-12-23,bsr_top,signoff,d8ccc23,21.8,0.0,1.87,0,,28844,,"both levels laid out from the mended register port (partition final DEF 53b9aab5, as release 1.3.1); signoff --only slack on the top; the post-route stage read +21.2/+1.8 ps; hold-fix cells 772"
 signoff-rec132,2026-12-23,bsr_top,signoff,91a61fb,21.8,0.0,1.87,0,,,,"signoff --only size,placement,routing,constrained,exceptions,slack --record on the top of top-slack-5: wire length 318,680 um was 2.0% under the record; power kept from the last whole run, since a partial run gives it without the partitions (38.52 mW)"
+release-1.3.2-try1,2026-12-23,both,signoff,91a61fb,,,,,,,,"make signoff --release on a clean clone; stopped during the top's synthesis once a partial run showed the top's wire length 2.0% off the record"
+release-1.3.2-try2,2026-12-23,both,signoff,4b53a28,21.8,0.0,0.6,0,0,115836,,"make signoff --release on a clean clone: partition SIGNOFF PASS (29); top SIGNOFF FAIL on the design check alone (bench/runs: 13 runs, at most 12), its other 29 checks passed; stopped during the own checks"
+release-1.3.2,2026-12-23,both,signoff,01265bc,21.8,0.0,0.6,0,0,115836,,"make signoff --release on a clean clone: partition SIGNOFF PASS (29), top SIGNOFF PASS (30); partition +37.7/+0.6 ps, top +21.8/+1.9 ps, flat +13.7/+0.6 ps; hold-fix cells 494 and 772; SLVT 3.6% and 5.6%; core_clk 391.2/37.8 ps; energy per RB 36.141 nJ (-3.48% against release 1.2); every own check passes; partition DEF 53b9aab5, top DEF 0863aa4d; 49.8 minutes; release 1.3.2"
+handoff-1.3.2,2026-12-23,both,handoff,01265bc,,,,,,,,"make handoff after release-1.3.2 in its clone: all views of both levels; SDC read-back 36 of 36 within 0.5 ps of sign-off; scan description 4 and 20 chains; 17.2 minutes"
