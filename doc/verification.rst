@@ -114,7 +114,9 @@ with it every run, check, tolerance and the watchdog. Release 1.2 tightened
 ``ahead_drops`` for the aligner's new rule (section Functional ECO 1). It
 changed only lines of 1.1. The twelfth run, ``codebook_reset``, and the
 thirteenth, ``register_reset``, were added as lines alone too, and the same
-command on the current testbench gives 768 lines added and 0 deleted.
+command on the current testbench gives 778 lines added and 0 deleted.
+Sign-off takes twelve runs at most, so its list in ``designs/bsr_top.json``
+runs these two in turn as one run, ``codebook_and_register_reset``.
 
 .. list-table::
    :header-rows: 1
