@@ -7,23 +7,26 @@ fronthaul ports against the MACs on its north edge, the egress and the air-time
 count on its east edge, the register port on its west edge and ``core_clk`` at
 its southwest corner. The ports and registers are specified in the interface
 page, and the floorplan page describes how both levels are laid out. The
-block is release 1.3.1, the 1.25 GHz grade, and the figures on this page
-come from its release run, run release-1.3.1, unless a table or sentence
+block is release 1.3.2, the 1.25 GHz grade, and the figures on this page
+come from its release run, run release-1.3.2, unless a table or sentence
 names an older run.
 
 The grade differs from release 1.2 in the core clock and in the layout of
 both levels. The ports and their budgets in nanoseconds are those of
-release 1.2. So is the function, except where release 1.3.1 mends two faults
-of the top's RTL: when a ``SCALE`` write takes effect, and what ``reg_ack``
-of a high-half codebook write means (interface page, sections Registers and
-Register port).
+release 1.2. So is the function, except where releases 1.3.1 and 1.3.2 mend
+faults of the top's RTL. The two faults mended in release 1.3.1 concern when
+a ``SCALE`` write takes effect and what ``reg_ack`` of a high-half codebook
+write means. Since release 1.3.2, a high-half codebook write that a register
+port reset abandoned no longer answers the first access after the reset
+(interface page, sections Registers, Register port and Resets). Release 1.3.2
+keeps the partition of release 1.3.1 and lays out the top again.
 
-.. list-table:: Release 1.3.1 against release 1.2
+.. list-table:: Release 1.3.2 against release 1.2
    :header-rows: 1
 
    * - Item
      - Release 1.2 (run release-1.2)
-     - Release 1.3.1 (run release-1.3.1)
+     - Release 1.3.2 (run release-1.3.2)
    * - ``core_clk`` period
      - 888.9 ps (1.125 GHz)
      - 800 ps (1.25 GHz)
@@ -35,7 +38,7 @@ Register port).
      - 8.16 um
    * - East-edge pins (``tx_*``, ``air_time``)
      - 0.8 to 149.3 um
-     - 77.4 to 93.5 um, with their registers in an 8 um strip beside them
+     - 80.2 to 93.1 um, with their registers in an 8 um strip beside them
    * - Design-set power, TT, workload
      - 31.343 mW
      - 33.732 mW
@@ -55,7 +58,7 @@ signal pin lies on the die edge, on M5 along the north and south edges and on
 M4 along the east and west edges. The pin map page lists every pin and bus
 with its position.
 
-.. list-table:: Pins of bsr_top by interface (run release-1.3.1)
+.. list-table:: Pins of bsr_top by interface (run release-1.3.2)
    :header-rows: 1
    :widths: 22 34 12 8 24
 
@@ -73,12 +76,12 @@ with its position.
      - ``tx_*``, ``air_time``
      - east
      - M4
-     - 77.4 to 93.5 (``air_time`` from 81.7 to 93.5)
+     - 80.2 to 93.1 (``air_time`` from 85.9 to 92.2)
    * - Register port
      - ``cfg_clk``, ``rst_cfg_n``, ``reg_*``
      - west
      - M4
-     - 74.4 to 88.5
+     - 73.8 to 89.7
    * - Core clock
      - ``core_clk``
      - south
@@ -98,7 +101,7 @@ with its position.
 Positions run from the west end of the north and south edges and from the
 south end of the east and west edges. The pin plan gives the egress and
 air-time pins the span from 62 to 94 um, and the floorplan placed them
-within 77.4 to 93.5 um, interleaved. After a new build, ``make pin-map
+within 80.2 to 93.1 um, interleaved. After a new build, ``make pin-map
 PIN_MAP_TOP_RUN=RUN PIN_MAP_PARTITION_RUN=RUN`` writes the pin map page
 again and names the runs that made the views. It reads the abstracts of
 both levels, and ``make signoff`` builds only the partition's, so build the
@@ -107,7 +110,7 @@ top's first (``make build/bsr_top/views_routed/bsr_top.lef``).
 Halos, channels and routing layers
 ----------------------------------
 
-.. list-table:: Physical rules of each level, with the channels of run release-1.3.1
+.. list-table:: Physical rules of each level, with the channels of run release-1.3.2
    :header-rows: 1
 
    * - Item
@@ -142,7 +145,7 @@ every layer up to M7 across its die, so you must treat M1 to M7 as blocked
 and route over the block on M8 and M9. Every gap narrower than 24 um between
 the partitions, the SRAMs and the die edge counts as a channel and is at most
 12 um wide, and the 26 channels of the top pass (``check-final``,
-release-1.3.1).
+release-1.3.2).
 
 Power
 -----
@@ -151,7 +154,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. The top's supply
 pins are its M7 straps, which the partitions' M6 supply pins join through
 V6 cuts at a pitch of 78 nm.
 
-.. list-table:: Supply pins (run release-1.3.1)
+.. list-table:: Supply pins (run release-1.3.2)
    :header-rows: 1
 
    * - Level
@@ -688,7 +691,7 @@ Partitions
 Each copy of ``bsr_partition`` is a hardened macro of 88.236 x 98.280 um
 inside the block. Its fronthaul port (69 pins) lies on the north edge and its
 core interface, reset, test and scan pins (223 pins) on the south edge, all on
-M5, and its supply pins are M6 straps (run release-1.3.1). The constraints
+M5, and its supply pins are M6 straps (run release-1.3.2). The constraints
 page gives the partition's own budgets, and the pin map page its pins.
 
 The partition's timing views give the delay from each clock pin to the
