@@ -41,10 +41,10 @@ keeps the partition of release 1.3.1 and lays out the top again.
      - 80.2 to 93.1 um, with their registers in an 8 um strip beside them
    * - Design-set power, TT, workload
      - 31.343 mW
-     - 33.732 mW
+     - 33.613 mW
    * - Energy per RB, design-set
      - 37.445 nJ
-     - 36.269 nJ
+     - 36.141 nJ
 
 The die of ``bsr_top`` and its macro places are unchanged, so the wider
 partitions take their width from the ends of the row.
@@ -203,7 +203,7 @@ behind an enable has a clock gate, so the SRAMs and most registers are
 clocked only in the cycles in which they are accessed or loaded (plan,
 sections Clocks and Clock gating).
 
-.. list-table:: Power at TT in the workload, in mW (run release-1.3.1)
+.. list-table:: Power at TT in the workload, in mW (run release-1.3.2)
    :header-rows: 1
 
    * - Component
@@ -224,37 +224,37 @@ sections Clocks and Clock gating).
      - 2.320
    * - Registers, internal and switching
      - 2.749
-     - 3.799
-     - 14.796
+     - 3.802
+     - 14.799
    * - Clock gates
      - 0.016
      - 0.053
-     - 0.117
+     - 0.116
    * - Clock tree
      - 0.977
-     - 2.526
-     - 6.433
+     - 2.367
+     - 6.274
    * - Other logic
      - 1.298
-     - 0.288
-     - 5.481
+     - 0.315
+     - 5.508
    * - Standard-cell leakage
      - 0.015
-     - 0.019
-     - 0.079
+     - 0.029
+     - 0.090
    * - Design-set power
      - 6.523
-     - 7.641
-     - 33.732
+     - 7.523
+     - 33.613
    * - Total
      - 18.523
-     - 112.732, with the partitions
-     - 112.732
+     - 112.613, with the partitions
+     - 112.613
 
 ``make power-summary`` splits a run's sign-off power this way after every
-``make signoff``, into ``build/reports/``. The design-set power is 7.6%
+``make signoff``, into ``build/reports/``. The design-set power is 7.2%
 above release 1.2's, because the same work is done in shorter cycles. Per
-RB of 1,344 cycles it takes 36.269 nJ against 37.445 nJ, 3.1% less, mostly
+RB of 1,344 cycles it takes 36.141 nJ against 37.445 nJ, 3.5% less, mostly
 in the registers and the SRAMs.
 
 The other logic splits by unit as below. Synthesis names these gates itself,
@@ -263,7 +263,7 @@ feeds (sign-off page, section Power breakdown), and a partition's row at the
 top holds the top's own cells that drive that partition. The rows are
 rounded, so they can miss the total by up to 0.002 mW.
 
-.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.3.1)
+.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.3.2)
    :header-rows: 1
 
    * - Unit
@@ -289,28 +289,28 @@ rounded, so they can miss the total by up to 0.002 mW.
      - 0.025
    * - ``u_part0`` to ``u_part3``, the top's cells that drive them
      -
-     - 0.121
-     - 0.121
+     - 0.148
+     - 0.148
    * - ``u_beam_path.u_beam_sum``
      -
-     - 0.054
-     - 0.054
+     - 0.052
+     - 0.052
    * - ``u_beam_path.u_power_avg``
      -
-     - 0.029
-     - 0.029
+     - 0.028
+     - 0.028
    * - ``u_aligner``
      -
-     - 0.023
-     - 0.023
+     - 0.022
+     - 0.022
    * - ``bsr_top`` itself (boundary registers)
      -
-     - 0.020
-     - 0.020
+     - 0.021
+     - 0.021
    * - ``u_section_queue``
      -
-     - 0.017
-     - 0.017
+     - 0.018
+     - 0.018
    * - ``u_egress``
      -
      - 0.010
@@ -337,16 +337,16 @@ rounded, so they can miss the total by up to 0.002 mW.
      - 0.001
    * - Other logic
      - 1.298
-     - 0.288
-     - 5.481
+     - 0.315
+     - 5.508
 
 The MAC array draws 93% of a partition's other logic and 88% of the block's.
 Its five columns multiply a grid sample by a weight and accumulate the
 product in every cycle of an RB (plan, section Partition), while the ingress
 works only while a packet arrives. At the top, the cells that drive the
-partitions' pins come first. Among them are the input buffers and the 509
+partitions' pins come first. Among them are the input buffers and the 479
 hold cells between the block's inputs and the partitions' pins (hold-path
-report of run release-1.3.1). The beam sum, which adds the four partial sums
+report of run release-1.3.2). The beam sum, which adds the four partial sums
 as they arrive, follows. ``make power-summary`` writes the same split for a
 new run into ``power_summary.txt``.
 
@@ -354,7 +354,7 @@ The specification allows a static IR drop of 3% on each rail. The partition
 holds 1% of it and the top the remaining 2%, each measured by sign-off with
 ideal supplies at every one of its own supply pin shapes, at the power above.
 
-.. list-table:: Static IR drop against each level's share (run release-1.3.1)
+.. list-table:: Static IR drop against each level's share (run release-1.3.2)
    :header-rows: 1
 
    * - Level
@@ -375,8 +375,9 @@ ideal supplies at every one of its own supply pin shapes, at the power above.
 
 The two add up to 1.23% on ``VDD`` and 1.24% on ``VSS``. In release 1.2
 the top's worst place was the top-eight RAM of ``beam_select``
-(``fakeram_32x46``), which still drops 0.701% on ``VDD``, and ``u_part0``
-now comes before it. The top was measured with all 39 straps of each net
+(``fakeram_32x46``), which still drops 0.701% on ``VDD``. ``u_part0`` now
+comes before it, and on ``VDD`` so do the top's cells between the two queue
+RAMs (0.732%). The top was measured with all 39 straps of each net
 held at the supply, so your grid must feed every one of them, and its own
 drop comes on top of these figures.
 
