@@ -394,7 +394,7 @@ table gives the insertion from the edge at the pin to every register of
 that clock, in the functional mode and with the constraints' driver at the
 pin, as the flat clock latency check measures it over both levels.
 
-.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.3.1)
+.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.3.2)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -404,39 +404,39 @@ pin, as the flat clock latency check measures it over both levels.
      - TT
      - FF
    * - ``core_clk``
-     - 26,651 (8,039 in the top, 4,653 in each partition)
-     - 357.9 to 385.3 (369.8)
-     - 267.1 to 293.0 (278.5)
-     - 216.4 to 242.4 (227.5)
+     - 26,652 (8,040 in the top, 4,653 in each partition)
+     - 353.4 to 391.2 (373.8)
+     - 265.0 to 296.2 (281.9)
+     - 215.1 to 245.9 (230.6)
    * - ``port_clk0``
      - 482 in ``u_part0``
-     - 202.5 to 209.4 (205.0)
-     - 143.1 to 149.7 (145.3)
-     - 109.5 to 116.6 (112.3)
+     - 201.2 to 208.1 (203.7)
+     - 142.3 to 148.9 (144.4)
+     - 108.9 to 116.0 (111.7)
    * - ``port_clk1``
      - 482 in ``u_part1``
-     - 202.6 to 209.6 (205.2)
-     - 143.2 to 149.8 (145.4)
+     - 202.8 to 209.7 (205.3)
+     - 143.3 to 149.9 (145.5)
      - 109.6 to 116.7 (112.4)
    * - ``port_clk2``
      - 482 in ``u_part2``
-     - 202.8 to 209.8 (205.4)
-     - 143.3 to 149.9 (145.5)
-     - 109.6 to 116.7 (112.4)
+     - 201.9 to 208.9 (204.5)
+     - 142.7 to 149.3 (144.9)
+     - 109.2 to 116.3 (112.0)
    * - ``port_clk3``
      - 482 in ``u_part3``
-     - 201.7 to 208.7 (204.2)
-     - 142.6 to 149.2 (144.8)
+     - 201.5 to 208.4 (204.0)
+     - 142.5 to 149.1 (144.6)
      - 109.1 to 116.2 (111.9)
    * - ``cfg_clk``
      - 93 in the top
-     - 152.8 to 170.1 (168.2)
-     - 111.4 to 126.9 (125.2)
-     - 88.3 to 102.6 (101.0)
+     - 161.7 to 166.3 (162.8)
+     - 119.3 to 121.6 (120.3)
+     - 95.8 to 97.9 (96.8)
 
 Each arrival is taken midway between its early and late value. The top's own
-``core_clk`` registers are reached between 357.9 and 385.3 ps at SS and the
-partitions' between 358.7 and 379.8 ps, within the specification's limits that
+``core_clk`` registers are reached between 353.4 and 385.8 ps at SS and the
+partitions' between 361.2 and 391.2 ps, within the specification's limits that
 the sign-off page lists. In the test modes every domain runs on ``core_clk``
 through the test muxes, and those paths are not in the table.
 
@@ -528,7 +528,7 @@ at least this latency plus 6 cycles, for the egress to offer the section 3
 cycles after its timestamp, and by at least the latency plus ``GUARD`` less
 203 cycles, for the queue to take it (interface page, section Release
 timing). The latency is counted in core cycles, which the grade leaves as
-they were (``rb_cycles`` 1,344 in run release-1.3.1).
+they were (``rb_cycles`` 1,344 in run release-1.3.2).
 
 Timing budgets
 --------------
@@ -592,10 +592,10 @@ clocks table to refer them to the edge at the pin. The port clocks reach no
 register of the top, so the top's sign-off counts the fronthaul and chain 4N
 budgets from the edge at the pin, and flat timing counts them from the mean
 arrival at the partitions' port registers, 204 to 205 ps later at SS. Both
-pass (release-1.3.1), so you can read these budgets against the edge at
+pass (release-1.3.2), so you can read these budgets against the edge at
 the pin. Flat timing also counts the ``core_clk`` budgets from the mean over
-the registers of both levels, which lies 2.4 ps earlier than the top's own at
-SS (369.8 against 372.2 ps), and passes with them as well.
+the registers of both levels, which lies 5.7 ps later than the top's own at
+SS (373.77 against 368.03 ps), and passes with them as well.
 
 In ``shift`` and ``capture`` every port keeps its delay of the table against
 ``core_clk`` at 10 ns, and the resets get an input delay of 1,150 ps, since
@@ -702,7 +702,7 @@ partition pins on its trees and balances them against these paths. At SS the
 longest path on a rising edge is 200.7 ps from ``core_clk`` and 183.9 ps from
 ``port_clk``.
 
-.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps (run release-1.3.1)
+.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps (run release-1.3.2)
    :header-rows: 1
 
    * - Pin
@@ -749,7 +749,7 @@ longest path on a rising edge is 200.7 ps from ``core_clk`` and 183.9 ps from
      - 106.4
 
 The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
-the routed views of run release-1.3.1. It reads the views at an input
+the routed views of run release-1.3.2. It reads the views at an input
 transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
 top gave the partitions' ``port_clk`` pins at SS in release 1.1, and writes
 ``checks/clock_pins.rst`` in the build folder, so you can replace the table
@@ -760,12 +760,13 @@ pin. In the same run the partition's own sign-off, with a buffer driving the
 pin, reaches its ``core_clk`` registers 200.7 ps after the pin on average at
 SS, as the longest path of the view gives. The top's tree therefore places
 its own registers among the partitions' (see Clocks). At SS the latest
-register of both levels is the top's own, reached 385.3 ps after the corner
-pin, and the latest partition register, in ``u_part3``, 5.6 ps before it.
-The top's own registers span the whole 27.4 ps of skew over both levels,
-from 357.9 ps on. The partitions are reached from 358.7 ps (``u_part2``) to
-379.8 ps (``u_part3``), each over 16.4 ps. The flat clock latency check
-measures the total over both levels, as the clocks table gives it.
+register of both levels is a partition's, in ``u_part2``, reached 391.2 ps
+after the corner pin, and the latest of the top 5.4 ps before it. Most of
+the 37.8 ps of skew over both levels lies in the top's own tree, whose
+registers span 32.4 ps from 353.4 ps on. The partitions are reached from
+361.2 ps (``u_part0``) to 391.2 ps (``u_part2``), each over 16.4 ps. The
+flat clock latency check measures the total over both levels, as the clocks
+table gives it.
 
 Hand-off views
 --------------
