@@ -336,7 +336,7 @@ The registers that the east ports reach or are fed from, the ``air_time``
 capture registers and the egress's launch and capture registers, 137 in all,
 stand in a region 8 um deep beside those pins, over the same span
 (``port_register_strips`` in the settings). The clock tree stage reports
-how far they clock from the mean arrival, within 8 ps in release-1.3.1, so
+how far they clock from the mean arrival, within 4 ps in release-1.3.2, so
 that the 490 ps and 400 ps port budgets keep their wire short. Among the
 logic, up to 110 um from the pins, they clocked 55 ps ahead of the mean and
 the ``air_time`` capture met 800 ps by 7.2 ps only (runs/grade-closure-1.rst).
