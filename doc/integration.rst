@@ -621,12 +621,12 @@ To enter scan test:
    constraints of the test modes assume, and ``cfg_clk`` too, although its
    mux shuts it out.
 2. Hold every reset high, and set ``scan_en`` to 1.
-3. Clock ``core_clk`` with a period of 10 ns or more, and shift 2,679
+3. Clock ``core_clk`` with a period of 10 ns or more, and shift 2,680
    cycles to load the longest chain. Each ``scan_in`` bit may arrive up to
    355.6 ps after the ``core_clk`` edge, and each ``scan_out`` bit is valid
    from 355.6 ps before the next, both counted from the mean arrival at the
    top's registers as in the timing budgets.
-4. For capture, set ``scan_en`` to 0 between 324 ps and 8,180 ps after a
+4. For capture, set ``scan_en`` to 0 between 363 ps and 8,259 ps after a
    rising edge of ``core_clk`` at its pin, give the capture edges, and set
    ``scan_en`` back to 1 in the same window before the next shift. The
    falling edge of the test clock lies in that window at every corner. The
@@ -634,18 +634,18 @@ To enter scan test:
 5. To leave scan test, stop the clocks, set ``test_mode`` to 0, and reset
    the block, because scan leaves every register in an arbitrary state.
 
-``scan_en`` reaches the 28,648 scan flops and 131 register clock gates of
-both levels after 59.5 to 1,790.8 ps at SS. The 26 SRAM clock gates take
+``scan_en`` reaches the 28,649 scan flops and 131 register clock gates of
+both levels after 29.6 to 1,723.0 ps at SS. The 26 SRAM clock gates take
 ``test_mode`` as their test enable and stay open through scan test. A
-switch at the clock edge itself misses hold by up to 323.3 ps at SS, and a
-switch 8,180.3 ps after the edge only just meets setup there, which gives
-the window of step 4. TT and FF give wider windows (250.4 to 8,733.9 ps and
-210.8 to 9,028.2 ps). These figures were measured with
-``make scan-enable-delay`` on the routed netlists of run release-1.3.1 with
+switch at the clock edge itself misses hold by up to 362.7 ps at SS, and a
+switch 8,259.2 ps after the edge only just meets setup there, which gives
+the window of step 4. TT and FF give wider windows (277.8 to 8,780.7 ps and
+231.2 to 9,060.6 ps). These figures were measured with
+``make scan-enable-delay`` on the routed netlists of run release-1.3.2 with
 the parasitics of its sign-off, and the target measures them again on a new
 build.
 
-.. list-table:: Scan chains of bsr_top (run release-1.3.1)
+.. list-table:: Scan chains of bsr_top (run release-1.3.2)
    :header-rows: 1
 
    * - Chain
@@ -673,16 +673,21 @@ build.
      - ``cfg_clk``
      - 91
      - the complement
-   * - 17 to 19
+   * - 17, 18
      - top
      - ``core_clk``
-     - 2,679 each
-     - the complement
+     - 2,680 each
+     - the bit shifted in
+   * - 19
+     - top
+     - ``core_clk``
+     - 2,678
+     - the bit shifted in
 
 Every scan flop has only an inverted output, so a chain of odd length gives
 out the complement of what was shifted in. The scan flush check shifted a
 pattern through all 20 chains of the routed netlists and found every bit
-(release-1.3.1). The order of the flops in each chain is in the scan
+(release-1.3.2). The order of the flops in each chain is in the scan
 description of each level (``bsr_top_scan_chains.txt`` and
 ``bsr_partition_scan_chains.txt``).
 
