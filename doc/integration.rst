@@ -7,23 +7,26 @@ fronthaul ports against the MACs on its north edge, the egress and the air-time
 count on its east edge, the register port on its west edge and ``core_clk`` at
 its southwest corner. The ports and registers are specified in the interface
 page, and the floorplan page describes how both levels are laid out. The
-block is release 1.3.1, the 1.25 GHz grade, and the figures on this page
-come from its release run, run release-1.3.1, unless a table or sentence
+block is release 1.3.2, the 1.25 GHz grade, and the figures on this page
+come from its release run, run release-1.3.2, unless a table or sentence
 names an older run.
 
 The grade differs from release 1.2 in the core clock and in the layout of
 both levels. The ports and their budgets in nanoseconds are those of
-release 1.2. So is the function, except where release 1.3.1 mends two faults
-of the top's RTL: when a ``SCALE`` write takes effect, and what ``reg_ack``
-of a high-half codebook write means (interface page, sections Registers and
-Register port).
+release 1.2. So is the function, except where releases 1.3.1 and 1.3.2 mend
+faults of the top's RTL. The two faults mended in release 1.3.1 concern when
+a ``SCALE`` write takes effect and what ``reg_ack`` of a high-half codebook
+write means. Since release 1.3.2, a high-half codebook write that a register
+port reset abandoned no longer answers the first access after the reset
+(interface page, sections Registers, Register port and Resets). Release 1.3.2
+keeps the partition of release 1.3.1 and lays out the top again.
 
-.. list-table:: Release 1.3.1 against release 1.2
+.. list-table:: Release 1.3.2 against release 1.2
    :header-rows: 1
 
    * - Item
      - Release 1.2 (run release-1.2)
-     - Release 1.3.1 (run release-1.3.1)
+     - Release 1.3.2 (run release-1.3.2)
    * - ``core_clk`` period
      - 888.9 ps (1.125 GHz)
      - 800 ps (1.25 GHz)
@@ -35,13 +38,13 @@ Register port).
      - 8.16 um
    * - East-edge pins (``tx_*``, ``air_time``)
      - 0.8 to 149.3 um
-     - 77.4 to 93.5 um, with their registers in an 8 um strip beside them
+     - 80.2 to 93.1 um, with their registers in an 8 um strip beside them
    * - Design-set power, TT, workload
      - 31.343 mW
-     - 33.732 mW
+     - 33.613 mW
    * - Energy per RB, design-set
      - 37.445 nJ
-     - 36.269 nJ
+     - 36.141 nJ
 
 The die of ``bsr_top`` and its macro places are unchanged, so the wider
 partitions take their width from the ends of the row.
@@ -55,7 +58,7 @@ signal pin lies on the die edge, on M5 along the north and south edges and on
 M4 along the east and west edges. The pin map page lists every pin and bus
 with its position.
 
-.. list-table:: Pins of bsr_top by interface (run release-1.3.1)
+.. list-table:: Pins of bsr_top by interface (run release-1.3.2)
    :header-rows: 1
    :widths: 22 34 12 8 24
 
@@ -73,12 +76,12 @@ with its position.
      - ``tx_*``, ``air_time``
      - east
      - M4
-     - 77.4 to 93.5 (``air_time`` from 81.7 to 93.5)
+     - 80.2 to 93.1 (``air_time`` from 85.9 to 92.2)
    * - Register port
      - ``cfg_clk``, ``rst_cfg_n``, ``reg_*``
      - west
      - M4
-     - 74.4 to 88.5
+     - 73.8 to 89.7
    * - Core clock
      - ``core_clk``
      - south
@@ -98,7 +101,7 @@ with its position.
 Positions run from the west end of the north and south edges and from the
 south end of the east and west edges. The pin plan gives the egress and
 air-time pins the span from 62 to 94 um, and the floorplan placed them
-within 77.4 to 93.5 um, interleaved. After a new build, ``make pin-map
+within 80.2 to 93.1 um, interleaved. After a new build, ``make pin-map
 PIN_MAP_TOP_RUN=RUN PIN_MAP_PARTITION_RUN=RUN`` writes the pin map page
 again and names the runs that made the views. It reads the abstracts of
 both levels, and ``make signoff`` builds only the partition's, so build the
@@ -107,7 +110,7 @@ top's first (``make build/bsr_top/views_routed/bsr_top.lef``).
 Halos, channels and routing layers
 ----------------------------------
 
-.. list-table:: Physical rules of each level, with the channels of run release-1.3.1
+.. list-table:: Physical rules of each level, with the channels of run release-1.3.2
    :header-rows: 1
 
    * - Item
@@ -142,7 +145,7 @@ every layer up to M7 across its die, so you must treat M1 to M7 as blocked
 and route over the block on M8 and M9. Every gap narrower than 24 um between
 the partitions, the SRAMs and the die edge counts as a channel and is at most
 12 um wide, and the 26 channels of the top pass (``check-final``,
-release-1.3.1).
+release-1.3.2).
 
 Power
 -----
@@ -151,7 +154,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. The top's supply
 pins are its M7 straps, which the partitions' M6 supply pins join through
 V6 cuts at a pitch of 78 nm.
 
-.. list-table:: Supply pins (run release-1.3.1)
+.. list-table:: Supply pins (run release-1.3.2)
    :header-rows: 1
 
    * - Level
@@ -200,7 +203,7 @@ behind an enable has a clock gate, so the SRAMs and most registers are
 clocked only in the cycles in which they are accessed or loaded (plan,
 sections Clocks and Clock gating).
 
-.. list-table:: Power at TT in the workload, in mW (run release-1.3.1)
+.. list-table:: Power at TT in the workload, in mW (run release-1.3.2)
    :header-rows: 1
 
    * - Component
@@ -221,37 +224,37 @@ sections Clocks and Clock gating).
      - 2.320
    * - Registers, internal and switching
      - 2.749
-     - 3.799
-     - 14.796
+     - 3.802
+     - 14.799
    * - Clock gates
      - 0.016
      - 0.053
-     - 0.117
+     - 0.116
    * - Clock tree
      - 0.977
-     - 2.526
-     - 6.433
+     - 2.367
+     - 6.274
    * - Other logic
      - 1.298
-     - 0.288
-     - 5.481
+     - 0.315
+     - 5.508
    * - Standard-cell leakage
      - 0.015
-     - 0.019
-     - 0.079
+     - 0.029
+     - 0.090
    * - Design-set power
      - 6.523
-     - 7.641
-     - 33.732
+     - 7.523
+     - 33.613
    * - Total
      - 18.523
-     - 112.732, with the partitions
-     - 112.732
+     - 112.613, with the partitions
+     - 112.613
 
 ``make power-summary`` splits a run's sign-off power this way after every
-``make signoff``, into ``build/reports/``. The design-set power is 7.6%
+``make signoff``, into ``build/reports/``. The design-set power is 7.2%
 above release 1.2's, because the same work is done in shorter cycles. Per
-RB of 1,344 cycles it takes 36.269 nJ against 37.445 nJ, 3.1% less, mostly
+RB of 1,344 cycles it takes 36.141 nJ against 37.445 nJ, 3.5% less, mostly
 in the registers and the SRAMs.
 
 The other logic splits by unit as below. Synthesis names these gates itself,
@@ -260,7 +263,7 @@ feeds (sign-off page, section Power breakdown), and a partition's row at the
 top holds the top's own cells that drive that partition. The rows are
 rounded, so they can miss the total by up to 0.002 mW.
 
-.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.3.1)
+.. list-table:: Other logic by unit at TT in the workload, in mW (run release-1.3.2)
    :header-rows: 1
 
    * - Unit
@@ -286,28 +289,28 @@ rounded, so they can miss the total by up to 0.002 mW.
      - 0.025
    * - ``u_part0`` to ``u_part3``, the top's cells that drive them
      -
-     - 0.121
-     - 0.121
+     - 0.148
+     - 0.148
    * - ``u_beam_path.u_beam_sum``
      -
-     - 0.054
-     - 0.054
+     - 0.052
+     - 0.052
    * - ``u_beam_path.u_power_avg``
      -
-     - 0.029
-     - 0.029
+     - 0.028
+     - 0.028
    * - ``u_aligner``
      -
-     - 0.023
-     - 0.023
+     - 0.022
+     - 0.022
    * - ``bsr_top`` itself (boundary registers)
      -
-     - 0.020
-     - 0.020
+     - 0.021
+     - 0.021
    * - ``u_section_queue``
      -
-     - 0.017
-     - 0.017
+     - 0.018
+     - 0.018
    * - ``u_egress``
      -
      - 0.010
@@ -334,16 +337,16 @@ rounded, so they can miss the total by up to 0.002 mW.
      - 0.001
    * - Other logic
      - 1.298
-     - 0.288
-     - 5.481
+     - 0.315
+     - 5.508
 
 The MAC array draws 93% of a partition's other logic and 88% of the block's.
 Its five columns multiply a grid sample by a weight and accumulate the
 product in every cycle of an RB (plan, section Partition), while the ingress
 works only while a packet arrives. At the top, the cells that drive the
-partitions' pins come first. Among them are the input buffers and the 509
+partitions' pins come first. Among them are the input buffers and the 479
 hold cells between the block's inputs and the partitions' pins (hold-path
-report of run release-1.3.1). The beam sum, which adds the four partial sums
+report of run release-1.3.2). The beam sum, which adds the four partial sums
 as they arrive, follows. ``make power-summary`` writes the same split for a
 new run into ``power_summary.txt``.
 
@@ -351,7 +354,7 @@ The specification allows a static IR drop of 3% on each rail. The partition
 holds 1% of it and the top the remaining 2%, each measured by sign-off with
 ideal supplies at every one of its own supply pin shapes, at the power above.
 
-.. list-table:: Static IR drop against each level's share (run release-1.3.1)
+.. list-table:: Static IR drop against each level's share (run release-1.3.2)
    :header-rows: 1
 
    * - Level
@@ -372,8 +375,9 @@ ideal supplies at every one of its own supply pin shapes, at the power above.
 
 The two add up to 1.23% on ``VDD`` and 1.24% on ``VSS``. In release 1.2
 the top's worst place was the top-eight RAM of ``beam_select``
-(``fakeram_32x46``), which still drops 0.701% on ``VDD``, and ``u_part0``
-now comes before it. The top was measured with all 39 straps of each net
+(``fakeram_32x46``), which still drops 0.701% on ``VDD``. ``u_part0`` now
+comes before it, and on ``VDD`` so do the top's cells between the two queue
+RAMs (0.732%). The top was measured with all 39 straps of each net
 held at the supply, so your grid must feed every one of them, and its own
 drop comes on top of these figures.
 
@@ -390,7 +394,7 @@ table gives the insertion from the edge at the pin to every register of
 that clock, in the functional mode and with the constraints' driver at the
 pin, as the flat clock latency check measures it over both levels.
 
-.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.3.1)
+.. list-table:: Insertion from each clock pin, lowest to highest with the mean, in ps (run release-1.3.2)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -400,39 +404,39 @@ pin, as the flat clock latency check measures it over both levels.
      - TT
      - FF
    * - ``core_clk``
-     - 26,651 (8,039 in the top, 4,653 in each partition)
-     - 357.9 to 385.3 (369.8)
-     - 267.1 to 293.0 (278.5)
-     - 216.4 to 242.4 (227.5)
+     - 26,652 (8,040 in the top, 4,653 in each partition)
+     - 353.4 to 391.2 (373.8)
+     - 265.0 to 296.2 (281.9)
+     - 215.1 to 245.9 (230.6)
    * - ``port_clk0``
      - 482 in ``u_part0``
-     - 202.5 to 209.4 (205.0)
-     - 143.1 to 149.7 (145.3)
-     - 109.5 to 116.6 (112.3)
+     - 201.2 to 208.1 (203.7)
+     - 142.3 to 148.9 (144.4)
+     - 108.9 to 116.0 (111.7)
    * - ``port_clk1``
      - 482 in ``u_part1``
-     - 202.6 to 209.6 (205.2)
-     - 143.2 to 149.8 (145.4)
+     - 202.8 to 209.7 (205.3)
+     - 143.3 to 149.9 (145.5)
      - 109.6 to 116.7 (112.4)
    * - ``port_clk2``
      - 482 in ``u_part2``
-     - 202.8 to 209.8 (205.4)
-     - 143.3 to 149.9 (145.5)
-     - 109.6 to 116.7 (112.4)
+     - 201.9 to 208.9 (204.5)
+     - 142.7 to 149.3 (144.9)
+     - 109.2 to 116.3 (112.0)
    * - ``port_clk3``
      - 482 in ``u_part3``
-     - 201.7 to 208.7 (204.2)
-     - 142.6 to 149.2 (144.8)
+     - 201.5 to 208.4 (204.0)
+     - 142.5 to 149.1 (144.6)
      - 109.1 to 116.2 (111.9)
    * - ``cfg_clk``
      - 93 in the top
-     - 152.8 to 170.1 (168.2)
-     - 111.4 to 126.9 (125.2)
-     - 88.3 to 102.6 (101.0)
+     - 161.7 to 166.3 (162.8)
+     - 119.3 to 121.6 (120.3)
+     - 95.8 to 97.9 (96.8)
 
 Each arrival is taken midway between its early and late value. The top's own
-``core_clk`` registers are reached between 357.9 and 385.3 ps at SS and the
-partitions' between 358.7 and 379.8 ps, within the specification's limits that
+``core_clk`` registers are reached between 353.4 and 385.8 ps at SS and the
+partitions' between 361.2 and 391.2 ps, within the specification's limits that
 the sign-off page lists. In the test modes every domain runs on ``core_clk``
 through the test muxes, and those paths are not in the table.
 
@@ -524,7 +528,7 @@ at least this latency plus 6 cycles, for the egress to offer the section 3
 cycles after its timestamp, and by at least the latency plus ``GUARD`` less
 203 cycles, for the queue to take it (interface page, section Release
 timing). The latency is counted in core cycles, which the grade leaves as
-they were (``rb_cycles`` 1,344 in run release-1.3.1).
+they were (``rb_cycles`` 1,344 in run release-1.3.2).
 
 Timing budgets
 --------------
@@ -588,10 +592,10 @@ clocks table to refer them to the edge at the pin. The port clocks reach no
 register of the top, so the top's sign-off counts the fronthaul and chain 4N
 budgets from the edge at the pin, and flat timing counts them from the mean
 arrival at the partitions' port registers, 204 to 205 ps later at SS. Both
-pass (release-1.3.1), so you can read these budgets against the edge at
+pass (release-1.3.2), so you can read these budgets against the edge at
 the pin. Flat timing also counts the ``core_clk`` budgets from the mean over
-the registers of both levels, which lies 2.4 ps earlier than the top's own at
-SS (369.8 against 372.2 ps), and passes with them as well.
+the registers of both levels, which lies 5.7 ps later than the top's own at
+SS (373.77 against 368.03 ps), and passes with them as well.
 
 In ``shift`` and ``capture`` every port keeps its delay of the table against
 ``core_clk`` at 10 ns, and the resets get an input delay of 1,150 ps, since
@@ -617,12 +621,12 @@ To enter scan test:
    constraints of the test modes assume, and ``cfg_clk`` too, although its
    mux shuts it out.
 2. Hold every reset high, and set ``scan_en`` to 1.
-3. Clock ``core_clk`` with a period of 10 ns or more, and shift 2,679
+3. Clock ``core_clk`` with a period of 10 ns or more, and shift 2,680
    cycles to load the longest chain. Each ``scan_in`` bit may arrive up to
    355.6 ps after the ``core_clk`` edge, and each ``scan_out`` bit is valid
    from 355.6 ps before the next, both counted from the mean arrival at the
    top's registers as in the timing budgets.
-4. For capture, set ``scan_en`` to 0 between 324 ps and 8,180 ps after a
+4. For capture, set ``scan_en`` to 0 between 363 ps and 8,259 ps after a
    rising edge of ``core_clk`` at its pin, give the capture edges, and set
    ``scan_en`` back to 1 in the same window before the next shift. The
    falling edge of the test clock lies in that window at every corner. The
@@ -630,18 +634,18 @@ To enter scan test:
 5. To leave scan test, stop the clocks, set ``test_mode`` to 0, and reset
    the block, because scan leaves every register in an arbitrary state.
 
-``scan_en`` reaches the 28,648 scan flops and 131 register clock gates of
-both levels after 59.5 to 1,790.8 ps at SS. The 26 SRAM clock gates take
+``scan_en`` reaches the 28,649 scan flops and 131 register clock gates of
+both levels after 29.6 to 1,723.0 ps at SS. The 26 SRAM clock gates take
 ``test_mode`` as their test enable and stay open through scan test. A
-switch at the clock edge itself misses hold by up to 323.3 ps at SS, and a
-switch 8,180.3 ps after the edge only just meets setup there, which gives
-the window of step 4. TT and FF give wider windows (250.4 to 8,733.9 ps and
-210.8 to 9,028.2 ps). These figures were measured with
-``make scan-enable-delay`` on the routed netlists of run release-1.3.1 with
+switch at the clock edge itself misses hold by up to 362.7 ps at SS, and a
+switch 8,259.2 ps after the edge only just meets setup there, which gives
+the window of step 4. TT and FF give wider windows (277.8 to 8,780.7 ps and
+231.2 to 9,060.6 ps). These figures were measured with
+``make scan-enable-delay`` on the routed netlists of run release-1.3.2 with
 the parasitics of its sign-off, and the target measures them again on a new
 build.
 
-.. list-table:: Scan chains of bsr_top (run release-1.3.1)
+.. list-table:: Scan chains of bsr_top (run release-1.3.2)
    :header-rows: 1
 
    * - Chain
@@ -669,16 +673,21 @@ build.
      - ``cfg_clk``
      - 91
      - the complement
-   * - 17 to 19
+   * - 17, 18
      - top
      - ``core_clk``
-     - 2,679 each
-     - the complement
+     - 2,680 each
+     - the bit shifted in
+   * - 19
+     - top
+     - ``core_clk``
+     - 2,678
+     - the bit shifted in
 
 Every scan flop has only an inverted output, so a chain of odd length gives
 out the complement of what was shifted in. The scan flush check shifted a
 pattern through all 20 chains of the routed netlists and found every bit
-(release-1.3.1). The order of the flops in each chain is in the scan
+(release-1.3.2). The order of the flops in each chain is in the scan
 description of each level (``bsr_top_scan_chains.txt`` and
 ``bsr_partition_scan_chains.txt``).
 
@@ -688,7 +697,7 @@ Partitions
 Each copy of ``bsr_partition`` is a hardened macro of 88.236 x 98.280 um
 inside the block. Its fronthaul port (69 pins) lies on the north edge and its
 core interface, reset, test and scan pins (223 pins) on the south edge, all on
-M5, and its supply pins are M6 straps (run release-1.3.1). The constraints
+M5, and its supply pins are M6 straps (run release-1.3.2). The constraints
 page gives the partition's own budgets, and the pin map page its pins.
 
 The partition's timing views give the delay from each clock pin to the
@@ -698,7 +707,7 @@ partition pins on its trees and balances them against these paths. At SS the
 longest path on a rising edge is 200.7 ps from ``core_clk`` and 183.9 ps from
 ``port_clk``.
 
-.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps (run release-1.3.1)
+.. list-table:: Clock insertion of bsr_partition from its timing views, at 10 ps input transition, in ps (run release-1.3.2)
    :header-rows: 1
 
    * - Pin
@@ -745,7 +754,7 @@ longest path on a rising edge is 200.7 ps from ``core_clk`` and 183.9 ps from
      - 106.4
 
 The table was written by ``make clock-pins`` (``scripts/clock_pins.py``) from
-the routed views of run release-1.3.1. It reads the views at an input
+the routed views of run release-1.3.2. It reads the views at an input
 transition of 10 ps (``CLOCK_PINS_TRANSITION``), about the slew that the routed
 top gave the partitions' ``port_clk`` pins at SS in release 1.1, and writes
 ``checks/clock_pins.rst`` in the build folder, so you can replace the table
@@ -756,12 +765,13 @@ pin. In the same run the partition's own sign-off, with a buffer driving the
 pin, reaches its ``core_clk`` registers 200.7 ps after the pin on average at
 SS, as the longest path of the view gives. The top's tree therefore places
 its own registers among the partitions' (see Clocks). At SS the latest
-register of both levels is the top's own, reached 385.3 ps after the corner
-pin, and the latest partition register, in ``u_part3``, 5.6 ps before it.
-The top's own registers span the whole 27.4 ps of skew over both levels,
-from 357.9 ps on. The partitions are reached from 358.7 ps (``u_part2``) to
-379.8 ps (``u_part3``), each over 16.4 ps. The flat clock latency check
-measures the total over both levels, as the clocks table gives it.
+register of both levels is a partition's, in ``u_part2``, reached 391.2 ps
+after the corner pin, and the latest of the top 5.4 ps before it. Most of
+the 37.8 ps of skew over both levels lies in the top's own tree, whose
+registers span 32.4 ps from 353.4 ps on. The partitions are reached from
+361.2 ps (``u_part0``) to 391.2 ps (``u_part2``), each over 16.4 ps. The
+flat clock latency check measures the total over both levels, as the clocks
+table gives it.
 
 Hand-off views
 --------------
