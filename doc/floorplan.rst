@@ -112,7 +112,7 @@ routed cells, at the same height, so the top die stays:
      - 88.236 x 98.280 um (8,672 um2, goal 8,800)
    * - Routed utilization, without fill
      - 54.1% (trial e5)
-     - 54.31% (release-1.3.1)
+     - 54.31% (release-1.3.2)
 
 A square partition of the same area makes the row of four too wide for the
 2:1 top, whose height the partition sets, and an aspect of 1.12 made the row

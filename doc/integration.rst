@@ -481,7 +481,9 @@ the behaviour of each reset alone.
      - register port, ``cfg_clk`` side
      - ``u_cfg_reset`` (``cfg_clk``)
      - The register port leaves reset 2 cycles later and accepts a request
-       7 cycles after that, once it also sees the core out of reset.
+       7 cycles after that, once it also sees the core out of reset. The
+       first access then waits for a high-half codebook write that the
+       reset abandoned (interface page, section Resets).
 
 The block needs no order of release, because each side waits for the other
 to come up. To bring the block up, release ``rst_core_n`` first, or with the
