@@ -94,3 +94,4 @@ release-1.3.2-try2,2026-12-23,both,signoff,4b53a28,21.8,0.0,0.6,0,0,115836,,"mak
 release-1.3.2,2026-12-23,both,signoff,01265bc,21.8,0.0,0.6,0,0,115836,,"make signoff --release on a clean clone: partition SIGNOFF PASS (29), top SIGNOFF PASS (30); partition +37.7/+0.6 ps, top +21.8/+1.9 ps, flat +13.7/+0.6 ps; hold-fix cells 494 and 772; SLVT 3.6% and 5.6%; core_clk 391.2/37.8 ps; energy per RB 36.141 nJ (-3.48% against release 1.2); every own check passes; partition DEF 53b9aab5, top DEF 0863aa4d; 49.8 minutes; release 1.3.2"
 handoff-1.3.2,2026-12-23,both,handoff,01265bc,,,,,,,,"make handoff after release-1.3.2 in its clone: all views of both levels; SDC read-back 36 of 36 within 0.5 ps of sign-off; scan description 4 and 20 chains; 17.2 minutes"
 ci-132,2026-12-23,both,ci,199adbb,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passed every step in 360 s"
+ci-132b,2026-12-23,both,ci,30ad3cd,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passed every step in 362 s"
