@@ -6,14 +6,12 @@ fails on the RTL before the mend (commit 2ff28f1) and passes on the RTL
 after it (commit d8ccc23). The old ``rtl/top/reg_port.sv`` was copied over
 the mended file in a scratch worktree for the failing runs only. Commands::
 
-   make sim-verilator SIM_TESTS= SIM_OWN_TESTS=register_reset
-   make sim-poppy SIM_TESTS= SIM_OWN_TESTS=register_reset
-   make sim-verilator
-   make sim-poppy
+   make sim SIM_TESTS= SIM_OWN_TESTS=register_reset
+   make sim
    make unit
 
-The second pair names the simulator by the make target that runs it, whose
-rules lie in the tools' folder.
+``make sim`` runs each test in Verilator and then in the four-state
+simulator.
 
 Answer to an abandoned access
 -----------------------------
@@ -67,7 +65,7 @@ Results
    * - ``register_reset``, both simulators, seeds 1 to 3
      - FAIL (5 errors)
      - PASS
-   * - ``make sim-verilator`` and ``make sim-poppy``, 13 runs each
+   * - ``make sim``, 13 runs in each simulator
      - not run
      - PASS, 21.8 s for the 13 Verilator runs
    * - ``make unit``, five unit testbenches in both simulators
@@ -82,8 +80,8 @@ run, and replaces ``codebook_reset`` in sign-off's list, which stays at
 twelve. ``register_reset`` counts ``RB_STARTED`` and the sections from the
 state that it starts in, so that it can follow the other test. On the RTL
 of 1.3.1 the combined run fails with the same 5 errors in both simulators,
-and on the mended RTL it passes (2.6 s in Verilator). ``make sim-verilator``
-and ``make sim-poppy`` run all three, 14 runs each, and pass.
+and on the mended RTL it passes (2.6 s in Verilator). ``make sim`` runs
+all three, 14 runs in each simulator, and passes.
 
 The run's checks can't see whether the first access is served before or
 after the abandoned word is written, since a codebook address reads 0, and

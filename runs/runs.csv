@@ -86,7 +86,7 @@ release-1.3.1,2026-12-23,both,signoff,0522713,9.2,0.0,0.6,0,0,115748,,"make sign
 handoff-1.3.1,2026-12-23,both,handoff,0522713,,,,,,,,"make handoff after release-1.3.1 in its clone: all views of both levels; SDC read-back 36 of 36 within 0.5 ps of sign-off; scan description 20 chains; 16.4 minutes"
 ci-131,2026-12-23,both,ci,f94d2e1,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passed every step in 426 s (427 s in all), make unit 5 of 5 unit testbenches in both simulators"
 ci-131b,2026-12-23,both,ci,516e294,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passed every step in 469 s"
-fault-tests-2,2026-12-23,bsr_top,sim,d8ccc23,,,,,,,,"register_reset fails on the RTL of 1.3.1 (5 errors, both simulators, seeds 1 to 3) and passes on the mended register port; make sim-verilator and sim-poppy 13 of 13 runs pass, make unit passes"
+fault-tests-2,2026-12-23,bsr_top,sim,d8ccc23,,,,,,,,"register_reset fails on the RTL of 1.3.1 (5 errors, both simulators, seeds 1 to 3) and passes on the mended register port; make sim 13 of 13 runs pass in both simulators, make unit passes"
 top-slack-5,2026-12-23,bsr_top,signoff,d8ccc23,21.8,0.0,1.87,0,,28844,,"both levels laid out from the mended register port (partition final DEF 53b9aab5, as release 1.3.1); signoff --only slack on the top; the post-route stage read +21.2/+1.8 ps; hold-fix cells 772"
 signoff-rec132,2026-12-23,bsr_top,signoff,91a61fb,21.8,0.0,1.87,0,,,,"signoff --only size,placement,routing,constrained,exceptions,slack --record on the top of top-slack-5: wire length 318,680 um was 2.0% under the record; power kept from the last whole run, since a partial run gives it without the partitions (38.52 mW)"
 release-1.3.2-try1,2026-12-23,both,signoff,91a61fb,,,,,,,,"make signoff --release on a clean clone; stopped during the top's synthesis once a partial run showed the top's wire length 2.0% off the record"
